@@ -173,9 +173,8 @@ south  ``scan_out[39:0]``                     out    --       --         scan
 An op is accepted in a cycle in which ``op_valid`` and ``op_ready`` are
 both high. ``op_ready`` comes from a register and never depends on
 ``op_valid`` in the same cycle. It is low while fewer than three op queue
-entries, or fewer than 48 load-buffer groups, are free, counting each op
-accepted in the two cycles before as a full load until its group field
-has been seen.
+entries, or fewer than 48 load-buffer groups, are free. An op accepted at
+the pins but not yet seen by the queue counts once, as a full load.
 
 4.3 Load port
 -------------
@@ -194,10 +193,10 @@ undefined until the next reset.
 Each store beat carries one whole group on ``st_data``, with ``st_valid``
 high for one cycle. A beat is sent only against a credit. Each cycle in
 which ``st_credit`` is high returns one credit. The credit count is zero
-after reset and counts up to 63. The unit leaves the first beat of a store
-on the east pins at most 12 cycles after that group's load beat arrived on
-the west pins, when the store is chained to the load, credit is available
-and no bank conflict delays it.
+after reset and saturates at 63. Each group of a store that is chained to
+a load leaves the east pins at most 12 cycles after that group's load beat
+arrived on the west pins, when credit is available and no bank conflict
+delays it.
 
 4.5 Register port
 -----------------
@@ -229,7 +228,14 @@ no older op still in the queue names its ``vd`` (as ``vd``, ``vs1``,
 
 An op that writes ``v0`` to ``v3`` is held at dispatch while another op
 that writes the same register is in flight, and while an older op masked by
-that register still has groups whose summary it has not read.
+that register still has groups whose summary it has not read. A writer of a
+mask register stays in flight until all 16 of that register's summaries are
+valid again. An op masked by its own destination compacts its mask at
+dispatch, before its own dispatch clears the summaries.
+
+A load or store with element type 3 moves the beats that its group field
+names and applies its element mask as r16. Compute ops with element type 3
+retire at dispatch.
 
 5.2 Mask summaries
 ------------------
@@ -264,14 +270,17 @@ claims no read port, unless the producer's result is partial (section
 separate read steps of the same group command. Grants in one cycle are
 checked against each other in the priority load write, store read, MAC,
 ALU. Every write reaches the macro at cycle C6 of the command that carries
-it; a per-bank reservation of the write port, indexed by write cycle, keeps
-two writes out of one cycle when their pipelines differ in length.
+it, and a MAC write at C6 + E, where E = 16/``LANE_MULTS`` - 1. A per-bank
+reservation of the write port, indexed by write cycle, keeps two writes out
+of one cycle when their pipelines differ in length.
 
 5.5 Hazards
 -----------
 
 The scoreboard holds a pending bit for every register and group, set when a
-write to it is granted and cleared when the write reaches the macro. The
+write to it is granted and cleared when the write reaches the macro. Each
+pending bit keeps the tag of the newest write, and only that write's
+completion clears it. The
 sequencer knows from each grant when the result will be in the bypass
 window, so a chained consumer is granted as soon as it can meet the result
 there (section 6.4).
@@ -279,11 +288,13 @@ there (section 6.4).
 - Read after write: a consumer group waits until the producer's result is in
   the bypass window at the consumer's C1, or in the macro.
 - Write after write: a write to a group waits while another write to that
-  group is in flight and the new write is partial.
+  group is in flight and the new write is partial. A write is granted only
+  for a write cycle later than that of every older write to the group in
+  flight, so writes to one group reach the macro in program order.
 - Between walkers: an op does not issue a group that an older op in another
   walker has still to read or write, when one of them writes a register that
   the other reads or writes. An op's mask register counts as one of its
-  sources.
+  sources. The load side and the store side count as separate walkers.
 
 5.6 Throughput
 --------------
@@ -429,8 +440,8 @@ Reset            Minimum length         Effect
 
 ``rst_n`` reaches the partitions 4 cycles after the pin. ``op_ready`` is low
 from at most 2 cycles after ``rst_n`` falls until at least 5 cycles after it
-rises. An op presented while ``op_ready`` is low is not accepted, and ops
-accepted up to 4 cycles before ``rst_n`` fell may be lost. Credits and load
+rises. An op presented while ``op_ready`` is low is not accepted. An op
+accepted in the 4 cycles before ``rst_n`` fell may be executed or lost. Credits and load
 beats count from the first cycle with ``op_ready`` high after reset.
 
 A register access during ``rst_n`` waits and completes after the core
