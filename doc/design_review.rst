@@ -9,7 +9,7 @@ Vector Unit Design Review
 1. Design
 =========
 
-The vector unit was reviewed three times, each time by a reading with no part
+The vector unit was reviewed three times, each time by readers with no part
 in the text under review, who worked concrete cases through it and kept only
 faults that a failing case shows. The first review read the architecture
 plan, and the plan was fixed. The second read the fixed plan again, and its
