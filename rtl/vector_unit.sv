@@ -2,9 +2,7 @@
 // vector_unit.sv : vector unit top level
 // ===========================================================================
 
-module vector_unit #(
-  parameter int LANE_MULTS = 16
-) (
+module vector_unit (
   // West edge
   input  logic         op_valid,
   input  logic [95:0]  op_data,
@@ -150,9 +148,7 @@ module vector_unit #(
   logic         evt_st;
   logic         evt_load_error;
 
-  vseq #(
-    .LANE_MULTS (LANE_MULTS)
-  ) u_seq (
+  vseq u_seq (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -492,9 +488,7 @@ module vector_unit #(
   // Lane 0 alone writes the reduction result and gives the reduction's
   // valid and width, and lane 0 alone returns the summary group. The other
   // lanes run in lockstep with it.
-  vlane #(
-    .LANE_MULTS (LANE_MULTS)
-  ) u_lane0 (
+  vlane u_lane0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -556,9 +550,7 @@ module vector_unit #(
     .red_sum        (red_sum)
   );
 
-  vlane #(
-    .LANE_MULTS (LANE_MULTS)
-  ) u_lane1 (
+  vlane u_lane1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -620,9 +612,7 @@ module vector_unit #(
     .red_sum        (32'd0)
   );
 
-  vlane #(
-    .LANE_MULTS (LANE_MULTS)
-  ) u_lane2 (
+  vlane u_lane2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -684,9 +674,7 @@ module vector_unit #(
     .red_sum        (32'd0)
   );
 
-  vlane #(
-    .LANE_MULTS (LANE_MULTS)
-  ) u_lane3 (
+  vlane u_lane3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -792,7 +780,7 @@ module vector_unit #(
   );
 
   vu_csr #(
-    .LANE_MULTS (LANE_MULTS)
+    .LANE_MULTS (vu_pkg::LANE_MULTS)
   ) u_csr (
     .clk              (clk),
     .rst_n            (core_rst_n),

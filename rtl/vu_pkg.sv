@@ -61,6 +61,7 @@ package vu_pkg;
   localparam int LD_RESULT_C   = 2;
 
   // Sizes
+  localparam int LANE_MULTS    = 16;
   localparam int NUM_GROUPS    = 16;
   localparam int LOAD_BUFFER   = 48;
   localparam int OP_QUEUE      = 16;

@@ -1,0 +1,110 @@
+# ===========================================================================
+# vector_unit.toml : top-level sign-off configuration
+# ===========================================================================
+
+include = "signoff/vector_unit.limits.toml"
+design  = "designs/vector_unit.json"
+
+[files]
+synth = "build/vector_unit/synth.v"
+def   = "build/vector_unit/final.def"
+gds   = "build/vector_unit/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vector_unit.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vector_unit.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+
+# Scan pins carry no functional data, but the scan inputs of the flops keep
+# their checks in the functional mode, so they get the west edge's budget.
+[[timing.port]]
+name       = "scan_*"
+modes      = ["func"]
+input_ns   = [0.0, 0.340]
+output_ns  = [0.0, 0.340]
+
+# In the shift mode every functional port gets the scan pins' budget.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_ns   = [0.0, 3.0]
+output_ns  = [0.0, 3.0]
+
+# ---------------------------------------------------------------------------
+# Hardened blocks and macros
+# ---------------------------------------------------------------------------
+
+# The register files sit inside the lanes and need their entry at this level
+# as well. The kit's own model has the wrong ports.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "vseq"
+lef  = "build/vseq/views/vseq.lef"
+gds  = "build/vseq/final.gds"
+lib  = { slow = "build/vseq/views/vseq_slow.lib", fast = "build/vseq/views/vseq_fast.lib" }
+
+[[macro]]
+name = "vlane"
+lef  = "build/vlane/views/vlane.lef"
+gds  = "build/vlane/final.gds"
+lib  = { slow = "build/vlane/views/vlane_slow.lib", fast = "build/vlane/views/vlane_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous pin reset, which enters only its two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous pin reset, which enters only its two-stage synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_front*port_request*"]
+reason = "register port request from reg_clk, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr*port_acknowledge*"]
+reason = "register port acknowledge from clk, synchronized into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_front*port_we*", "u_reg_front*port_addr*", "u_reg_front*port_wdata*"]
+reason = "access held by the front end while the request is up, captured on clk after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr*port_rdata*"]
+reason = "read data held on clk while the acknowledge is up, captured on reg_clk after the synchronized acknowledge"
