@@ -1,0 +1,237 @@
+// ===========================================================================
+// vseq_op_queue.sv : decoded op queue and op port flow control
+// ===========================================================================
+
+module vseq_op_queue
+  import vu_pkg::*;
+  import vseq_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Op port
+  input  logic        op_valid,
+  input  logic [95:0] op_data,
+  output logic        op_ready,
+
+  // Dispatch
+  output logic        head_valid,
+  output op_t         head_op,
+  output logic        early_valid,
+  output op_t         early_op,
+  input  logic        take_head,
+  input  logic        take_early,
+
+  // Load buffer groups
+  output logic [4:0]  load_groups,
+  input  logic        load_release,
+
+  output logic        empty
+);
+
+  localparam int ENTRIES = OP_QUEUE;
+
+  // =========================================================================
+  // Input register
+  // =========================================================================
+
+  logic        ready_before;
+  logic        in_valid;
+  logic [39:0] in_data;
+  op_t         in_op;
+  logic        in_load;
+
+  // The top's west register holds an op accepted while op_ready was high
+  // in the cycle before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_before <= 1'b0;
+      in_valid     <= 1'b0;
+    end else begin
+      ready_before <= op_ready;
+      in_valid     <= op_valid && ready_before;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_valid) begin
+      in_data <= op_data[39:0];
+    end
+  end
+
+  assign in_op   = decode_op(in_data);
+  assign in_load = in_valid && !in_op.retire && (in_op.side == 2'(SIDE_LOAD));
+
+  // The groups of a load are counted a cycle after it enters the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_groups <= 5'd0;
+    end else begin
+      load_groups <= in_load ? count_groups(in_op.groups) : 5'd0;
+    end
+  end
+
+  // =========================================================================
+  // Queue
+  // =========================================================================
+
+  op_t  [ENTRIES-1:0] entry;
+  logic [ENTRIES-1:0] early_flag;
+  logic [ENTRIES-1:0] live;
+  logic [4:0]         count;
+  logic [ENTRIES-1:0] take;
+  logic [ENTRIES-1:0] shift;
+  logic [4:0]         write_at;
+  logic [ENTRIES-1:0] live_kept;
+
+  assign take = take_head ? 16'h0001 : (take_early ? (early_flag & ~16'h0001) : 16'h0000);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      shift[i] = |(take & ((16'h0002 << i) - 16'h0001));
+    end
+  end
+
+  assign write_at  = count - 5'(take != 16'h0000);
+  assign live_kept = (take != 16'h0000) ? (live >> 1) : live;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (in_valid && (write_at == 5'(i))) begin
+        entry[i] <= in_op;
+      end else if (shift[i] && (i < ENTRIES - 1)) begin
+        entry[i] <= entry[(i < ENTRIES - 1) ? i + 1 : i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 5'd0;
+      live  <= '0;
+    end else begin
+      count <= count + 5'(in_valid) - 5'(take != 16'h0000);
+      live  <= in_valid ? ((live_kept << 1) | 16'h0001) : live_kept;
+    end
+  end
+
+  assign head_valid = live[0];
+  assign head_op    = entry[0];
+  assign empty      = !live[0] && !in_valid;
+
+  // =========================================================================
+  // Loads that leave early
+  // =========================================================================
+
+  // The oldest load is found in one cycle and cleared in the next, against
+  // the ops still ahead of it. Both results move with the queue, and stay
+  // correct while they wait, because ops only leave from ahead of the load
+  // and join behind it.
+  logic [ENTRIES-1:0] loads;
+  logic [ENTRIES-1:0] oldest_load;
+  logic [ENTRIES-1:0] oldest;
+  logic [ENTRIES-1:0] below_oldest;
+  logic [ENTRIES-1:0] ahead;
+  logic [ENTRIES-1:0] names;
+  logic [ENTRIES-1:0] cleared;
+  op_t                candidate;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      loads[i] = live[i] && !entry[i].retire && (entry[i].side == 2'(SIDE_LOAD));
+    end
+    oldest_load = first_one(loads);
+    for (int i = 0; i < ENTRIES; i++) begin
+      below_oldest[i] = |(oldest_load & ~((16'h0002 << i) - 16'h0001));
+    end
+    candidate   = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (oldest_load[i]) begin
+        candidate = candidate | entry[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      names[i] = names_register(entry[i], early_op.vd);
+      names[i] = names[i] || (early_op.masked && entry[i].writes && (entry[i].vd == {3'b000, early_op.vm}));
+    end
+    if (((ahead & live & names) != 16'h0000) || oldest[0]) begin
+      cleared = 16'h0000;
+    end else begin
+      cleared = oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_op <= candidate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest     <= '0;
+      ahead      <= '0;
+      early_flag <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (shift[i]) begin
+          oldest[i]     <= (i < ENTRIES - 1) && oldest_load[(i < ENTRIES - 1) ? i + 1 : i];
+          ahead[i]      <= (i < ENTRIES - 1) && below_oldest[(i < ENTRIES - 1) ? i + 1 : i];
+          early_flag[i] <= (i < ENTRIES - 1) && cleared[(i < ENTRIES - 1) ? i + 1 : i];
+        end else begin
+          oldest[i]     <= oldest_load[i];
+          ahead[i]      <= below_oldest[i];
+          early_flag[i] <= cleared[i];
+        end
+      end
+    end
+  end
+
+  assign early_valid = ((early_flag & ~16'h0001) != 16'h0000);
+
+  // =========================================================================
+  // Load buffer reservation
+  // =========================================================================
+
+  // Each lane's load buffer holds 48 groups. A load reserves its groups once
+  // they are counted, and each load write frees one.
+  logic [6:0] reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 7'd0;
+    end else begin
+      reserved <= reserved + 7'(load_groups) - 7'(load_release);
+    end
+  end
+
+  // =========================================================================
+  // Ready
+  // =========================================================================
+
+  // Loads not yet counted are taken as full: the one entering the queue,
+  // the one in the west register, which is decoded only as far as its
+  // opcode to keep the input path short, and the one that may be accepted
+  // now.
+  logic       entries_free;
+  logic [7:0] committed;
+  logic       fits_load;
+  logic       fits_other;
+  logic       incoming_load;
+
+  assign entries_free  = (count + 5'(in_valid)) <= 5'(ENTRIES - 3);
+  assign committed     = 8'(reserved) + 8'(load_groups) + (in_load ? 8'd16 : 8'd0) + (op_ready ? 8'd16 : 8'd0);
+  assign fits_load     = committed <= 8'(LOAD_BUFFER - 32);
+  assign fits_other    = committed <= 8'(LOAD_BUFFER - 16);
+  assign incoming_load = op_valid && ready_before && (op_data[F_OPCODE_LO +: 4] == OP_LD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_ready <= 1'b0;
+    end else begin
+      op_ready <= entries_free && (incoming_load ? fits_load : fits_other);
+    end
+  end
+
+endmodule
