@@ -304,7 +304,9 @@ holds it. A chained ``vmac`` and ``vadd`` over a mask with ``k`` active
 groups take ``k`` issue cycles when the MAC's ``vs1``, ``vs2`` and ``vd`` and
 the add's other source lie in four different banks and the add's
 destination is not in the MAC's destination bank, because the add takes the
-MAC's result from the bypass.
+MAC's result from the bypass. A chained store of a masked add's result reads
+it from the bypass alone when the add accumulates into its other source
+(``vd`` equal to that source), because the add's result is then whole.
 
 6. Lane
 =======
@@ -351,8 +353,11 @@ partial summary bits for that group.
 ----------
 
 Every result carries its element write mask. A result is whole when every
-element is written (any MAC result, or an unmasked ALU or load result) and
-partial otherwise. A result can be read from the bypass from the cycle
+element is written and partial otherwise. MAC results are whole, since the
+MAC merges the ``vd`` that it read. A masked ALU op whose ``vd`` equals
+``vs1`` or ``vs2`` also merges the operand that it read into its inactive
+elements (``cmd_alu_keep``), so its result is whole too. Unmasked ALU and
+load results are whole. A result can be read from the bypass from the cycle
 after its result register is loaded until C7. A consumer reads a whole
 result from the bypass alone. It reads a partial result from the bypass for
 the written elements and from the macro for the others, which the bank
@@ -518,8 +523,11 @@ Signal                          Bits   Meaning
 ``cmd_alu_vm``                  2      mask register
 ``cmd_alu_group``               4      group
 ``cmd_alu_vd``                  5      destination
+``cmd_alu_keep``                2      inactive elements: 0 not written (partial),
+                                       1 from ``vs1``, 2 from ``vs2`` (whole)
 ``cmd_alu_{a,b}_{kind,reg,byp}``    11 each  ``vs1``, ``vs2`` operands
 ``cmd_ld_valid``                1      load write of the oldest beat
+``cmd_ld_etype``                2      element type, for the mask
 ``cmd_ld_masked``               1      masked op
 ``cmd_ld_vm``                   2      mask register
 ``cmd_ld_group``                4      group
