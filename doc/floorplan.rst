@@ -1,0 +1,297 @@
+.. ===========================================================================
+.. floorplan.rst : floorplan, power grid and clocking as built
+.. ===========================================================================
+
+==========================================
+Vector Unit Floorplan
+==========================================
+
+1. Design
+=========
+
+The die is a rectangle 1.5 times as wide (west to east) as it is tall. Four
+lane partitions span its width in four rows, two north and two south of a
+middle row that holds the sequencer partition in its centre and top logic on
+either side. Each lane takes its load slice at its own west end and gives its
+store slice at its own east end, so no bus crosses another partition. The
+lanes south of the middle row are mirrored (MX), so that the command, summary
+and reduction pins at the centre of every lane's south edge face the middle
+row.
+
+The rows are listed below from north to south. Sizes are in micrometres.
+
+================  ==================  ===========  ===============================================
+Row               Height              Orientation  Contents
+================  ==================  ===========  ===============================================
+north margin      4.320                            register port pins and front end
+``u_lane0``       45.360              R0           lane 0 (bits 127:0)
+channel           10.800                           lane 0 and 1 pins, top wiring
+``u_lane1``       45.360              R0           lane 1 (bits 255:128)
+channel           10.800                           command broadcast for lanes 0 and 1
+middle row        30.240                           top logic west, ``u_seq`` centre, reduction east
+channel           10.800                           command broadcast for lanes 2 and 3
+``u_lane2``       45.360              MX           lane 2 (bits 383:256)
+channel           10.800                           lane 2 and 3 pins, top wiring
+``u_lane3``       45.360              MX           lane 3 (bits 511:384)
+south margin      4.320                            clock, reset and scan pins
+================  ==================  ===========  ===============================================
+
+The die is 395.280 x 263.520 um. Strips of 10.368 um at the west and east
+edges hold the pin registers of the load and store buses. The sequencer is
+117.936 x 30.240 um and stands on the die's centre line.
+
+2. Sizes
+========
+
+2.1 Cell areas
+--------------
+
+``flow/floorplan.py`` reads each level's synthesized netlist and takes every
+flip-flop at the area of its scan twin, because every flop is swapped before
+placement (section 6). The table below gives the areas from which the outline
+was computed.
+
+===========  ======  ============  =========  ============  ===========
+Level        Cells   Logic (um2)   Flops      Macros (um2)  Target
+===========  ======  ============  =========  ============  ===========
+lane         47,973  8,420         11,616     2,247         62%
+sequencer    16,861  2,347         2,459      --            66%
+top          4,782   884           1,866      --            --
+===========  ======  ============  =========  ============  ===========
+
+Utilization counts cells, taps and macros over the core, as sign-off does.
+
+2.2 Outline
+-----------
+
+The lane needs a core of (8,420 + 2,247) / 0.62 = 17,205 um2. The sequencer
+needs 2,347 / 0.66 = 3,556 um2 and is drawn four times as wide as it is tall,
+which gives a middle row of 29.8 um, rounded up to 30.240 um, and a width of
+117.936 um.
+
+Heights move in blocks of 2.160 um, the least common multiple of the row
+height (0.270 um) and the M4 pitch (0.048 um), so that the side pins of both
+plain and mirrored lanes land on the top's M4 tracks. With margins m of
+4.320 um, channels c of 10.800 um and lane height H, the die is
+2m + 4H + 30.240 + 4c = 82.080 + 4H um tall and 1.5 times that wide, and the
+lane is that width less two strips. At H = 45.360 um the die is
+395.280 x 263.520 um and the lane 374.544 x 45.360 um, which holds the lane
+at 62.8% against the target of 62%. Widths move in steps of 0.432 um, the
+least common multiple of the site width and the M5 pitch.
+
+A channel of 10.800 um keeps two halos of 1.080 um and leaves 8.640 um of
+rows (32 rows) for the broadcast registers and the repeaters of the wires
+between partitions. That is within the limit of 12 um.
+
+3. Lane
+=======
+
+3.1 Bank columns
+----------------
+
+Each bank is a facing pair of ``fakeregfile_128x64`` macros, the first by
+name mirrored (MY) on the west and the second plain (R0) on the east, so that
+both pin columns face the gap between them. The gap holds the bank's read,
+write data and mask registers and the hold buffers of its macro inputs. With
+146 inputs a macro, five buffers of 0.058 um2 an input and one register of
+0.365 um2 for each macro pin, a pair needs 153 um2 of registers and 85 um2 of
+hold buffers. At 55% density over the macro height of 33.6 um, plus two
+halos, that is a gap of 15.05 um, which the site grid makes 15.400 um. The
+floor for the gap is 14.04 um, because shorter row pieces beside a macro get
+no tap cell.
+
+The columns are listed below from west to east.
+
+==================  ============  ==================================================
+Column              x (um)        Contents
+==================  ============  ==================================================
+west region         0 to 101.9    load buffer and load pipeline (2,634 um2 of cells)
+bank 0              103.248       MY macro, 15.400 um gap, R0 macro
+bank 1              137.808       as bank 0, back to back with it
+centre              171.0 to      operand crossbar, queues, ALU, MAC, write muxes
+                    297.0
+bank 2              298.080       as bank 0
+bank 3              332.640       as bank 0
+east region         365.8 to      store output and the east pins (at least 8.640 um)
+                    374.544
+==================  ============  ==================================================
+
+The west region is sized by the cells whose names place them in the load
+buffer or load pipeline, at the lane's average density; the end regions are
+never narrower than 8.640 um.
+
+3.2 Rows beside the macros
+--------------------------
+
+The macros stand on the row and track grid at y = 10.800 um, flush with the
+north edge, so that 9.720 um of full-width rows (36 rows) stay free below
+them. Wires that pass a bank pair run on M6 over the macros (about 600 free
+tracks) and on M2 and M4 in those rows (about 380), against about 640
+signals at the worst cut.
+
+3.3 Keep-outs
+-------------
+
+Rows are cut 1.080 um around every macro. The macro pins need no more,
+because standard cells block only M1 and M2. During global placement the
+following areas are filled to a density limit, to leave sites for hold
+buffers of the clock tree stage and of the later ECO.
+
+====================================  ===================  ===============
+Area                                  Size (um)            Density limit
+====================================  ===================  ===============
+gap of each bank pair                 13.24 x 33.60        60%
+west edge (load inputs)               4.32 x 45.36         50%
+south edge centre (command inputs)    60.0 x 3.24          50%
+====================================  ===================  ===============
+
+The limits are removed after global placement, because the detailed placer
+takes a partial blockage as hard.
+
+4. Sequencer
+============
+
+The sequencer has no macros. Its ops arrive on the west edge from the top's
+west registers, its commands and the summaries of lanes 0 and 1 use the
+north edge, the summaries of lanes 2 and 3 the south edge, and its status
+events leave on the east edge. Areas of 3.24 um along the west edge and
+70 x 2.16 um at the north centre are held to 50% density during global
+placement.
+
+5. Pins
+=======
+
+The pin sides of each level follow its interfaces, as listed below. Side
+pins use M4 and north and south pins M5.
+
+===========  ==============================================  ====================================
+Level        Pins                                            Place
+===========  ==============================================  ====================================
+lane         ``ld_*``                                        west edge
+lane         ``st_*``                                        east edge
+lane         ``cmd_*``, ``msum_*``, ``red_*``, ``lane_id``    south edge, centre +/- 30 um
+lane         ``clk``, ``rst_n``, ``scan_*``                  south edge, 30 to 40 um east of centre
+sequencer    ``op_*``, ``ld_valid``                          west edge
+sequencer    ``st_credit``, ``stat_*``, ``evt_*``            east edge
+sequencer    ``cmd_*``, summaries of lanes 0 and 1           north edge, centre +/- 35 um
+sequencer    summaries of lanes 2 and 3, clock, scan         south edge, centre +/- 15 um
+top          ``ld_data`` slice of lane i                     west edge, within lane i's rows
+top          ``st_data`` slice of lane i                     east edge, within lane i's rows
+top          ``op_*``, ``ld_valid``                          west edge, middle row
+top          ``st_valid``, ``st_credit``                     east edge, middle row
+top          ``reg_*``                                       north edge, centre +/- 40 um
+top          ``clk``, ``rst_n``, ``scan_*``                  south edge, centre +/- 50 um
+===========  ==============================================  ====================================
+
+6. Scan
+=======
+
+Every flip-flop is swapped to the SDFH flop of the same drive and Vt after
+the floorplan, keeping its name, place and nets; the scan flop has only QN,
+so the chains invert. The flow's own scan insertion is not used, because it
+fails on this kit. After a first global placement the flops are stitched by
+location. Each clock's flops are cut into strips by x, one a chain; a chain
+runs out along the lower half of its strip and back along the upper half,
+and ends on the flop of its strip nearest the scan output pin, which is also
+timed in the functional mode. No chain ends on a synchronizer's first stage.
+
+The chains are listed below.
+
+===========  =======  ===================  ========================
+Level        Chains   Ports                Flops a chain
+===========  =======  ===================  ========================
+lane         8        ``scan_*[7:0]``      1,452
+sequencer    4        ``scan_*[3:0]``      614 or 615
+top (clk)    3        ``scan_*[38:36]``    about 595
+top          1        ``scan_*[39]``       82, the ``reg_clk`` flops
+===========  =======  ===================  ========================
+
+The lanes use bits 8i+7 to 8i of the top's scan ports and the sequencer bits
+35 to 32, wired in the RTL.
+
+7. Power grid
+=============
+
+7.1 Partitions
+--------------
+
+Each partition has rails on M1 and M2 along every row, M5 straps and M6
+straps. The M6 straps are the partition's supply pins. The M5 straps pass
+over the register file macros and meet their M4 supply bars, which repeat
+every 0.768 um, with a via at each crossing.
+
+The layers are listed below.
+
+=======  =============  ===========  =============  ===================================
+Layer    Width (um)     Pitch (um)   Direction      Role
+=======  =============  ===========  =============  ===================================
+M1, M2   0.018          0.540        horizontal     rails
+M5       0.120          5.400        vertical       straps; cross the macros' M4 bars
+M6       0.288          5.400        horizontal     straps and supply pins
+=======  =============  ===========  =============  ===================================
+
+7.2 Top
+-------
+
+The top carries the same rails and M5 and M6 straps in its own rows. M7
+straps run over the whole die and land on the partitions' M6 pins, and M8
+and M9 form a mesh that carries power only. The M9 straps are the top's
+supply pins. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and
+between M8 and M9 of 0.114 um, which keeps the cut spacing of the rule deck.
+
+The layers above M6 are listed below.
+
+=======  =============  ===========  =============
+Layer    Width (um)     Pitch (um)   Direction
+=======  =============  ===========  =============
+M7       0.544          10.800       vertical
+M8       1.600          12.800       horizontal
+M9       1.600          12.800       vertical
+=======  =============  ===========  =============
+
+The M7 straps of both rails take about 11% of the M7 tracks over the
+partitions, which leaves about 5,200 tracks across each lane for the wires of
+the top that cross it.
+
+7.3 Bumps and drop budget
+-------------------------
+
+The grid is fed at bumps on a 50 um grid for each rail, the ground grid
+offset by 25 um in both directions from the supply grid: 35 supply and 35
+ground bumps, each a 16 um pad. Every M9 strap of a rail under a pad of that
+rail is a feed point, and ``flow/scripts/power_sources.tcl`` writes these
+points for the sign-off settings. The static drop limit of 3% is shared as 2%
+for the top and 1% inside each partition, with each macro taken at 2 mW.
+
+A 16 um pad covers one or two M9 straps of its rail. Between bumps the
+current spreads on M8 and M9 at 12.8 um pitch, and each partition draws from
+its M6 pins through a via stack at every M7 crossing, every 10.8 um along
+each M6 strap. These figures are a plan; the drop is measured by sign-off
+once the levels are routed.
+
+8. Clocking plan
+================
+
+``clk`` enters at the centre of the south edge. Each partition has its clock
+pin on its own south edge beside its command pins, so that every partition's
+clock pin lies within about 30 um of the die's centre line. Each partition
+builds its own tree to one target insertion delay, and the top's tree
+balances its own registers against the latency that the partitions' timing
+views give. ``reg_clk`` enters at the centre of the north edge and clocks
+only the register port front end, which stands in the north margin beside
+its pins.
+
+The figures of the placed levels rest on ideal clocks and on the typical
+timing view of the macros, derated by 10%, and are estimates until the trees
+are built.
+
+9. Checks
+=========
+
+``scripts/check_floorplan.py`` holds each placed level and its flow settings
+to this document: the start utilization within 2 points of its target, the
+outline ratio within 0.5%, channels of at most 12 um, strips of at least
+4 um, the row order and partition orientations, facing macro pairs on the
+row grid with their keep-outs, pin sides by interface, the top routing layer
+and the supply pin layer, every flop a scan flop, and every chain whole,
+within one clock and ending on no synchronizer's first stage.

@@ -1,0 +1,150 @@
+# ===========================================================================
+# flow.mk : layout targets of each level
+# ===========================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+BUILD       ?= $(PROJECT_DIR)/build
+FLOW_HOME   ?= /opt/orfs/flow
+
+include $(PROJECT_DIR)/tools/pnr.mk
+
+LAYOUT_LEVELS  := vlane vseq vector_unit
+LAYOUT_THREADS ?= 8
+LAYOUT_CPUS    ?=
+LAYOUT_PIN      = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
+
+# The platform's list of cells that repair may not use, with the flop that
+# has no scan twin. It must be given on make's command line, because the
+# platform sets it after the design's settings.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+NETLIST_vlane       ?= $(BUILD)/vlane/synth.v
+NETLIST_vseq        ?= $(BUILD)/vseq/synth.v
+NETLIST_vector_unit ?= $(BUILD)/vector_unit/synth.v
+SDC_vlane           ?= $(PROJECT_DIR)/constraints/vlane.sdc
+SDC_vseq            ?= $(PROJECT_DIR)/constraints/vseq.sdc
+SDC_vector_unit     ?= $(PROJECT_DIR)/constraints/vector_unit.sdc
+
+# ---------------------------------------------------------------------------
+# Outline: sizes from the synthesized netlists (run by hand, result committed)
+# ---------------------------------------------------------------------------
+
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+
+.PHONY: outline
+outline: $(NETLIST_vlane) $(NETLIST_vseq) $(NETLIST_vector_unit)
+	python3 $(FLOW_DIR)/floorplan.py --lane $(NETLIST_vlane) --sequencer $(NETLIST_vseq) \
+	  --top $(NETLIST_vector_unit) \
+	  --lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef --lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef --lef $(KIT_LEF)/fakeregfile_128x64.lef \
+	  --make-out $(FLOW_DIR)/outline.mk --tcl-out $(FLOW_DIR)/scripts/outline.tcl
+
+# ---------------------------------------------------------------------------
+# Stages of one level
+# ---------------------------------------------------------------------------
+
+# The netlist and constraints are copied into the stock flow's results as if
+# it had synthesized them. Parameters on instances of the hardened partitions
+# are dropped, because the layout tool's netlist reader refuses them. A new
+# copy removes the first database, so that the stock flow redoes every later
+# stage; make is told (-o) to take the copies as they are.
+define LAYOUT_LEVEL_RULES
+$(1)_WORK    = $(BUILD)/$(1)/layout
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_FLOW    = cd $$($(1)_WORK) && LAYOUT_SDC=$$(SDC_$(1)) BUILD=$(BUILD) $$(LAYOUT_PIN) \
+  $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SDC_FILE=$$(SDC_$(1)) \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+.PHONY: netlist-$(1) floorplan-$(1) place-$(1) abstract-$(1) report-$(1)
+netlist-$(1):
+	mkdir -p $$($(1)_RESULTS)
+	@if [ ! -f $$($(1)_RESULTS)/1_2_yosys.v ] || [ $$(NETLIST_$(1)) -nt $$($(1)_RESULTS)/1_2_yosys.v ] || \
+	    ! cmp -s $$(SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc; then \
+	  echo "new netlist or constraints for $(1)"; \
+	  sed -E 's/^( *[A-Za-z_][A-Za-z0-9_]*) #\(.*\) +([^ ]+) +\($$$$/\1 \2 (/' $$(NETLIST_$(1)) \
+	    > $$($(1)_RESULTS)/1_2_yosys.v; \
+	  cp $$(SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc; \
+	  rm -f $$($(1)_RESULTS)/1_synth.odb; \
+	fi
+
+LAYOUT_INPUTS_$(1) = $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/outline.mk \
+  $(wildcard $(FLOW_DIR)/scripts/*.tcl)
+
+floorplan-$(1): netlist-$(1)
+	+$$($(1)_FLOW) floorplan
+
+place-$(1): $$($(1)_RESULTS)/3_place.odb
+
+$$($(1)_RESULTS)/3_place.odb: $$(LAYOUT_INPUTS_$(1))
+	+$$(MAKE) -f $(FLOW_DIR)/flow.mk netlist-$(1)
+	+$$($(1)_FLOW) place
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_write_def LAYOUT_STAGE=3_place
+
+report-$(1): $$($(1)_RESULTS)/3_place.odb
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_report LAYOUT_STAGE=3_place
+	grep -h "^Total " $$($(1)_WORK)/logs/asap7/$(1)/base/3_report.log | tail -1 | \
+	  awk '{print "route_overflow", $$$$NF}' >> $(BUILD)/$(1)/reports/3_place_summary.txt
+	+$$($(1)_FLOW) $(PICTURE_FLOW_ARGS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=3_picture \
+	  LAYOUT_STAGE=3_place
+
+abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
+
+$(BUILD)/$(1)/views/$(1).lef: $$($(1)_RESULTS)/3_place.odb
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
+	  LAYOUT_STAGE=3_place LAYOUT_CORNER=fast
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
+	  LAYOUT_STAGE=3_place LAYOUT_CORNER=slow
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
+
+# The top takes the partitions as hardened blocks, from views written from
+# their placed databases.
+PARTITION_VIEWS = $(BUILD)/vlane/views/vlane.lef $(BUILD)/vseq/views/vseq.lef
+floorplan-vector_unit: $(PARTITION_VIEWS)
+$(vector_unit_RESULTS)/3_place.odb: $(PARTITION_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Checks of the placed levels
+# ---------------------------------------------------------------------------
+
+CHECK_KIT_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64,--lef $(KIT_LEF)/$(lef).lef)
+CHECK_VIEW_LEFS = --lef $(BUILD)/vlane/views/vlane.lef --lef $(BUILD)/vseq/views/vseq.lef
+CHECK_FLOORPLAN = python3 $(PROJECT_DIR)/scripts/check_floorplan.py $(CHECK_KIT_LEFS)
+
+.PHONY: $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) check-floorplan-case
+$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: report-%
+	$(CHECK_FLOORPLAN) $(CHECK_VIEW_LEFS) --def $(BUILD)/$*/3_place.def --config $(FLOW_DIR)/$*/config.mk
+
+# The check must refuse a faulty floorplan.
+check-floorplan-case:
+	@mkdir -p $(BUILD)/pnr
+	@if $(CHECK_FLOORPLAN) --def $(PROJECT_DIR)/tests/cases/floorplan_bad_lane.def \
+	    --config $(FLOW_DIR)/vlane/config.mk > $(BUILD)/pnr/floorplan_bad_lane.log; then \
+	  echo "floorplan check passed a faulty floorplan"; exit 1; \
+	fi
+	grep -q "^FAIL macro orientation" $(BUILD)/pnr/floorplan_bad_lane.log
+	grep -q "^FAIL pin side load" $(BUILD)/pnr/floorplan_bad_lane.log
+	grep -q "^FAIL scan swap" $(BUILD)/pnr/floorplan_bad_lane.log
+	@echo "floorplan check refused the faulty floorplan"
+
+# Constraints and taps of each placed level
+.PHONY: $(addprefix early-placed-,$(LAYOUT_LEVELS))
+$(addprefix early-placed-,$(LAYOUT_LEVELS)): early-placed-%: report-%
+	signoff run $(PROJECT_DIR)/signoff/$*.toml --early $(BUILD)/$*/3_place.def
+
+# Bump feed points on the top's grid, for the sign-off settings
+.PHONY: power-sources
+power-sources: $(vector_unit_RESULTS)/3_place.odb
+	+$(vector_unit_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	  LAYOUT_STAGE=3_place
+
+.PHONY: layout-place
+layout-place: report-vlane report-vseq report-vector_unit
+
+LAYOUT_CI += layout-place $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) check-floorplan-case \
+  $(addprefix early-placed-,$(LAYOUT_LEVELS))

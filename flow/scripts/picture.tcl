@@ -1,0 +1,18 @@
+# ===========================================================================
+# picture.tcl : small layout picture of a saved stage
+# ===========================================================================
+
+set stage $::env(LAYOUT_STAGE)
+set out $::env(BUILD)/$::env(DESIGN_NAME)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $out/$stage.def
+
+# About 800 pixels across the die
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+save_image -resolution [expr {$width / 800.0}] $out/$stage.png

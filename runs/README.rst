@@ -1,0 +1,41 @@
+.. ===========================================================================
+.. README.rst : table of layout runs
+.. ===========================================================================
+
+===========
+Layout Runs
+===========
+
+Every run below was made with the layout flow of ``flow/`` on the level's
+synthesized netlist at full size, at 851 ps with the slow and fast corners
+and 5% derates. Slack is the slow corner's setup and the worse corner's
+hold, at placement with ideal clocks and placement parasitics, so every
+figure is an estimate. Overflow is that of a trial global route on the
+placed design, in tracks over capacity. No run has been routed yet, so no
+DRC count exists. Area is the standard-cell area without macros or
+partitions. Runs that decided something have a record, named in the last
+column.
+
+=====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
+Run    Level        Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow   DRC    Area (um2)  Record
+=====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
+L1     lane         placed     -49.8     -3,271      +5.8       --         --     9,812       ``floorplan_first.rst``
+L2     lane         placed     -77.0     -3,728      +3.4       --         --     10,094      ``lane_place.rst``
+L3     lane         placed     -58.0     -1,798      +5.8       --         --     10,116      ``lane_place.rst``
+L4     lane         placed     -100.7    -4,287      +5.8       37,826     --     10,159      ``lane_place.rst``
+S1     sequencer    placed     +47.7     0           +7.6       --         --     2,447
+S2     sequencer    placed     +46.3     0           +3.6       5          --     2,445
+S3     sequencer    placed     +13.6     0           +3.6       6          --     2,688
+T1     top          placed     -719.2    -31,703     +8.1       --         --     1,768       ``top_place.rst``
+T2     top          placed     -558.7    -49,468     +10.9      --         --     1,818       ``top_place.rst``
+T3     top          placed     -1,415.3  -152,432    +8.2       --         --     1,493       ``top_place.rst``
+T4     top          placed     -526.3    -17,604     +8.2       --         --     1,606       ``top_place.rst``
+T5     top          placed     -382.1    -5,724      +8.2       0          --     1,517       ``top_place.rst``
+T6     top          placed     -534.5    -2,133      +8.2       0          --     1,562       ``top_place.rst``
+=====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
+
+The target is a WNS of -43 ps or better at every level at placement. Only
+the sequencer meets it. L4, S3 and T6 are the present state, on one outline
+(``flow/outline.mk``) and one set of netlists; S3 placed a sequencer netlist
+of 16,861 cells, for which the outline was widened by 10.8 um. The top's
+overflow counts only its own wires, over the partitions' views.
