@@ -60,4 +60,25 @@ signoff-%:
 # Continuous integration
 # ---------------------------------------------------------------------------
 
-ci: test early $(LAYOUT_CI)
+PLACED_SUMMARIES = $(foreach level,$(LEVELS),$(level)=build/$(level)/reports/3_place_summary.txt)
+
+.PHONY: model-test check-slack check-slack-case
+
+model-test:
+	python3 -m pytest -q model
+
+# Placed slack: a miss fails unless signoff/pending lists it
+check-slack: layout-place
+	python3 scripts/check_slack.py --pending signoff/pending $(PLACED_SUMMARIES)
+
+# The check must refuse an unlisted miss
+check-slack-case:
+	@mkdir -p build
+	@if python3 scripts/check_slack.py --pending /dev/null \
+	    vlane=tests/cases/place_summary_negative.txt > build/check_slack_case.log; then \
+	  echo "slack check passed an unlisted miss"; exit 1; \
+	fi
+	grep -q "^FAIL vlane setup" build/check_slack_case.log
+	@echo "slack check refused the unlisted miss"
+
+ci: model-test test early $(LAYOUT_CI) check-slack check-slack-case

@@ -24,8 +24,8 @@ switch -- $sdc_mode {
         set credit_in       340.0
         set reg_in          1600.0
         set reg_out         1600.0
-        set scan_in_delay   340.0
-        set scan_out_delay  340.0
+        set scan_in_delay   100.0
+        set scan_out_delay  100.0
     }
     shift {
         set clk_period      10000.0
@@ -115,11 +115,26 @@ set_input_delay  {*}$reg_edge -min 0        $reg_inputs
 set_output_delay {*}$reg_edge -max $reg_out $reg_outputs
 set_output_delay {*}$reg_edge -min 0        $reg_outputs
 
-# South edge, scan
-set_input_delay  {*}$core_edge -max $scan_in_delay  [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_edge -min 0               [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max $scan_out_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0               [get_ports {scan_out[*]}]
+# South edge, scan. The specification gives scan budgets for the shift mode
+# only; in the functional mode the scan pins are static, and 100 ps keeps
+# the paths to the scan inputs of the flops short without binding them.
+# Chain 39 holds the reg_clk flops, so its pins are timed against reg_clk.
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 39} {incr chain} {
+    lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set reg_scan_in   [get_ports {scan_in[39]}]
+set reg_scan_out  [get_ports {scan_out[39]}]
+set_input_delay  {*}$core_edge -max $scan_in_delay  $core_scan_in
+set_input_delay  {*}$core_edge -min 0               $core_scan_in
+set_output_delay {*}$core_edge -max $scan_out_delay $core_scan_out
+set_output_delay {*}$core_edge -min 0               $core_scan_out
+set_input_delay  {*}$reg_edge  -max $scan_in_delay  $reg_scan_in
+set_input_delay  {*}$reg_edge  -min 0               $reg_scan_in
+set_output_delay {*}$reg_edge  -max $scan_out_delay $reg_scan_out
+set_output_delay {*}$reg_edge  -min 0               $reg_scan_out
 
 # ---------------------------------------------------------------------------
 # Pin resets
