@@ -24,8 +24,8 @@ switch -- $sdc_mode {
         set credit_in       340.0
         set reg_in          1600.0
         set reg_out         1600.0
-        set scan_in_delay   100.0
-        set scan_out_delay  100.0
+        set scan_in_delay   340.0
+        set scan_out_delay  340.0
     }
     shift {
         set clk_period      10000.0
@@ -115,10 +115,8 @@ set_input_delay  {*}$reg_edge -min 0        $reg_inputs
 set_output_delay {*}$reg_edge -max $reg_out $reg_outputs
 set_output_delay {*}$reg_edge -min 0        $reg_outputs
 
-# South edge, scan. The specification gives scan budgets for the shift mode
-# only; in the functional mode the scan pins are static, and 100 ps keeps
-# the paths to the scan inputs of the flops short without binding them.
-# Chain 39 holds the reg_clk flops, so its pins are timed against reg_clk.
+# South edge, scan. Chain 39 holds the reg_clk flops, so its pins are timed
+# against reg_clk.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -135,6 +133,14 @@ set_input_delay  {*}$reg_edge  -max $scan_in_delay  $reg_scan_in
 set_input_delay  {*}$reg_edge  -min 0               $reg_scan_in
 set_output_delay {*}$reg_edge  -max $scan_out_delay $reg_scan_out
 set_output_delay {*}$reg_edge  -min 0               $reg_scan_out
+
+# In the functional mode scan_en is held low, so every flop takes D and no
+# scan input or scan output carries data: the chains' paths from and to the
+# scan pins are false there. The shift mode times them in full.
+if {$sdc_mode eq "func"} {
+    set_false_path -from [get_ports {scan_in[*]}]
+    set_false_path -to   [get_ports {scan_out[*]}]
+}
 
 # ---------------------------------------------------------------------------
 # Pin resets

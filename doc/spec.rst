@@ -325,8 +325,8 @@ Cycle  MAC                                   ALU                        Load    
 C0     bank read addresses                   bank read addresses        buffer head read      read address
 C1     macro read, bank mux, operand         same                       write merge           macro or bypass
        crossbar into the operand queue
-C2     partial products                      execute                    result (bypassable)   store register
-C3     compression                           write merge, result reg    delay
+C2     partial products                      execute                    result (bypassable)   east store register
+C3     compression                           write merge, result reg    delay                 lane pins
 C4     complex add and accumulate            delay (bypassable)         delay
 C5     write merge with vd, result reg       delay                      delay
 C6     macro write (bypassable)              macro write                macro write
@@ -368,8 +368,9 @@ result is not bypassed.
 ----------------------------------
 
 The load buffer holds 48 groups in order of arrival. A load command takes
-the oldest beat. The store register drives the lane's 128 bits of
-``st_data`` for one cycle.
+the oldest beat. A store's operand is taken into the operand register in
+C1 and into the store register at the lane's east edge in C2, which drives
+the lane's 128 bits of ``st_data`` in C3, for one cycle.
 
 7. Top
 ======
@@ -555,7 +556,7 @@ Port                            Bits   Dir    Meaning
 ``scan_in``, ``scan_out``       8      in/out scan chains
 ``lane_id``                     2      in     lane number, tied at the top
 ``ld_valid``, ``ld_data``       1+128  in     load slice from the top's west register
-``st_valid``, ``st_data``       1+128  out    store slice, from the store register (C2)
+``st_valid``, ``st_data``       1+128  out    store slice, from the east store register (C3)
 ``cmd_*``                       --     in     group commands (section 11.1)
 ``msum_valid``                  4      out    one per mask register ``v0`` to ``v3``
 ``msum_group``                  16     out    group, 4 bits per mask register
