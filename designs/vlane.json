@@ -63,6 +63,9 @@
       "tb/vu_tb_banks.sv",
       "tb/vu_tb_hazards.sv",
       "tb/vu_tb_memory.sv",
+      "tb/vu_tb_random.sv",
+      "tb/vu_tb_registers.sv",
+      "tb/vu_tb_resets.sv",
       "tb/vector_unit_tb.sv"
     ],
     "inc": [],
@@ -73,10 +76,12 @@
       "+test=banks",
       "+test=hazards",
       "+test=memory",
-      "+test=random",
-      "+test=reset_core",
-      "+test=reset_reg",
-      "+test=reset_both"
+      "+test=random +seed=1",
+      "+test=random +seed=2 +ops=700",
+      "+test=registers",
+      "+test=reset_core +seed=3",
+      "+test=reset_reg +seed=4",
+      "+test=reset_both +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

@@ -120,6 +120,7 @@ module vector_unit (
   logic [1:0]   cmd_alu_vm;
   logic [3:0]   cmd_alu_group;
   logic [4:0]   cmd_alu_vd;
+  logic [1:0]   cmd_alu_keep;
   logic [1:0]   cmd_alu_a_kind;
   logic [4:0]   cmd_alu_a_reg;
   logic [3:0]   cmd_alu_a_byp;
@@ -127,6 +128,7 @@ module vector_unit (
   logic [4:0]   cmd_alu_b_reg;
   logic [3:0]   cmd_alu_b_byp;
   logic         cmd_ld_valid;
+  logic [1:0]   cmd_ld_etype;
   logic         cmd_ld_masked;
   logic [1:0]   cmd_ld_vm;
   logic [3:0]   cmd_ld_group;
@@ -188,6 +190,7 @@ module vector_unit (
     .cmd_alu_vm     (cmd_alu_vm),
     .cmd_alu_group  (cmd_alu_group),
     .cmd_alu_vd     (cmd_alu_vd),
+    .cmd_alu_keep   (cmd_alu_keep),
     .cmd_alu_a_kind (cmd_alu_a_kind),
     .cmd_alu_a_reg  (cmd_alu_a_reg),
     .cmd_alu_a_byp  (cmd_alu_a_byp),
@@ -195,6 +198,7 @@ module vector_unit (
     .cmd_alu_b_reg  (cmd_alu_b_reg),
     .cmd_alu_b_byp  (cmd_alu_b_byp),
     .cmd_ld_valid   (cmd_ld_valid),
+    .cmd_ld_etype   (cmd_ld_etype),
     .cmd_ld_masked  (cmd_ld_masked),
     .cmd_ld_vm      (cmd_ld_vm),
     .cmd_ld_group   (cmd_ld_group),
@@ -243,6 +247,7 @@ module vector_unit (
   logic [1:0]   north_alu_vm;
   logic [3:0]   north_alu_group;
   logic [4:0]   north_alu_vd;
+  logic [1:0]   north_alu_keep;
   logic [1:0]   north_alu_a_kind;
   logic [4:0]   north_alu_a_reg;
   logic [3:0]   north_alu_a_byp;
@@ -250,6 +255,7 @@ module vector_unit (
   logic [4:0]   north_alu_b_reg;
   logic [3:0]   north_alu_b_byp;
   logic         north_ld_valid;
+  logic [1:0]   north_ld_etype;
   logic         north_ld_masked;
   logic [1:0]   north_ld_vm;
   logic [3:0]   north_ld_group;
@@ -285,6 +291,7 @@ module vector_unit (
   logic [1:0]   south_alu_vm;
   logic [3:0]   south_alu_group;
   logic [4:0]   south_alu_vd;
+  logic [1:0]   south_alu_keep;
   logic [1:0]   south_alu_a_kind;
   logic [4:0]   south_alu_a_reg;
   logic [3:0]   south_alu_a_byp;
@@ -292,6 +299,7 @@ module vector_unit (
   logic [4:0]   south_alu_b_reg;
   logic [3:0]   south_alu_b_byp;
   logic         south_ld_valid;
+  logic [1:0]   south_ld_etype;
   logic         south_ld_masked;
   logic [1:0]   south_ld_vm;
   logic [3:0]   south_ld_group;
@@ -330,6 +338,7 @@ module vector_unit (
     .cmd_alu_vm      (cmd_alu_vm),
     .cmd_alu_group   (cmd_alu_group),
     .cmd_alu_vd      (cmd_alu_vd),
+    .cmd_alu_keep    (cmd_alu_keep),
     .cmd_alu_a_kind  (cmd_alu_a_kind),
     .cmd_alu_a_reg   (cmd_alu_a_reg),
     .cmd_alu_a_byp   (cmd_alu_a_byp),
@@ -337,6 +346,7 @@ module vector_unit (
     .cmd_alu_b_reg   (cmd_alu_b_reg),
     .cmd_alu_b_byp   (cmd_alu_b_byp),
     .cmd_ld_valid    (cmd_ld_valid),
+    .cmd_ld_etype    (cmd_ld_etype),
     .cmd_ld_masked   (cmd_ld_masked),
     .cmd_ld_vm       (cmd_ld_vm),
     .cmd_ld_group    (cmd_ld_group),
@@ -371,6 +381,7 @@ module vector_unit (
     .lane_alu_vm     (north_alu_vm),
     .lane_alu_group  (north_alu_group),
     .lane_alu_vd     (north_alu_vd),
+    .lane_alu_keep   (north_alu_keep),
     .lane_alu_a_kind (north_alu_a_kind),
     .lane_alu_a_reg  (north_alu_a_reg),
     .lane_alu_a_byp  (north_alu_a_byp),
@@ -378,6 +389,7 @@ module vector_unit (
     .lane_alu_b_reg  (north_alu_b_reg),
     .lane_alu_b_byp  (north_alu_b_byp),
     .lane_ld_valid   (north_ld_valid),
+    .lane_ld_etype   (north_ld_etype),
     .lane_ld_masked  (north_ld_masked),
     .lane_ld_vm      (north_ld_vm),
     .lane_ld_group   (north_ld_group),
@@ -417,6 +429,7 @@ module vector_unit (
     .cmd_alu_vm      (cmd_alu_vm),
     .cmd_alu_group   (cmd_alu_group),
     .cmd_alu_vd      (cmd_alu_vd),
+    .cmd_alu_keep    (cmd_alu_keep),
     .cmd_alu_a_kind  (cmd_alu_a_kind),
     .cmd_alu_a_reg   (cmd_alu_a_reg),
     .cmd_alu_a_byp   (cmd_alu_a_byp),
@@ -424,6 +437,7 @@ module vector_unit (
     .cmd_alu_b_reg   (cmd_alu_b_reg),
     .cmd_alu_b_byp   (cmd_alu_b_byp),
     .cmd_ld_valid    (cmd_ld_valid),
+    .cmd_ld_etype    (cmd_ld_etype),
     .cmd_ld_masked   (cmd_ld_masked),
     .cmd_ld_vm       (cmd_ld_vm),
     .cmd_ld_group    (cmd_ld_group),
@@ -458,6 +472,7 @@ module vector_unit (
     .lane_alu_vm     (south_alu_vm),
     .lane_alu_group  (south_alu_group),
     .lane_alu_vd     (south_alu_vd),
+    .lane_alu_keep   (south_alu_keep),
     .lane_alu_a_kind (south_alu_a_kind),
     .lane_alu_a_reg  (south_alu_a_reg),
     .lane_alu_a_byp  (south_alu_a_byp),
@@ -465,6 +480,7 @@ module vector_unit (
     .lane_alu_b_reg  (south_alu_b_reg),
     .lane_alu_b_byp  (south_alu_b_byp),
     .lane_ld_valid   (south_ld_valid),
+    .lane_ld_etype   (south_ld_etype),
     .lane_ld_masked  (south_ld_masked),
     .lane_ld_vm      (south_ld_vm),
     .lane_ld_group   (south_ld_group),
@@ -524,6 +540,7 @@ module vector_unit (
     .cmd_alu_vm     (north_alu_vm),
     .cmd_alu_group  (north_alu_group),
     .cmd_alu_vd     (north_alu_vd),
+    .cmd_alu_keep   (north_alu_keep),
     .cmd_alu_a_kind (north_alu_a_kind),
     .cmd_alu_a_reg  (north_alu_a_reg),
     .cmd_alu_a_byp  (north_alu_a_byp),
@@ -531,6 +548,7 @@ module vector_unit (
     .cmd_alu_b_reg  (north_alu_b_reg),
     .cmd_alu_b_byp  (north_alu_b_byp),
     .cmd_ld_valid   (north_ld_valid),
+    .cmd_ld_etype   (north_ld_etype),
     .cmd_ld_masked  (north_ld_masked),
     .cmd_ld_vm      (north_ld_vm),
     .cmd_ld_group   (north_ld_group),
@@ -586,6 +604,7 @@ module vector_unit (
     .cmd_alu_vm     (north_alu_vm),
     .cmd_alu_group  (north_alu_group),
     .cmd_alu_vd     (north_alu_vd),
+    .cmd_alu_keep   (north_alu_keep),
     .cmd_alu_a_kind (north_alu_a_kind),
     .cmd_alu_a_reg  (north_alu_a_reg),
     .cmd_alu_a_byp  (north_alu_a_byp),
@@ -593,6 +612,7 @@ module vector_unit (
     .cmd_alu_b_reg  (north_alu_b_reg),
     .cmd_alu_b_byp  (north_alu_b_byp),
     .cmd_ld_valid   (north_ld_valid),
+    .cmd_ld_etype   (north_ld_etype),
     .cmd_ld_masked  (north_ld_masked),
     .cmd_ld_vm      (north_ld_vm),
     .cmd_ld_group   (north_ld_group),
@@ -648,6 +668,7 @@ module vector_unit (
     .cmd_alu_vm     (south_alu_vm),
     .cmd_alu_group  (south_alu_group),
     .cmd_alu_vd     (south_alu_vd),
+    .cmd_alu_keep   (south_alu_keep),
     .cmd_alu_a_kind (south_alu_a_kind),
     .cmd_alu_a_reg  (south_alu_a_reg),
     .cmd_alu_a_byp  (south_alu_a_byp),
@@ -655,6 +676,7 @@ module vector_unit (
     .cmd_alu_b_reg  (south_alu_b_reg),
     .cmd_alu_b_byp  (south_alu_b_byp),
     .cmd_ld_valid   (south_ld_valid),
+    .cmd_ld_etype   (south_ld_etype),
     .cmd_ld_masked  (south_ld_masked),
     .cmd_ld_vm      (south_ld_vm),
     .cmd_ld_group   (south_ld_group),
@@ -710,6 +732,7 @@ module vector_unit (
     .cmd_alu_vm     (south_alu_vm),
     .cmd_alu_group  (south_alu_group),
     .cmd_alu_vd     (south_alu_vd),
+    .cmd_alu_keep   (south_alu_keep),
     .cmd_alu_a_kind (south_alu_a_kind),
     .cmd_alu_a_reg  (south_alu_a_reg),
     .cmd_alu_a_byp  (south_alu_a_byp),
@@ -717,6 +740,7 @@ module vector_unit (
     .cmd_alu_b_reg  (south_alu_b_reg),
     .cmd_alu_b_byp  (south_alu_b_byp),
     .cmd_ld_valid   (south_ld_valid),
+    .cmd_ld_etype   (south_ld_etype),
     .cmd_ld_masked  (south_ld_masked),
     .cmd_ld_vm      (south_ld_vm),
     .cmd_ld_group   (south_ld_group),

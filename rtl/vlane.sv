@@ -45,6 +45,7 @@ module vlane
   input  logic [1:0]   cmd_alu_vm,
   input  logic [3:0]   cmd_alu_group,
   input  logic [4:0]   cmd_alu_vd,
+  input  logic [1:0]   cmd_alu_keep,
   input  logic [1:0]   cmd_alu_a_kind,
   input  logic [4:0]   cmd_alu_a_reg,
   input  logic [3:0]   cmd_alu_a_byp,
@@ -53,6 +54,7 @@ module vlane
   input  logic [3:0]   cmd_alu_b_byp,
 
   input  logic         cmd_ld_valid,
+  input  logic [1:0]   cmd_ld_etype,
   input  logic         cmd_ld_masked,
   input  logic [1:0]   cmd_ld_vm,
   input  logic [3:0]   cmd_ld_group,
@@ -105,8 +107,10 @@ module vlane
   logic [1:0] alu_mask_register;
   logic [3:0] alu_group;
   logic [4:0] alu_destination;
+  logic [1:0] alu_keep;
 
   logic       load_valid;
+  logic [1:0] load_etype;
   logic       load_masked;
   logic [1:0] load_mask_register;
   logic [3:0] load_group;
@@ -152,7 +156,9 @@ module vlane
     alu_mask_register  <= cmd_alu_vm;
     alu_group          <= cmd_alu_group;
     alu_destination    <= cmd_alu_vd;
+    alu_keep           <= cmd_alu_keep;
 
+    load_etype         <= cmd_ld_etype;
     load_masked        <= cmd_ld_masked;
     load_mask_register <= cmd_ld_vm;
     load_group         <= cmd_ld_group;
@@ -273,9 +279,6 @@ module vlane
   logic [2:0][1:0] lookup_etype;
   logic [2:0][7:0] lookup_slots;
 
-  // The load command carries no element type, so loads apply the mask per 16-bit slot
-  assign lookup_etype[2] = ET_R16;
-
   vlane_shadow #(
     .PORTS (3)
   ) u_shadow (
@@ -347,6 +350,7 @@ module vlane
     .mask_register   (alu_mask_register),
     .group           (alu_group),
     .destination     (alu_destination),
+    .keep            (alu_keep),
     .lookup_masked   (lookup_masked[1]),
     .lookup_register (lookup_register[1]),
     .lookup_group    (lookup_group[1]),
@@ -388,6 +392,7 @@ module vlane
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .start           (load_valid),
+    .etype           (load_etype),
     .masked          (load_masked),
     .mask_register   (load_mask_register),
     .group           (load_group),
@@ -395,6 +400,7 @@ module vlane
     .lookup_masked   (lookup_masked[2]),
     .lookup_register (lookup_register[2]),
     .lookup_group    (lookup_group[2]),
+    .lookup_etype    (lookup_etype[2]),
     .lookup_slots    (lookup_slots[2]),
     .head_data       (head_data),
     .stage_data      (load_stage_data),

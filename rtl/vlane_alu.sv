@@ -18,6 +18,7 @@ module vlane_alu
   input  logic [1:0]            mask_register,
   input  logic [3:0]            group,
   input  logic [4:0]            destination,
+  input  logic [1:0]            keep,
 
   // Mask lookup in C1
   output logic                  lookup_masked,
@@ -55,6 +56,7 @@ module vlane_alu
   logic       valid_c1;
   logic [3:0] function_c1;
   logic [4:0] destination_c1;
+  logic [1:0] keep_c1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -67,6 +69,7 @@ module vlane_alu
   always_ff @(posedge clk) begin
     function_c1     <= function_code;
     destination_c1  <= destination;
+    keep_c1         <= keep;
     lookup_masked   <= masked;
     lookup_register <= mask_register;
     lookup_group    <= group;
@@ -78,6 +81,7 @@ module vlane_alu
   logic [1:0] etype_c2;
   logic [3:0] group_c2;
   logic [4:0] destination_c2;
+  logic [1:0] keep_c2;
   logic [7:0] slots_c2;
 
   always_ff @(posedge clk) begin
@@ -93,6 +97,7 @@ module vlane_alu
     etype_c2       <= lookup_etype;
     group_c2       <= lookup_group;
     destination_c2 <= destination_c1;
+    keep_c2        <= keep_c1;
     slots_c2       <= lookup_slots;
   end
 
@@ -231,6 +236,29 @@ module vlane_alu
   end
 
   // -------------------------------------------------------------------------
+  // Kept operand, C2
+  // -------------------------------------------------------------------------
+
+  // A masked op whose destination is one of its sources fills its inactive
+  // elements from that source in C3, so that its result is whole.
+  logic         fill_c3;
+  logic [127:0] kept;
+
+  always_ff @(posedge clk) begin
+    fill_c3 <= keep_c2 != 2'd0;
+  end
+
+  vlane_gated_register #(
+    .WIDTH (128)
+  ) u_kept (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (valid_c2 && (keep_c2 != 2'd0)),
+    .d       (keep_c2[1] ? operand_b : operand_a),
+    .q       (kept)
+  );
+
+  // -------------------------------------------------------------------------
   // Stages C3 to C7
   // -------------------------------------------------------------------------
 
@@ -243,6 +271,7 @@ module vlane_alu
   logic [4:0][127:0] data;
   logic [4:0][127:0] data_input;
   logic [4:0]        data_enable;
+  logic [127:0]      merged;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -256,12 +285,19 @@ module vlane_alu
     stage_reduce      <= {stage_reduce[1:0], function_c2 == OP_RSUM};
     stage_group       <= {stage_group[2:0], group_c2};
     stage_destination <= {stage_destination[2:0], destination_c2};
-    stage_mask        <= {stage_mask[2:0], slots_write};
+    stage_mask        <= {stage_mask[2:1], fill_c3 ? 8'hff : stage_mask[0], slots_write};
+  end
+
+  // Write merge, C3
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      merged[16*slot +: 16] = stage_mask[0][slot] ? data[0][16*slot +: 16] : kept[16*slot +: 16];
+    end
   end
 
   // The reduction total arrives in C5 and goes into element 0
   assign data_input[0] = result;
-  assign data_input[1] = data[0];
+  assign data_input[1] = fill_c3 ? merged : data[0];
   assign data_input[2] = data[1];
   assign data_input[3] = stage_reduce[2] ? {data[2][127:32], red_sum} : data[2];
   assign data_input[4] = data[3];

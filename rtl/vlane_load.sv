@@ -9,6 +9,7 @@ module vlane_load (
 
   // Load command in C0
   input  logic                  start,
+  input  logic [1:0]            etype,
   input  logic                  masked,
   input  logic [1:0]            mask_register,
   input  logic [3:0]            group,
@@ -18,6 +19,7 @@ module vlane_load (
   output logic                  lookup_masked,
   output logic [1:0]            lookup_register,
   output logic [3:0]            lookup_group,
+  output logic [1:0]            lookup_etype,
   input  logic [7:0]            lookup_slots,
   input  logic [127:0]          head_data,
 
@@ -53,6 +55,7 @@ module vlane_load (
     lookup_masked   <= masked;
     lookup_register <= mask_register;
     lookup_group    <= group;
+    lookup_etype    <= etype;
     group_c1        <= group;
     destination_c1  <= destination;
   end

@@ -80,15 +80,18 @@ module vlane_shadow
   // Element write slots of an op
   // -------------------------------------------------------------------------
 
-  // A 32-bit element takes the bit of its lower slot for both of its slots
+  // A 32-bit element takes the bit of its lower slot for both of its slots.
+  // A load of element type 3 masks as r16.
   logic [PORTS-1:0][7:0] row;
+  logic [PORTS-1:0]      wide;
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      row[p] = shadow[lookup_register[p]][lookup_group[p]];
+      row[p]  = shadow[lookup_register[p]][lookup_group[p]];
+      wide[p] = (lookup_etype[p] == ET_C16) || (lookup_etype[p] == ET_R32);
       if (!lookup_masked[p]) begin
         lookup_slots[p] = 8'hff;
-      end else if (lookup_etype[p] == ET_R16) begin
+      end else if (!wide[p]) begin
         lookup_slots[p] = row[p];
       end else begin
         for (int element = 0; element < 4; element++) begin

@@ -65,6 +65,7 @@ module vseq_compute_walker
   output logic [1:0]                       cmd_vm,
   output logic [3:0]                       cmd_group,
   output logic [4:0]                       cmd_vd,
+  output logic [1:0]                       cmd_keep,
   output logic [1:0]                       cmd_a_kind,
   output logic [4:0]                       cmd_a_reg,
   output logic [3:0]                       cmd_a_byp,
@@ -367,7 +368,9 @@ module vseq_compute_walker
   assign write_vd        = current.vd;
   assign write_group     = group;
   assign write_reduction = !IS_MAC && (current.opcode == OP_RSUM);
-  assign write_partial   = !IS_MAC && (current.masked || write_reduction);
+
+  // A masked op that fills its inactive elements from a source writes whole
+  assign write_partial   = !IS_MAC && ((current.masked && (current.keep == KEEP_NONE)) || write_reduction);
 
   // The MAC pipeline is the longest and its results are whole, so a MAC
   // write always lands after every older write to its group.
@@ -466,6 +469,7 @@ module vseq_compute_walker
       cmd_vm     <= 2'd0;
       cmd_group  <= 4'd0;
       cmd_vd     <= 5'd0;
+      cmd_keep   <= KEEP_NONE;
       cmd_a_kind <= SRC_HOLD;
       cmd_a_reg  <= 5'd0;
       cmd_a_byp  <= 4'd0;
@@ -484,6 +488,7 @@ module vseq_compute_walker
       cmd_vm     <= current.vm;
       cmd_group  <= group;
       cmd_vd     <= current.vd;
+      cmd_keep   <= current.keep;
       cmd_a_kind <= take_a ? kind_a : SRC_HOLD;
       cmd_a_reg  <= current.vs1;
       cmd_a_byp  <= source_a;

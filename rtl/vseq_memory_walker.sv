@@ -49,6 +49,7 @@ module vseq_memory_walker
 
   // Command
   output logic                             cmd_valid,
+  output logic [1:0]                       cmd_etype,
   output logic                             cmd_masked,
   output logic [1:0]                       cmd_vm,
   output logic [3:0]                       cmd_group,
@@ -257,6 +258,7 @@ module vseq_memory_walker
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      cmd_etype  <= 2'd0;
       cmd_masked <= 1'b0;
       cmd_vm     <= 2'd0;
       cmd_group  <= 4'd0;
@@ -265,6 +267,7 @@ module vseq_memory_walker
       cmd_reg    <= 5'd0;
       cmd_byp    <= 4'd0;
     end else if (request) begin
+      cmd_etype  <= current.etype;
       cmd_masked <= current.masked;
       cmd_vm     <= current.vm;
       cmd_group  <= group;

@@ -1,5 +1,5 @@
 // ===========================================================================
-// vseq_pkg.sv : sequencer op record and helper functions
+// vseq_pkg.sv : sequencer op record and decode functions
 // ===========================================================================
 
 package vseq_pkg;
@@ -17,6 +17,11 @@ package vseq_pkg;
   // Completion pipeline depth of the ALU and load writers
   localparam int SHORT_STAGES = 6;
 
+  // Source of the inactive elements of a masked ALU result
+  localparam logic [1:0] KEEP_NONE = 2'd0;
+  localparam logic [1:0] KEEP_VS1  = 2'd1;
+  localparam logic [1:0] KEEP_VS2  = 2'd2;
+
   // =========================================================================
   // Decoded op
   // =========================================================================
@@ -31,6 +36,7 @@ package vseq_pkg;
     logic [4:0]  vs2;
     logic        masked;
     logic [1:0]  vm;
+    logic [1:0]  keep;
     logic [15:0] groups;
     logic        writes;
     logic        reads_vd;
@@ -59,6 +65,7 @@ package vseq_pkg;
     logic       is_load;
     logic       is_store;
     logic       known;
+    logic       may_keep;
     op_t        op;
     opcode       = data[F_OPCODE_LO +: 4];
     etype        = data[F_ETYPE_LO +: 2];
@@ -77,6 +84,8 @@ package vseq_pkg;
     op.retire    = !known || ((is_load || is_store) && (op.groups == 16'h0000));
     op.side      = is_mac ? 2'(SIDE_MAC) : is_alu ? 2'(SIDE_ALU) : is_load ? 2'(SIDE_LOAD) : 2'(SIDE_STORE);
     op.masked    = !op.retire && data[F_MASKED] && !is_store;
+    may_keep     = op.masked && is_alu && (opcode != OP_RSUM);
+    op.keep      = !may_keep ? KEEP_NONE : (op.vd == op.vs2) ? KEEP_VS2 : (op.vd == op.vs1) ? KEEP_VS1 : KEEP_NONE;
     op.writes    = !op.retire && (is_mac || is_alu || is_load);
     op.reads_vd  = !op.retire && ((opcode == OP_MAC) || ((opcode == OP_MUL) && data[F_MASKED]));
     op.reads_vs1 = !op.retire && (is_mac || is_alu || is_store);

@@ -34,6 +34,7 @@ module vu_broadcast (
   input  logic [1:0] cmd_alu_vm,
   input  logic [3:0] cmd_alu_group,
   input  logic [4:0] cmd_alu_vd,
+  input  logic [1:0] cmd_alu_keep,
   input  logic [1:0] cmd_alu_a_kind,
   input  logic [4:0] cmd_alu_a_reg,
   input  logic [3:0] cmd_alu_a_byp,
@@ -43,6 +44,7 @@ module vu_broadcast (
 
   // Load and store sides from the sequencer
   input  logic       cmd_ld_valid,
+  input  logic [1:0] cmd_ld_etype,
   input  logic       cmd_ld_masked,
   input  logic [1:0] cmd_ld_vm,
   input  logic [3:0] cmd_ld_group,
@@ -81,6 +83,7 @@ module vu_broadcast (
   output logic [1:0] lane_alu_vm,
   output logic [3:0] lane_alu_group,
   output logic [4:0] lane_alu_vd,
+  output logic [1:0] lane_alu_keep,
   output logic [1:0] lane_alu_a_kind,
   output logic [4:0] lane_alu_a_reg,
   output logic [3:0] lane_alu_a_byp,
@@ -90,6 +93,7 @@ module vu_broadcast (
 
   // Load and store sides to the lanes
   output logic       lane_ld_valid,
+  output logic [1:0] lane_ld_etype,
   output logic       lane_ld_masked,
   output logic [1:0] lane_ld_vm,
   output logic [3:0] lane_ld_group,
@@ -148,6 +152,7 @@ module vu_broadcast (
     lane_alu_vm     <= cmd_alu_vm;
     lane_alu_group  <= cmd_alu_group;
     lane_alu_vd     <= cmd_alu_vd;
+    lane_alu_keep   <= cmd_alu_keep;
     lane_alu_a_kind <= cmd_alu_a_kind;
     lane_alu_a_reg  <= cmd_alu_a_reg;
     lane_alu_a_byp  <= cmd_alu_a_byp;
@@ -155,6 +160,7 @@ module vu_broadcast (
     lane_alu_b_reg  <= cmd_alu_b_reg;
     lane_alu_b_byp  <= cmd_alu_b_byp;
 
+    lane_ld_etype   <= cmd_ld_etype;
     lane_ld_masked  <= cmd_ld_masked;
     lane_ld_vm      <= cmd_ld_vm;
     lane_ld_group   <= cmd_ld_group;

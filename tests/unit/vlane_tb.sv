@@ -64,12 +64,14 @@ module vlane_tb;
     logic [1:0] vm;
     logic [3:0] group;
     logic [4:0] vd;
+    logic [1:0] keep;
     operand_t   a;
     operand_t   b;
   } alu_t;
 
   typedef struct packed {
     logic       valid;
+    logic [1:0] etype;
     logic       masked;
     logic [1:0] vm;
     logic [3:0] group;
@@ -125,6 +127,7 @@ module vlane_tb;
     .cmd_alu_vm     (alu_command.vm),
     .cmd_alu_group  (alu_command.group),
     .cmd_alu_vd     (alu_command.vd),
+    .cmd_alu_keep   (alu_command.keep),
     .cmd_alu_a_kind (alu_command.a.kind),
     .cmd_alu_a_reg  (alu_command.a.register),
     .cmd_alu_a_byp  (alu_command.a.source),
@@ -132,6 +135,7 @@ module vlane_tb;
     .cmd_alu_b_reg  (alu_command.b.register),
     .cmd_alu_b_byp  (alu_command.b.source),
     .cmd_ld_valid   (load_command.valid),
+    .cmd_ld_etype   (load_command.etype),
     .cmd_ld_masked  (load_command.masked),
     .cmd_ld_vm      (load_command.vm),
     .cmd_ld_group   (load_command.group),
@@ -234,7 +238,7 @@ module vlane_tb;
     for (int s = 0; s < 8; s++) begin
       slots[s] = model[vm][group][16*s];
     end
-    if (etype != ET_R16) begin
+    if (etype == ET_C16 || etype == ET_R32) begin
       for (int e = 0; e < 4; e++) begin
         slots[2*e + 1] = slots[2*e];
       end
@@ -499,7 +503,8 @@ module vlane_tb;
     end
   endfunction
 
-  function automatic void load(int at, int vd, int group, logic masked = 0, logic [1:0] vm = 0);
+  function automatic void load(int at, int vd, int group, logic masked = 0, logic [1:0] vm = 0,
+                                logic [1:0] etype = ET_R16);
     logic [7:0]   slots;
     logic [127:0] data;
     if (load_at[at].valid) begin
@@ -511,8 +516,8 @@ module vlane_tb;
     void'(beat_cycle.pop_front());
     data = beat_value.pop_front();
     check_mask(masked, vm, group, at);
-    slots      = mask_slots(masked, vm, group, ET_R16);
-    load_at[at] = '{valid: 1'b1, masked: masked, vm: vm, group: 4'(group), vd: 5'(vd)};
+    slots       = mask_slots(masked, vm, group, etype);
+    load_at[at] = '{valid: 1'b1, etype: etype, masked: masked, vm: vm, group: 4'(group), vd: 5'(vd)};
     record_write(at + 6, at, PRODUCER_LOAD, vd, group, data, slots);
   endfunction
 
@@ -568,7 +573,7 @@ module vlane_tb;
   endfunction
 
   function automatic int alu(int at, logic [3:0] func, logic [1:0] etype, int vd, int group, int ra, int rb,
-                             logic masked = 0, logic [1:0] vm = 0);
+                             logic masked = 0, logic [1:0] vm = 0, logic [1:0] keep = 0);
     int           registers [];
     int           step_of [];
     int           steps;
@@ -594,7 +599,7 @@ module vlane_tb;
         end
       end
       alu_at[at + k] = '{valid: 1'b1, exec: k == steps - 1, func: func, etype: etype, masked: masked, vm: vm,
-                         group: 4'(group), vd: 5'(vd), a: x[0], b: x[1]};
+                         group: 4'(group), vd: 5'(vd), keep: keep, a: x[0], b: x[1]};
     end
     check_mask(masked, vm, group, exec_at);
     slots = mask_slots(masked, vm, group, etype);
@@ -613,6 +618,10 @@ module vlane_tb;
       record_write(exec_at + 6, exec_at, PRODUCER_REDUCTION, vd, group, {96'd0, total}, slots);
     end else begin
       value = alu_compute(func, etype, model[ra][group], model[rb][group]);
+      if (keep != 2'd0) begin
+        value = merge_slots(keep[1] ? model[rb][group] : model[ra][group], value, slots);
+        slots = 8'hff;
+      end
       record_write(exec_at + 6, exec_at, PRODUCER_ALU, vd, group, value, slots);
     end
     return exec_at;
@@ -629,6 +638,15 @@ module vlane_tb;
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
 
+  function automatic logic [127:0] mask_data(logic [7:0] slots);
+    logic [127:0] data;
+    data = random_data();
+    for (int s = 0; s < 8; s++) begin
+      data[16*s] = slots[s];
+    end
+    return data;
+  endfunction
+
   // =========================================================================
   // Tests
   // =========================================================================
@@ -641,6 +659,8 @@ module vlane_tb;
     int gap;
     int e;
     int n;
+    int ra;
+    int rb;
     gap = EXTRA + 1;
     t   = START;
 
@@ -882,6 +902,84 @@ module vlane_tb;
     t += LOAD_BUFFER;
     store(t, 24, 11);
     t += 10;
+
+    // Masked loads at every element type. The lower and upper slot bits of
+    // the mask differ in two elements, so a 32-bit type and r16 disagree.
+    beat(t, mask_data(8'b0011_1001));
+    load(t + 2, 1, 0);
+    t += 10;
+    for (int k = 0; k < 4; k++) begin
+      beat(t + k, random_data());
+      load(t + k + 2, 20 + k, 0, 1, 1, 2'(k));
+    end
+    t += 12;
+    for (int k = 0; k < 4; k++) begin
+      store(t + k, 20 + k, 0);
+    end
+    t += 10;
+
+    // Masked ALU ops that fill their inactive elements from vs1 or vs2
+    n = 0;
+    for (int f = 0; f < 7; f++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int keep = 1; keep <= 2; keep++) begin
+          ra = 4*(n % 5) + 5;
+          rb = 4*((n + 2) % 6) + 6;
+          void'(alu(t, FUNCTIONS[f], ETYPES[k], keep == 1 ? ra : rb, n % 8, ra, rb, 1'b1, 2'(n % 4), 2'(keep)));
+          n++;
+          t++;
+        end
+      end
+    end
+    t += 8;
+    for (int r = 5; r < 32; r += 4) begin
+      for (int g = 0; g < 8; g++) begin
+        store(t, r, g);
+        store(t + 1, r + 1, g);
+        t += 2;
+      end
+    end
+    t += 10;
+
+    // Whole results of those ops from every ALU bypass stage, without a macro read
+    void'(alu(t, OP_SUB, ET_C16, 14, 6, 13, 14, 1, 2, 2'd2));
+    for (int d = 3; d <= 7; d++) begin
+      store(t + d, 14, 6);
+    end
+    t += 10;
+    void'(alu(t, OP_ADD, ET_R32, 13, 6, 13, 14, 1, 3, 2'd1));
+    e = mac(t + 3, 1'b1, ET_R32, 27, 6, 13, 21);
+    e = alu(t + 4, OP_XOR, ET_R16, 18, 6, 13, 14);
+    store(t + 5, 13, 6);
+    t = e + 10 + EXTRA;
+    store(t, 27, 6);
+    store(t + 1, 18, 6);
+    t += 10;
+
+    // Chained MAC, masked add into its other source, and store, one group a
+    // cycle: the store takes the add's whole result from the bypass, and no
+    // bank is read twice in a cycle.
+    n = 0;
+    for (int g = 8; g < 16; g++) begin
+      for (int r = 0; r < 9; r++) begin
+        if (r == 0 || r >= 5) begin
+          beat(t + n, random_data());
+          load(t + n + 2, r, g);
+          n++;
+        end
+      end
+    end
+    t += n + 10;
+    for (int g = 0; g < 16; g++) begin
+      e = mac(t + g*gap, 1'b1, ET_C16, 8, g, 5, 6, 1, 0);
+      e = alu(e + 5 + EXTRA, OP_ADD, ET_C16, 7, g, 8, 7, 1, 0, 2'd2);
+      store(e + 3, 7, g);
+    end
+    t = e + 10;
+    for (int g = 0; g < 16; g++) begin
+      store(t + g, 8, g);
+    end
+    t += 26;
 
     if (t + 20 > CYCLES) begin
       schedule_error("schedule longer than the run");

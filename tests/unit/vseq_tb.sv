@@ -58,6 +58,7 @@ module vseq_tb #(
   logic [1:0]  cmd_alu_vm;
   logic [3:0]  cmd_alu_group;
   logic [4:0]  cmd_alu_vd;
+  logic [1:0]  cmd_alu_keep;
   logic [1:0]  cmd_alu_a_kind;
   logic [4:0]  cmd_alu_a_reg;
   logic [3:0]  cmd_alu_a_byp;
@@ -65,6 +66,7 @@ module vseq_tb #(
   logic [4:0]  cmd_alu_b_reg;
   logic [3:0]  cmd_alu_b_byp;
   logic        cmd_ld_valid;
+  logic [1:0]  cmd_ld_etype;
   logic        cmd_ld_masked;
   logic [1:0]  cmd_ld_vm;
   logic [3:0]  cmd_ld_group;
@@ -125,6 +127,7 @@ module vseq_tb #(
     .cmd_alu_vm     (cmd_alu_vm),
     .cmd_alu_group  (cmd_alu_group),
     .cmd_alu_vd     (cmd_alu_vd),
+    .cmd_alu_keep   (cmd_alu_keep),
     .cmd_alu_a_kind (cmd_alu_a_kind),
     .cmd_alu_a_reg  (cmd_alu_a_reg),
     .cmd_alu_a_byp  (cmd_alu_a_byp),
@@ -132,6 +135,7 @@ module vseq_tb #(
     .cmd_alu_b_reg  (cmd_alu_b_reg),
     .cmd_alu_b_byp  (cmd_alu_b_byp),
     .cmd_ld_valid   (cmd_ld_valid),
+    .cmd_ld_etype   (cmd_ld_etype),
     .cmd_ld_masked  (cmd_ld_masked),
     .cmd_ld_vm      (cmd_ld_vm),
     .cmd_ld_group   (cmd_ld_group),
@@ -287,6 +291,18 @@ module vseq_tb #(
     return active_bits(etype, masked, mask) != '0;
   endfunction
 
+  // Source of the inactive elements of a masked ALU result
+  function automatic int expected_keep(bit masked, int opcode, int vd, int vs1, int vs2);
+    if (!masked || (opcode == OP_RSUM)) begin
+      return 0;
+    end else if (vd == vs2) begin
+      return 2;
+    end else if (vd == vs1) begin
+      return 1;
+    end
+    return 0;
+  endfunction
+
   // =========================================================================
   // Test state
   // =========================================================================
@@ -337,6 +353,7 @@ module vseq_tb #(
   int  beat_delay;
   bit  fast_beats;
   bit  mask_beats;
+  bit  mask_sparse;
 
   // Measurements
   int  first_accept_edge;
@@ -381,6 +398,7 @@ module vseq_tb #(
   int           cmd_vm      [4][RING];
   int           cmd_group   [4][RING];
   int           cmd_vd      [4][RING];
+  int           cmd_keep    [4][RING];
   int           cmd_kind    [4][RING][3];
   int           cmd_reg     [4][RING][3];
   int           cmd_byp     [4][RING][3];
@@ -637,6 +655,11 @@ module vseq_tb #(
         end else begin
           result[cls][slot]      = alu_value(cmd_op[cls][slot], cmd_etype[cls][slot], exec_operand[cls][slot][0], exec_operand[cls][slot][1]);
           result_bits[cls][slot] = bits;
+          if (cmd_keep[cls][slot] != 0) begin
+            value                  = exec_operand[cls][slot][(cmd_keep[cls][slot] == 2) ? 1 : 0];
+            result[cls][slot]      = (result[cls][slot] & bits) | (value & ~bits);
+            result_bits[cls][slot] = '1;
+          end
         end
         if (cmd_vd[cls][slot] < 4) begin
           mask_result_edge[cmd_vd[cls][slot]][cmd_group[cls][slot]] = now + 1;
@@ -743,6 +766,9 @@ module vseq_tb #(
       if ((cmd_alu_func < 3) || (cmd_alu_func > 10)) begin
         fail("ALU command with a non-ALU opcode");
       end
+      if (cmd_alu_keep != expected_keep(cmd_alu_masked, int'(cmd_alu_func), int'(cmd_alu_vd), int'(cmd_alu_a_reg), int'(cmd_alu_b_reg))) begin
+        fail($sformatf("ALU command v%0d = v%0d, v%0d with keep %0d", cmd_alu_vd, cmd_alu_a_reg, cmd_alu_b_reg, cmd_alu_keep));
+      end
     end
     if (cmd_st_valid && cmd_st_kind[0]) begin
       reads[cmd_st_reg[1:0]]++;
@@ -763,7 +789,9 @@ module vseq_tb #(
           fail($sformatf("load command v%0d group %0d, expected v%0d group %0d", cmd_ld_vd, cmd_ld_group,
                          expected_load_vd[0], expected_load_group[0]));
         end
-        cmd_etype[CLASS_LD][(edge_count - 1) % RING] = expected_load_etype[0];
+        if (cmd_ld_etype != expected_load_etype[0]) begin
+          fail($sformatf("load command with element type %0d, expected %0d", cmd_ld_etype, expected_load_etype[0]));
+        end
         void'(expected_load_vd.pop_front());
         void'(expected_load_group.pop_front());
         void'(expected_load_etype.pop_front());
@@ -837,7 +865,7 @@ module vseq_tb #(
         end
         if ((op[F_VD_LO +: 5] < 4) && (mask_groups[op[F_VD_LO +: 2]] >= 0)) begin
           for (int e = 0; e < 32; e++) begin
-            data[16*e] = mask_groups[op[F_VD_LO +: 2]][g];
+            data[16*e] = mask_groups[op[F_VD_LO +: 2]][g] && (!mask_sparse || (e == 0) || ($urandom_range(0, 1) == 0));
           end
         end
         beat_data.push_back(data);
@@ -867,7 +895,8 @@ module vseq_tb #(
     capture(CLASS_ALU, cmd_alu_valid, cmd_alu_exec, cmd_alu_func, cmd_alu_etype, cmd_alu_masked, cmd_alu_vm,
             cmd_alu_group, cmd_alu_vd, cmd_alu_a_kind, cmd_alu_a_reg, cmd_alu_a_byp, cmd_alu_b_kind, cmd_alu_b_reg,
             cmd_alu_b_byp, 0, 0, 0);
-    capture(CLASS_LD, cmd_ld_valid, 1'b1, OP_LD, 0, cmd_ld_masked, cmd_ld_vm, cmd_ld_group, cmd_ld_vd, 0, 0, 0,
+    cmd_keep[CLASS_ALU][(edge_count - 1) % RING] = cmd_alu_keep;
+    capture(CLASS_LD, cmd_ld_valid, 1'b1, OP_LD, cmd_ld_etype, cmd_ld_masked, cmd_ld_vm, cmd_ld_group, cmd_ld_vd, 0, 0, 0,
             0, 0, 0, 0, 0, 0);
     capture(CLASS_ST, cmd_st_valid, 1'b1, OP_ST, 0, 1'b0, 0, cmd_st_group, 0, cmd_st_kind, cmd_st_reg,
             cmd_st_byp, 0, 0, 0, 0, 0, 0);
@@ -1035,6 +1064,7 @@ module vseq_tb #(
     beat_delay        = 0;
     fast_beats        = 1'b1;
     mask_beats        = 1'b1;
+    mask_sparse       = 1'b0;
     first_accept_edge = -1;
     first_mac_edge    = -1;
     last_store_edge   = -1;
@@ -1137,6 +1167,42 @@ module vseq_tb #(
       push(make_op(OP_ADD, 1, vd_add, vd_mac, 7, masked, 0, 0));
       push(make_op(OP_ST, 1, 0, vd_add, 0, 1'b0, 0, pattern));
     end
+  endtask
+
+  // Chained vmac, masked vadd that accumulates into its other source, and
+  // vst, with mixed element masks in every group. The add's result is whole,
+  // so the store reads it from the bypass alone. The add writes bank 0, whose
+  // mask register is loaded before the chain starts, so that no load write
+  // delays it.
+  task automatic test_chain_keep(int pairs, int keep);
+    int vd_mac;
+    int vd_add;
+    mask_groups[0] = 16'hffff;
+    mask_sparse    = 1'b1;
+    for (int i = 0; i < pairs; i++) begin
+      vd_mac = 9 + 4 * (i % 4);
+      vd_add = 8 + 4 * (i % 4);
+      push(make_op(OP_MAC, 0, vd_mac, 6, 7, 1'b1, 0, 0));
+      if (keep == 2) begin
+        push(make_op(OP_ADD, 0, vd_add, vd_mac, vd_add, 1'b1, 0, 0));
+      end else begin
+        push(make_op(OP_ADD, 0, vd_add, vd_add, vd_mac, 1'b1, 0, 0));
+      end
+      push(make_op(OP_ST, 0, 0, vd_add, 0, 1'b0, 0, 16'hffff));
+    end
+  endtask
+
+  // Masked loads of every element type, each read back by a chained store
+  task automatic test_masked_loads();
+    for (int etype = 0; etype < 4; etype++) begin
+      push(make_op(OP_LD, etype, 8 + etype, 0, 0, 1'b1, 1 + etype % 2, 16'hffff));
+      push(make_op(OP_ST, etype, 0, 8 + etype, 0, 1'b0, 0, 16'hffff));
+    end
+    for (int etype = 0; etype < 4; etype++) begin
+      push(make_op(OP_LD, etype, 12 + etype, 0, 0, 1'b1, 3, 16'h5a5a));
+    end
+    push(make_op(OP_ST, 0, 0, 12, 0, 1'b0, 0, 16'h5a5a));
+    push(make_op(OP_ST, 0, 0, 14, 0, 1'b0, 0, 16'h5a5a));
   endtask
 
   // Loads chained to stores, at full beat rate and with prompt credits
@@ -1341,6 +1407,9 @@ module vseq_tb #(
       "chain_k2":       test_chain(48, 16'h0410, 1'b1);
       "chain_k1":       test_chain(48, 16'h0100, 1'b1);
       "chain_k5":       test_chain(32, 16'h8a91, 1'b1);
+      "chain16_keep":   test_chain_keep(24, 2);
+      "chain16_keep1":  test_chain_keep(24, 1);
+      "masked_loads":   test_masked_loads();
       "load_to_store":  test_load_to_store();
       "credit_wait":    test_credit_wait();
       "load_priority":  test_load_priority();
@@ -1366,6 +1435,9 @@ module vseq_tb #(
     if (name.substr(0, 4) == "chain") begin
       $display("FIGURE %s_cycles_per_mac_group %0.2f", name, cycles / real'(mac_groups));
     end
+    if ((name.substr(0, 11) == "chain16_keep") && (cycles / real'(mac_groups) > 1.05 * real'(EXTRA + 1))) begin
+      fail($sformatf("masked chain with a whole add ran at %0.2f cycles per MAC group", cycles / real'(mac_groups)));
+    end
     if (name == "bank_conflict") begin
       $display("FIGURE %s_cycles_per_mac_group %0.2f", name, cycles / real'(mac_groups));
     end
@@ -1383,7 +1455,8 @@ module vseq_tb #(
     end
   endtask
 
-  string test_names [$] = '{"chain16", "chain16_masked", "chain_k2", "chain_k1", "chain_k5", "load_to_store", "credit_wait", "load_priority",
+  string test_names [$] = '{"chain16", "chain16_masked", "chain16_keep", "chain16_keep1", "chain_k2", "chain_k1", "chain_k5",
+                            "masked_loads", "load_to_store", "credit_wait", "load_priority",
                             "bank_conflict", "mask_chain", "war", "group_fields", "partial", "stale_mask",
                             "buffer_full", "write_port", "two_writers", "load_overtake", "reduction_mask",
                             "random_0", "random_1", "random_2", "random_3", "random_4", "random_5",
