@@ -256,9 +256,9 @@ the others are open in the specification until its next revision.
 |      |          | that and misses the bound of 12 cycles on      |                                        |                          |
 |      |          | every later group.                             |                                        |                          |
 +------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V12  | minor    | The core's address generator moves the beats   | None in the design. The master issues  | ``memory``               |
-|      |          | that the group field names. For a ``vld`` with | no memory op with a reserved element   | (``load_error`` on an    |
-|      |          | the reserved element type the unit retires the | type, as the interface states.         | unexpected beat)         |
+| V12  | minor    | The core's address generator moves the beats   | A load or store of the reserved type   | ``memory`` (reserved     |
+|      |          | that the group field names. For a ``vld`` with | moves its groups and masks as r16      | type load and store)     |
+|      |          | the reserved element type the unit retires the | (specification section 5.1).           |                          |
 |      |          | op at dispatch and expects no beats, so they   |                                        |                          |
 |      |          | set ``load_error`` and every later load is     |                                        |                          |
 |      |          | undefined until reset.                         |                                        |                          |

@@ -233,8 +233,8 @@ The limits that the chip team must allow for are listed below.
   with it.
 - A load beat that no accepted load expects sets ``STATUS.load_error``, and
   only ``rst_n`` makes later loads valid again.
-- The master must not issue a load or store with the reserved element type,
-  because it moves no beats.
+- A load or store with the reserved element type moves the groups that its
+  field names, as r16.
 - The store sink keeps at most 63 credits outstanding, and it must never
   make credits or load beats wait for ``op_ready``.
 - The load to store bound of 12 cycles holds only without bank conflicts.

@@ -139,19 +139,18 @@ The beats that each op moves are given below. Every other op moves none.
 +--------------------------------------+------------------------------------------+
 | Op                                   | Beats                                    |
 +======================================+==========================================+
-| ``vld`` with ``etype`` 0 to 2 and a  | one load beat for each group named, in   |
-| nonzero group field                  | ascending order                          |
+| ``vld`` with a nonzero group field   | one load beat for each group named, in   |
+|                                      | ascending order                          |
 +--------------------------------------+------------------------------------------+
-| ``vst`` with ``etype`` 0 to 2 and a  | one store beat for each group named, in  |
-| nonzero group field                  | ascending order                          |
+| ``vst`` with a nonzero group field   | one store beat for each group named, in  |
+|                                      | ascending order                          |
 +--------------------------------------+------------------------------------------+
-| ``vld`` or ``vst`` with ``etype`` 3, | none, and the op retires with no effect  |
-| or with a zero group field           |                                          |
+| ``vld`` or ``vst`` with a zero group | none, and the op retires with no effect  |
+| field                                |                                          |
 +--------------------------------------+------------------------------------------+
 
-Note that a ``vld`` or ``vst`` with ``etype`` 3 moves no data although its
-group field names groups. A master whose address generator follows the group
-field alone must not issue one.
+A ``vld`` or ``vst`` with ``etype`` 3 moves the groups that its field names,
+and a masked ``vld`` of that type takes its mask as r16.
 
 4. Load port
 ============
@@ -492,9 +491,9 @@ group, bank, register of the register port or port is given below.
 | ``op_valid`` high while            | No op is accepted, and the master may change or  |
 | ``op_ready`` is low                | withdraw it.                                     |
 +------------------------------------+--------------------------------------------------+
-| ``vnop``, reserved opcode,         | Retires with no effect on registers or ports,    |
-| reserved element type, or memory   | and counts in ``OPS``.                           |
-| op with a zero group field         |                                                  |
+| ``vnop``, reserved opcode, compute | Retires with no effect on registers or ports,    |
+| op of the reserved element type,   | and counts in ``OPS``.                           |
+| or memory op with a zero field     |                                                  |
 +------------------------------------+--------------------------------------------------+
 | Two register accesses              | The handshake serializes them, and each is       |
 |                                    | performed in order.                              |

@@ -150,22 +150,22 @@ result, and the hazard rules of section 5.5 ensure it.
 
 Port budgets count from the mean clock arrival at the unit's registers.
 
-=====  =====================================  =====  =======  =========  ==========================
-Edge   Port                                   Dir    Clock    Delay      Notes
-=====  =====================================  =====  =======  =========  ==========================
-west   ``op_valid``, ``op_data[95:0]``        in     clk      340 ps     op handshake
-west   ``op_ready``                           out    clk      380 ps     registered
-west   ``ld_valid``, ``ld_data[511:0]``       in     clk      425 ps     load beats, no backpressure
-east   ``st_valid``, ``st_data[511:0]``       out    clk      425 ps     store beats
-east   ``st_credit``                          in     clk      340 ps     one store beat a pulse
-north  ``reg_req``, ``reg_we``,               in     reg_clk  1.6 ns     register port request
+=====  =======================================  =====  =======  =========  ==========================
+Edge   Port                                     Dir    Clock    Delay      Notes
+=====  =======================================  =====  =======  =========  ==========================
+west   ``op_valid``, ``op_data[95:0]``          in     clk      340 ps     op handshake
+west   ``op_ready``                             out    clk      380 ps     registered
+west   ``ld_valid``, ``ld_data[511:0]``         in     clk      425 ps     load beats, no backpressure
+east   ``st_valid``, ``st_data[511:0]``         out    clk      425 ps     store beats
+east   ``st_credit``                            in     clk      340 ps     one store beat a pulse
+north  ``reg_req``, ``reg_we``,                 in     reg_clk  1.6 ns     register port request
        ``reg_addr[9:0]``, ``reg_wdata[31:0]``
-north  ``reg_ack``, ``reg_rdata[31:0]``       out    reg_clk  1.6 ns     register port answer
-north  ``reg_clk``, ``reg_rst_n``             in     --       --         250 MHz, asynchronous
-south  ``clk``, ``rst_n``                     in     --       --         1.175 GHz
-south  ``scan_en``, ``scan_in[39:0]``         in     --       --         scan, 100 MHz
-south  ``scan_out[39:0]``                     out    --       --         scan
-=====  =====================================  =====  =======  =========  ==========================
+north  ``reg_ack``, ``reg_rdata[31:0]``         out    reg_clk  1.6 ns     register port answer
+north  ``reg_clk``, ``reg_rst_n``               in     --       --         250 MHz, asynchronous
+south  ``clk``, ``rst_n``                       in     --       --         1.175 GHz
+south  ``scan_en``, ``scan_in[39:0]``           in     --       --         scan, 100 MHz
+south  ``scan_out[39:0]``                       out    --       --         scan
+=====  =======================================  =====  =======  =========  ==========================
 
 4.2 Op port
 -----------
@@ -504,39 +504,38 @@ as several read steps in consecutive cycles with ``exec`` low, then one with
 ``exec`` high. Operands already read carry kind 0 in later steps. Writes and
 results count from the ``exec`` step.
 
-==============================  =====  ===========================================
-Signal                          Bits   Meaning
-==============================  =====  ===========================================
-``cmd_mac_valid``               1      MAC step present
-``cmd_mac_exec``                1      last step of the group
-``cmd_mac_accum``               1      1 ``vmac``, 0 ``vmul``
-``cmd_mac_etype``               2      element type
-``cmd_mac_masked``              1      masked op
-``cmd_mac_vm``                  2      mask register
-``cmd_mac_group``               4      group
-``cmd_mac_vd``                  5      destination
+==================================  =======  ==================================================================================
+Signal                              Bits     Meaning
+==================================  =======  ==================================================================================
+``cmd_mac_valid``                   1        MAC step present
+``cmd_mac_exec``                    1        last step of the group
+``cmd_mac_accum``                   1        1 ``vmac``, 0 ``vmul``
+``cmd_mac_etype``                   2        element type
+``cmd_mac_masked``                  1        masked op
+``cmd_mac_vm``                      2        mask register
+``cmd_mac_group``                   4        group
+``cmd_mac_vd``                      5        destination
 ``cmd_mac_{a,b,c}_{kind,reg,byp}``  11 each  ``vs1``, ``vs2``, ``vd`` operands
-``cmd_alu_valid``               1      ALU step present
-``cmd_alu_exec``                1      last step of the group
-``cmd_alu_func``                4      opcode (3 to 10)
-``cmd_alu_etype``               2      element type
-``cmd_alu_masked``              1      masked op
-``cmd_alu_vm``                  2      mask register
-``cmd_alu_group``               4      group
-``cmd_alu_vd``                  5      destination
-``cmd_alu_keep``                2      inactive elements: 0 not written (partial),
-                                       1 from ``vs1``, 2 from ``vs2`` (whole)
+``cmd_alu_valid``                   1        ALU step present
+``cmd_alu_exec``                    1        last step of the group
+``cmd_alu_func``                    4        opcode (3 to 10)
+``cmd_alu_etype``                   2        element type
+``cmd_alu_masked``                  1        masked op
+``cmd_alu_vm``                      2        mask register
+``cmd_alu_group``                   4        group
+``cmd_alu_vd``                      5        destination
+``cmd_alu_keep``                    2        inactive elements: 0 not written (partial), 1 from ``vs1``, 2 from ``vs2`` (whole)
 ``cmd_alu_{a,b}_{kind,reg,byp}``    11 each  ``vs1``, ``vs2`` operands
-``cmd_ld_valid``                1      load write of the oldest beat
-``cmd_ld_etype``                2      element type, for the mask
-``cmd_ld_masked``               1      masked op
-``cmd_ld_vm``                   2      mask register
-``cmd_ld_group``                4      group
-``cmd_ld_vd``                   5      destination
-``cmd_st_valid``                1      store read
-``cmd_st_group``                4      group
-``cmd_st_{kind,reg,byp}``       11     stored operand
-==============================  =====  ===========================================
+``cmd_ld_valid``                    1        load write of the oldest beat
+``cmd_ld_etype``                    2        element type, for the mask
+``cmd_ld_masked``                   1        masked op
+``cmd_ld_vm``                       2        mask register
+``cmd_ld_group``                    4        group
+``cmd_ld_vd``                       5        destination
+``cmd_st_valid``                    1        store read
+``cmd_st_group``                    4        group
+``cmd_st_{kind,reg,byp}``           11       stored operand
+==================================  =======  ==================================================================================
 
 The sequencer guarantees at most one macro read of each bank in a cycle's
 commands, at most one macro write of each bank in each cycle, no macro
@@ -548,24 +547,24 @@ bypass source named holds the producer's result at the consumer's C1.
 
 The lane's ports are listed below. Every output comes from a flip-flop.
 
-==============================  =====  =====  ==============================================
-Port                            Bits   Dir    Meaning
-==============================  =====  =====  ==============================================
-``clk``, ``rst_n``              1      in     clock and registered synchronous reset
-``scan_en``                     1      in     scan enable
-``scan_in``, ``scan_out``       8      in/out scan chains
-``lane_id``                     2      in     lane number, tied at the top
-``ld_valid``, ``ld_data``       1+128  in     load slice from the top's west register
-``st_valid``, ``st_data``       1+128  out    store slice, from the east store register (C3)
-``cmd_*``                       --     in     group commands (section 11.1)
-``msum_valid``                  4      out    one per mask register ``v0`` to ``v3``
-``msum_group``                  16     out    group, 4 bits per mask register
-``msum_any16``, ``msum_any32``  4+4    out    partial summary bits, per mask register
-``red_valid``                   1      out    partial sum present (loaded at the end of C2)
-``red_wide``                    1      out    r32 sum; otherwise two 16-bit halves
-``red_data``                    32     out    partial sum of the lane's active elements
-``red_sum``                     32     in     total from the top, registered in C5 by lane 0
-==============================  =====  =====  ==============================================
+==============================  =====  ======  ==============================================
+Port                            Bits   Dir     Meaning
+==============================  =====  ======  ==============================================
+``clk``, ``rst_n``              1      in      clock and registered synchronous reset
+``scan_en``                     1      in      scan enable
+``scan_in``, ``scan_out``       8      in/out  scan chains
+``lane_id``                     2      in      lane number, tied at the top
+``ld_valid``, ``ld_data``       1+128  in      load slice from the top's west register
+``st_valid``, ``st_data``       1+128  out     store slice, from the east store register (C3)
+``cmd_*``                       --     in      group commands (section 11.1)
+``msum_valid``                  4      out     one per mask register ``v0`` to ``v3``
+``msum_group``                  16     out     group, 4 bits per mask register
+``msum_any16``, ``msum_any32``  4+4    out     partial summary bits, per mask register
+``red_valid``                   1      out     partial sum present (loaded at the end of C2)
+``red_wide``                    1      out     r32 sum; otherwise two 16-bit halves
+``red_data``                    32     out     partial sum of the lane's active elements
+``red_sum``                     32     in      total from the top, registered in C5 by lane 0
+==============================  =====  ======  ==============================================
 
 A lane writes every mask register group in C6, lanes 1 to 3 with an empty
 write mask for ``vrsum``, and then returns its partial summaries in the
@@ -574,22 +573,23 @@ next cycle.
 11.3 Sequencer ports
 --------------------
 
-==============================  =====  =====  ==============================================
-Port                            Bits   Dir    Meaning
-==============================  =====  =====  ==============================================
-``clk``, ``rst_n``              1      in     clock and registered synchronous reset
-``scan_en``                     1      in     scan enable
-``scan_in``, ``scan_out``       4      in/out scan chains
-``op_valid``, ``op_data``       1+96   in     op from the top's west register
-``op_ready``                    1      out    to the west pin, from a flip-flop
-``ld_valid``                    1      in     beat event from the top's west register
-``st_credit``                   1      in     credit from the top's east register
-``msum_valid``, ``msum_group``  4+16   in     from lane 0
-``msum_any16``, ``msum_any32``  16+16  in     bit ``4*lane+m``, all four lanes
-``cmd_*``                       --     out    group commands (section 11.1)
-``stat_idle``                   1      out    nothing queued or in flight
-``evt_ops``                     3      out    ops retired in the cycle
-``evt_mac``, ``evt_alu``        1+1    out    group issued (exec step)
-``evt_ld``, ``evt_st``          1+1    out    load group written, store beat sent
-``evt_load_error``              1      out    beat with no load expecting it
-==============================  =====  =====  ==============================================
+==============================  =====  ======  ==============================================
+Port                            Bits   Dir     Meaning
+==============================  =====  ======  ==============================================
+``clk``, ``rst_n``              1      in      clock and registered synchronous reset
+``scan_en``                     1      in      scan enable
+``scan_in``, ``scan_out``       4      in/out  scan chains
+``op_valid``, ``op_data``       1+96   in      op from the top's west register
+``op_ready``                    1      out     to the west pin, from a flip-flop
+``ld_valid``                    1      in      beat event from the top's west register
+``st_credit``                   1      in      credit from the top's east register
+``msum_valid``, ``msum_group``  4+16   in      from lane 0
+``msum_any16``, ``msum_any32``  16+16  in      bit ``4*lane+m``, all four lanes
+``cmd_*``                       --     out     group commands (section 11.1)
+``stat_idle``                   1      out     nothing queued or in flight
+``evt_ops``                     3      out     ops retired in the cycle
+``evt_mac``, ``evt_alu``        1+1    out     group issued (exec step)
+``evt_ld``, ``evt_st``          1+1    out     load group written, store beat sent
+``evt_load_error``              1      out     beat with no load expecting it
+==============================  =====  ======  ==============================================
+
