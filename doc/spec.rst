@@ -173,8 +173,11 @@ south  ``scan_out[39:0]``                       out    --       --         scan
 An op is accepted in a cycle in which ``op_valid`` and ``op_ready`` are
 both high. ``op_ready`` comes from a register and never depends on
 ``op_valid`` in the same cycle. It is low while fewer than three op queue
-entries, or fewer than 48 load-buffer groups, are free. An op accepted at
-the pins but not yet seen by the queue counts once, as a full load.
+entries, or fewer than 48 load-buffer groups, are free. The sequencer
+computes ``op_ready`` two cycles ahead of the pin, and the top's ready
+register at the west edge drives it. The sequencer therefore counts four
+ops that the queue has not yet seen, each as one entry and, until it is
+seen, as a full load.
 
 4.3 Load port
 -------------
@@ -375,12 +378,14 @@ the lane's 128 bits of ``st_data`` in C3, for one cycle.
 7. Top
 ======
 
-The west registers capture ``op_*`` and ``ld_*`` at the pins. Each lane's
+The west registers capture ``op_*`` and ``ld_*`` at the pins, and the
+ready register drives ``op_ready``. Each lane's
 load slice goes to its west edge, and a copy of ``ld_valid`` goes to the
 sequencer. The east registers gather the four store slices and drive
 ``st_*``. The command broadcast is one register stage with one copy for
-each lane pair. The reduction tree adds the four lanes' partial sums in two
-pipelined levels and returns the sum to lane 0 in its C5, for the C6 write.
+each lane pair. The reduction registers the four lanes' partial sums on
+entry at the end of C3, adds them in both levels in C4, and returns the sum
+to lane 0 in its C5, for the C6 write.
 The register port front end runs on ``reg_clk``.
 
 8. Registers
@@ -431,8 +436,9 @@ acknowledge is up.
 ``rst_n`` and ``reg_rst_n`` are asserted low and asynchronous at the pins.
 Each passes a two-stage synchronizer in its own domain. Flip-flops use
 synchronous resets. The top distributes the synchronized core reset to the
-partitions through one register stage, and each partition registers it
-once more.
+partitions through one register stage, with one distribution register for
+each partition and one for the top's own logic, and each partition
+registers it once more.
 
 ===============  =====================  =======================================================
 Reset            Minimum length         Effect
@@ -447,7 +453,9 @@ Reset            Minimum length         Effect
 ``rst_n`` reaches the partitions 4 cycles after the pin. ``op_ready`` is low
 from at most 2 cycles after ``rst_n`` falls until at least 5 cycles after it
 rises. An op presented while ``op_ready`` is low is not accepted. An op
-accepted in the 4 cycles before ``rst_n`` fell may be executed or lost. Credits and load
+accepted in the 4 cycles before ``rst_n`` fell may be executed or lost. A
+credit pulse counts from the first cycle in which ``op_ready`` is high after
+reset, that cycle included, and earlier pulses are ignored. Credits and load
 beats count from the first cycle with ``op_ready`` high after reset.
 
 A register access during ``rst_n`` waits and completes after the core
@@ -580,7 +588,7 @@ Port                            Bits   Dir     Meaning
 ``scan_en``                     1      in      scan enable
 ``scan_in``, ``scan_out``       4      in/out  scan chains
 ``op_valid``, ``op_data``       1+96   in      op from the top's west register
-``op_ready``                    1      out     to the west pin, from a flip-flop
+``op_ready``                    1      out     to the top's ready register, a cycle ahead
 ``ld_valid``                    1      in      beat event from the top's west register
 ``st_credit``                   1      in      credit from the top's east register
 ``msum_valid``, ``msum_group``  4+16   in      from lane 0

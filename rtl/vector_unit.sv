@@ -37,14 +37,18 @@ module vector_unit (
   // Reset
   // =========================================================================
 
-  logic synced_rst_n;
-  logic core_rst_n;
+  logic       synced_rst_n;
+  logic       top_rst_n;
+  logic       seq_rst_n;
+  logic [3:0] lane_rst_n;
 
   vu_reset u_reset (
     .clk          (clk),
     .rst_n        (rst_n),
     .synced_rst_n (synced_rst_n),
-    .core_rst_n   (core_rst_n)
+    .top_rst_n    (top_rst_n),
+    .seq_rst_n    (seq_rst_n),
+    .lane_rst_n   (lane_rst_n)
   );
 
   // =========================================================================
@@ -63,7 +67,7 @@ module vector_unit (
 
   vu_west u_west (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (top_rst_n),
     .synced_rst_n  (synced_rst_n),
     .scan_en       (scan_en),
     .op_valid      (op_valid),
@@ -81,8 +85,9 @@ module vector_unit (
 
   vu_east u_east (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (top_rst_n),
     .scan_en       (scan_en),
+    .op_ready      (op_ready),
     .st_valid      (st_valid),
     .st_data       (st_data),
     .st_credit     (st_credit),
@@ -152,7 +157,7 @@ module vector_unit (
 
   vseq u_seq (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (seq_rst_n),
     .scan_en        (scan_en),
     .scan_in        (scan_in[35:32]),
     .scan_out       (scan_out[35:32]),
@@ -312,7 +317,7 @@ module vector_unit (
 
   vu_broadcast u_broadcast_north (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (top_rst_n),
     .cmd_mac_valid   (cmd_mac_valid),
     .cmd_mac_exec    (cmd_mac_exec),
     .cmd_mac_accum   (cmd_mac_accum),
@@ -403,7 +408,7 @@ module vector_unit (
 
   vu_broadcast u_broadcast_south (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (top_rst_n),
     .cmd_mac_valid   (cmd_mac_valid),
     .cmd_mac_exec    (cmd_mac_exec),
     .cmd_mac_accum   (cmd_mac_accum),
@@ -506,7 +511,7 @@ module vector_unit (
   // lanes run in lockstep with it.
   vlane u_lane0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[0]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:0]),
     .scan_out       (scan_out[7:0]),
@@ -570,7 +575,7 @@ module vector_unit (
 
   vlane u_lane1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[1]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:8]),
     .scan_out       (scan_out[15:8]),
@@ -634,7 +639,7 @@ module vector_unit (
 
   vlane u_lane2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[2]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:16]),
     .scan_out       (scan_out[23:16]),
@@ -698,7 +703,7 @@ module vector_unit (
 
   vlane u_lane3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (lane_rst_n[3]),
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:24]),
     .scan_out       (scan_out[31:24]),
@@ -766,7 +771,7 @@ module vector_unit (
 
   vu_reduce u_reduce (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (top_rst_n),
     .scan_en       (scan_en),
     .red_valid     (red_valid),
     .red_wide      (red_wide),
@@ -807,7 +812,7 @@ module vector_unit (
     .LANE_MULTS (vu_pkg::LANE_MULTS)
   ) u_csr (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (top_rst_n),
     .scan_en          (scan_en),
     .port_request     (port_request),
     .port_we          (port_we),

@@ -35,20 +35,23 @@ module vseq_op_queue
   // Input register
   // =========================================================================
 
+  logic        ready_at_pin;
   logic        ready_before;
   logic        in_valid;
   logic [39:0] in_data;
   op_t         in_op;
   logic        in_load;
 
-  // The top's west register holds an op accepted while op_ready was high
-  // in the cycle before.
+  // The top registers op_ready once more at the pin, and its west register
+  // holds an op accepted while the pin was high in the cycle before.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ready_at_pin <= 1'b0;
       ready_before <= 1'b0;
       in_valid     <= 1'b0;
     end else begin
-      ready_before <= op_ready;
+      ready_at_pin <= op_ready;
+      ready_before <= ready_at_pin;
       in_valid     <= op_valid && ready_before;
     end
   end
@@ -210,18 +213,21 @@ module vseq_op_queue
   // Ready
   // =========================================================================
 
-  // Loads not yet counted are taken as full: the one entering the queue,
-  // the one in the west register, which is decoded only as far as its
-  // opcode to keep the input path short, and the one that may be accepted
-  // now.
+  // The ready computed here reaches the pin two cycles later. Ops not yet
+  // in the queue take an entry each and loads not yet counted are taken as
+  // full: the one entering the queue, the one in the west register, which
+  // is decoded only as far as its opcode to keep the input path short, the
+  // ones that the pin may accept now and in the next cycle, and the one that
+  // this ready admits.
   logic       entries_free;
   logic [7:0] committed;
   logic       fits_load;
   logic       fits_other;
   logic       incoming_load;
 
-  assign entries_free  = (count + 5'(in_valid)) <= 5'(ENTRIES - 3);
-  assign committed     = 8'(reserved) + 8'(load_groups) + (in_load ? 8'd16 : 8'd0) + (op_ready ? 8'd16 : 8'd0);
+  assign entries_free  = (count + 5'(in_valid)) <= 5'(ENTRIES - 4);
+  assign committed     = 8'(reserved) + 8'(load_groups) + (in_load ? 8'd16 : 8'd0) + (ready_at_pin ? 8'd16 : 8'd0)
+                       + (op_ready ? 8'd16 : 8'd0);
   assign fits_load     = committed <= 8'(LOAD_BUFFER - 32);
   assign fits_other    = committed <= 8'(LOAD_BUFFER - 16);
   assign incoming_load = op_valid && ready_before && (op_data[F_OPCODE_LO +: 4] == OP_LD);

@@ -8,6 +8,7 @@ module vu_east (
   input  logic         scan_en,
 
   // Pins
+  input  logic         op_ready,
   output logic         st_valid,
   output logic [511:0] st_data,
   input  logic         st_credit,
@@ -24,13 +25,28 @@ module vu_east (
   // Credit and beat valid
   // =========================================================================
 
+  logic credit_open;
+  logic credit_counts;
+
+  // Credits count from the first cycle with op_ready high at the pin after
+  // a core reset, and a pulse in that same cycle counts.
+  assign credit_counts = credit_open | op_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_open <= 1'b0;
+    end else begin
+      credit_open <= credit_counts;
+    end
+  end
+
   // The lanes run in lockstep, so lane 0 alone gives the beat valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_st_credit <= 1'b0;
       st_valid      <= 1'b0;
     end else begin
-      seq_st_credit <= st_credit;
+      seq_st_credit <= st_credit & credit_counts;
       st_valid      <= lane_st_valid[0];
     end
   end

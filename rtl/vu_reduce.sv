@@ -31,51 +31,55 @@ module vu_reduce (
   endfunction
 
   // =========================================================================
-  // Level 1, end of C3
+  // Entry registers, end of C3
   // =========================================================================
 
-  logic        level_valid;
-  logic        level_clk;
-  logic        level_wide;
-  logic [31:0] pair_sum [2];
+  // The partial sums take a cycle of their own to cross the lanes
+  logic         entry_valid;
+  logic         entry_clk;
+  logic         entry_wide;
+  logic [127:0] entry_data;
 
-  // Pair 0 is lanes 0 and 1, pair 1 is lanes 2 and 3
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      level_valid <= 1'b0;
+      entry_valid <= 1'b0;
     end else begin
-      level_valid <= red_valid;
+      entry_valid <= red_valid;
     end
   end
 
-  clock_gate u_level_gate (
+  clock_gate u_entry_gate (
     .clk         (clk),
     .enable      (red_valid),
     .test_enable (scan_en),
-    .gated_clk   (level_clk)
+    .gated_clk   (entry_clk)
   );
 
-  always_ff @(posedge level_clk) begin
-    level_wide  <= red_wide;
-    pair_sum[0] <= add_partials(lane_red_data[31:0], lane_red_data[63:32], red_wide);
-    pair_sum[1] <= add_partials(lane_red_data[95:64], lane_red_data[127:96], red_wide);
+  always_ff @(posedge entry_clk) begin
+    entry_wide <= red_wide;
+    entry_data <= lane_red_data;
   end
 
   // =========================================================================
-  // Level 2, end of C4
+  // Adder tree, end of C4
   // =========================================================================
 
-  logic total_clk;
+  // Pair 0 is lanes 0 and 1, pair 1 is lanes 2 and 3
+  logic [31:0] pair_sum [2];
+  logic        total_clk;
+
+  assign pair_sum[0] = add_partials(entry_data[31:0], entry_data[63:32], entry_wide);
+  assign pair_sum[1] = add_partials(entry_data[95:64], entry_data[127:96], entry_wide);
 
   clock_gate u_total_gate (
     .clk         (clk),
-    .enable      (level_valid),
+    .enable      (entry_valid),
     .test_enable (scan_en),
     .gated_clk   (total_clk)
   );
 
   always_ff @(posedge total_clk) begin
-    red_sum <= add_partials(pair_sum[0], pair_sum[1], level_wide);
+    red_sum <= add_partials(pair_sum[0], pair_sum[1], entry_wide);
   end
 
 endmodule

@@ -3,10 +3,12 @@
 // ===========================================================================
 
 module vu_reset (
-  input  logic clk,
-  input  logic rst_n,
-  output logic synced_rst_n,
-  output logic core_rst_n
+  input  logic       clk,
+  input  logic       rst_n,
+  output logic       synced_rst_n,
+  output logic       top_rst_n,
+  output logic       seq_rst_n,
+  output logic [3:0] lane_rst_n
 );
 
   // Pin reset into clk
@@ -19,11 +21,15 @@ module vu_reset (
     .q     (synced_rst_n)
   );
 
-  // Distribution register
-  // It is the reset itself, so it carries none. The partitions register it
-  // once more on entry.
+  // Distribution registers
+  // One register for each partition and one for the top's own logic, all
+  // loaded in the same cycle, so that each can be placed beside what it
+  // drives. They are the reset itself, so they carry none, and the
+  // partitions register them once more on entry.
   always_ff @(posedge clk) begin
-    core_rst_n <= synced_rst_n;
+    top_rst_n  <= synced_rst_n;
+    seq_rst_n  <= synced_rst_n;
+    lane_rst_n <= {4{synced_rst_n}};
   end
 
 endmodule

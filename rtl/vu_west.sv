@@ -30,13 +30,22 @@ module vu_west (
   // Op port
   // =========================================================================
 
+  logic ready_register;
   logic op_accept;
   logic op_clk;
 
-  // The sequencer's ready is cut by the synchronized pin reset, so that the
-  // port closes two cycles after rst_n falls instead of when the distributed
-  // reset reaches the sequencer.
-  assign op_ready  = seq_op_ready & synced_rst_n;
+  // Ready register at the west edge
+  // The pin is also cut by the synchronized reset, so that the register adds
+  // no cycle before the port closes after rst_n falls.
+  always_ff @(posedge clk) begin
+    if (!synced_rst_n) begin
+      ready_register <= 1'b0;
+    end else begin
+      ready_register <= seq_op_ready;
+    end
+  end
+
+  assign op_ready  = ready_register & synced_rst_n;
   assign op_accept = op_valid & op_ready;
 
   always_ff @(posedge clk) begin

@@ -826,6 +826,7 @@ module vseq_tb #(
 
   logic        pin_valid;
   logic [95:0] pin_data;
+  logic        pin_ready;
   int          credits_returned;
   int          stores_granted;
   int          credit_budget;
@@ -913,16 +914,18 @@ module vseq_tb #(
     msum_any16 <= next_msum_any16;
     msum_any32 <= next_msum_any32;
 
-    // Op port: the west register holds an op accepted at the pins
+    // Op port: the top registers op_ready once more at the pin, and its west
+    // register holds an op accepted there
+    pin_ready <= rst_n && op_ready;
     op_valid <= 1'b0;
-    if (rst_n && pin_valid && op_ready) begin
+    if (rst_n && pin_valid && pin_ready) begin
       op_valid <= 1'b1;
       op_data  <= pin_data;
       accept_op(pin_data, edge_count - 1);
       void'(program_ops.pop_front());
       pin_valid <= 1'b0;
     end
-    if (rst_n && (program_ops.size() > 0) && (!pin_valid || op_ready) && ($urandom_range(0, 99) >= op_gap_rate)) begin
+    if (rst_n && (program_ops.size() > 0) && (!pin_valid || pin_ready) && ($urandom_range(0, 99) >= op_gap_rate)) begin
       pin_valid <= 1'b1;
       pin_data  <= program_ops[0];
     end
@@ -1483,6 +1486,7 @@ module vseq_tb #(
     edge_count = 0;
     rst_n      = 1'b0;
     pin_valid  = 1'b0;
+    pin_ready  = 1'b0;
     op_valid   = 1'b0;
     op_data    = '0;
     ld_valid   = 1'b0;

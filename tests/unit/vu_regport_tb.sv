@@ -52,7 +52,9 @@ module vu_regport_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         synced_rst_n;
-  logic         core_rst_n;
+  logic         top_rst_n;
+  logic         seq_rst_n;
+  logic [3:0]   lane_rst_n;
   logic         port_request;
   logic         port_we;
   logic [9:0]   port_addr;
@@ -80,12 +82,14 @@ module vu_regport_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .synced_rst_n (synced_rst_n),
-    .core_rst_n   (core_rst_n)
+    .top_rst_n    (top_rst_n),
+    .seq_rst_n    (seq_rst_n),
+    .lane_rst_n   (lane_rst_n)
   );
 
   vu_west u_west (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (top_rst_n),
     .synced_rst_n  (synced_rst_n),
     .scan_en       (scan_en),
     .op_valid      (op_valid),
@@ -123,7 +127,7 @@ module vu_regport_tb;
     .LANE_MULTS (LANE_MULTS)
   ) u_csr (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (top_rst_n),
     .scan_en          (scan_en),
     .port_request     (port_request),
     .port_we          (port_we),
@@ -141,11 +145,11 @@ module vu_regport_tb;
   );
 
   // Sequencer ready model: one entry register, then its own ready flop
-  logic seq_rst_n;
+  logic seq_entry_rst_n;
 
   always_ff @(posedge clk) begin
-    seq_rst_n <= core_rst_n;
-    if (!seq_rst_n) begin
+    seq_entry_rst_n <= seq_rst_n;
+    if (!seq_entry_rst_n) begin
       seq_op_ready <= 1'b0;
     end else begin
       seq_op_ready <= 1'b1;
@@ -187,7 +191,7 @@ module vu_regport_tb;
   logic        request_synced_before;
 
   always @(posedge clk) begin
-    if (checking && core_rst_n && request_synced_before && u_csr.request_synced && {port_we, port_addr, port_wdata} !== access_before) begin
+    if (checking && top_rst_n && request_synced_before && u_csr.request_synced && {port_we, port_addr, port_wdata} !== access_before) begin
       fail("access registers changed under the synchronized request");
     end
     request_synced_before <= u_csr.request_synced;
@@ -214,8 +218,15 @@ module vu_regport_tb;
     end else begin
       request_low_cycles <= request_low_cycles + 1;
     end
-    if (checking && core_rst_n && request_low_cycles >= 4 && (port_acknowledge || u_csr.access_active)) begin
+    if (checking && top_rst_n && request_low_cycles >= 4 && (port_acknowledge || u_csr.access_active)) begin
       fail("clk side still busy 4 cycles after the request fell");
+    end
+  end
+
+  // Every distribution register follows the synchronizer in the same cycle
+  always @(posedge clk) begin
+    if (checking && ({seq_rst_n, lane_rst_n} !== {5{top_rst_n}})) begin
+      fail($sformatf("distributed resets differ: top %b, sequencer %b, lanes %b", top_rst_n, seq_rst_n, lane_rst_n));
     end
   end
 
@@ -413,7 +424,7 @@ module vu_regport_tb;
     if (edges > 2) begin
       fail($sformatf("op_ready fell %0d cycles after rst_n", edges));
     end
-    while (core_rst_n !== 1'b0 && edges < 10) begin
+    while (top_rst_n !== 1'b0 && edges < 10) begin
       clk_cycle();
       edges++;
     end
@@ -426,7 +437,7 @@ module vu_regport_tb;
     while (op_ready !== 1'b1 && edges < 20) begin
       clk_cycle();
       edges++;
-      if (edges == 3 && core_rst_n !== 1'b1) begin
+      if (edges == 3 && top_rst_n !== 1'b1) begin
         fail("distributed reset still low 3 cycles after rst_n rose");
       end
     end
