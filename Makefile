@@ -55,6 +55,7 @@ signoff-%:
 # Floorplan, power grid, placement, clock tree and routing of each level.
 # flow.mk adds its own targets to LAYOUT_CI for continuous integration.
 -include flow/flow.mk
+-include tools/equiv.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
