@@ -349,8 +349,10 @@ one cycle are never issued.
 Each lane keeps a shadow of the mask bits of ``v0`` to ``v3`` (4 registers
 by 16 groups by 8 bits, one bit per 16-bit slot). The write merge turns the
 op's mask and element width into the macros' bit write mask. The shadow is
-updated when a mask register is written, and the lane then returns its two
-partial summary bits for that group.
+updated at the end of the C6 write of a mask register. The lane computes
+its two partial summary bits for that group in C5 from the write that
+follows and the old shadow row, and returns them from a register in C6,
+with the write.
 
 6.4 Bypass
 ----------
@@ -575,8 +577,8 @@ Port                            Bits   Dir     Meaning
 ==============================  =====  ======  ==============================================
 
 A lane writes every mask register group in C6, lanes 1 to 3 with an empty
-write mask for ``vrsum``, and then returns its partial summaries in the
-next cycle.
+write mask for ``vrsum``, and returns its partial summaries in the same
+cycle (section 6.3).
 
 11.3 Sequencer ports
 --------------------

@@ -206,6 +206,22 @@ module vlane
   assign bypass_data  = {load_stage_data, alu_stage_data, mac_hold, mac_result};
   assign bypass_slots = {8'hff, load_stage_slots, 8'hff, alu_stage_slots, 8'hff, 8'hff};
 
+  logic [WRITERS-1:0]        next_valid;
+  logic [WRITERS-1:0][4:0]   next_register;
+  logic [WRITERS-1:0][3:0]   next_group;
+  logic [WRITERS-1:0][7:0]   next_slots;
+  logic [WRITERS-1:0][127:0] next_data;
+  logic [WRITERS-1:0][7:0]   next_bits;
+
+  // The mask bit of a slot is its lowest bit
+  always_comb begin
+    for (int w = 0; w < WRITERS; w++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        next_bits[w][slot] = next_data[w][16*slot];
+      end
+    end
+  end
+
   logic [WRITERS-1:0]        write_valid;
   logic [WRITERS-1:0][4:0]   write_register;
   logic [WRITERS-1:0][3:0]   write_group;
@@ -217,10 +233,6 @@ module vlane
   // =========================================================================
 
   logic [3:0][127:0] bank_data;
-  logic [3:0]        port_write_enable;
-  logic [3:0][6:0]   port_write_address;
-  logic [3:0][7:0]   port_write_slots;
-  logic [3:0][127:0] port_write_data;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     vlane_bank #(
@@ -237,11 +249,7 @@ module vlane
       .write_register     (write_register),
       .write_group        (write_group),
       .write_slots        (write_slots),
-      .write_data         (write_data),
-      .port_write_enable  (port_write_enable[b]),
-      .port_write_address (port_write_address[b]),
-      .port_write_slots   (port_write_slots[b]),
-      .port_write_data    (port_write_data[b])
+      .write_data         (write_data)
     );
   end
 
@@ -280,14 +288,16 @@ module vlane
   logic [2:0][7:0] lookup_slots;
 
   vlane_shadow #(
-    .PORTS (3)
+    .PORTS   (3),
+    .WRITERS (WRITERS)
   ) u_shadow (
     .clk             (clk),
     .reset_n         (reset_n),
-    .write_enable    (port_write_enable),
-    .write_address   (port_write_address),
-    .write_slots     (port_write_slots),
-    .write_data      (port_write_data),
+    .next_valid      (next_valid),
+    .next_register   (next_register),
+    .next_group      (next_group),
+    .next_slots      (next_slots),
+    .next_bits       (next_bits),
     .lookup_masked   (lookup_masked),
     .lookup_register (lookup_register),
     .lookup_group    (lookup_group),
@@ -326,6 +336,11 @@ module vlane
     .operand_c       (operand[2]),
     .result          (mac_result),
     .result_hold     (mac_hold),
+    .next_valid      (next_valid[0]),
+    .next_register   (next_register[0]),
+    .next_group      (next_group[0]),
+    .next_slots      (next_slots[0]),
+    .next_data       (next_data[0]),
     .write_valid     (write_valid[0]),
     .write_register  (write_register[0]),
     .write_group     (write_group[0]),
@@ -364,6 +379,11 @@ module vlane
     .red_sum         (red_sum),
     .stage_data      (alu_stage_data),
     .stage_slots     (alu_stage_slots),
+    .next_valid      (next_valid[1]),
+    .next_register   (next_register[1]),
+    .next_group      (next_group[1]),
+    .next_slots      (next_slots[1]),
+    .next_data       (next_data[1]),
     .write_valid     (write_valid[1]),
     .write_register  (write_register[1]),
     .write_group     (write_group[1]),
@@ -405,6 +425,11 @@ module vlane
     .head_data       (head_data),
     .stage_data      (load_stage_data),
     .stage_slots     (load_stage_slots),
+    .next_valid      (next_valid[2]),
+    .next_register   (next_register[2]),
+    .next_group      (next_group[2]),
+    .next_slots      (next_slots[2]),
+    .next_data       (next_data[2]),
     .write_valid     (write_valid[2]),
     .write_register  (write_register[2]),
     .write_group     (write_group[2]),
@@ -416,18 +441,31 @@ module vlane
   // Store
   // =========================================================================
 
+  // The store register is placed at the east edge, so the operand register
+  // in the datapath does not drive the east pins.
   logic store_valid_c1;
+  logic store_valid_c2;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       store_valid_c1 <= 1'b0;
+      store_valid_c2 <= 1'b0;
       st_valid       <= 1'b0;
     end else begin
       store_valid_c1 <= store_valid;
-      st_valid       <= store_valid_c1;
+      store_valid_c2 <= store_valid_c1;
+      st_valid       <= store_valid_c2;
     end
   end
 
-  assign st_data = operand[5];
+  vlane_gated_register #(
+    .WIDTH (128)
+  ) u_store (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (store_valid_c2),
+    .d       (operand[5]),
+    .q       (st_data)
+  );
 
 endmodule

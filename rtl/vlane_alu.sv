@@ -41,6 +41,13 @@ module vlane_alu
   output logic [3:0][127:0]     stage_data,
   output logic [2:0][7:0]       stage_slots,
 
+  // Bank write of the next cycle, in C5
+  output logic                  next_valid,
+  output logic [4:0]            next_register,
+  output logic [3:0]            next_group,
+  output logic [7:0]            next_slots,
+  output logic [127:0]          next_data,
+
   // Bank write in C6
   output logic                  write_valid,
   output logic [4:0]            write_register,
@@ -322,6 +329,12 @@ module vlane_alu
   // -------------------------------------------------------------------------
   // Bank write, C6
   // -------------------------------------------------------------------------
+
+  assign next_valid     = stage_valid[2];
+  assign next_register  = stage_destination[2];
+  assign next_group     = stage_group[2];
+  assign next_slots     = stage_mask[2];
+  assign next_data      = data_input[3];
 
   assign write_valid    = stage_valid[3];
   assign write_register = stage_destination[3];

@@ -20,13 +20,7 @@ module vlane_bank #(
   input  logic [WRITERS-1:0][4:0]     write_register,
   input  logic [WRITERS-1:0][3:0]     write_group,
   input  logic [WRITERS-1:0][7:0]     write_slots,
-  input  logic [WRITERS-1:0][127:0]   write_data,
-
-  // Write port as applied, for the mask shadow
-  output logic                        port_write_enable,
-  output logic [6:0]                  port_write_address,
-  output logic [7:0]                  port_write_slots,
-  output logic [127:0]                port_write_data
+  input  logic [WRITERS-1:0][127:0]   write_data
 );
 
   // -------------------------------------------------------------------------
@@ -51,6 +45,11 @@ module vlane_bank #(
   // -------------------------------------------------------------------------
   // Write port
   // -------------------------------------------------------------------------
+
+  logic         port_write_enable;
+  logic [6:0]   port_write_address;
+  logic [7:0]   port_write_slots;
+  logic [127:0] port_write_data;
 
   always_comb begin
     port_write_enable  = 1'b0;

@@ -27,6 +27,13 @@ module vlane_load (
   output logic [5:0][127:0]     stage_data,
   output logic [4:0][7:0]       stage_slots,
 
+  // Bank write of the next cycle, in C5
+  output logic                  next_valid,
+  output logic [4:0]            next_register,
+  output logic [3:0]            next_group,
+  output logic [7:0]            next_slots,
+  output logic [127:0]          next_data,
+
   // Bank write in C6
   output logic                  write_valid,
   output logic [4:0]            write_register,
@@ -102,6 +109,12 @@ module vlane_load (
   // -------------------------------------------------------------------------
   // Bank write, C6
   // -------------------------------------------------------------------------
+
+  assign next_valid     = stage_valid[3];
+  assign next_register  = stage_destination[3];
+  assign next_group     = stage_group[3];
+  assign next_slots     = stage_slots[3];
+  assign next_data      = stage_data[3];
 
   assign write_valid    = stage_valid[4];
   assign write_register = stage_destination[4];

@@ -36,6 +36,13 @@ module vlane_mac
   output logic [127:0]          result,
   output logic [127:0]          result_hold,
 
+  // Bank write of the next cycle, in C5
+  output logic                  next_valid,
+  output logic [4:0]            next_register,
+  output logic [3:0]            next_group,
+  output logic [7:0]            next_slots,
+  output logic [127:0]          next_data,
+
   // Bank write in C6, later by PHASES - 1 cycles
   output logic                  write_valid,
   output logic [4:0]            write_register,
@@ -433,6 +440,12 @@ module vlane_mac
     group_c5       <= group_c4;
     destination_c5 <= destination_c4;
   end
+
+  assign next_valid    = merged_valid;
+  assign next_register = destination_c5;
+  assign next_group    = group_c5;
+  assign next_slots    = slots_c5;
+  assign next_data     = merged;
 
   // -------------------------------------------------------------------------
   // Result register C6 and hold C7

@@ -5,16 +5,18 @@
 module vlane_shadow
   import vu_pkg::*;
 #(
-  parameter int PORTS = 3
+  parameter int PORTS   = 3,
+  parameter int WRITERS = 3
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
 
-  // Bank writes in C6
-  input  logic [3:0]               write_enable,
-  input  logic [3:0][6:0]          write_address,
-  input  logic [3:0][7:0]          write_slots,
-  input  logic [3:0][127:0]        write_data,
+  // Writes of the next cycle, seen in C5
+  input  logic [WRITERS-1:0]       next_valid,
+  input  logic [WRITERS-1:0][4:0]  next_register,
+  input  logic [WRITERS-1:0][3:0]  next_group,
+  input  logic [WRITERS-1:0][7:0]  next_slots,
+  input  logic [WRITERS-1:0][7:0]  next_bits,
 
   // Lookups in C1
   input  logic [PORTS-1:0]         lookup_masked,
@@ -23,7 +25,7 @@ module vlane_shadow
   input  logic [PORTS-1:0][1:0]    lookup_etype,
   output logic [PORTS-1:0][7:0]    lookup_slots,
 
-  // Summary partials in C7
+  // Summary partials in C6
   output logic [3:0]               msum_valid,
   output logic [15:0]              msum_group,
   output logic [3:0]               msum_any16,
@@ -34,27 +36,40 @@ module vlane_shadow
   logic [3:0][15:0][7:0] shadow;
 
   // -------------------------------------------------------------------------
-  // Update on a write to v0 to v3
+  // Summary partials, computed in C5
   // -------------------------------------------------------------------------
 
-  // Bank m holds mask register m at addresses 0 to 15
-  logic [3:0]      hit;
-  logic [3:0][7:0] row_new;
+  // The row is merged a cycle ahead of the bank write and kept, so the shadow
+  // takes it in C6 and a write to the same row in the next cycle is forwarded
+  // from it rather than from the bank write port.
+  logic [3:0]      next_hit;
+  logic [3:0][3:0] next_row_group;
+  logic [3:0][7:0] next_row_slots;
+  logic [3:0][7:0] next_row_bits;
+  logic [3:0][7:0] old_row;
+  logic [3:0][7:0] summary_row;
+  logic [3:0][7:0] written_row;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      hit[m] = write_enable[m] && write_address[m][6:4] == 3'd0;
-      for (int slot = 0; slot < 8; slot++) begin
-        row_new[m][slot] = write_slots[m][slot] ? write_data[m][16*slot] : shadow[m][write_address[m][3:0]][slot];
+      next_hit[m]       = 1'b0;
+      next_row_group[m] = '0;
+      next_row_slots[m] = '0;
+      next_row_bits[m]  = '0;
+      for (int w = 0; w < WRITERS; w++) begin
+        if (next_valid[w] && next_register[w] == 5'(m)) begin
+          next_hit[m]       = 1'b1;
+          next_row_group[m] = next_row_group[m] | next_group[w];
+          next_row_slots[m] = next_row_slots[m] | next_slots[w];
+          next_row_bits[m]  = next_row_bits[m] | next_bits[w];
+        end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (hit[m]) begin
-        shadow[m][write_address[m][3:0]] <= row_new[m];
+      if (msum_valid[m] && msum_group[4*m +: 4] == next_row_group[m]) begin
+        old_row[m] = written_row[m];
+      end else begin
+        old_row[m] = shadow[m][next_row_group[m]];
       end
+      summary_row[m] = (next_row_slots[m] & next_row_bits[m]) | (~next_row_slots[m] & old_row[m]);
     end
   end
 
@@ -62,16 +77,29 @@ module vlane_shadow
     if (!reset_n) begin
       msum_valid <= '0;
     end else begin
-      msum_valid <= hit;
+      msum_valid <= next_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      if (hit[m]) begin
-        msum_group[4*m +: 4] <= write_address[m][3:0];
-        msum_any16[m]        <= |row_new[m];
-        msum_any32[m]        <= |(row_new[m] & 8'b0101_0101);
+      if (next_hit[m]) begin
+        msum_group[4*m +: 4] <= next_row_group[m];
+        msum_any16[m]        <= |summary_row[m];
+        msum_any32[m]        <= |(summary_row[m] & 8'b0101_0101);
+        written_row[m]       <= summary_row[m];
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Update in C6, with the bank write
+  // -------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (msum_valid[m]) begin
+        shadow[m][msum_group[4*m +: 4]] <= written_row[m];
       end
     end
   end

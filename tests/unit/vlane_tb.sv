@@ -398,10 +398,10 @@ module vlane_tb;
       for (int s = 0; s < 8; s++) begin
         bits[s] = model[register][group][16*s];
       end
-      msum_expect[write_cycle + 1][register]            = 1'b1;
-      msum_expect_group[write_cycle + 1][4*register +: 4] = 4'(group);
-      msum_expect_any16[write_cycle + 1][register]      = |bits;
-      msum_expect_any32[write_cycle + 1][register]      = |(bits & 8'h55);
+      msum_expect[write_cycle][register]            = 1'b1;
+      msum_expect_group[write_cycle][4*register +: 4] = 4'(group);
+      msum_expect_any16[write_cycle][register]      = |bits;
+      msum_expect_any32[write_cycle][register]      = |(bits & 8'h55);
     end
   endfunction
 
@@ -529,8 +529,8 @@ module vlane_tb;
     x = read_operand(register, group, at);
     claim_read(at, x, group);
     store_at[at]          = '{valid: 1'b1, group: 4'(group), x: x};
-    st_expect[at + 2]      = 1'b1;
-    st_expect_data[at + 2] = model[register][group];
+    st_expect[at + 3]      = 1'b1;
+    st_expect_data[at + 3] = model[register][group];
   endfunction
 
   // Returns the cycle of the exec step
