@@ -40,6 +40,17 @@ module vu_csr #(
 
   localparam logic [31:0] ID_VALUE = {16'h5655, 8'h01, 8'(LANE_MULTS)};
 
+  // Read sources, one select bit each
+  localparam int READ_ID      = 0;
+  localparam int READ_STATUS  = 1;
+  localparam int READ_SCRATCH = 2;
+  localparam int READ_OPS     = 3;
+  localparam int READ_MAC     = 4;
+  localparam int READ_ALU     = 5;
+  localparam int READ_LOAD    = 6;
+  localparam int READ_STORE   = 7;
+  localparam int READ_CYCLES  = 8;
+
   // =========================================================================
   // Handshake
   // =========================================================================
@@ -47,10 +58,13 @@ module vu_csr #(
   logic        request_synced;
   logic        access_start;
   logic        access_active;
+  logic        value_valid;
   logic        capture_clk;
   logic        access_we;
   logic [9:0]  access_addr;
   logic [31:0] access_wdata;
+  logic [8:0]  read_decode;
+  logic [8:0]  access_select;
 
   sync_2ff #(
     .RESET_VALUE (1'b0)
@@ -61,18 +75,38 @@ module vu_csr #(
     .q     (request_synced)
   );
 
-  // Capture in the first cycle of the synchronized request, perform in the
-  // next, acknowledge in the one after.
-  assign access_start = request_synced & !access_active & !port_acknowledge;
+  // Capture in the first cycle of the synchronized request, perform and
+  // select the read value in the next, then hold it and acknowledge. A
+  // request that falls before that, as after reg_rst_n, ends the access
+  // without an acknowledge.
+  assign access_start = request_synced & !access_active & !value_valid & !port_acknowledge;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_active    <= 1'b0;
+      value_valid      <= 1'b0;
       port_acknowledge <= 1'b0;
     end else begin
       access_active    <= access_start;
-      port_acknowledge <= request_synced & (port_acknowledge | access_active);
+      value_valid      <= access_active & request_synced;
+      port_acknowledge <= request_synced & (port_acknowledge | value_valid);
     end
+  end
+
+  // The read address is decoded ahead of the capture. The address is held
+  // under the synchronized request like the other access registers, and the
+  // decode only lengthens the crossing path, which has a full clk period.
+  always_comb begin
+    read_decode               = '0;
+    read_decode[READ_ID]      = port_addr == ADDR_ID;
+    read_decode[READ_STATUS]  = port_addr == ADDR_STATUS;
+    read_decode[READ_SCRATCH] = port_addr == ADDR_SCRATCH;
+    read_decode[READ_OPS]     = port_addr == ADDR_OPS;
+    read_decode[READ_MAC]     = port_addr == ADDR_MAC_GROUPS;
+    read_decode[READ_ALU]     = port_addr == ADDR_ALU_GROUPS;
+    read_decode[READ_LOAD]    = port_addr == ADDR_LD_GROUPS;
+    read_decode[READ_STORE]   = port_addr == ADDR_ST_GROUPS;
+    read_decode[READ_CYCLES]  = port_addr == ADDR_CYCLES;
   end
 
   clock_gate u_capture_gate (
@@ -83,9 +117,10 @@ module vu_csr #(
   );
 
   always_ff @(posedge capture_clk) begin
-    access_we    <= port_we;
-    access_addr  <= port_addr;
-    access_wdata <= port_wdata;
+    access_we     <= port_we;
+    access_addr   <= port_addr;
+    access_wdata  <= port_wdata;
+    access_select <= read_decode & {9{!port_we}};
   end
 
   // =========================================================================
@@ -95,12 +130,23 @@ module vu_csr #(
   logic write;
   logic write_status;
   logic write_scratch;
+  logic clear_request;
   logic clear_counters;
 
   assign write          = access_active & access_we;
   assign write_status   = write & (access_addr == ADDR_STATUS);
   assign write_scratch  = write & (access_addr == ADDR_SCRATCH);
-  assign clear_counters = write & (access_addr == ADDR_CONTROL) & access_wdata[0];
+  assign clear_request  = write & (access_addr == ADDR_CONTROL) & access_wdata[0];
+
+  // Registered ahead of its fanout to the counters. No access can see the
+  // extra cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_counters <= 1'b0;
+    end else begin
+      clear_counters <= clear_request;
+    end
+  end
 
   // =========================================================================
   // Status and scratch
@@ -223,39 +269,39 @@ module vu_csr #(
   // Read data
   // =========================================================================
 
+  logic [8:0]  read_select;
   logic [31:0] read_value;
   logic        read_clk;
 
-  always_comb begin
-    case (access_addr)
-      ADDR_ID:         read_value = ID_VALUE;
-      ADDR_STATUS:     read_value = {30'd0, load_error, seq_idle};
-      ADDR_SCRATCH:    read_value = scratch;
-      ADDR_OPS:        read_value = ops_count;
-      ADDR_MAC_GROUPS: read_value = mac_count;
-      ADDR_ALU_GROUPS: read_value = alu_count;
-      ADDR_LD_GROUPS:  read_value = load_count;
-      ADDR_ST_GROUPS:  read_value = store_count;
-      ADDR_CYCLES:     read_value = cycle_count;
-      default:         read_value = 32'd0;
-    endcase
+  // Read mux, registered at the end of the perform cycle. The select is
+  // zero outside a read, so a write returns zero and the value register
+  // stays quiet between accesses.
+  assign read_select = access_select & {9{access_active}};
+
+  always_ff @(posedge clk) begin
+    read_value <= ({32{read_select[READ_ID]}}      & ID_VALUE)
+                | ({32{read_select[READ_STATUS]}}  & {30'd0, load_error, seq_idle})
+                | ({32{read_select[READ_SCRATCH]}} & scratch)
+                | ({32{read_select[READ_OPS]}}     & ops_count)
+                | ({32{read_select[READ_MAC]}}     & mac_count)
+                | ({32{read_select[READ_ALU]}}     & alu_count)
+                | ({32{read_select[READ_LOAD]}}    & load_count)
+                | ({32{read_select[READ_STORE]}}   & store_count)
+                | ({32{read_select[READ_CYCLES]}}  & cycle_count);
   end
 
-  // Held from the perform cycle until the next access, so it is stable
-  // while the acknowledge is up.
+  // Held from the value cycle until the next access, so it is stable while
+  // the acknowledge is up. The value register sits by the mux and this one
+  // by the front end, so the wire between them has a cycle of its own.
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (access_active),
+    .enable      (value_valid),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
 
   always_ff @(posedge read_clk) begin
-    if (access_we) begin
-      port_rdata <= 32'd0;
-    end else begin
-      port_rdata <= read_value;
-    end
+    port_rdata <= read_value;
   end
 
 endmodule
