@@ -32,10 +32,17 @@ T3     top          placed     -1,415.3  -152,432    +8.2       --         --   
 T4     top          placed     -526.3    -17,604     +8.2       --         --     1,606       ``top_place.rst``
 T5     top          placed     -382.1    -5,724      +8.2       0          --     1,517       ``top_place.rst``
 T6     top          placed     -534.5    -2,133      +8.2       0          --     1,562       ``top_place.rst``
+L5     lane         placed     -81.4     -9,713      +5.8       66,140     --     11,149      ``bench_and_fixes.rst``
+S4     sequencer    placed     +18.9     0           +9.1       0          --     2,743       ``bench_and_fixes.rst``
+T7     top          placed     -228.0    -2,466      +8.2       0          --     1,548       ``bench_and_fixes.rst``
+L6     lane         placed     -89.3     -5,265      +5.4       30,948     --     11,085      ``bench_and_fixes.rst``
+S5     sequencer    placed     +24.0     0           +5.2       0          --     2,760       ``bench_and_fixes.rst``
+T8     top          placed     -181.5    -2,128      +8.3       0          --     1,671       ``bench_and_fixes.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 The target is a WNS of -43 ps or better at every level at placement. Only
-the sequencer meets it. L4, S3 and T6 are the present state, on one outline
-(``flow/outline.mk``) and one set of netlists; S3 placed a sequencer netlist
-of 16,861 cells, for which the outline was widened by 10.8 um. The top's
+the sequencer meets it. L6, S5 and T8 are the present state, on the outline
+that ``flow/floorplan.py`` computed from the netlists of commit ``COMMIT``
+(die 411.696 x 274.320 um); L5, S4 and T7 placed the same netlists on the
+earlier outline, which held the lane at 66.7% at the start. The top's
 overflow counts only its own wires, over the partitions' views.

@@ -12,7 +12,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $out/$stage.def
 
-# About 800 pixels across the die
+# About 480 pixels across the die, small enough to commit
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
-save_image -resolution [expr {$width / 800.0}] $out/$stage.png
+save_image -resolution [expr {$width / 480.0}] $out/$stage.png
