@@ -42,7 +42,7 @@ T8     top          placed     -181.5    -2,128      +8.3       0          --   
 
 The target is a WNS of -43 ps or better at every level at placement. Only
 the sequencer meets it. L6, S5 and T8 are the present state, on the outline
-that ``flow/floorplan.py`` computed from the netlists of commit ``COMMIT``
+that ``flow/floorplan.py`` computed from the netlists of commit ``0ba6218``
 (die 411.696 x 274.320 um); L5, S4 and T7 placed the same netlists on the
 earlier outline, which held the lane at 66.7% at the start. The top's
 overflow counts only its own wires, over the partitions' views.

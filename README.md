@@ -27,7 +27,7 @@ design is not signed off.
 
 The table below gives the targets of the specification against what was
 measured. Each figure names its run; the runs are those of commit
-`COMMIT` unless stated.
+`0ba6218` (RTL, constraints and flow) unless stated.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
