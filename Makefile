@@ -38,7 +38,7 @@ $(CURDIR)/build/%/synth.v: build/%/synth.v ;
 # ---------------------------------------------------------------------------
 
 test:
-	signoff run signoff/vector_unit.toml --only lock,design,bench
+	signoff run signoff/vector_unit.toml --only lock,design,bench,mutants
 
 early: $(addprefix early-,$(LEVELS))
 

@@ -84,7 +84,7 @@ with pytest runs the model's tests.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, sign-off of the sources and bench, synthesis and early sign-off of every level, placement of every level with the floorplan and slack checks |
-| `make test` | `signoff run signoff/vector_unit.toml --only lock,design,bench` |
+| `make test` | `signoff run signoff/vector_unit.toml --only lock,design,bench,mutants` |
 | `make synth-vlane`, `synth-vseq`, `synth-top` | synthesis of one level into `build/LEVEL/synth.v` |
 | `make -f flow/flow.mk place-LEVEL` | floorplan and placement of one level |
 | `make equiv` | equivalence of each level's placed netlist with its RTL |
