@@ -97,6 +97,8 @@ $(BUILD)/$(1)/views/$(1).lef: $$($(1)_RESULTS)/3_place.odb
 	  LAYOUT_STAGE=3_place LAYOUT_CORNER=fast
 	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	  LAYOUT_STAGE=3_place LAYOUT_CORNER=slow
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
+	  LAYOUT_STAGE=3_place LAYOUT_CORNER=typical
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))

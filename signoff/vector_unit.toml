@@ -55,13 +55,13 @@ model = ["tb/models/fakeregfile_128x64.v"]
 name = "vseq"
 lef  = "build/vseq/views/vseq.lef"
 gds  = "build/vseq/final.gds"
-lib  = { slow = "build/vseq/views/vseq_slow.lib", fast = "build/vseq/views/vseq_fast.lib" }
+lib  = { slow = "build/vseq/views/vseq_slow.lib", typical = "build/vseq/views/vseq_typical.lib", fast = "build/vseq/views/vseq_fast.lib" }
 
 [[macro]]
 name = "vlane"
 lef  = "build/vlane/views/vlane.lef"
 gds  = "build/vlane/final.gds"
-lib  = { slow = "build/vlane/views/vlane_slow.lib", fast = "build/vlane/views/vlane_fast.lib" }
+lib  = { slow = "build/vlane/views/vlane_slow.lib", typical = "build/vlane/views/vlane_typical.lib", fast = "build/vlane/views/vlane_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -19,6 +19,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+# Typical corner, for the timing view that sign-off reads at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 
 MACRO_LIB                = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

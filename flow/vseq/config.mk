@@ -19,6 +19,8 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
+# Typical corner, for the timing view that sign-off reads at the top
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # ---------------------------------------------------------------------------
 # Floorplan
