@@ -43,7 +43,7 @@ measured. Each figure names its run; the runs are those of commit
 | Channels | at most 12 um | 10.8 um | floorplan check |
 | Max transition, IR drop, hold | 100/60 ps, 3% (2% top, 1% partition), hold at FF | not measured yet (no clock tree or routing) | |
 | Bench | every run passes | 11 of 11 runs pass | `--only lock,design,bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control bar met | `--only mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 in control | `--only mutants` |
 | Equivalence | placed netlist equal to RTL | proved at every level | `make equiv` |
 | Sign-off | SIGNOFF PASS at every level | not run whole; `--only lock,design,bench` and `--early` only | CI |
 
