@@ -27,82 +27,82 @@ testbench, selected by ``+test=NAME`` (section 5), or another check.
 
 The findings on the architecture plan are listed below.
 
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by               |
-+======+==========+================================================+========================================+==========================+
-| R1   | serious  | MAC ``v8 += v5*v6`` chained to                 | An operand taken from the bypass       | ``workload`` (rate),     |
-|      |          | ``v13 = v8 + v7``. The MAC's read of its vd    | claims no bank read port and issues no | ``banks`` (conflicting   |
-|      |          | and the add's read of v8 both need bank 0 in   | macro read. The register rule for full | allocation, rate         |
-|      |          | every cycle, so the add waits for the whole    | rate is specification section 5.6.     | reported)                |
-|      |          | MAC and the pair runs at 2.0 cycles per group. |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R2   | serious  | A consumer granted 4 cycles after its MAC      | The earliest consumer grant is 5       | ``chain`` (MAC, add and  |
-|      |          | producer loads its operand at the edge that    | cycles after a MAC producer, and a     | store at k = 16, every   |
-|      |          | loads the producer's result register, and      | macro is read only after the bypass    | element checked)         |
-|      |          | takes the old value.                           | window (sections 5.5 and 6.4).         |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R3   | serious  | A MAC stream into bank 0 books the write port  | Every writer writes the macro at C6 of | ``writeports`` (MAC      |
-|      |          | 9 cycles ahead and a load 4 cycles ahead, so   | its command, the MAC later only at a   | stream and two 16-group  |
-|      |          | the load never wins a slot and the beats of    | LANE_MULTS below 16, and write ports   | loads into one bank,     |
-|      |          | two full loads overflow the buffer.            | are checked at grant (section 5.4).    | ``load_error`` clear)    |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R4   | serious  | ``vst v1`` waits for credit while              | Write after read and write after write | ``hazards`` and          |
-|      |          | ``v1 = v2 + v3`` runs on the ALU, and the      | are interlocked between walkers, and   | ``credit`` (credit held  |
-|      |          | store later sends the new v1. The same happens | an op's mask register counts as one of | at zero), ``masks``      |
-|      |          | with a younger ``vld v1``, and with a younger  | its sources (section 5.5).             | (mask rewritten under a  |
-|      |          | op that writes the mask of an older masked op. |                                        | waiting op)              |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R5   | serious  | ``vld v20`` under an all-off mask, then        | A memory op names its groups in its    | ``memory`` (empty,       |
-|      |          | ``vld v21``. The beats carry no tag, so the    | group field, its beats follow that     | sparse and full fields   |
-|      |          | first load's beats land in v21.                | field in ascending order, and an empty | back to back)            |
-|      |          |                                                | field retires at once (section 3.2).   |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R6   | serious  | ``v8 += v4 * v12`` puts all three operands in  | Operands of one op that share a bank   | ``banks`` (two and three |
-|      |          | bank 0, which has one read port, so two        | take one read step each, counted at    | operands in one bank,    |
-|      |          | operands are wrong in every group.             | grant (section 5.4).                   | rate reported)           |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R7   | serious  | A masked ALU result in the bypass carries      | Results carry their element write      | ``masks`` (element masks |
-|      |          | computed values in its inactive elements, and  | mask. The MAC merges vd itself, and    | inside active groups,    |
-|      |          | a chained MAC takes them in place of the old   | other consumers take unwritten         | consumers at every       |
-|      |          | register contents.                             | elements from a macro read (section    | bypass distance)         |
-|      |          |                                                | 6.4).                                  |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R8   | serious  | A compare writes v0 and a masked op waits for  | Each group's summary has its own valid | ``masks`` (compare to    |
-|      |          | all 16 summaries, so it reads group 0 about 20 | bit. A walker waits on a group that is | masked consumer          |
-|      |          | cycles after the compare's result, against the | not valid and drops one that is valid  | distance), sequencer     |
-|      |          | bound of 8.                                    | and inactive (section 5.3).            | unit bench               |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R9   | serious  | About 1,150 horizontal wires cross one macro   | Bank pairs stand west and east of a    | lane global route, with  |
-|      |          | column of a lane, where about 990 tracks are   | central datapath with one write mux    | its congestion map and   |
-|      |          | usable.                                        | for each bank. The worst cut then      | overflow in ``runs/``    |
-|      |          |                                                | carries about 640 signals.             |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R10  | minor    | The internal reset lags the pins by about 4    | The specification gives both lags and  | ``reset_core``,          |
-|      |          | cycles. Beats sent just after reset are lost,  | the port rules around each reset edge  | ``reset_reg``,           |
-|      |          | and ops accepted just after reset asserts are  | (section 9.2).                         | ``reset_both``           |
-|      |          | wiped.                                         |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R11  | minor    | A consumer one cycle late reads a macro        | An operand served from the bypass      | ``chain``, and an        |
-|      |          | address in the cycle in which it is written.   | issues no macro read.                  | assertion in the macro   |
-|      |          |                                                |                                        | model on a read and a    |
-|      |          |                                                |                                        | write of one address in  |
-|      |          |                                                |                                        | one cycle                |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R12  | minor    | LANE_MULTS = 6 gives 2.67 cycles per MAC group | LANE_MULTS takes 4, 8 or 16.           | synthesis at the chosen  |
-|      |          | and leaves multipliers idle.                   |                                        | value, ``workload``      |
-|      |          |                                                |                                        | figure scaled by         |
-|      |          |                                                |                                        | LANE_MULTS               |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R13  | minor    | The load to store budget left out the store's  | Corrected to 10 cycles, within the     | ``memory`` (distance     |
-|      |          | C0 stage.                                      | bound of 12.                           | measured at the pins)    |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R14  | minor    | With two op slots a walker, pairs with k = 2   | Each walker holds three ops.           | ``workload`` (pairs with |
-|      |          | need three ALU ops at once and the rate falls  |                                        | k = 2 included)          |
-|      |          | to 1.2 cycles per group.                       |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| R15  | minor    | The die width of 8 + 388 + 8 = 404 um is not   | Pin register strips of 10 um at the    | floorplan check script   |
-|      |          | 1.5 times the height of 272 um.                | west and east edges give 408 um.       | (outline ratio)          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by                 |
++======+==========+================================================+========================================+============================+
+| R1   | serious  | MAC ``v8 += v5*v6`` chained to                 | An operand taken from the bypass       | ``workload`` (rate),       |
+|      |          | ``v13 = v8 + v7``. The MAC's read of its vd    | claims no bank read port and issues no | ``banks`` (conflicting     |
+|      |          | and the add's read of v8 both need bank 0 in   | macro read. The register rule for full | allocation, rate           |
+|      |          | every cycle, so the add waits for the whole    | rate is specification section 5.6.     | reported)                  |
+|      |          | MAC and the pair runs at 2.0 cycles per group. |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R2   | serious  | A consumer granted 4 cycles after its MAC      | The earliest consumer grant is 5       | ``chain`` (MAC, add and    |
+|      |          | producer loads its operand at the edge that    | cycles after a MAC producer, and a     | store at k = 16, every     |
+|      |          | loads the producer's result register, and      | macro is read only after the bypass    | element checked)           |
+|      |          | takes the old value.                           | window (sections 5.5 and 6.4).         |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R3   | serious  | A MAC stream into bank 0 books the write port  | Every writer writes the macro at C6 of | ``banks`` (MAC             |
+|      |          | 9 cycles ahead and a load 4 cycles ahead, so   | its command, the MAC later only at a   | stream and two 16-group    |
+|      |          | the load never wins a slot and the beats of    | LANE_MULTS below 16, and write ports   | loads into one bank,       |
+|      |          | two full loads overflow the buffer.            | are checked at grant (section 5.4).    | ``load_error`` clear)      |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R4   | serious  | ``vst v1`` waits for credit while              | Write after read and write after write | ``hazards`` and            |
+|      |          | ``v1 = v2 + v3`` runs on the ALU, and the      | are interlocked between walkers, and   | ``hazards`` (credit held   |
+|      |          | store later sends the new v1. The same happens | an op's mask register counts as one of | at zero), ``hazards``      |
+|      |          | with a younger ``vld v1``, and with a younger  | its sources (section 5.5).             | (mask rewritten under a    |
+|      |          | op that writes the mask of an older masked op. |                                        | waiting op)                |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R5   | serious  | ``vld v20`` under an all-off mask, then        | A memory op names its groups in its    | ``memory`` (empty,         |
+|      |          | ``vld v21``. The beats carry no tag, so the    | group field, its beats follow that     | sparse and full fields     |
+|      |          | first load's beats land in v21.                | field in ascending order, and an empty | back to back)              |
+|      |          |                                                | field retires at once (section 3.2).   |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R6   | serious  | ``v8 += v4 * v12`` puts all three operands in  | Operands of one op that share a bank   | ``banks`` (two and three   |
+|      |          | bank 0, which has one read port, so two        | take one read step each, counted at    | operands in one bank,      |
+|      |          | operands are wrong in every group.             | grant (section 5.4).                   | rate reported)             |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R7   | serious  | A masked ALU result in the bypass carries      | Results carry their element write      | ``chain`` (element masks   |
+|      |          | computed values in its inactive elements, and  | mask. The MAC merges vd itself, and    | inside active groups,      |
+|      |          | a chained MAC takes them in place of the old   | other consumers take unwritten         | consumers at every         |
+|      |          | register contents.                             | elements from a macro read (section    | bypass distance)           |
+|      |          |                                                | 6.4).                                  |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R8   | serious  | A compare writes v0 and a masked op waits for  | Each group's summary has its own valid | ``chain`` (compare to      |
+|      |          | all 16 summaries, so it reads group 0 about 20 | bit. A walker waits on a group that is | masked consumer            |
+|      |          | cycles after the compare's result, against the | not valid and drops one that is valid  | distance), sequencer       |
+|      |          | bound of 8.                                    | and inactive (section 5.3).            | unit bench                 |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R9   | serious  | About 1,150 horizontal wires cross one macro   | Bank pairs stand west and east of a    | lane global route, with    |
+|      |          | column of a lane, where about 990 tracks are   | central datapath with one write mux    | its congestion map and     |
+|      |          | usable.                                        | for each bank. The worst cut then      | overflow in ``runs/``      |
+|      |          |                                                | carries about 640 signals.             |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R10  | minor    | The internal reset lags the pins by about 4    | The specification gives both lags and  | ``reset_core``,            |
+|      |          | cycles. Beats sent just after reset are lost,  | the port rules around each reset edge  | ``reset_reg``,             |
+|      |          | and ops accepted just after reset asserts are  | (section 9.2).                         | ``reset_both``             |
+|      |          | wiped.                                         |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R11  | minor    | A consumer one cycle late reads a macro        | An operand served from the bypass      | ``chain``, and an          |
+|      |          | address in the cycle in which it is written.   | issues no macro read.                  | assertion in the macro     |
+|      |          |                                                |                                        | model on a read and a      |
+|      |          |                                                |                                        | write of one address in    |
+|      |          |                                                |                                        | one cycle                  |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R12  | minor    | LANE_MULTS = 6 gives 2.67 cycles per MAC group | LANE_MULTS takes 4, 8 or 16.           | synthesis at the chosen    |
+|      |          | and leaves multipliers idle.                   |                                        | value, ``workload``        |
+|      |          |                                                |                                        | figure scaled by           |
+|      |          |                                                |                                        | LANE_MULTS                 |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R13  | minor    | The load to store budget left out the store's  | Corrected to 10 cycles, within the     | ``memory`` (distance       |
+|      |          | C0 stage.                                      | bound of 12.                           | measured at the pins)      |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R14  | minor    | With two op slots a walker, pairs with k = 2   | Each walker holds three ops.           | ``workload`` (pairs with   |
+|      |          | need three ALU ops at once and the rate falls  |                                        | k = 2 included)            |
+|      |          | to 1.2 cycles per group.                       |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| R15  | minor    | The die width of 8 + 388 + 8 = 404 um is not   | Pin register strips of 10 um at the    | floorplan check script     |
+|      |          | 1.5 times the height of 272 um.                | west and east edges give 408 um.       | (outline ratio)            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 
 3. Second review of the plan
 ============================
@@ -110,46 +110,46 @@ The findings on the architecture plan are listed below.
 The findings of the second reading are listed below, with their fixes as
 the specification now takes them.
 
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by               |
-+======+==========+================================================+========================================+==========================+
-| S1   | serious  | Compare A writes v0 and waits in the ALU       | Dispatch of a mask writer clears the   | ``masks`` (compare       |
-|      |          | walker for load data. MAC B, masked by v0, is  | valid bits of all 16 groups. The       | waiting for load data,   |
-|      |          | dispatched next and finds all summaries of v0  | writer sets a group's bit again when   | then a masked MAC)       |
-|      |          | valid and inactive, because they were to be    | it skips the group, and the four       |                          |
-|      |          | cleared only at A's grant. B retires without   | lanes' partials set it when it writes  |                          |
-|      |          | issuing, and A then writes active elements.    | the group (section 5.2).               |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| S2   | serious  | A store of v8 waits for credit after full      | Each lane's load buffer holds 48       | ``memory`` and           |
-|      |          | loads of v8 and v9 were accepted. The load of  | groups, ``op_ready`` keeps room for    | ``credit`` (this case    |
-|      |          | v8 cannot write, its 16 beats fill a 16-group  | every accepted load, and beats follow  | with credit held at      |
-|      |          | buffer, and the first beat for v9 is dropped   | acceptance (sections 4.2, 4.3 and      | zero, ``load_error``     |
-|      |          | although the core had no means to hold it.     | 6.5).                                  | clear)                   |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| S3   | serious  | MAC ``v1 += v4*v8`` reads bank 0 twice and     | A reservation of each bank's write     | ``writeports`` (two-step |
-|      |          | writes bank 1 a cycle late. ALU                | port, indexed by the cycle of the      | MAC, then ALU into the   |
-|      |          | ``v5 = v2 + v3``, granted a cycle after it,    | write, is checked and set at grant     | same bank)               |
-|      |          | writes bank 1 in the same cycle, and           | (section 5.4).                         |                          |
-|      |          | arbitration among grants of one cycle does not |                                        |                          |
-|      |          | see it. A MAC at LANE_MULTS 8 or 4 does the    |                                        |                          |
-|      |          | same.                                          |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| S4   | serious  | ALU ops A and B write v5 under different       | A partial write to a group waits while | ``hazards`` (if and else |
-|      |          | masks, each with group 3 alone active, one     | another write to that group is in      | pair, then a consumer)   |
-|      |          | cycle apart. A's completion clears the pending | flight (section 5.5).                  |                          |
-|      |          | bit, and MAC C reads v5 group 3 a cycle before |                                        |                          |
-|      |          | B's result can reach it.                       |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| S5   | serious  | The ALU walker is full, so compare A, which    | A load does not leave the queue ahead  | ``masks`` (full ALU      |
-|      |          | writes v0, stays in the queue. A load of v5    | of an older op that writes its mask    | walker, compare, masked  |
-|      |          | masked by v0 passes it, and its beat is merged | register (section 5.1).                | load)                    |
-|      |          | under the old v0.                              |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| S6   | serious  | ``vrsum`` into v2 writes through lane 0 alone, | Every lane writes the group for        | ``masks`` (``vrsum``     |
-|      |          | so only lane 0 returns summary partials for v2 | ``vrsum``, lanes 1 to 3 with an empty  | into v2, then an op      |
-|      |          | group 0. The valid bit never sets, and the     | write mask, and each returns its       | masked by v2)            |
-|      |          | next op masked by v2 hangs.                    | partials (section 11.2).               |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by                 |
++======+==========+================================================+========================================+============================+
+| S1   | serious  | Compare A writes v0 and waits in the ALU       | Dispatch of a mask writer clears the   | ``hazards`` (compare       |
+|      |          | walker for load data. MAC B, masked by v0, is  | valid bits of all 16 groups. The       | waiting for load data,     |
+|      |          | dispatched next and finds all summaries of v0  | writer sets a group's bit again when   | then a masked MAC)         |
+|      |          | valid and inactive, because they were to be    | it skips the group, and the four       |                            |
+|      |          | cleared only at A's grant. B retires without   | lanes' partials set it when it writes  |                            |
+|      |          | issuing, and A then writes active elements.    | the group (section 5.2).               |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| S2   | serious  | A store of v8 waits for credit after full      | Each lane's load buffer holds 48       | ``memory`` and             |
+|      |          | loads of v8 and v9 were accepted. The load of  | groups, ``op_ready`` keeps room for    | ``hazards`` (this case     |
+|      |          | v8 cannot write, its 16 beats fill a 16-group  | every accepted load, and beats follow  | with credit held at        |
+|      |          | buffer, and the first beat for v9 is dropped   | acceptance (sections 4.2, 4.3 and      | zero, ``load_error``       |
+|      |          | although the core had no means to hold it.     | 6.5).                                  | clear)                     |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| S3   | serious  | MAC ``v1 += v4*v8`` reads bank 0 twice and     | A reservation of each bank's write     | ``banks`` (two-step        |
+|      |          | writes bank 1 a cycle late. ALU                | port, indexed by the cycle of the      | MAC, then ALU into the     |
+|      |          | ``v5 = v2 + v3``, granted a cycle after it,    | write, is checked and set at grant     | same bank)                 |
+|      |          | writes bank 1 in the same cycle, and           | (section 5.4).                         |                            |
+|      |          | arbitration among grants of one cycle does not |                                        |                            |
+|      |          | see it. A MAC at LANE_MULTS 8 or 4 does the    |                                        |                            |
+|      |          | same.                                          |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| S4   | serious  | ALU ops A and B write v5 under different       | A partial write to a group waits while | ``hazards`` (if and else   |
+|      |          | masks, each with group 3 alone active, one     | another write to that group is in      | pair, then a consumer)     |
+|      |          | cycle apart. A's completion clears the pending | flight (section 5.5).                  |                            |
+|      |          | bit, and MAC C reads v5 group 3 a cycle before |                                        |                            |
+|      |          | B's result can reach it.                       |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| S5   | serious  | The ALU walker is full, so compare A, which    | A load does not leave the queue ahead  | ``hazards`` (full ALU      |
+|      |          | writes v0, stays in the queue. A load of v5    | of an older op that writes its mask    | walker, compare, masked    |
+|      |          | masked by v0 passes it, and its beat is merged | register (section 5.1).                | load)                      |
+|      |          | under the old v0.                              |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| S6   | serious  | ``vrsum`` into v2 writes through lane 0 alone, | Every lane writes the group for        | ``hazards`` (``vrsum``     |
+|      |          | so only lane 0 returns summary partials for v2 | ``vrsum``, lanes 1 to 3 with an empty  | into v2, then an op        |
+|      |          | group 0. The valid bit never sets, and the     | write mask, and each returns its       | masked by v2)              |
+|      |          | next op masked by v2 hangs.                    | partials (section 11.2).               |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 
 4. Review of the specification
 ==============================
@@ -158,111 +158,111 @@ The findings on the specification are listed below. Each fix is the
 smallest change that removes the case. V2 is met by the top as built, and
 the others are open in the specification until its next revision.
 
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by               |
-+======+==========+================================================+========================================+==========================+
-| V1   | serious  | Section 4.2 read as written subtracts 16       | The two ops before the current one are | ``workload`` (rate),     |
-|      |          | groups for each op accepted in the two cycles  | counted once. Either they are          | ``memory`` (back-to-back |
-|      |          | before and then asks for 48 free groups. After | subtracted as full loads and the       | full loads)              |
-|      |          | any op ``op_ready`` is low for two cycles,     | current op needs 16 free groups, as    |                          |
-|      |          | even with no load in the unit. The three ops   | the sequencer does, or the margin of   |                          |
-|      |          | of each chained pair and store then take 9     | 48 groups covers all three.            |                          |
-|      |          | cycles, about 1.06 cycles per active group     |                                        |                          |
-|      |          | with k spread evenly from 1 to 16, above the   |                                        |                          |
-|      |          | limit of 1.05.                                 |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V2   | minor    | ``rst_n`` passes two synchronizer stages, the  | The top gates ``op_ready`` with the    | ``reset_core``           |
-|      |          | distribution register and the sequencer's      | second synchronizer stage.             | (``op_ready`` low from   |
-|      |          | entry register, so the flip-flop of            |                                        | cycle 1)                 |
-|      |          | ``op_ready`` clears five cycles after the pin  |                                        |                          |
-|      |          | falls, against at most 2 cycles in section     |                                        |                          |
-|      |          | 9.2. Ops accepted in between are taken and     |                                        |                          |
-|      |          | then lost.                                     |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V3   | serious  | ``vld v0`` of group 0, then ``vld v5`` of      | The mask shadow is not bypassed. A     | ``masks`` (load or       |
-|      |          | group 0 masked by v0, with beats in            | masked load group therefore waits      | compare into v0, then a  |
-|      |          | consecutive cycles. A load result is in the    | until the write of its mask group has  | masked load)             |
-|      |          | bypass from its C2, so the second load is      | reached the macro.                     |                          |
-|      |          | granted a cycle after the first and merges in  |                                        |                          |
-|      |          | its C1, four cycles before the first load      |                                        |                          |
-|      |          | writes v0 and the lane's mask shadow. It uses  |                                        |                          |
-|      |          | the old mask. A compare into v0 followed by    |                                        |                          |
-|      |          | the masked load fails the same way.            |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V4   | serious  | ``vslt v1 = v8 < v9`` masked by v1 refines a   | An op does not wait on summaries that  | ``masks`` (compare       |
-|      |          | mask under itself. Its dispatch clears the     | its own dispatch cleared. It takes its | masked by its own        |
-|      |          | valid bits of v1, and its walker then waits on | list from the summaries before it      | destination, then an op  |
-|      |          | group 0, whose summary only its own write can  | clears them, and each group merges     | masked by the result)    |
-|      |          | set. The ALU walker stops for good.            | under the old mask bits, which are     |                          |
-|      |          |                                                | read before the group is written.      |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V5   | serious  | Compare A writes all of v1 and compare B       | An op that writes v0 to v3 stays in    | ``masks`` (two compares  |
-|      |          | writes v1 next. If A is no longer in flight    | flight, for the hold of section 5.1,   | into one mask with       |
-|      |          | once its last write reaches the macro, B is    | until all of its summaries are valid   | different results, then  |
-|      |          | dispatched and clears the valid bits while A's | again.                                 | a masked op)             |
-|      |          | partials for groups 14 and 15 are still on     |                                        |                          |
-|      |          | their way. They set the bits with A's values,  |                                        |                          |
-|      |          | and a later op masked by v1 drops or issues    |                                        |                          |
-|      |          | those groups by A's mask.                      |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V6   | serious  | At LANE_MULTS = 4 a MAC writes three cycles    | A write is granted only for a cycle    | ``writeports`` at the    |
-|      |          | after other writers. ``vmul v9 = v1*v2``       | after that of every older write in     | built LANE_MULTS,        |
-|      |          | issues group 0 at T and writes at T+11. The    | flight to the same group, which the    | sequencer unit bench at  |
-|      |          | younger ``vadd v9 = v3 + v4`` may issue group  | write reservation already holds.       | LANE_MULTS 4             |
-|      |          | 0 at T+1, since the MAC has issued it, and     |                                        |                          |
-|      |          | writes at T+9, so the product lands last. A    |                                        |                          |
-|      |          | younger load that takes the write slot of a    |                                        |                          |
-|      |          | two-step MAC group does the same at any        |                                        |                          |
-|      |          | LANE_MULTS.                                    |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V7   | serious  | ``vld v5`` of group 3 is granted at T and a    | Each pending bit keeps the tag of the  | ``hazards`` (two loads   |
-|      |          | second ``vld v5`` of group 3 at T+3. Both are  | newest write to its group. Only that   | of one group, then a     |
-|      |          | whole, so section 5.5 lets the second go while | write's completion clears it, and      | consumer)                |
-|      |          | the first is in flight. The first write clears | consumers take that write's bypass     |                          |
-|      |          | the pending bit at T+8, a consumer of v5 group | stage.                                 |                          |
-|      |          | 3 granted then reads the macro in its C1 at    |                                        |                          |
-|      |          | T+11, the cycle of the second write, and adds  |                                        |                          |
-|      |          | the first load's data.                         |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V8   | serious  | ``vst v8`` waits for credit and a younger      | The load side and the store side count | ``hazards`` and          |
-|      |          | ``vld v8`` waits in the load side. Both sides  | as separate walkers in section 5.5.    | ``credit`` (store held   |
-|      |          | belong to one walker, so the rule between      |                                        | at zero credit, then a   |
-|      |          | walkers in section 5.5 does not order them,    |                                        | load of its register)    |
-|      |          | and the load may overwrite v8 before the store |                                        |                          |
-|      |          | reads it.                                      |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V9   | minor    | The workload figure carries about 17 fixed     | None in the design. The workload runs  | ``workload``             |
-|      |          | cycles, from the first acceptance to the first | at least 2,048 active MAC groups, so   |                          |
-|      |          | MAC grant and from the last MAC grant to the   | that the fixed cycles stay under 1%.   |                          |
-|      |          | last store beat. Dispatch of one op a cycle    |                                        |                          |
-|      |          | also makes a triple with k below 3 take 3      |                                        |                          |
-|      |          | cycles. On 1,024 active groups with k spread   |                                        |                          |
-|      |          | evenly from 1 to 16 these alone give about     |                                        |                          |
-|      |          | 1.04 cycles per group, against the limit of    |                                        |                          |
-|      |          | 1.05.                                          |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V10  | minor    | The 48-group load buffer holds 6,144 bits in   | None in the architecture. The          | synthesis record,        |
-|      |          | each lane, 4,096 more than a 16-group buffer.  | floorplan is recomputed from the first | floorplan check script   |
-|      |          | That is about 6,000 cells and 1,800 um² more a | synthesis, and the choice of           |                          |
-|      |          | lane (``SDFHx1`` at 0.36 um² and a wider read  | LANE_MULTS counts the buffer.          |                          |
-|      |          | mux), which neither the estimate of 67,000     |                                        |                          |
-|      |          | cells nor the first-cut lane row of 388 by 46  |                                        |                          |
-|      |          | um at 62% includes. The row needs about 7 um   |                                        |                          |
-|      |          | more height.                                   |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V11  | minor    | Section 4.4 bounds only the first beat of a    | The bound applies to each group.       | ``memory`` (every group  |
-|      |          | store chained to a load. A store side that     |                                        | of a 16-group load and   |
-|      |          | waits for the whole load before it sends meets |                                        | store measured)          |
-|      |          | that and misses the bound of 12 cycles on      |                                        |                          |
-|      |          | every later group.                             |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
-| V12  | minor    | The core's address generator moves the beats   | A load or store of the reserved type   | ``memory`` (reserved     |
-|      |          | that the group field names. For a ``vld`` with | moves its groups and masks as r16      | type load and store)     |
-|      |          | the reserved element type the unit retires the | (specification section 5.1).           |                          |
-|      |          | op at dispatch and expects no beats, so they   |                                        |                          |
-|      |          | set ``load_error`` and every later load is     |                                        |                          |
-|      |          | undefined until reset.                         |                                        |                          |
-+------+----------+------------------------------------------------+----------------------------------------+--------------------------+
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by                 |
++======+==========+================================================+========================================+============================+
+| V1   | serious  | Section 4.2 read as written subtracts 16       | The two ops before the current one are | ``workload`` (rate),       |
+|      |          | groups for each op accepted in the two cycles  | counted once. Either they are          | ``memory`` (back-to-back   |
+|      |          | before and then asks for 48 free groups. After | subtracted as full loads and the       | full loads)                |
+|      |          | any op ``op_ready`` is low for two cycles,     | current op needs 16 free groups, as    |                            |
+|      |          | even with no load in the unit. The three ops   | the sequencer does, or the margin of   |                            |
+|      |          | of each chained pair and store then take 9     | 48 groups covers all three.            |                            |
+|      |          | cycles, about 1.06 cycles per active group     |                                        |                            |
+|      |          | with k spread evenly from 1 to 16, above the   |                                        |                            |
+|      |          | limit of 1.05.                                 |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V2   | minor    | ``rst_n`` passes two synchronizer stages, the  | The top gates ``op_ready`` with the    | ``reset_core``             |
+|      |          | distribution register and the sequencer's      | second synchronizer stage.             | (``op_ready`` low from     |
+|      |          | entry register, so the flip-flop of            |                                        | cycle 1)                   |
+|      |          | ``op_ready`` clears five cycles after the pin  |                                        |                            |
+|      |          | falls, against at most 2 cycles in section     |                                        |                            |
+|      |          | 9.2. Ops accepted in between are taken and     |                                        |                            |
+|      |          | then lost.                                     |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V3   | serious  | ``vld v0`` of group 0, then ``vld v5`` of      | The mask shadow is not bypassed. A     | ``hazards`` (load or       |
+|      |          | group 0 masked by v0, with beats in            | masked load group therefore waits      | compare into v0, then a    |
+|      |          | consecutive cycles. A load result is in the    | until the write of its mask group has  | masked load)               |
+|      |          | bypass from its C2, so the second load is      | reached the macro.                     |                            |
+|      |          | granted a cycle after the first and merges in  |                                        |                            |
+|      |          | its C1, four cycles before the first load      |                                        |                            |
+|      |          | writes v0 and the lane's mask shadow. It uses  |                                        |                            |
+|      |          | the old mask. A compare into v0 followed by    |                                        |                            |
+|      |          | the masked load fails the same way.            |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V4   | serious  | ``vslt v1 = v8 < v9`` masked by v1 refines a   | An op does not wait on summaries that  | ``hazards`` (compare       |
+|      |          | mask under itself. Its dispatch clears the     | its own dispatch cleared. It takes its | masked by its own          |
+|      |          | valid bits of v1, and its walker then waits on | list from the summaries before it      | destination, then an op    |
+|      |          | group 0, whose summary only its own write can  | clears them, and each group merges     | masked by the result)      |
+|      |          | set. The ALU walker stops for good.            | under the old mask bits, which are     |                            |
+|      |          |                                                | read before the group is written.      |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V5   | serious  | Compare A writes all of v1 and compare B       | An op that writes v0 to v3 stays in    | ``hazards`` (two compares  |
+|      |          | writes v1 next. If A is no longer in flight    | flight, for the hold of section 5.1,   | into one mask with         |
+|      |          | once its last write reaches the macro, B is    | until all of its summaries are valid   | different results, then    |
+|      |          | dispatched and clears the valid bits while A's | again.                                 | a masked op)               |
+|      |          | partials for groups 14 and 15 are still on     |                                        |                            |
+|      |          | their way. They set the bits with A's values,  |                                        |                            |
+|      |          | and a later op masked by v1 drops or issues    |                                        |                            |
+|      |          | those groups by A's mask.                      |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V6   | serious  | At LANE_MULTS = 4 a MAC writes three cycles    | A write is granted only for a cycle    | ``banks`` at the           |
+|      |          | after other writers. ``vmul v9 = v1*v2``       | after that of every older write in     | built LANE_MULTS,          |
+|      |          | issues group 0 at T and writes at T+11. The    | flight to the same group, which the    | sequencer unit bench at    |
+|      |          | younger ``vadd v9 = v3 + v4`` may issue group  | write reservation already holds.       | LANE_MULTS 4               |
+|      |          | 0 at T+1, since the MAC has issued it, and     |                                        |                            |
+|      |          | writes at T+9, so the product lands last. A    |                                        |                            |
+|      |          | younger load that takes the write slot of a    |                                        |                            |
+|      |          | two-step MAC group does the same at any        |                                        |                            |
+|      |          | LANE_MULTS.                                    |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V7   | serious  | ``vld v5`` of group 3 is granted at T and a    | Each pending bit keeps the tag of the  | ``hazards`` (two loads     |
+|      |          | second ``vld v5`` of group 3 at T+3. Both are  | newest write to its group. Only that   | of one group, then a       |
+|      |          | whole, so section 5.5 lets the second go while | write's completion clears it, and      | consumer)                  |
+|      |          | the first is in flight. The first write clears | consumers take that write's bypass     |                            |
+|      |          | the pending bit at T+8, a consumer of v5 group | stage.                                 |                            |
+|      |          | 3 granted then reads the macro in its C1 at    |                                        |                            |
+|      |          | T+11, the cycle of the second write, and adds  |                                        |                            |
+|      |          | the first load's data.                         |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V8   | serious  | ``vst v8`` waits for credit and a younger      | The load side and the store side count | ``hazards`` and            |
+|      |          | ``vld v8`` waits in the load side. Both sides  | as separate walkers in section 5.5.    | ``hazards`` (store held    |
+|      |          | belong to one walker, so the rule between      |                                        | at zero credit, then a     |
+|      |          | walkers in section 5.5 does not order them,    |                                        | load of its register)      |
+|      |          | and the load may overwrite v8 before the store |                                        |                            |
+|      |          | reads it.                                      |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V9   | minor    | The workload figure carries about 17 fixed     | None in the design. The workload runs  | ``workload``               |
+|      |          | cycles, from the first acceptance to the first | at least 2,048 active MAC groups, so   |                            |
+|      |          | MAC grant and from the last MAC grant to the   | that the fixed cycles stay under 1%.   |                            |
+|      |          | last store beat. Dispatch of one op a cycle    |                                        |                            |
+|      |          | also makes a triple with k below 3 take 3      |                                        |                            |
+|      |          | cycles. On 1,024 active groups with k spread   |                                        |                            |
+|      |          | evenly from 1 to 16 these alone give about     |                                        |                            |
+|      |          | 1.04 cycles per group, against the limit of    |                                        |                            |
+|      |          | 1.05.                                          |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V10  | minor    | The 48-group load buffer holds 6,144 bits in   | None in the architecture. The          | synthesis record,          |
+|      |          | each lane, 4,096 more than a 16-group buffer.  | floorplan is recomputed from the first | floorplan check script     |
+|      |          | That is about 6,000 cells and 1,800 um² more a | synthesis, and the choice of           |                            |
+|      |          | lane (``SDFHx1`` at 0.36 um² and a wider read  | LANE_MULTS counts the buffer.          |                            |
+|      |          | mux), which neither the estimate of 67,000     |                                        |                            |
+|      |          | cells nor the first-cut lane row of 388 by 46  |                                        |                            |
+|      |          | um at 62% includes. The row needs about 7 um   |                                        |                            |
+|      |          | more height.                                   |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V11  | minor    | Section 4.4 bounds only the first beat of a    | The bound applies to each group.       | ``memory`` (every group    |
+|      |          | store chained to a load. A store side that     |                                        | of a 16-group load and     |
+|      |          | waits for the whole load before it sends meets |                                        | store measured)            |
+|      |          | that and misses the bound of 12 cycles on      |                                        |                            |
+|      |          | every later group.                             |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| V12  | minor    | The core's address generator moves the beats   | A load or store of the reserved type   | ``memory`` (reserved       |
+|      |          | that the group field names. For a ``vld`` with | moves its groups and masks as r16      | type load and store)       |
+|      |          | the reserved element type the unit retires the | (specification section 5.1).           |                            |
+|      |          | op at dispatch and expects no beats, so they   |                                        |                            |
+|      |          | set ``load_error`` and every later load is     |                                        |                            |
+|      |          | undefined until reset.                         |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 
 5. Testbench runs
 =================
@@ -273,37 +273,34 @@ given below.
 +----------------+----------------------------------------------------------+----------------------+
 | Run            | Contents                                                 | Findings             |
 +================+==========================================================+======================+
-| ``workload``   | sustained chained ``vmac``, ``vadd`` and ``vst`` over    | R1, R12, R14, V1, V9 |
-|                | mixed masks, rate figure and ``lane_mults``              |                      |
+| ``workload``   | sustained chained vmac, vadd and vst over mixed masks,   | R1, R12, R14, V1, V9 |
+|                | every k from 1 to 16, rate and lane_mults figures        |                      |
 +----------------+----------------------------------------------------------+----------------------+
-| ``chain``      | producer and consumer at every bypass distance, element  | R2, R11              |
-|                | by element                                               |                      |
+| ``chain``      | back-to-back chains at k = 16, whole and partial         | R2, R7, R8, R11, R13 |
+|                | producers with consumers at distances 0 to 8, load to    |                      |
+|                | store and compare to masked consumer at the pins         |                      |
 +----------------+----------------------------------------------------------+----------------------+
-| ``banks``      | operands sharing banks and conflicting allocations,      | R1, R6               |
-|                | reduced rate reported                                    |                      |
+| ``banks``      | operands sharing banks, conflicting allocations with     | R1, R3, R6, S3       |
+|                | their rates, writers of different lengths into one bank  |                      |
 +----------------+----------------------------------------------------------+----------------------+
-| ``writeports`` | writers of different pipeline lengths and load writes    | R3, S3, V6           |
-|                | into busy banks                                          |                      |
+| ``hazards``    | stores held without credit under younger writers and     | R4, S1, S4, S5, S6,  |
+|                | loads, mask rewritten under a waiting op, queued mask    | V3 to V8             |
+|                | writers, partial writes behind in-flight writes          |                      |
 +----------------+----------------------------------------------------------+----------------------+
-| ``hazards``    | write after read and write after write across walkers    | R4, S4, V7, V8       |
-|                | and within one                                           |                      |
+| ``memory``     | empty, sparse and full group fields, masked load widths, | R5, S2, V11, V12     |
+|                | back-to-back loads, credit limit, reserved encodings, a  |                      |
+|                | beat with no load                                        |                      |
 +----------------+----------------------------------------------------------+----------------------+
-| ``memory``     | group fields, back-to-back loads, load to store distance | R5, R13, S2, V1,     |
-|                | at the pins                                              | V11, V12             |
+| ``random``     | random ops against the model, two seeds                  | all                  |
 +----------------+----------------------------------------------------------+----------------------+
-| ``masks``      | mask writers and masked consumers, summaries, ``vrsum``  | R4, R7, R8, S1, S5,  |
-|                | into a mask                                              | S6, V3, V4, V5       |
+| ``registers``  | every register, W1C, counters and clear                  | register map         |
 +----------------+----------------------------------------------------------+----------------------+
-| ``credit``     | credit held at zero for a long time, then returned       | R4, S2, V8           |
+| ``reset_core`` | rst_n alone in mid-traffic at its minimum length, then   | R10, V2              |
+|                | an access in the first cycle allowed                     |                      |
 +----------------+----------------------------------------------------------+----------------------+
-| ``reset_core`` | ``rst_n`` alone in mid-traffic at its minimum length,    | R10, V2              |
-|                | then an access in the first cycle allowed                |                      |
+| ``reset_reg``  | reg_rst_n alone in each cycle of a register transfer     | R10                  |
 +----------------+----------------------------------------------------------+----------------------+
-| ``reset_reg``  | ``reg_rst_n`` alone in each cycle of a register transfer | R10                  |
-+----------------+----------------------------------------------------------+----------------------+
-| ``reset_both`` | both resets together from a random start                 | R10                  |
-+----------------+----------------------------------------------------------+----------------------+
-| ``regport``    | every register, W1C, counters and clear                  | register map         |
+| ``reset_both`` | both resets together at random offsets                   | R10                  |
 +----------------+----------------------------------------------------------+----------------------+
 
 The testbench drives the unit at its built value of LANE_MULTS, since it
