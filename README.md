@@ -55,6 +55,19 @@ The main open items are:
   lane overflows on M2, M4 and M6 (`runs/lane_place.rst`);
 - clock trees, routing, GDS, the whole sign-off run, the B0 ECO.
 
+Weaknesses that are known and not yet mended:
+
+- four mutants survive the bench (26 of 30 are caught, the bar is 26): the
+  interlock's older-writer term stuck at 1, which only blocks more often; a
+  16-bit mask summary inverted in the one cycle of its return; one bit of
+  the interlock's remaining-group test; and a bank read enable stuck on,
+  which is believed to be invisible at the ports but is not proved so;
+- the sequencer's compute and memory walkers, and the lane's ALU and load
+  pipelines, repeat some of each other's code;
+- the lane's MAC stages are bound by the fan-out of operand and product
+  bits, and a rework (radix-4 recoding, or products held in carry-save form)
+  has not been made.
+
 ## Layout of the repository
 
 | Path | Contents |
