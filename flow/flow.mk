@@ -125,7 +125,8 @@ $(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%: report-%
 # The check must refuse a faulty floorplan.
 check-floorplan-case:
 	@mkdir -p $(BUILD)/pnr
-	@if $(CHECK_FLOORPLAN) --def $(PROJECT_DIR)/tests/cases/floorplan_bad_lane.def \
+	python3 $(PROJECT_DIR)/tests/cases/floorplan_bad_lane.py $(BUILD)/pnr/floorplan_bad_lane.def
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/pnr/floorplan_bad_lane.def \
 	    --config $(FLOW_DIR)/vlane/config.mk > $(BUILD)/pnr/floorplan_bad_lane.log; then \
 	  echo "floorplan check passed a faulty floorplan"; exit 1; \
 	fi
