@@ -32,20 +32,20 @@ measured. Each figure names its run; the runs are those of commit
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | placed WNS: lane -89.3 ps, sequencer +24.0 ps, top -181.5 ps | L6, S5, T8 (placement, estimate) |
-| Placed setup within 5% | WNS -43 ps or better | met by the sequencer only | L6, S5, T8 |
-| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | bench `+test=workload` |
-| Load to store | at most 12 cycles | 10 cycles at the pins | bench `+test=chain` |
-| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | bench `+test=chain` |
+| Placed setup within 5% | WNS -43 ps or better | met by the sequencer only (open for lane and top) | L6, S5, T8 |
+| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | bench `+test=workload`, `aa769d6` |
+| Load to store | at most 12 cycles | 10 cycles at the pins | bench `+test=chain`, `aa769d6` |
+| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | bench `+test=chain`, `aa769d6` |
 | Cells | about 320,000 placed | 366,701 placed (4 x 82,294 lane, 22,514 sequencer, 15,011 top); 235,385 synthesized | L6, S5, T8 |
 | SLVT share | at most 35% of cells | lane 8.5%, sequencer 13.0%, top 2.9% of placed cells | L6, S5, T8 |
-| Outline | 1.5 : 1 | 411.696 x 274.320 um (1.5008) | `flow/outline.mk` |
+| Outline | 1.5 : 1 | 411.696 x 274.320 um (1.5008) | `flow/outline.mk`, L6, S5, T8 |
 | Utilization at start | lane 62%, sequencer 66% | lane 61.0%, sequencer 66.0% | floorplan check, L6, S5 |
-| Channels | at most 12 um | 10.8 um | floorplan check |
+| Channels | at most 12 um | 10.8 um | floorplan check on L6, S5, T8 |
 | Max transition, IR drop, hold | 100/60 ps, 3% (2% top, 1% partition), hold at FF | not measured yet (no clock tree or routing) | |
-| Bench | every run passes | 11 of 11 runs pass | `--only lock,design,bench` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 in control | `--only mutants` |
-| Equivalence | placed netlist equal to RTL | proved at every level | `make equiv` |
-| Sign-off | SIGNOFF PASS at every level | not run whole; `--only lock,design,bench` and `--early` only | CI |
+| Bench | every run passes | 11 of 11 runs pass | `--only lock,design,bench`, `aa769d6` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 in control | `--only mutants`, `aa769d6` |
+| Equivalence | placed netlist equal to RTL | proved at every level | `make equiv` on L6, S5, T8 |
+| Sign-off | SIGNOFF PASS at every level | not run whole (open); `--only lock,design,bench,mutants` and `--early` pass | CI steps on `f900519` and `aa769d6` |
 
 What is open is listed, with its figure and cause, in `signoff/pending`.
 The main open items are:
