@@ -56,6 +56,7 @@ signoff-%:
 # flow.mk adds its own targets to LAYOUT_CI for continuous integration.
 -include flow/flow.mk
 -include tools/equiv.mk
+-include tools/sim.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration

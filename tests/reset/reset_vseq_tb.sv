@@ -1,0 +1,58 @@
+// ===========================================================================
+// reset_vseq_tb.sv : sequencer from unknown state through its reset
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module reset_xcheck_tb;
+
+  localparam real CLK_HALF     = 0.4255;
+  localparam int  RESET_CYCLES = 16;
+  localparam int  CHECK_CYCLES = 64;
+
+  logic clk;
+  logic rst_n;
+  logic checking = 1'b0;
+  int   cycle = 0;
+
+  // Valid and event inputs are held low, as the top's reset registers hold
+  // them. Op data and summary payloads are left open, so they stay unknown.
+  vseq u_dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .scan_in    (4'h0),
+    .scan_out   (),
+    .op_valid   (1'b0),
+    .ld_valid   (1'b0),
+    .st_credit  (1'b0),
+    .msum_valid (4'h0)
+  );
+
+  reset_monitor u_monitor ();
+
+  // Core clock, 1.175 GHz
+  initial begin
+    clk = 1'bx;
+    #0.1 clk = 1'b0;
+    forever #(CLK_HALF) clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Minimum reset, then idle
+  initial begin
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    checking = 1'b1;
+    repeat (CHECK_CYCLES) @(posedge clk);
+    @(negedge clk);
+    u_monitor.close();
+    $finish;
+  end
+
+endmodule
