@@ -34,10 +34,12 @@ file mkdir $out
 # ---------------------------------------------------------------------------
 
 # Slow corner, all three thresholds. The first file sets the units (ps, fF),
-# so the macro's Liberty, which counts in ns and pF, comes last.
+# so the macro's Liberty, which counts in ns and pF, comes last. LVT is the
+# main threshold and SLVT the fast one; RVT is read only for the clock gate
+# cell that the wrapper names.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries {}
-foreach vt {RVT LVT SLVT} {
+foreach vt {LVT RVT SLVT} {
     lappend libraries \
         $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
@@ -56,6 +58,7 @@ set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF*
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+    *_ASAP7_75t_R
 }
 
 # ---------------------------------------------------------------------------
