@@ -57,6 +57,7 @@ signoff-%:
 -include flow/flow.mk
 -include tools/equiv.mk
 -include tools/sim.mk
+-include tools/flat.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
