@@ -33,7 +33,7 @@ Y_GRID = 2.160
 # Bank pair geometry
 MACRO_MASTER = "fakeregfile_128x64"
 MACRO_HALO = 1.08
-PAIR_GAP_LEAST = 14.04
+PIN_GAP_LEAST = 5.4
 END_REGION_LEAST = 8.64
 GAP_UTILIZATION = 0.55
 HOLD_BUFFERS_PER_INPUT = 5
@@ -128,7 +128,7 @@ def lane_regions(cells, sizes):
         found = bank.search(head)
         if found and int(found.group(1)) < 4:
             regions["bank"][int(found.group(1))] += area
-        elif re.search(r"load|ld_buf|lbuf", head):
+        elif re.search(r"load_buffer", head):
             regions["west"] += area
         elif re.search(r"store|st_", head):
             regions["east"] += area
@@ -202,22 +202,15 @@ def main():
     sequencer_x = snap(strip + (width - sequencer_width) / 2, X_GRID)
     middle_y = rows[2][1]
 
-    # Bank columns: data-flow regions sized at the lane's density, bank pairs
-    # wide enough for their registers and the hold buffers of the macro inputs.
+    # Bank columns: every macro has its pins on the side towards the
+    # datapath, with room there for pin access and the hold buffers of its
+    # inputs, and the halo at its back. A bank is two such macros.
     regions = lane_regions(lane_cells, sizes)
     macro_inputs = pin_inputs[MACRO_MASTER]
-    hold_room = 2 * macro_inputs * HOLD_BUFFERS_PER_INPUT * HOLD_BUFFER_AREA
-    flop_area = master_area("SDFHx1_ASAP7_75t_R", sizes)
-    bank_area = max(regions["bank"])
-    if bank_area == 0:
-        # No bank hierarchy in the names: one register for each macro pin.
-        bank_area = 2 * (macro_inputs + 64) * flop_area
-    pair_gap = (bank_area + hold_room) / (macro_height * GAP_UTILIZATION) + 2 * MACRO_HALO
-    pair_gap = max(pair_gap, PAIR_GAP_LEAST)
-    # Both macros of a pair start on the site grid, so the gap is what is
-    # left between them; pairs stand back to back, two halos apart.
-    pair_east = snap(macro_width + pair_gap, X_GRID)
-    pair_pitch = snap(pair_east + macro_width + 2 * MACRO_HALO, X_GRID)
+    hold_room = macro_inputs * HOLD_BUFFERS_PER_INPUT * HOLD_BUFFER_AREA
+    pin_gap = max(hold_room / (macro_height * GAP_UTILIZATION) + MACRO_HALO, PIN_GAP_LEAST)
+    pair_east = snap(macro_width + MACRO_HALO + pin_gap, X_GRID)
+    pair_pitch = round(2 * pair_east, 4)
     pair_gap = round(pair_east - macro_width, 4)
     density = lane_logic / (width * lane_height - lane_macros)
     row_area = lane_height * density
@@ -283,6 +276,7 @@ def main():
         out.write(f"set outline_macro_halo      {MACRO_HALO:.3f}\n")
         out.write(f"set outline_pair_gap        {pair_gap:.3f}\n")
         out.write(f"set outline_pair_east       {pair_east:.3f}\n")
+        out.write(f"set outline_pair_pitch      {pair_pitch:.3f}\n")
         out.write(f"set outline_pair_x          {{{' '.join(f'{x:.3f}' for x in pair_x)}}}\n")
         out.write(f"set outline_macro_y         {macro_y:.3f}\n")
         out.write(f"set outline_west_width      {west:.3f}\n")

@@ -24,7 +24,7 @@ ASPECT_RATIO = 1.5
 ASPECT_TOLERANCE = 0.005
 CHANNEL_LIMIT = 12.0
 STRIP_LEAST = 4.0
-PAIR_GAP_LEAST = 14.0
+PIN_GAP_LEAST = 5.4
 TOP_LAYER = {"lane": "M6", "sequencer": "M6", "top": "M7"}
 SUPPLY_LAYER = {"lane": "M6", "sequencer": "M6"}
 CHAINS = {"lane": 8, "sequencer": 4, "top": 4}
@@ -307,17 +307,25 @@ def check_lane_macros(report, design, masters):
     for box, orient, name in macros:
         if not on_grid(box[1] - row_origin, ROW_HEIGHT) or not on_grid(box[0] - die[0], SITE_WIDTH):
             problems.append(f"{name} off the row grid")
+    # The four west macros stand MY with their pins on the east edge, the
+    # four east macros R0 with their pins on the west edge, each with room
+    # on its pin side.
     centre = (die[0] + die[2]) / 2
-    for bank in range(4):
-        (west, west_orient, west_name), (east, east_orient, east_name) = macros[2 * bank], macros[2 * bank + 1]
-        if (west_orient, east_orient) != ("FN", "N"):
-            problems.append(f"pair {bank} is {west_orient}/{east_orient}, not MY/R0 facing")
-        gap = east[0] - west[2]
-        if gap < PAIR_GAP_LEAST:
-            problems.append(f"pair {bank} gap {gap:.2f} um under {PAIR_GAP_LEAST}")
-        if (bank < 2) != (east[2] < centre):
-            problems.append(f"pair {bank} on the wrong side of the datapath")
-    report.result(not problems, "macro orientation", "four facing MY/R0 pairs, two each side of the centre"
+    for index, (box, orient, name) in enumerate(macros):
+        west_side = index < 4
+        target = "FN" if west_side else "N"
+        if orient != target:
+            problems.append(f"{name} is {orient}, target {'MY' if west_side else 'R0'} facing the datapath")
+        if west_side != (box[2] < centre):
+            problems.append(f"{name} on the wrong side of the datapath")
+        neighbour = macros[index + 1][0][0] if west_side and index < 3 else None
+        if not west_side and index > 4:
+            neighbour = macros[index - 1][0][2]
+        if neighbour is not None:
+            gap = neighbour - box[2] if west_side else box[0] - neighbour
+            if gap < PIN_GAP_LEAST:
+                problems.append(f"{name} has {gap:.2f} um on its pin side, under {PIN_GAP_LEAST}")
+    report.result(not problems, "macro orientation", "four MY west and four R0 east, pins towards the centre"
                   if not problems else f"{len(problems)} faults: {problems[0]}")
 
 

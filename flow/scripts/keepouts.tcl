@@ -24,33 +24,35 @@ set level $::env(LAYOUT_LEVEL)
 
 
 # -------------------------------------------------------------------------
-# Lane: between the macros of each bank pair, west and south centre edges
+# Lane: pin side of each macro, rows beside it, west and south centre edges
 # -------------------------------------------------------------------------
 if {$level eq "lane"} {
   set halo $::env(MACRO_ROWS_HALO_X)
-  set facing_east {}
-  set facing_west {}
+  set gap [expr {$outline_pair_pitch / 2 - $halo}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
       continue
     }
     set box [$inst getBBox]
-    set edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
-      [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+
+    # Pin side: room for pin access and the hold buffers of the inputs
     if {[$inst getOrient] eq "MY"} {
-      lappend facing_east $edges
+      keepout [expr {$x1 + $halo}] $y0 [expr {$x0 + $gap}] $y1 60
     } else {
-      lappend facing_west $edges
+      keepout [expr {$x1 - $gap}] $y0 [expr {$x0 - $halo}] $y1 60
     }
-  }
-  foreach west [lsort -real -index 0 $facing_east] east [lsort -real -index 0 $facing_west] {
-    lassign $west - west_x1 y0 y1
-    lassign $east east_x0
-    keepout [expr {$west_x1 + $halo}] $y0 [expr {$east_x0 - $halo}] $y1 60
+
+    # Rows beside the macro carry the bank buses across it on M2 and M4,
+    # so logic is kept sparse there.
+    keepout [expr {$x0 - $halo}] 0 [expr {$x1 + $halo}] [expr {$y0 - $halo}] 30
   }
   set centre [expr {$outline_lane_width / 2}]
   keepout 0 0 4.32 $outline_lane_height 50
-  keepout [expr {$centre - 30}] 0 [expr {$centre + 30}] 3.24 50
+  keepout [expr {$centre - 50}] 0 [expr {$centre + 50}] 3.24 50
 }
 
 # -------------------------------------------------------------------------

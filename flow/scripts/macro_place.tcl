@@ -19,7 +19,7 @@ proc instances_of {masters} {
 set level $::env(LAYOUT_LEVEL)
 
 # -------------------------------------------------------------------------
-# Lane: four banks, each a facing pair with its registers between
+# Lane: four banks of two macros, pins towards the datapath
 # -------------------------------------------------------------------------
 if {$level eq "lane"} {
   set macros [instances_of fakeregfile_128x64]
@@ -27,15 +27,17 @@ if {$level eq "lane"} {
     utl::error FLW 921 "lane has [llength $macros] register file macros, not 8"
   }
 
-
-  # Sorted by name, the macros come bank by bank, low half first. The low
-  # half stands west as MY, the high half east as R0, pins facing.
-  foreach {low high} $macros bank {0 1 2 3} {
+  # Every macro faces the central datapath: the west banks stand MY with
+  # their pins on the east edge, the east banks R0 with their pins on the
+  # west edge. A bank's buses then cross only the macros farther out.
+  set half [expr {$outline_pair_pitch / 2}]
+  foreach {first second} $macros bank {0 1 2 3} {
     set x [lindex $outline_pair_x $bank]
-    set x_east [expr {$x + $outline_pair_east}]
-    place_macro -macro_name [lindex $low 0] -location [list $x $outline_macro_y] -orientation MY -exact
-    place_macro -macro_name [lindex $high 0] -location [list $x_east $outline_macro_y] -orientation R0 -exact
-    utl::info FLW 922 "bank $bank: [lindex $low 0] MY at $x, [lindex $high 0] R0 at $x_east"
+    set orient [expr {$bank < 2 ? "MY" : "R0"}]
+    place_macro -macro_name [lindex $first 0] -location [list $x $outline_macro_y] -orientation $orient -exact
+    place_macro -macro_name [lindex $second 0] -location [list [expr {$x + $half}] $outline_macro_y] \
+      -orientation $orient -exact
+    utl::info FLW 922 "bank $bank: [lindex $first 0] and [lindex $second 0] $orient at $x"
   }
 }
 

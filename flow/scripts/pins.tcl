@@ -44,9 +44,9 @@ if {$level eq "lane"} {
   set_io_pin_constraint -pin_names [ports ld_valid ld_data*] -region left:*
   set_io_pin_constraint -pin_names [ports st_valid st_data*] -region right:*
   set_io_pin_constraint -pin_names [ports cmd_* msum_* red_* lane_id*] \
-    -region bottom:[span [expr {$centre - 30}] [expr {$centre + 30}]]
+    -region bottom:[span [expr {$centre - 50}] [expr {$centre + 50}]]
   set_io_pin_constraint -pin_names [ports clk rst_n scan_*] \
-    -region bottom:[span [expr {$centre + 30}] [expr {$centre + 40}]]
+    -region bottom:[span [expr {$centre + 50}] [expr {$centre + 56}]]
 }
 
 # -------------------------------------------------------------------------

@@ -16,3 +16,15 @@ foreach blockage [$block getBlockages] {
   }
 }
 utl::info FLW 941 "released $released partial blockages"
+
+# Output registers held at their pins go back to the legalizer
+set freed 0
+foreach inst [$block getInsts] {
+  set mark [odb::dbBoolProperty_find $inst held_port_register]
+  if {$mark ne "NULL"} {
+    $inst setPlacementStatus PLACED
+    odb::dbProperty_destroy $mark
+    incr freed
+  }
+}
+utl::info FLW 942 "released $freed output registers"
