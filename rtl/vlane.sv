@@ -5,7 +5,7 @@
 module vlane
   import vu_pkg::*;
 #(
-  parameter int LANE_MULTS = 16
+  parameter int LANE_MULTS = vu_pkg::LANE_MULTS
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -82,7 +82,8 @@ module vlane_mac
 
   logic       valid_c2;
   logic       accumulate_c2;
-  logic [1:0] etype_c2;
+  logic       wide_c2;
+  logic       complex_c2;
   logic [3:0] group_c2;
   logic [4:0] destination_c2;
   logic [7:0] slots_c2;
@@ -97,26 +98,55 @@ module vlane_mac
 
   always_ff @(posedge clk) begin
     accumulate_c2  <= accumulate_c1;
-    etype_c2       <= lookup_etype;
+    wide_c2        <= lookup_etype == ET_R32;
+    complex_c2     <= lookup_etype == ET_C16;
     group_c2       <= lookup_group;
     destination_c2 <= destination_c1;
     slots_c2       <= lookup_slots;
   end
 
-  // Held from the first multiply cycle to the last reduction cycle
-  logic       accumulate_c3;
-  logic [1:0] etype_c3;
-  logic [3:0] group_c3;
-  logic [4:0] destination_c3;
-  logic [7:0] slots_c3;
+  // Element type of the multiply, one copy for each product. They are held
+  // through the later chunks, since the next group starts PHASES cycles on.
+  logic [LANE_MULTS-1:0] product_wide;
+  logic [SLICES-1:0]     product_negate;
+
+  always_ff @(posedge clk) begin
+    if (valid_c1) begin
+      product_wide   <= {LANE_MULTS{lookup_etype == ET_R32}};
+      product_negate <= {SLICES{lookup_etype == ET_C16}};
+    end
+  end
+
+  // Held from the first multiply cycle to the last reduction cycle. The frame
+  // placement takes its selects from one register for each product row and
+  // two for vd, to keep their fan-out low.
+  logic                    wide_c3;
+  logic [3:0]              group_c3;
+  logic [4:0]              destination_c3;
+  logic [7:0]              slots_c3;
+  logic [SLICES-1:0][11:0] place_wide;
+  logic [SLICES-1:0][11:3] place_complex;
+  logic [SLICES-1:0][5:3]  place_real;
+  logic [SLICES-1:0]       addend_wide;
+  logic [SLICES-1:0]       addend_narrow;
+  logic [SLICES-1:0][1:0]  constant_complex;
+  logic [SLICES-1:0][1:0]  constant_real;
 
   always_ff @(posedge clk) begin
     if (valid_c2) begin
-      accumulate_c3  <= accumulate_c2;
-      etype_c3       <= etype_c2;
+      wide_c3        <= wide_c2;
       group_c3       <= group_c2;
       destination_c3 <= destination_c2;
       slots_c3       <= slots_c2;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        place_wide[slice]       <= {12{wide_c2}};
+        place_complex[slice]    <= {9{complex_c2}};
+        place_real[slice]       <= {3{!wide_c2 && !complex_c2}};
+        addend_wide[slice]      <= accumulate_c2 && wide_c2;
+        addend_narrow[slice]    <= accumulate_c2 && !wide_c2;
+        constant_complex[slice] <= {2{complex_c2}};
+        constant_real[slice]    <= {2{!wide_c2 && !complex_c2}};
+      end
     end
   end
 
@@ -128,14 +158,12 @@ module vlane_mac
   logic [PHASE_BITS-1:0] multiply_phase;
   logic [CHUNK-1:0]      chunk_a;
   logic [CHUNK-1:0]      chunk_b;
-  logic [1:0]            multiply_etype;
 
   if (PHASES == 1) begin : g_full_rate
-    assign multiply_valid = valid_c2;
-    assign multiply_phase = '0;
-    assign chunk_a        = operand_a;
-    assign chunk_b        = operand_b;
-    assign multiply_etype = etype_c2;
+    assign multiply_valid   = valid_c2;
+    assign multiply_phase   = '0;
+    assign chunk_a          = operand_a;
+    assign chunk_b          = operand_b;
   end else begin : g_shared
     logic                  busy;
     logic [PHASE_BITS-1:0] phase;
@@ -165,50 +193,136 @@ module vlane_mac
       .q       ({pending_b, pending_a})
     );
 
-    assign multiply_valid = valid_c2 || busy;
-    assign multiply_phase = busy ? phase : '0;
-    assign chunk_a        = busy ? pending_a[CHUNK*(int'(phase) - 1) +: CHUNK] : operand_a[CHUNK-1:0];
-    assign chunk_b        = busy ? pending_b[CHUNK*(int'(phase) - 1) +: CHUNK] : operand_b[CHUNK-1:0];
-    assign multiply_etype = busy ? etype_c3 : etype_c2;
+    assign multiply_valid   = valid_c2 || busy;
+    assign multiply_phase   = busy ? phase : '0;
+    assign chunk_a          = busy ? pending_a[CHUNK*(int'(phase) - 1) +: CHUNK] : operand_a[CHUNK-1:0];
+    assign chunk_b          = busy ? pending_b[CHUNK*(int'(phase) - 1) +: CHUNK] : operand_b[CHUNK-1:0];
   end
 
-  // Each 32-bit slice takes four 17 x 17 products. The low halves are unsigned for
-  // r32, so that aH*bH << 32 + (aL*bH + aH*bL) << 16 + aL*bL is the full product.
-  // Each product is kept as three parts, by bits 5:0, 11:6 and 16:12 of y, which
-  // the reduction stage adds up, because a whole product with its carry chain
-  // does not fit in C2.
-  localparam int PRODUCT = 68;
+  // Each 32-bit slice takes four 17 x 17 products: aL*bL, aH*bH, aL*bH and
+  // aH*bL. The low halves are unsigned for r32, so that
+  // aH*bH << 32 + (aL*bH + aH*bL) << 16 + aL*bL is the full product. For c16
+  // the second product is negated by its Booth digits.
+  //
+  // Each product leaves C2 as three carry-save rows of 34 bits whose sum is the
+  // product plus the offset 0x2_AAAA_0000 of the recoded digits plus an added
+  // offset K. That sum is never negative and stays below 2^34, so every row
+  // is exact and the rows can be placed in the frame without sign extension.
+  // For r32 the added offsets make the four offsets cancel modulo 2^63 at
+  // their frame weights. For c16 and r16, K is zero and the reduction adds
+  // the negated offsets as a constant in each 31-bit field.
+  localparam int ROW     = 34;
+  localparam int PRODUCT = 3 * ROW;
+
+  // K of each product for r32. Bits 14, 16 and 17 must be zero, because
+  // those columns are already nine bits high.
+  localparam logic [ROW-1:0] WIDE_OFFSET [4] = '{
+    34'h0_0000_0000,
+    34'h0_5550_AAA9,
+    34'h0_0000_2AAB,
+    34'h0_0000_2AAB
+  };
+
+  function automatic logic [1:0][ROW-1:0] compress_row(logic [ROW-1:0] a, logic [ROW-1:0] b, logic [ROW-1:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Radix-4 Booth selection of x by nine digits of y, each 0, x or 2x with
+  // its sign, and three carry-save levels. The last level is left to C3,
+  // which has more room for it than C2.
+  function automatic logic [2:0][ROW-1:0] booth_product(logic [16:0] x, logic [8:0] one, logic [8:0] two,
+                                                        logic [8:0] negative, logic [ROW-1:0] offset);
+    logic [17:0]          x_wide;
+    logic [8:0][ROW-1:0]  row;
+    logic [1:0][ROW-1:0]  level_a;
+    logic [1:0][ROW-1:0]  level_b;
+    logic [1:0][ROW-1:0]  level_c;
+    logic [1:0][ROW-1:0]  level_d;
+    logic [1:0][ROW-1:0]  level_e;
+    logic [1:0][ROW-1:0]  level_f;
+
+    x_wide = {x[16], x};
+
+    for (int j = 0; j < 9; j++) begin
+      logic [17:0] digit;
+
+      digit  = ({18{one[j]}} & x_wide) | ({18{two[j]}} & {x_wide[16:0], 1'b0});
+      digit  = digit ^ {18{negative[j]}} ^ 18'h2_0000;
+      row[j] = ROW'(digit) << 2*j;
+      if (j > 0) begin
+        row[j][2*j - 2] = negative[j - 1];
+      end
+    end
+
+    // The offset fills free columns of the first and last rows
+    row[0][ROW-1:18] = offset[ROW-1:18];
+    row[8][15]       = offset[15];
+    row[8][13:0]     = offset[13:0];
+
+    level_a = compress_row(row[0], row[1], row[2]);
+    level_b = compress_row(row[3], row[4], row[5]);
+    level_c = compress_row(row[6], row[7], row[8]);
+    level_d = compress_row(level_a[0], level_a[1], level_b[0]);
+    level_e = compress_row(level_b[1], level_c[0], level_c[1]);
+    level_f = compress_row(level_d[0], level_d[1], level_e[0]);
+
+    return {level_e[1], level_f};
+  endfunction
+
+  // Multiplier inputs and Booth digits. The selects of the lower eight digits
+  // are kept as nets, so that synthesis buffers each one instead of folding
+  // the recoding into every select gate.
+  logic      [LANE_MULTS-1:0][16:0]    multiplicand;
+  logic      [LANE_MULTS-1:0]          top_digit;
+  (* keep *) logic [LANE_MULTS-1:0][7:0] digit_one;
+  (* keep *) logic [LANE_MULTS-1:0][7:0] digit_two;
+  (* keep *) logic [LANE_MULTS-1:0][7:0] digit_negative;
+
+  always_comb begin
+    for (int i = 0; i < LANE_MULTS; i++) begin
+      logic [15:0] a_low;
+      logic [15:0] a_high;
+      logic [15:0] b_low;
+      logic [15:0] b_high;
+      logic        signed_low;
+      logic [16:0] y;
+
+      a_low      = chunk_a[32*(i/4) +: 16];
+      a_high     = chunk_a[32*(i/4) + 16 +: 16];
+      b_low      = chunk_b[32*(i/4) +: 16];
+      b_high     = chunk_b[32*(i/4) + 16 +: 16];
+      signed_low = !product_wide[i];
+
+      multiplicand[i] = i % 4 == 0 || i % 4 == 2 ? {signed_low && a_low[15], a_low} : {a_high[15], a_high};
+      y               = i % 4 == 0 || i % 4 == 3 ? {signed_low && b_low[15], b_low} : {b_high[15], b_high};
+
+      for (int j = 0; j < 8; j++) begin
+        logic high;
+        logic middle;
+        logic low;
+
+        high   = y[2*j + 1];
+        middle = y[2*j];
+        low    = j == 0 ? 1'b0 : y[2*j - 1];
+
+        digit_one[i][j]      = middle ^ low;
+        digit_two[i][j]      = high ? ~middle & ~low : middle & low;
+        digit_negative[i][j] = high ^ (i % 4 == 1 && product_negate[i/4]);
+      end
+
+      // y is a 16-bit value extended by its sign or by zero, so the top
+      // digit is 0 or +1 and is never negated
+      top_digit[i] = y[15] & ~y[16];
+    end
+  end
 
   logic [LANE_MULTS-1:0][PRODUCT-1:0] products_next;
   logic [LANE_MULTS-1:0][PRODUCT-1:0] products;
 
   always_comb begin
     for (int i = 0; i < LANE_MULTS; i++) begin
-      logic [15:0]        a_low;
-      logic [15:0]        a_high;
-      logic [15:0]        b_low;
-      logic [15:0]        b_high;
-      logic               signed_low;
-      logic signed [16:0] x;
-      logic signed [16:0] y;
-      logic signed [22:0] part_low;
-      logic signed [22:0] part_middle;
-      logic signed [21:0] part_high;
-
-      a_low      = chunk_a[32*(i/4) +: 16];
-      a_high     = chunk_a[32*(i/4) + 16 +: 16];
-      b_low      = chunk_b[32*(i/4) +: 16];
-      b_high     = chunk_b[32*(i/4) + 16 +: 16];
-      signed_low = multiply_etype != ET_R32;
-
-      x = i % 4 == 0 || i % 4 == 2 ? {signed_low && a_low[15], a_low} : {a_high[15], a_high};
-      y = i % 4 == 0 || i % 4 == 3 ? {signed_low && b_low[15], b_low} : {b_high[15], b_high};
-
-      part_low    = x * $signed({1'b0, y[5:0]});
-      part_middle = x * $signed({1'b0, y[11:6]});
-      part_high   = x * $signed(y[16:12]);
-
-      products_next[i] = {part_high, part_middle, part_low};
+      products_next[i] = booth_product(multiplicand[i], {top_digit[i], digit_one[i]}, {1'b0, digit_two[i]},
+                                       {1'b0, digit_negative[i]}, product_wide[i] ? WIDE_OFFSET[i % 4] : '0);
     end
   end
 
@@ -240,68 +354,90 @@ module vlane_mac
   end
 
   // -------------------------------------------------------------------------
-  // Carry-save reduction, C3 and the PHASES - 1 cycles after it
+  // Carry-save reduction with vd, C3 and the PHASES - 1 cycles after it
   // -------------------------------------------------------------------------
 
-  // q(a*b) is bits 30:15 of a 16-bit product and bits 62:31 of a 32-bit one. The
-  // twelve parts of a slice are added in one 65-bit frame. For r32 it holds the
-  // full product. For c16 and r16 the two 16-bit results are kept apart, the low
-  // one in bits 30:0 and the high one from bit 34, each modulo 2^31. Six rows
-  // below 2^31, the constant 3 and the accumulated vd stay below 2^34, so no
+  // q(a*b) is bits 30:15 of a 16-bit product and bits 62:31 of a 32-bit one.
+  // The twelve product rows and vd of a slice are added in one 65-bit frame.
+  // For r32 it holds the full product. For c16 and r16 the two 16-bit results
+  // are kept apart, the low one in bits 30:0 and the high one from bit 34,
+  // each modulo 2^31. Eight rows below 2^31 in a field stay below 2^34, so no
   // carry of the low result reaches the high one.
   localparam int FRAME = 65;
+
+  // Negated product offsets of one 31-bit field, two products for c16, one for r16
+  localparam logic [30:0] COMPLEX_CONSTANT = 31'h2AAC_0000;
+  localparam logic [30:0] REAL_CONSTANT    = 31'h5556_0000;
 
   function automatic logic [1:0][FRAME-1:0] compress(logic [FRAME-1:0] a, logic [FRAME-1:0] b, logic [FRAME-1:0] c);
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
+  logic [SLICES-1:0][31:0]           addend_chunk;
   logic [SLICES-1:0][1:0][FRAME-1:0] reduced_chunk;
 
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
-      logic signed [22:0]     part [4][3];
-      logic [12:0][FRAME-1:0] row;
-      logic [1:0][FRAME-1:0]  level_a;
-      logic [1:0][FRAME-1:0]  level_b;
-      logic [1:0][FRAME-1:0]  level_c;
-      logic [1:0][FRAME-1:0]  level_d;
-      logic [1:0][FRAME-1:0]  level_e;
-      logic [1:0][FRAME-1:0]  level_f;
-      logic [1:0][FRAME-1:0]  level_g;
-      logic [1:0][FRAME-1:0]  level_h;
-      logic [1:0][FRAME-1:0]  level_i;
-      logic [1:0][FRAME-1:0]  level_j;
-      logic [1:0][FRAME-1:0]  level_k;
+      logic [3:0][2:0][ROW-1:0] part;
+      logic [11:0]              wide_place;
+      logic [11:3]              complex_place;
+      logic [5:3]               real_place;
+      logic [30:0]              high_constant;
+      logic [30:0]              low_constant;
+      logic [31:0]              base;
+      logic [12:0][FRAME-1:0]   row;
+      logic [1:0][FRAME-1:0]    level_a;
+      logic [1:0][FRAME-1:0]    level_b;
+      logic [1:0][FRAME-1:0]    level_c;
+      logic [1:0][FRAME-1:0]    level_d;
+      logic [1:0][FRAME-1:0]    level_e;
+      logic [1:0][FRAME-1:0]    level_f;
+      logic [1:0][FRAME-1:0]    level_g;
+      logic [1:0][FRAME-1:0]    level_h;
+      logic [1:0][FRAME-1:0]    level_i;
+      logic [1:0][FRAME-1:0]    level_j;
+      logic [1:0][FRAME-1:0]    level_k;
 
       for (int j = 0; j < 4; j++) begin
-        part[j][0] = products[4*slice + j][22:0];
-        part[j][1] = products[4*slice + j][45:23];
-        part[j][2] = 23'($signed(products[4*slice + j][67:46]));
+        part[j] = products[4*slice + j];
       end
 
-      row = '0;
-      case (etype_c3)
-        ET_C16: begin
-          for (int k = 0; k < 3; k++) begin
-            row[k]     = {31'(part[2][k]) << 6*k, 3'b000, 31'(part[0][k]) << 6*k};
-            row[k + 3] = {31'(part[3][k]) << 6*k, 3'b000, ~(31'(part[1][k]) << 6*k)};
-          end
-          row[12] = FRAME'(3);
-        end
-        ET_R16: begin
-          for (int k = 0; k < 3; k++) begin
-            row[k] = {31'(part[1][k]) << 6*k, 3'b000, 31'(part[0][k]) << 6*k};
-          end
-        end
-        default: begin
-          for (int k = 0; k < 3; k++) begin
-            row[k]     = FRAME'(part[0][k]) << 6*k;
-            row[k + 3] = FRAME'(part[2][k]) << (16 + 6*k);
-            row[k + 6] = FRAME'(part[3][k]) << (16 + 6*k);
-            row[k + 9] = FRAME'(part[1][k]) << (32 + 6*k);
-          end
-        end
-      endcase
+      wide_place    = place_wide[slice];
+      complex_place = place_complex[slice];
+      real_place    = place_real[slice];
+
+      for (int bit_index = 0; bit_index < 31; bit_index++) begin
+        high_constant[bit_index] = (constant_complex[slice][0] & COMPLEX_CONSTANT[bit_index])
+                                 | (constant_real[slice][0] & REAL_CONSTANT[bit_index]);
+        low_constant[bit_index]  = (constant_complex[slice][1] & COMPLEX_CONSTANT[bit_index])
+                                 | (constant_real[slice][1] & REAL_CONSTANT[bit_index]);
+      end
+
+      base = addend_chunk[slice];
+
+      for (int k = 0; k < 3; k++) begin
+        // aL*bL
+        row[k]     = {31'd0, {3{wide_place[k]}} & part[0][k][33:31], part[0][k][30:0]};
+
+        // aH*bH
+        row[3 + k] = ({FRAME{wide_place[3 + k]}} & (FRAME'(part[1][k]) << 32))
+                   | ({FRAME{complex_place[3 + k]}} & FRAME'(part[1][k][30:0]))
+                   | ({FRAME{real_place[3 + k]}} & {part[1][k][30:0], 34'd0});
+
+        // aL*bH and aH*bL
+        row[6 + k] = ({FRAME{wide_place[6 + k]}} & (FRAME'(part[2][k]) << 16))
+                   | ({FRAME{complex_place[6 + k]}} & {part[2][k][30:0], 34'd0});
+        row[9 + k] = ({FRAME{wide_place[9 + k]}} & (FRAME'(part[3][k]) << 16))
+                   | ({FRAME{complex_place[9 + k]}} & {part[3][k][30:0], 34'd0});
+      end
+
+      // The constants take the fields that these rows leave empty for c16 and r16
+      row[0][FRAME-1:34] = high_constant;
+      row[6]             = row[6] | FRAME'(low_constant);
+
+      // vd at the weight of the result bits
+      row[12] = ({FRAME{addend_wide[slice]}} & (FRAME'(base) << 31))
+              | ({FRAME{addend_narrow[slice]}} & ((FRAME'(base[31:16]) << 49) | (FRAME'(base[15:0]) << 15)));
 
       // Thirteen rows to two in five levels
       level_a = compress(row[0], row[1], row[2]);
@@ -356,6 +492,12 @@ module vlane_mac
     .q       (addend_c3)
   );
 
+  if (PHASES == 1) begin : g_addend_full
+    assign addend_chunk = addend_c3;
+  end else begin : g_addend_shared
+    assign addend_chunk = addend_c3[CHUNK*int'(product_phase) +: CHUNK];
+  end
+
   vlane_gated_register #(
     .WIDTH (128)
   ) u_addend (
@@ -366,47 +508,84 @@ module vlane_mac
     .q       (addend)
   );
 
-  logic       accumulate_c4;
-  logic       wide_c4;
+  // Slot selects of the merge: the r32 value, the two 16-bit values, or vd
+  logic [7:0] take_wide;
+  logic [7:0] take_narrow;
+  logic [7:0] take_addend;
   logic [7:0] slots_c4;
   logic [3:0] group_c4;
   logic [4:0] destination_c4;
 
   always_ff @(posedge clk) begin
-    accumulate_c4  <= accumulate_c3;
-    wide_c4        <= etype_c3 == ET_R32;
+    take_wide      <= slots_c3 & {8{wide_c3}};
+    take_narrow    <= slots_c3 & {8{!wide_c3}};
+    take_addend    <= ~slots_c3;
     slots_c4       <= slots_c3;
     group_c4       <= group_c3;
     destination_c4 <= destination_c3;
   end
 
   // -------------------------------------------------------------------------
-  // Final sum with vd, and write merge, C4
+  // Carry-propagate sum and write merge, C4
   // -------------------------------------------------------------------------
 
-  // vd enters the frame at the weight of the result bits. Inactive slots keep
-  // vd, so the result is whole.
+  // Final sum by a parallel prefix of the carries out of bits 63:0. The
+  // generate terms of each level are kept as nets, so that synthesis does not
+  // trade the carry tree for a chain that only just meets the clock before
+  // wires are added.
+  localparam int CARRIES       = FRAME - 1;
+  localparam int PREFIX_LEVELS = $clog2(CARRIES);
+
+  (* keep *) logic [3:0][PREFIX_LEVELS:0][CARRIES-1:0] carry_generate;
+  logic      [3:0][PREFIX_LEVELS:0][CARRIES-1:0]       carry_propagate;
+  logic      [3:0][FRAME-1:0]                          half_sum;
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      half_sum[slice]           = reduced[slice][0] ^ reduced[slice][1];
+      carry_generate[slice][0]  = CARRIES'(reduced[slice][0] & reduced[slice][1]);
+      carry_propagate[slice][0] = CARRIES'(half_sum[slice]);
+
+      for (int level = 1; level <= PREFIX_LEVELS; level++) begin
+        int span;
+        span = 1 << (level - 1);
+        carry_generate[slice][level]  = carry_generate[slice][level - 1];
+        carry_propagate[slice][level] = carry_propagate[slice][level - 1];
+        for (int i = 0; i < CARRIES; i++) begin
+          if ((i / span) % 2 == 1) begin
+            carry_generate[slice][level][i]  = carry_generate[slice][level - 1][i]
+                                             | (carry_propagate[slice][level - 1][i]
+                                                & carry_generate[slice][level - 1][(i / span) * span - 1]);
+            carry_propagate[slice][level][i] = carry_propagate[slice][level - 1][i]
+                                             & carry_propagate[slice][level - 1][(i / span) * span - 1];
+          end
+        end
+      end
+    end
+  end
+
+  // Inactive slots keep vd, so the result is whole
   logic [127:0] merged_next;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      logic [31:0]       base;
-      logic [FRAME-1:0]  base_row;
-      logic [FRAME-1:0]  total;
-      logic [31:0]       value;
+      logic [FRAME-1:0] total;
+      logic [31:0]      wide_value;
+      logic [31:0]      narrow_value;
+      logic [31:0]      kept;
 
-      base = accumulate_c4 ? addend[32*slice +: 32] : 32'd0;
-      if (wide_c4) begin
-        base_row = FRAME'(base) << 31;
-      end else begin
-        base_row = (FRAME'(base[31:16]) << 49) | (FRAME'(base[15:0]) << 15);
+      total        = half_sum[slice] ^ {carry_generate[slice][PREFIX_LEVELS], 1'b0};
+      wide_value   = total[62:31];
+      narrow_value = {total[64:49], total[30:15]};
+      kept         = addend[32*slice +: 32];
+
+      for (int half = 0; half < 2; half++) begin
+        int slot;
+        slot = 2*slice + half;
+        merged_next[16*slot +: 16] = ({16{take_wide[slot]}} & wide_value[16*half +: 16])
+                                   | ({16{take_narrow[slot]}} & narrow_value[16*half +: 16])
+                                   | ({16{take_addend[slot]}} & kept[16*half +: 16]);
       end
-
-      total = reduced[slice][0] + reduced[slice][1] + base_row;
-      value = wide_c4 ? total[62:31] : {total[64:49], total[30:15]};
-
-      merged_next[32*slice +: 16]      = slots_c4[2*slice] ? value[15:0] : addend[32*slice +: 16];
-      merged_next[32*slice + 16 +: 16] = slots_c4[2*slice + 1] ? value[31:16] : addend[32*slice + 16 +: 16];
     end
   end
 

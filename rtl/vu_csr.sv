@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module vu_csr #(
-  parameter int LANE_MULTS = 16
+  parameter int LANE_MULTS = vu_pkg::LANE_MULTS
 ) (
   input  logic        clk,
   input  logic        rst_n,
