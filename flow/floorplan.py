@@ -224,8 +224,12 @@ def main():
         west = snap(west - spare * west / (west + east), X_GRID, up=False)
         east = snap(width - 4 * pair_pitch - 0.2 * width - west, X_GRID, up=False)
         centre = width - west - east - 4 * pair_pitch
-    pair_x = [west, west + pair_pitch, width - east - 2 * pair_pitch, width - east - pair_pitch]
-    pair_x = [snap(x + MACRO_HALO, X_GRID) for x in pair_x]
+    # West macros from the load buffer eastwards, pins east; east macros
+    # from the store end westwards, pins west, the outermost flush with the
+    # end region but for its halo.
+    macro_x = [snap(west + MACRO_HALO + i * pair_east, X_GRID) for i in range(4)]
+    macro_x += [snap(width - east - MACRO_HALO - macro_width - (3 - i) * pair_east, X_GRID, up=False)
+                for i in range(4)]
     macro_y = snap(lane_height - macro_height, Y_GRID, up=False)
 
     # Bumps, each rail on a 50 um grid
@@ -247,7 +251,7 @@ def main():
         ("lane outline", f"{width:.3f} x {lane_height:.3f} um, {100 * (lane_logic + lane_macros) / (width * lane_height):.1f}%"),
         ("lane regions", f"west {regions['west']:.0f} centre {regions['centre']:.0f} east {regions['east']:.0f} "
                          f"banks {' '.join(f'{a:.0f}' for a in regions['bank'])} um2"),
-        ("bank pairs", f"gap {pair_gap:.3f} pitch {pair_pitch:.3f} at x {' '.join(f'{x:.3f}' for x in pair_x)}"),
+        ("bank macros", f"pin gap {pair_gap:.3f} pitch {pair_east:.3f} at x {' '.join(f'{x:.3f}' for x in macro_x)}"),
         ("sequencer cells", f"{len(sequencer_cells)}"),
         ("sequencer outline", f"{sequencer_width:.3f} x {middle:.3f} um, {100 * sequencer_logic / (sequencer_width * middle):.1f}%"),
         ("top cells", f"{len(top_cells)}, {top_logic:.0f} um2 on {top_free:.0f} um2 free"),
@@ -274,10 +278,8 @@ def main():
         out.write(f"set outline_lane_width      {width:.3f}\n")
         out.write(f"set outline_lane_height     {lane_height:.3f}\n")
         out.write(f"set outline_macro_halo      {MACRO_HALO:.3f}\n")
-        out.write(f"set outline_pair_gap        {pair_gap:.3f}\n")
-        out.write(f"set outline_pair_east       {pair_east:.3f}\n")
-        out.write(f"set outline_pair_pitch      {pair_pitch:.3f}\n")
-        out.write(f"set outline_pair_x          {{{' '.join(f'{x:.3f}' for x in pair_x)}}}\n")
+        out.write(f"set outline_macro_pitch     {pair_east:.3f}\n")
+        out.write(f"set outline_macro_x         {{{' '.join(f'{x:.3f}' for x in macro_x)}}}\n")
         out.write(f"set outline_macro_y         {macro_y:.3f}\n")
         out.write(f"set outline_west_width      {west:.3f}\n")
         out.write(f"set outline_east_width      {east:.3f}\n")

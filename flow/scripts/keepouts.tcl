@@ -28,7 +28,7 @@ set level $::env(LAYOUT_LEVEL)
 # -------------------------------------------------------------------------
 if {$level eq "lane"} {
   set halo $::env(MACRO_ROWS_HALO_X)
-  set gap [expr {$outline_pair_pitch / 2 - $halo}]
+  set gap [expr {$outline_macro_pitch - $halo}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
       continue
@@ -48,7 +48,7 @@ if {$level eq "lane"} {
 
     # Rows beside the macro carry the bank buses across it on M2 and M4,
     # so logic is kept sparse there.
-    keepout [expr {$x0 - $halo}] 0 [expr {$x1 + $halo}] [expr {$y0 - $halo}] 30
+    keepout [expr {$x0 - $halo}] 0 [expr {$x1 + $halo}] [expr {$y0 - $halo}] 50
   }
   set centre [expr {$outline_lane_width / 2}]
   keepout 0 0 4.32 $outline_lane_height 50

@@ -30,14 +30,10 @@ if {$level eq "lane"} {
   # Every macro faces the central datapath: the west banks stand MY with
   # their pins on the east edge, the east banks R0 with their pins on the
   # west edge. A bank's buses then cross only the macros farther out.
-  set half [expr {$outline_pair_pitch / 2}]
-  foreach {first second} $macros bank {0 1 2 3} {
-    set x [lindex $outline_pair_x $bank]
-    set orient [expr {$bank < 2 ? "MY" : "R0"}]
-    place_macro -macro_name [lindex $first 0] -location [list $x $outline_macro_y] -orientation $orient -exact
-    place_macro -macro_name [lindex $second 0] -location [list [expr {$x + $half}] $outline_macro_y] \
-      -orientation $orient -exact
-    utl::info FLW 922 "bank $bank: [lindex $first 0] and [lindex $second 0] $orient at $x"
+  foreach macro $macros x $outline_macro_x index {0 1 2 3 4 5 6 7} {
+    set orient [expr {$index < 4 ? "MY" : "R0"}]
+    place_macro -macro_name [lindex $macro 0] -location [list $x $outline_macro_y] -orientation $orient -exact
+    utl::info FLW 922 "[lindex $macro 0] $orient at $x"
   }
 }
 

@@ -4,9 +4,11 @@
 
 # An output has 30% of the period from the clock to its pin, so the register
 # that drives it must stand at the pin. The global placer would pull it
-# towards its input logic instead. Each register found behind an output, through
-# at most three buffers or inverters, is placed at the pin and held there for
-# global placement; release_keepouts.tcl frees it for legalization.
+# towards its input logic instead. Each register found behind an output named
+# in LAYOUT_PORT_REGISTERS, through at most three buffers or inverters, is
+# placed at the pin and held there for global placement; release_keepouts.tcl
+# frees it for legalization. Scan outputs are left out, because a chain can
+# end on any register.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,8 +44,18 @@ proc is_register {inst} {
 # Pins by their registers
 set placed 0
 set registers [dict create]
+set patterns [expr {[info exists ::env(LAYOUT_PORT_REGISTERS)] ? $::env(LAYOUT_PORT_REGISTERS) : ""}]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set wanted 0
+  foreach pattern $patterns {
+    if {[string match $pattern [$bterm getName]]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
     continue
   }
   set net [$bterm getNet]
