@@ -264,7 +264,63 @@ the others are open in the specification until its next revision.
 |      |          | undefined until reset.                         |                                        |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 
-5. Testbench runs
+5. Review of the lane floorplan change
+======================================
+
+The lane's bank columns were changed after the trial placements, and the
+change was reviewed by an engineer who had no part in it, working from the
+requirements, the plan and the placed lane of run L18. The findings and
+their fixes are listed below.
+
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by                 |
++======+==========+================================================+========================================+============================+
+| L1   | serious  | Bank pairs face each other with their pins     | Every macro faces the datapath: the    | lane placement runs L18,   |
+|      |          | towards the gap, but the bank holds no         | west four MY, the east four R0, each   | L20 and L22 (overflow and  |
+|      |          | registers in the RTL, so every bus of both     | with an 8.9 um pin-side gap. A bank's  | cut counts)                |
+|      |          | west banks crosses the inner macro of bank 1.  | buses cross only the macros farther    |                            |
+|      |          | A trial global route of the placed lane        | out (floorplan section 3.1).           |                            |
+|      |          | overflows by 24,828 tracks, most of it over    |                                        |                            |
+|      |          | that macro on M6 (run L15).                    |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| L2   | serious  | Holding every output's register at its pin     | Only the registers of ``st_data`` and  | lane placement run L22     |
+|      |          | pulls the load buffer flops that end scan      | ``st_valid`` are held, by name; scan   |                            |
+|      |          | chains 180 um from their logic and clock       | outputs are never held.                |                            |
+|      |          | gates, and parks registers that drive both     |                                        |                            |
+|      |          | ``st_data`` and ``scan_out`` halfway between   |                                        |                            |
+|      |          | the two pins.                                  |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| L3   | serious  | The summary register held at its pin moves the | Summary and reduction registers are    | lane placement run L22     |
+|      |          | shadow's OR tree delay to its input side,      | left to the placer, since the output   |                            |
+|      |          | which then fails setup by 11.7 ps.             | side has 230 ps for the wire.          |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| L4   | serious  | With the bank positions kept, the east end     | The outermost east macro stands flush  | lane placement run L22     |
+|      |          | widens from 8.7 to 15.2 um and MAC product     | with the 8.64 um end region; the rest  |                            |
+|      |          | registers spill into it, behind two slew       | goes to the datapath.                  |                            |
+|      |          | buffers (worst path -16.8 ps).                 |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| L5   | serious  | The placer's own halos around the fixed macros | No placer halo (rows are already cut   | lane placement run L22     |
+|      |          | close the pin-side gaps to cells, so the bank  | 1.08 um around each macro); the rows   |                            |
+|      |          | columns stay at 26% while the datapath is at   | beside the macros at 50% instead of    |                            |
+|      |          | 81%, and the lower density target cannot be    | 30%.                                   |                            |
+|      |          | met.                                           |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| L6   | serious  | M6 straps at 10.8 um leave one M5 strap of a   | M6 straps back at 5.4 um.              | sign-off ``ir`` of the     |
+|      |          | rail over some macros, with an estimated 5.6   |                                        | lane                       |
+|      |          | to 6.6 mV of drop at 2 mW, against 7 mV for    |                                        |                            |
+|      |          | the partition, for about 36 more M6 tracks     |                                        |                            |
+|      |          | over a macro.                                  |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| L7   | serious  | The generated outline still held the old bank  | The outline is generated again from    | CI floorplan stage         |
+|      |          | positions, so a clean checkout would stop at   | the new netlists and committed with    |                            |
+|      |          | the floorplan.                                 | the change.                            |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| L8   | minor    | The floorplan document describes facing pairs, | Floorplan document section 3           | review of the document     |
+|      |          | a 15.4 um gap and M6 at 5.4 um; the macro has  | rewritten.                             |                            |
+|      |          | 146 inputs, not 131.                           |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+
+6. Testbench runs
 =================
 
 The runs of the top-level testbench and the findings that each covers are

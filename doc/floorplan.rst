@@ -89,64 +89,72 @@ between partitions. That is within the limit of 12 um.
 3.1 Bank columns
 ----------------
 
-Each bank is a facing pair of ``fakeregfile_128x64`` macros, the first by
-name mirrored (MY) on the west and the second plain (R0) on the east, so that
-both pin columns face the gap between them. The gap holds the bank's read,
-write data and mask registers and the hold buffers of its macro inputs. With
-146 inputs a macro, five buffers of 0.058 um2 an input and one register of
-0.365 um2 for each macro pin, a pair needs 153 um2 of registers and 85 um2 of
-hold buffers. At 55% density over the macro height of 33.6 um, plus two
-halos, that is a gap of 15.05 um, which the site grid makes 15.400 um. The
-floor for the gap is 14.04 um, because shorter row pieces beside a macro get
-no tap cell.
+The bank itself holds no registers. The write multiplexer of a bank takes
+the result registers of the three writers in the datapath, and its read
+address comes from the six readers' command registers, so every bus of a
+bank runs between its macros and the datapath. Each of the eight
+``fakeregfile_128x64`` macros therefore faces the datapath: the four west
+macros (banks 0 and 1) stand mirrored (MY) with their pins on the east edge,
+and the four east macros (banks 2 and 3) plain (R0) with their pins on the
+west edge. A bank's buses then cross only the macros farther out, and the
+innermost macro of each column is crossed by three macros' buses.
+
+Each macro has a gap on its pin side for pin access and the hold buffers
+of its 146 inputs (five buffers of 0.058 um2 an input, 43 um2 in all). The
+gap is 8.920 um wide, with the 1.080 um halo at the macro's back, so the
+macros stand at a pitch of 17.280 um. A gap of 5.680 um was tried and
+crowded the bank columns (run L21).
 
 The columns are listed below from west to east.
 
-==================  ============  ==================================================
-Column              x (um)        Contents
-==================  ============  ==================================================
-west region         0 to 101.9    load buffer and load pipeline (2,634 um2 of cells)
-bank 0              103.248       MY macro, 15.400 um gap, R0 macro
-bank 1              137.808       as bank 0, back to back with it
-centre              171.0 to      operand crossbar, queues, ALU, MAC, write muxes
-                    297.0
-bank 2              298.080       as bank 0
-bank 3              332.640       as bank 0
-east region         365.8 to      store output and the east pins (at least 8.640 um)
-                    374.544
-==================  ============  ==================================================
+==================  ================  ==================================================
+Column              x (um)            Contents
+==================  ================  ==================================================
+west region         0 to 85.5         load buffer (2,309 um2 of cells)
+banks 0 and 1       86.8 to 147.0     four MY macros at 86.832, 104.112, 121.392, 138.672
+centre              148.1 to 316.4    operand crossbar, queues, ALU, MAC, write muxes,
+                                      mask shadow, load pipeline
+banks 2 and 3       317.5 to 377.7    four R0 macros at 317.520, 334.800, 352.080, 369.360
+east region         378.8 to 387.5    store output registers and the east pins
+==================  ================  ==================================================
 
-The west region is sized by the cells whose names place them in the load
-buffer or load pipeline, at the lane's average density; the end regions are
-never narrower than 8.640 um.
+The west region is sized by the load buffer's cells at the lane's average
+density. The end regions are never narrower than 8.640 um, and the
+outermost east macro stands against that end.
 
 3.2 Rows beside the macros
 --------------------------
 
-The macros stand on the row and track grid at y = 10.800 um, flush with the
-north edge, so that 9.720 um of full-width rows (36 rows) stay free below
-them. Wires that pass a bank pair run on M6 over the macros (about 600 free
-tracks) and on M2 and M4 in those rows (about 380), against about 640
-signals at the worst cut.
+The macros stand on the row and track grid at y = 12.960 um, 0.960 um from
+the north edge, so that 11.880 um of full-width rows (44 rows) stay free
+below them. A macro blocks M1 to M4, so a wire that passes a macro column
+runs on M6 over the macros or on M2, M4 and M6 in those rows. About 930
+nets cross the innermost macro of a column in the placed lane, against about
+1,100 to 1,250 horizontal tracks.
 
 3.3 Keep-outs
 -------------
 
-Rows are cut 1.080 um around every macro. The macro pins need no more,
-because standard cells block only M1 and M2. During global placement the
-following areas are filled to a density limit, to leave sites for hold
-buffers of the clock tree stage and of the later ECO.
+Rows are cut 1.080 um around every macro, and the placer adds no halo of
+its own. During global placement the following areas are filled to a
+density limit. The pin-side gaps keep sites for hold buffers of the clock
+tree stage and of the later ECO, and the rows beside the macros keep M2 and
+M4 for the buses that pass.
 
 ====================================  ===================  ===============
 Area                                  Size (um)            Density limit
 ====================================  ===================  ===============
-gap of each bank pair                 13.24 x 33.60        60%
-west edge (load inputs)               4.32 x 45.36         50%
-south edge centre (command inputs)    60.0 x 3.24          50%
+pin-side gap of each macro            7.84 x 33.60         60%
+rows beside each macro                10.52 x 11.88        50%
+west edge (load inputs)               4.32 x 47.52         50%
+south edge centre (command inputs)    100.0 x 3.24         50%
 ====================================  ===================  ===============
 
 The limits are removed after global placement, because the detailed placer
-takes a partial blockage as hard.
+takes a partial blockage as hard. The registers of ``st_data`` and
+``st_valid`` are placed at their pins and held there through global
+placement, because an output has 30% of the period from the clock to the
+pin.
 
 4. Sequencer
 ============
@@ -169,8 +177,8 @@ Level        Pins                                            Place
 ===========  ==============================================  ====================================
 lane         ``ld_*``                                        west edge
 lane         ``st_*``                                        east edge
-lane         ``cmd_*``, ``msum_*``, ``red_*``, ``lane_id``    south edge, centre +/- 30 um
-lane         ``clk``, ``rst_n``, ``scan_*``                  south edge, 30 to 40 um east of centre
+lane         ``cmd_*``, ``msum_*``, ``red_*``, ``lane_id``    south edge, centre +/- 50 um
+lane         ``clk``, ``rst_n``, ``scan_*``                  south edge, 50 to 56 um east of centre
 sequencer    ``op_*``, ``ld_valid``                          west edge
 sequencer    ``st_credit``, ``stat_*``, ``evt_*``            east edge
 sequencer    ``cmd_*``, summaries of lanes 0 and 1           north edge, centre +/- 35 um

@@ -38,6 +38,22 @@ T7     top          placed     -228.0    -2,466      +8.2       0          --   
 L6     lane         placed     -89.3     -5,265      +5.4       30,948     --     11,085      ``bench_and_fixes.rst``
 S5     sequencer    placed     +24.0     0           +5.2       0          --     2,760       ``bench_and_fixes.rst``
 T8     top          placed     -181.5    -2,128      +8.3       0          --     1,671       ``bench_and_fixes.rst``
+L7     lane         placed     -114.4    -3,372      +4.8       72,507     --     11,168      ``lane_congestion.rst``
+L8     lane         placed     -106.2    -2,199      +3.5       45,821     --     11,120      ``lane_congestion.rst``
+L9     lane         placed     -80.4     -1,129      +4.8       29,941     --     11,128      ``lane_congestion.rst``
+L10    lane         placed     -83.2     -1,603      +3.7       27,961     --     11,162      ``lane_congestion.rst``
+L11    lane         placed     -37.6     -521        +4.7       30,370     --     11,144      ``lane_congestion.rst``
+L12    lane         placed     -261.5    -58,873     +0.7       25,927     --     9,994       ``lane_congestion.rst``
+L13    lane         placed     -180.2    -7,087      +3.5       52,360     --     11,276      ``lane_congestion.rst``
+L14    lane         placed     -20.5     -274        +4.9       44,773     --     11,101      ``lane_congestion.rst``
+L15    lane         placed     -13.7     -118        +4.8       24,828     --     11,083      ``lane_congestion.rst``
+L16    lane         placed     -32.5     -531        +4.1       37,409     --     11,146      ``lane_congestion.rst``
+L17    lane         placed     -74.0     -1,526      +4.8       23,991     --     11,056      ``lane_congestion.rst``
+L18    lane         placed     -16.8     -138        +4.8       14,443     --     11,103      ``lane_congestion.rst``
+L19    lane         placed     -44.6     -2,025      +4.7       16,513     --     11,062      ``lane_congestion.rst``
+L20    lane         placed     -50.0     -620        +4.8       10,426     --     11,053      ``lane_congestion.rst``
+L21    lane         placed     -154.4    -2,974      +4.8       20,185     --     11,159      ``lane_congestion.rst``
+L22    lane         placed     -2.7      -3          +4.3       9,722      --     11,106      ``lane_congestion.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 The target is a WNS of -43 ps or better at every level at placement. Only
