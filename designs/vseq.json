@@ -33,6 +33,7 @@
   "bench": {
     "top": "vector_unit_tb",
     "files": [
+      "tb/models/fakeregfile_128x64.v",
       "rtl/clock_gate.sv",
       "rtl/sync_2ff.sv",
       "rtl/sram_1r1w_128x64.sv",
