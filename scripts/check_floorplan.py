@@ -25,6 +25,7 @@ ASPECT_TOLERANCE = 0.005
 CHANNEL_LIMIT = 12.0
 STRIP_LEAST = 4.0
 PIN_GAP_LEAST = 8.0
+PLAIN_MACRO_SHIFT = 0.016
 TOP_LAYER = {"lane": "M6", "sequencer": "M6", "top": "M7"}
 SUPPLY_LAYER = {"lane": "M6", "sequencer": "M6"}
 CHAINS = {"lane": 8, "sequencer": 4, "top": 4}
@@ -305,7 +306,9 @@ def check_lane_macros(report, design, masters):
     problems = []
     row_origin = min(r[1] for r in design["rows"]) if design["rows"] else die[1]
     for box, orient, name in macros:
-        if not on_grid(box[1] - row_origin, ROW_HEIGHT) or not on_grid(box[0] - die[0], SITE_WIDTH):
+        # Plain macros stand 0.016 um east of the site grid, for pin access
+        shift = PLAIN_MACRO_SHIFT if orient == "N" else 0.0
+        if not on_grid(box[1] - row_origin, ROW_HEIGHT) or not on_grid(box[0] - die[0] - shift, SITE_WIDTH):
             problems.append(f"{name} off the row grid")
     # The four west macros stand MY with their pins on the east edge, the
     # four east macros R0 with their pins on the west edge, each with room
