@@ -173,7 +173,8 @@ south  ``scan_out[39:0]``                       out    --       --         scan
 An op is accepted in a cycle in which ``op_valid`` and ``op_ready`` are
 both high. ``op_ready`` comes from a register and never depends on
 ``op_valid`` in the same cycle. It is low while fewer than three op queue
-entries, or fewer than 48 load-buffer groups, are free. The sequencer
+entries are free, or while the free load-buffer groups, less 16 for each op
+that the queue has not yet seen, are fewer than 16. The sequencer
 computes ``op_ready`` two cycles ahead of the pin, and the top's ready
 register at the west edge drives it. The sequencer therefore counts four
 ops that the queue has not yet seen, each as one entry and, until it is
@@ -328,10 +329,11 @@ Cycle  MAC                                   ALU                        Load    
 C0     bank read addresses                   bank read addresses        buffer head read      read address
 C1     macro read, bank mux, operand         same                       write merge           macro or bypass
        crossbar into the operand queue
-C2     partial products                      execute                    result (bypassable)   east store register
-C3     compression                           write merge, result reg    delay                 lane pins
-C4     complex add and accumulate            delay (bypassable)         delay
-C5     write merge with vd, result reg       delay                      delay
+C2     Booth partial products, first         execute                    result (bypassable)   east store register
+       compression
+C3     compression with vd                   write merge, result reg    delay                 lane pins
+C4     carry-propagate sum, merge with vd    delay (bypassable)         delay
+C5     result register                       delay                      delay
 C6     macro write (bypassable)              macro write                macro write
 C7     bypass hold                           bypass hold                bypass hold
 =====  ====================================  =========================  ====================  ===============
