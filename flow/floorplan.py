@@ -28,12 +28,6 @@ ROW = 0.270
 SITE = 0.054
 PIN_PITCH = 0.048
 X_GRID = 0.432
-# M5 tracks stand 0.012 um past every multiple of 0.048 um. A mirrored
-# macro's pin column then ends 0.004 um short of a track, so the access via
-# lands beside the macro. A plain macro on the same grid has a track in the
-# middle of its pins, whose via touches the macro's M4 supply bars; shifted
-# by 0.016 um it matches the mirrored one.
-PLAIN_MACRO_SHIFT = 0.016
 Y_GRID = 2.160
 
 # Bank pair geometry
@@ -234,8 +228,8 @@ def main():
     # from the store end westwards, pins west, the outermost flush with the
     # end region but for its halo.
     macro_x = [snap(west + MACRO_HALO + i * pair_east, X_GRID) for i in range(4)]
-    macro_x += [round(snap(width - east - MACRO_HALO - macro_width - (3 - i) * pair_east, X_GRID, up=False)
-                      + PLAIN_MACRO_SHIFT, 4) for i in range(4)]
+    macro_x += [snap(width - east - MACRO_HALO - macro_width - (3 - i) * pair_east, X_GRID, up=False)
+                for i in range(4)]
     macro_y = snap(lane_height - macro_height, Y_GRID, up=False)
 
     # Bumps, each rail on a 50 um grid

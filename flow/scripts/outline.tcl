@@ -5,7 +5,7 @@ set outline_lane_width      387.504
 set outline_lane_height     47.520
 set outline_macro_halo      1.080
 set outline_macro_pitch     17.280
-set outline_macro_x         {86.832 104.112 121.392 138.672 317.536 334.816 352.096 369.376}
+set outline_macro_x         {86.832 104.112 121.392 138.672 317.520 334.800 352.080 369.360}
 set outline_macro_y         12.960
 set outline_west_width      85.536
 set outline_east_width      8.640
