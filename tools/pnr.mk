@@ -10,7 +10,20 @@ LAYOUT_EFFORT     ?= normal
 # price than far ones; on the lane this gave 40 ps more slack at placement for
 # the same area.
 LAYOUT_OPT_CONFIG ?= -area_per_period 1
-LAYOUT_FLOW_ARGS   = OPENROAD_EXE=$(LAYOUT_EXE) PNR_EFFORT=$(LAYOUT_EFFORT) LAYOUT_OPT_CONFIG="$(LAYOUT_OPT_CONFIG)"
+
+# The tree builder spends clock skew on data paths unless a bound is given.
+# The bound keeps port registers well inside the 5% of the period allowed
+# about the mean arrival, the slew aim stays below the 60 ps clock transition
+# limit at the slow corner, and LVT buffers take 10 to 25% off the insertion
+# delay of RVT ones.
+LAYOUT_CTS_ARGS   ?= -max_skew 20 -max_slew 50 \
+                     -buf_list {BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Repair on extracted wires after detailed routing, with the tool's own command
+LAYOUT_HOOKS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/route_repair.tcl
+
+LAYOUT_FLOW_ARGS   = OPENROAD_EXE=$(LAYOUT_EXE) PNR_EFFORT=$(LAYOUT_EFFORT) LAYOUT_OPT_CONFIG="$(LAYOUT_OPT_CONFIG)" \
+                     CTS_ARGS="$(LAYOUT_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(LAYOUT_HOOKS)
 
 # Pictures, from DEF: the layout tool draws none
 PICTURE_EXE       ?= openroad
