@@ -10,7 +10,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 include $(PROJECT_DIR)/tools/pnr.mk
 
 LAYOUT_LEVELS  := vlane vseq vector_unit
-LAYOUT_THREADS ?= 8
+LAYOUT_THREADS ?= 4
 LAYOUT_CPUS    ?=
 LAYOUT_PIN      = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 
@@ -18,6 +18,11 @@ LAYOUT_PIN      = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 # has no scan twin. It must be given on make's command line, because the
 # platform sets it after the design's settings.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Filler cells of every threshold, given on the command line for the same
+# reason. Decap cells are left out, because placed after detailed routing they
+# can break the spacing to wires beside them.
+LAYOUT_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 NETLIST_vlane       ?= $(BUILD)/vlane/synth.v
 NETLIST_vseq        ?= $(BUILD)/vseq/synth.v
@@ -44,6 +49,9 @@ outline: $(NETLIST_vlane) $(NETLIST_vseq) $(NETLIST_vector_unit)
 # Stages of one level
 # ---------------------------------------------------------------------------
 
+# Scripts of the stages after placement, which do not make placement stale
+POST_PLACE_SCRIPTS = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,cts_*.tcl final_*.tcl abstract.tcl))
+
 # The netlist and constraints are copied into the stock flow's results as if
 # it had synthesized them. Parameters on instances of the hardened partitions
 # are dropped, because the layout tool's netlist reader refuses them. A new
@@ -55,7 +63,7 @@ $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_FLOW    = cd $$($(1)_WORK) && LAYOUT_SDC=$$(SDC_$(1)) BUILD=$(BUILD) $$(LAYOUT_PIN) \
   $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SDC_FILE=$$(SDC_$(1)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" SDC_FILE=$$(SDC_$(1)) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: netlist-$(1) floorplan-$(1) place-$(1) abstract-$(1) report-$(1)
@@ -71,7 +79,7 @@ netlist-$(1):
 	fi
 
 LAYOUT_INPUTS_$(1) = $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/outline.mk \
-  $(wildcard $(FLOW_DIR)/scripts/*.tcl)
+  $(filter-out $(POST_PLACE_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 
 floorplan-$(1): netlist-$(1)
 	+$$($(1)_FLOW) floorplan
@@ -108,6 +116,102 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
 PARTITION_VIEWS = $(BUILD)/vlane/views/vlane.lef $(BUILD)/vseq/views/vseq.lef
 floorplan-vector_unit: $(PARTITION_VIEWS)
 $(vector_unit_RESULTS)/3_place.odb: $(PARTITION_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Stages after placement
+# ---------------------------------------------------------------------------
+
+# Each stage starts from the database that the stage before it saved. It is
+# redone when that database changes, or when the content of its settings and
+# scripts or the tool settings on the command line change. A stamp holds
+# their checksums and is rewritten only when these differ.
+LAYOUT_STAGE_ARGS = $(LAYOUT_FLOW_ARGS) $(LAYOUT_DONT_USE) $(LAYOUT_FILL_CELLS)
+
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(LAYOUT_STAGE_ARGS)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: stamp-check
+stamp-check:
+
+define ROUTED_LEVEL_RULES
+$(1)_STAMPS   = $(BUILD)/$(1)/stamps
+$(1)_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk
+
+$$($(1)_STAMPS)/cts.sha: stamp-check
+	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(wildcard $(FLOW_DIR)/scripts/cts_*.tcl))
+$$($(1)_STAMPS)/grt.sha: stamp-check
+	$$(call content_stamp,$$($(1)_SETTINGS))
+$$($(1)_STAMPS)/route.sha: stamp-check
+	$$(call content_stamp,$$($(1)_SETTINGS) $(LAYOUT_HOOKS))
+$$($(1)_STAMPS)/final.sha: stamp-check
+	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(wildcard $(FLOW_DIR)/scripts/final_*.tcl) \
+	  $(FLOW_DIR)/scripts/cts_figures.tcl)
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $$($(1)_RESULTS)/4_cts.odb
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+final-$(1): $(BUILD)/$(1)/final.def
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/cts.sha
+	rm -f $$($(1)_RESULTS)/4_*
+	+$$($(1)_FLOW) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/grt.sha
+	rm -f $$($(1)_RESULTS)/5_*
+	+$$($(1)_FLOW) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/route.sha
+	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.*
+	+$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, GDS and report. The DEF is copied last and marks the
+# stage as done.
+$(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/final.sha
+	rm -f $$($(1)_RESULTS)/6_* $(BUILD)/$(1)/final.*
+	+$$($(1)_FLOW) do-finish
+	+$$($(1)_FLOW) do-gds
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
+	for corner in slow fast typical; do \
+	  cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final_$$$$corner.spef; \
+	done
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final.def
+endef
+
+# Views of a routed partition, one corner a session
+define ROUTED_VIEW_RULES
+$$($(1)_STAMPS)/views.sha: stamp-check
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/config.mk $$(SDC_$(1)) $(FLOW_DIR)/scripts/abstract.tcl)
+
+.PHONY: views-$(1)
+views-$(1): $$($(1)_STAMPS)/views.done
+
+$$($(1)_STAMPS)/views.done: $(BUILD)/$(1)/final.def $$($(1)_STAMPS)/views.sha
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_fast \
+	  LAYOUT_STAGE=6_final LAYOUT_CORNER=fast
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_slow \
+	  LAYOUT_STAGE=6_final LAYOUT_CORNER=slow
+	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_typical \
+	  LAYOUT_STAGE=6_final LAYOUT_CORNER=typical
+	touch $$@
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call ROUTED_LEVEL_RULES,$(level))))
+$(foreach level,vlane vseq,$(eval $(call ROUTED_VIEW_RULES,$(level))))
+
+# The top's tree is balanced against the partitions' latency from their
+# routed views, and their GDS is merged into its own.
+ROUTED_PARTITION_VIEWS = $(vlane_STAMPS)/views.done $(vseq_STAMPS)/views.done
+$(vector_unit_RESULTS)/4_cts.odb: $(ROUTED_PARTITION_VIEWS)
+
+.PHONY: layout-route layout-final
+layout-route: $(addprefix route-,$(LAYOUT_LEVELS))
+layout-final: $(addprefix views-,vlane vseq) final-vector_unit
 
 # ---------------------------------------------------------------------------
 # Checks of the placed levels

@@ -15,7 +15,7 @@ export DESIGN_NICKNAME = vector_unit
 export LAYOUT_LEVEL    = top
 
 VIEWS                  = $(BUILD)/vlane/views $(BUILD)/vseq/views
-export ASAP7_USE_VT    = RVT LVT SLVT
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach view,$(VIEWS),$(wildcard $(view)/*_slow.lib))
@@ -54,6 +54,7 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/pins.tcl
 
 export SCAN_CHAINS                   = clk:36-38 reg_clk:39-39
 export SCAN_SYNC_FIRST               = *first_stage*
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/top_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON        = 0.20
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/hold_crossings.tcl
@@ -69,6 +70,7 @@ STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/outline.mk $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG) $(ADDITIONAL_LEFS)
 $(STAGE_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/scripts/outline.tcl
 $(STAGE_DIR)/2_3_floorplan_tapcell.odb: $(POST_TAPCELL_TCL)
-$(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(PRE_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_DIR)/scripts/outline.tcl
 $(STAGE_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
+include $(FLOW_DIR)/common.mk

@@ -14,7 +14,7 @@ export DESIGN_NAME     = vlane
 export DESIGN_NICKNAME = vlane
 export LAYOUT_LEVEL    = lane
 
-export ASAP7_USE_VT    = RVT LVT SLVT
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
@@ -35,7 +35,9 @@ export DIE_AREA              = $(VLANE_DIE_AREA)
 export CORE_AREA             = $(VLANE_CORE_AREA)
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 1.08
-export MACRO_PLACE_HALO      = 1.08 1.08
+# Rows are cut around the macros, so the placer adds no halo of its own,
+# which would also close the pin-side gaps to cells.
+export MACRO_PLACE_HALO      = 0 0
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_TAPCELL_TCL      = $(FLOW_DIR)/scripts/keepouts.tcl
@@ -58,9 +60,32 @@ export PRE_IO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/pins.tcl
 export SCAN_CHAINS                   = clk:0-7
 export SCAN_SYNC_FIRST               = *first_stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export PLACE_DENSITY_LB_ADDON        = 0.20
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/pre_place.tcl
+export LAYOUT_PORT_REGISTERS         = st_data* st_valid
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scripts/release_keepouts.tcl
+
+# The lane's horizontal layers are its limit: the placer spreads at a lower
+# density and swells cells where global routes come within 85% of capacity.
+export PLACE_DENSITY_LB_ADDON        = 0.10
+export GLOBAL_PLACEMENT_ARGS         = -routability_target_rc_metric 0.85
 export TNS_END_PERCENT               = 100
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+# Placement is judged with the platform's capacities; routing takes the
+# lane's own, and goes on to detailed routing where some gcells stay over,
+# because the detailed router has room on M4 to M6 that the estimate holds
+# back.
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/scripts/fastroute_lane.tcl
+export GLOBAL_ROUTE_ARGS             = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                                       -allow_congestion
+
+# Detailed routing starts with the plain macros on the M5 track phase, and
+# may spend up to 40 minutes on new starts while they gain.
+export PRE_DETAIL_ROUTE_TCL          = $(FLOW_DIR)/scripts/macro_pin_access.tcl
+export DETAILED_ROUTE_ARGS           = -verbose 1 -drc_report_iter_step 5 -droute_time_limit 2400
 
 # ---------------------------------------------------------------------------
 # Stages redone when a hook or the outline changes
@@ -72,4 +97,5 @@ $(STAGE_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/scripts/outline.tcl
 $(STAGE_DIR)/2_3_floorplan_tapcell.odb: $(POST_TAPCELL_TCL)
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_DIR)/scripts/outline.tcl
-$(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(STAGE_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scripts/port_registers.tcl
+include $(FLOW_DIR)/common.mk

@@ -14,7 +14,7 @@ export DESIGN_NAME     = vseq
 export DESIGN_NICKNAME = vseq
 export LAYOUT_LEVEL    = sequencer
 
-export ASAP7_USE_VT    = RVT LVT SLVT
+export ASAP7_USE_VT    = LVT RVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES)
@@ -64,3 +64,9 @@ $(STAGE_DIR)/2_3_floorplan_tapcell.odb: $(POST_TAPCELL_TCL)
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(STAGE_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL) $(FLOW_DIR)/scripts/outline.tcl
 $(STAGE_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and finishing, shared by every level
+# ---------------------------------------------------------------------------
+
+include $(FLOW_DIR)/common.mk
