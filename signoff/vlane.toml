@@ -54,3 +54,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_ld_etype[1]"]
+reason = "the load merge needs only the element width: codes 1 and 3 are 16-bit and codes 0 and 2 are 32-bit, so bit 0 decides"

@@ -45,3 +45,23 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Unread inputs
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "op_data[40]", "op_data[41]", "op_data[42]", "op_data[43]", "op_data[44]", "op_data[45]",
+  "op_data[46]", "op_data[47]", "op_data[48]", "op_data[49]", "op_data[50]", "op_data[51]",
+  "op_data[52]", "op_data[53]", "op_data[54]", "op_data[55]", "op_data[56]", "op_data[57]",
+  "op_data[58]", "op_data[59]", "op_data[60]", "op_data[61]", "op_data[62]", "op_data[63]",
+  "op_data[64]", "op_data[65]", "op_data[66]", "op_data[67]", "op_data[68]", "op_data[69]",
+  "op_data[70]", "op_data[71]", "op_data[72]", "op_data[73]", "op_data[74]", "op_data[75]",
+  "op_data[76]", "op_data[77]", "op_data[78]", "op_data[79]", "op_data[80]", "op_data[81]",
+  "op_data[82]", "op_data[83]", "op_data[84]", "op_data[85]", "op_data[86]", "op_data[87]",
+  "op_data[88]", "op_data[89]", "op_data[90]", "op_data[91]", "op_data[92]", "op_data[93]",
+  "op_data[94]", "op_data[95]",
+]
+reason = "bits 95:40 of an op are reserved and ignored (specification section 3.1); the group field of bits 39:24 is the highest field the sequencer reads"
