@@ -7,6 +7,9 @@ EQUIV_REFERENCE  ?= $(SYNTH) ref
 EQUIV_THREADS    ?= 4
 EQUIV_BUDGET_S   ?= 1200
 EQUIV_LEVELS     := vlane vseq vector_unit
+
+# The last netlist of the flow: the routed one
+EQUIV_STAGE      ?= final
 FLOW_HOME        ?= /opt/orfs/flow
 
 # Libraries as synthesis reads them. The checker refuses paths through a
@@ -49,7 +52,7 @@ define equiv_run
 	  --threads $(EQUIV_THREADS) --findings build/$(1)/$(2)/findings.txt -o build/$(1)/$(2)/reference.v \
 	  $(call design_files,$(1)) > build/$(1)/$(2)/reference.log 2>&1 \
 	  || (tail -20 build/$(1)/$(2)/reference.log; exit 1)
-	python3 tools/equiv.py prepare --top $(1) --netlist build/$(1)/3_place.v \
+	python3 tools/equiv.py prepare --top $(1) --netlist build/$(1)/$(EQUIV_STAGE).v \
 	  --work build/$(1) --out build/$(1)/$(2) --liberty $(EQUIV_LIBERTY) \
 	  --clock $(EQUIV_CLOCKS_$(1)) --constant $(EQUIV_CONSTANTS) --remove-output $(EQUIV_SCAN_OUTPUTS) \
 	  --hints stages --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
@@ -63,7 +66,7 @@ endef
 
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
-$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: build/%/3_place.v build/%/stages/hints.lec
+$(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: build/%/$(EQUIV_STAGE).v build/%/stages/hints.lec
 	$(call equiv_run,$*,equiv)
 	@python3 tools/equiv.py summary build/$*/equiv/report.json build/$*/equiv/exit_code \
 	  > build/$*/equiv/summary.txt; \
@@ -80,7 +83,7 @@ $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: build/%/3_place.v build/%/stages/h
 # Failing case: one output buffer of the sequencer turned into an inverter
 # ---------------------------------------------------------------------------
 
-equiv-case: build/vseq/3_place.v build/vseq/stages/hints.lec
+equiv-case: build/vseq/$(EQUIV_STAGE).v build/vseq/stages/hints.lec
 	$(call equiv_run,vseq,equiv_case,--fault)
 	python3 tools/equiv.py summary build/vseq/equiv_case/report.json build/vseq/equiv_case/exit_code \
 	  > build/vseq/equiv_case/summary.txt
