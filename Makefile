@@ -46,7 +46,40 @@ early-%: build/%/synth.v
 	signoff run signoff/$*.toml --early build/$*/synth.v
 
 signoff-%:
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml --out build/signoff/$* -j 4
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level from a clean checkout, and the hand-off views
+# ---------------------------------------------------------------------------
+
+# Every level is built to GDS, then the sign-off command runs at each level,
+# one at a time because the lane alone takes most of the memory, and the
+# project's own checks follow. A failing step does not stop the others, and
+# the target fails at the end if any did.
+SIGNOFF_STEPS = signoff-vlane signoff-vseq signoff-vector_unit sims sims-case flat-timing flat-timing-case \
+                check-levels check-levels-case equiv equiv-case check-slack check-slack-case
+
+.PHONY: signoff handoff
+signoff: synth
+	$(MAKE) -f flow/flow.mk layout-final
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Hand-off views of each level: GDS, LEF, Liberty of every corner, netlist,
+# SPEF of every corner and the constraints
+HANDOFF = build/handoff
+handoff:
+	$(MAKE) -f flow/flow.mk layout-final
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final_*.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	cp build/vlane/views/* $(HANDOFF)/vlane/
+	cp build/vseq/views/* $(HANDOFF)/vseq/
+	@echo "hand-off views in $(HANDOFF)"
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -64,15 +97,18 @@ signoff-%:
 # ---------------------------------------------------------------------------
 
 PLACED_SUMMARIES = $(foreach level,$(LEVELS),$(level)=build/$(level)/reports/3_place_summary.txt)
+FINAL_SUMMARIES  = $(foreach level,$(LEVELS),$(level)=build/$(level)/reports/6_final_summary.txt)
 
 .PHONY: model-test check-slack check-slack-case
 
 model-test:
 	python3 -m pytest -q model
 
-# Placed slack: a miss fails unless signoff/pending lists it
-check-slack: layout-place
+# Placed and routed slack, router violations and unrouted nets: a miss fails
+# unless signoff/pending lists it
+check-slack: layout-place layout-final
 	python3 scripts/check_slack.py --pending signoff/pending $(PLACED_SUMMARIES)
+	python3 scripts/check_slack.py --stage routed --pending signoff/pending $(FINAL_SUMMARIES)
 
 # The check must refuse an unlisted miss
 check-slack-case:
@@ -81,7 +117,13 @@ check-slack-case:
 	    vlane=tests/cases/place_summary_negative.txt > build/check_slack_case.log; then \
 	  echo "slack check passed an unlisted miss"; exit 1; \
 	fi
-	grep -q "^FAIL vlane setup" build/check_slack_case.log
-	@echo "slack check refused the unlisted miss"
+	grep -q "^FAIL vlane placed setup" build/check_slack_case.log
+	@if python3 scripts/check_slack.py --stage routed --pending /dev/null \
+	    vlane=tests/cases/final_summary_drc.txt > build/check_slack_case.log; then \
+	  echo "slack check passed unlisted router violations"; exit 1; \
+	fi
+	grep -q "^FAIL vlane routed drc" build/check_slack_case.log
+	grep -q "^FAIL vlane routed hold" build/check_slack_case.log
+	@echo "slack check refused the unlisted misses"
 
 ci: model-test test early $(LAYOUT_CI) check-slack check-slack-case

@@ -253,5 +253,5 @@ power-sources: $(vector_unit_RESULTS)/3_place.odb
 .PHONY: layout-place
 layout-place: report-vlane report-vseq report-vector_unit
 
-LAYOUT_CI += layout-place $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) check-floorplan-case \
+LAYOUT_CI += layout-place layout-final $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) check-floorplan-case \
   $(addprefix early-placed-,$(LAYOUT_LEVELS))

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# check_slack.py : placed slack against the list of open items
+# check_slack.py : placed and routed slack against the open items
 # ===========================================================================
 
 import argparse
@@ -30,10 +30,40 @@ def read_pending(path):
     return keys
 
 
+def judge(level, stage, figures, pending):
+    """PASS, OPEN or FAIL lines and whether any failed, for one summary."""
+    lines = []
+    if stage == "placed":
+        checks = [("setup", float(figures["setup_wns_ps"])), ("hold", float(figures["hold_wns_ps"]))]
+    else:
+        setups = [float(value) for key, value in figures.items() if key.startswith("setup_") and
+                  not key.startswith("setup_tns") and key.endswith("_ps")]
+        holds = [float(value) for key, value in figures.items() if key.startswith("hold_") and
+                 not key.startswith("hold_tns") and key.endswith("_ps")]
+        if not setups or not holds:
+            raise KeyError("setup or hold figures")
+        checks = [("setup", min(setups)), ("hold", min(holds)),
+                  ("drc", -float(figures["drc_violations"])),
+                  ("unrouted", float(figures["routed"]) - 1.0)]
+    failed = False
+    for kind, value in checks:
+        key = f"{stage}_{kind}_{level}"
+        text = f"{value:+.1f} ps" if kind in ("setup", "hold") else f"{abs(value):.0f}"
+        if value >= 0:
+            lines.append(f"PASS {level} {stage} {kind} {text}")
+        elif key in pending:
+            lines.append(f"OPEN {level} {stage} {kind} {text} (listed as {key})")
+        else:
+            lines.append(f"FAIL {level} {stage} {kind} {text}, not listed as {key}")
+            failed = True
+    return lines, failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
-    parser.add_argument("summaries", nargs="+", help="LEVEL=PATH of a placement summary")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed")
+    parser.add_argument("summaries", nargs="+", help="LEVEL=PATH of a placement or final summary")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -41,22 +71,13 @@ def main():
     for item in args.summaries:
         level, path = item.split("=", 1)
         try:
-            figures = read_summary(path)
-            setup = float(figures["setup_wns_ps"])
-            hold = float(figures["hold_wns_ps"])
+            lines, level_failed = judge(level, args.stage, read_summary(path), pending)
         except (OSError, KeyError, ValueError) as error:
-            print(f"FAIL {level}: no slack figures ({error})")
+            print(f"FAIL {level}: no {args.stage} figures ({error})")
             failed = True
             continue
-        for kind, slack in (("setup", setup), ("hold", hold)):
-            key = f"placed_{kind}_{level}"
-            if slack >= 0:
-                print(f"PASS {level} {kind} {slack:+.1f} ps")
-            elif key in pending:
-                print(f"OPEN {level} {kind} {slack:+.1f} ps (listed as {key})")
-            else:
-                print(f"FAIL {level} {kind} {slack:+.1f} ps, not listed as {key}")
-                failed = True
+        print("\n".join(lines))
+        failed = failed or level_failed
     return 1 if failed else 0
 
 

@@ -36,6 +36,14 @@ proc span {low high} {
 
 set level $::env(LAYOUT_LEVEL)
 
+# A partition's pins reach 0.4 um into it. Its own wire then joins a pin
+# away from the edge, and the top's router finds room for a via on the
+# pin's outer end; with short pins the partition's wiring under them shut
+# the top out of 18 to 1,082 pins.
+if {$level ne "top"} {
+  set_pin_length -hor_length 0.4 -ver_length 0.4
+}
+
 # -------------------------------------------------------------------------
 # Lane: load west, store east, commands and partial results south centre
 # -------------------------------------------------------------------------
