@@ -54,7 +54,18 @@ L19    lane         placed     -44.6     -2,025      +4.7       16,513     --   
 L20    lane         placed     -50.0     -620        +4.8       10,426     --     11,053      ``lane_congestion.rst``
 L21    lane         placed     -154.4    -2,974      +4.8       20,185     --     11,159      ``lane_congestion.rst``
 L22    lane         placed     -2.7      -3          +4.3       9,722      --     11,106      ``lane_congestion.rst``
+L23    lane         placed     -85.3     -436        +5.8       20,454     --     11,188      ``lane_route.rst``
+L24    lane         routed     +6.2      0           +8.3       73         0      11,944      ``lane_route.rst``
+L25    lane         routing    --        --          --         --         ~700   --          ``lane_route.rst``
+S6     sequencer    routed     +11.7     0           +12.2      0          0      2,740       ``vseq_route.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
+
+For a routed run, slack is that of the flow's final report on extracted
+parasitics (setup at the slow corner, hold the worse of both corners),
+overflow that of its global route with the level's own capacities, and
+DRC the router's count. L24 and S6 are the present state of the lane and
+the sequencer, on the outline of commit ``465f5c0`` (die 408.240 x
+272.160 um).
 
 The target is a WNS of -43 ps or better at every level at placement. Only
 the sequencer meets it. L6, S5 and T8 are the present state, on the outline

@@ -36,11 +36,12 @@ proc span {low high} {
 
 set level $::env(LAYOUT_LEVEL)
 
-# A partition's pins reach 0.4 um into it. Its own wire then joins a pin
+# The sequencer's pins reach 0.4 um into it. Its own wire then joins a pin
 # away from the edge, and the top's router finds room for a via on the
-# pin's outer end; with short pins the partition's wiring under them shut
-# the top out of 18 to 1,082 pins.
-if {$level ne "top"} {
+# pin's outer end; with short pins its wiring under them shut the top out
+# of up to 78 of them. The lane's pins stay short: the top reached every
+# one, and any change of the lane's inputs redraws its placement.
+if {$level eq "sequencer"} {
   set_pin_length -hor_length 0.4 -ver_length 0.4
 }
 
