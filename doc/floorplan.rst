@@ -24,21 +24,21 @@ The rows are listed below from north to south. Sizes are in micrometres.
 Row               Height              Orientation  Contents
 ================  ==================  ===========  ===============================================
 north margin      4.320                            register port pins and front end
-``u_lane0``       45.360              R0           lane 0 (bits 127:0)
+``u_lane0``       47.520              R0           lane 0 (bits 127:0)
 channel           10.800                           lane 0 and 1 pins, top wiring
-``u_lane1``       45.360              R0           lane 1 (bits 255:128)
+``u_lane1``       47.520              R0           lane 1 (bits 255:128)
 channel           10.800                           command broadcast for lanes 0 and 1
 middle row        30.240                           top logic west, ``u_seq`` centre, reduction east
 channel           10.800                           command broadcast for lanes 2 and 3
-``u_lane2``       45.360              MX           lane 2 (bits 383:256)
+``u_lane2``       47.520              MX           lane 2 (bits 383:256)
 channel           10.800                           lane 2 and 3 pins, top wiring
-``u_lane3``       45.360              MX           lane 3 (bits 511:384)
+``u_lane3``       47.520              MX           lane 3 (bits 511:384)
 south margin      4.320                            clock, reset and scan pins
 ================  ==================  ===========  ===============================================
 
-The die is 395.280 x 263.520 um. Strips of 10.368 um at the west and east
+The die is 408.240 x 272.160 um. Strips of 10.368 um at the west and east
 edges hold the pin registers of the load and store buses. The sequencer is
-117.936 x 30.240 um and stands on the die's centre line.
+120.528 x 30.240 um and stands on the die's centre line.
 
 2. Sizes
 ========
@@ -54,29 +54,32 @@ was computed.
 ===========  ======  ============  =========  ============  ===========
 Level        Cells   Logic (um2)   Flops      Macros (um2)  Target
 ===========  ======  ============  =========  ============  ===========
-lane         47,973  8,420         11,616     2,247         62%
-sequencer    16,861  2,347         2,459      --            66%
-top          4,782   884           1,866      --            --
+lane         50,582  9,203         12,865     2,247         62%
+sequencer    17,226  2,398         2,514      --            66%
+top          4,748   916           1,999      --            --
 ===========  ======  ============  =========  ============  ===========
+
+The counts are those of the netlists of commit ``eee27c4``, synthesized with
+LVT as the main threshold.
 
 Utilization counts cells, taps and macros over the core, as sign-off does.
 
 2.2 Outline
 -----------
 
-The lane needs a core of (8,420 + 2,247) / 0.62 = 17,205 um2. The sequencer
-needs 2,347 / 0.66 = 3,556 um2 and is drawn four times as wide as it is tall,
-which gives a middle row of 29.8 um, rounded up to 30.240 um, and a width of
-117.936 um.
+The lane needs a core of (9,203 + 2,247) / 0.62 = 18,468 um2. The sequencer
+needs 2,398 / 0.66 = 3,633 um2 and is drawn four times as wide as it is tall,
+which gives a middle row of 30.1 um, rounded up to 30.240 um, and a width of
+120.528 um.
 
 Heights move in blocks of 2.160 um, the least common multiple of the row
 height (0.270 um) and the M4 pitch (0.048 um), so that the side pins of both
 plain and mirrored lanes land on the top's M4 tracks. With margins m of
 4.320 um, channels c of 10.800 um and lane height H, the die is
 2m + 4H + 30.240 + 4c = 82.080 + 4H um tall and 1.5 times that wide, and the
-lane is that width less two strips. At H = 45.360 um the die is
-395.280 x 263.520 um and the lane 374.544 x 45.360 um, which holds the lane
-at 62.8% against the target of 62%. Widths move in steps of 0.432 um, the
+lane is that width less two strips. At H = 47.520 um the die is
+408.240 x 272.160 um and the lane 387.504 x 47.520 um, which holds the lane
+at 62.2% against the target of 62%. Widths move in steps of 0.432 um, the
 least common multiple of the site width and the M5 pitch.
 
 A channel of 10.800 um keeps two halos of 1.080 um and leaves 8.640 um of
@@ -282,16 +285,19 @@ once the levels are routed.
 
 ``clk`` enters at the centre of the south edge. Each partition has its clock
 pin on its own south edge beside its command pins, so that every partition's
-clock pin lies within about 30 um of the die's centre line. Each partition
-builds its own tree to one target insertion delay, and the top's tree
-balances its own registers against the latency that the partitions' timing
-views give. ``reg_clk`` enters at the centre of the north edge and clocks
-only the register port front end, which stands in the north margin beside
-its pins.
+clock pin lies near the die's centre line. Each partition builds its own
+tree from LVT buffers with a skew bound of 20 ps, and is then padded at its
+clock root to one mean insertion delay of 330 ps at the slow corner, just
+above the lane's own tree. The register files are sinks of the lane's tree
+and come within its skew. The top's tree balances its own registers against
+the latency that the partitions' timing views give. ``reg_clk`` enters at
+the centre of the north edge and clocks only the register port front end.
+The front end's registers are placed near the control and status registers
+east of the sequencer rather than in the north margin, because held there
+their crossings into ``clk`` missed by up to 301 ps.
 
-The figures of the placed levels rest on ideal clocks and on the typical
-timing view of the macros, derated by 10%, and are estimates until the trees
-are built.
+The routed lane reaches its registers in 313 to 361 ps and its macros in
+326 to 343 ps at the slow corner (run L24), and the sequencer in 322 ps.
 
 9. Checks
 =========
