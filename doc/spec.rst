@@ -605,3 +605,21 @@ Port                            Bits   Dir     Meaning
 ``evt_load_error``              1      out     beat with no load expecting it
 ==============================  =====  ======  ==============================================
 
+
+12. RTL freeze
+==============
+
+The RTL is frozen at commit ``eee27c4``, the last change to ``rtl/``, after
+the first full pass of every level through routing and sign-off. From then
+on an RTL change needs a reason from a report, a review or a failing test,
+entered with the change. The outline that the utilizations give at the
+freeze is listed below.
+
+==============================  ========================
+Item                            Value
+==============================  ========================
+die                             408.240 x 272.160 um
+lane partition                  387.504 x 47.520 um
+sequencer partition             120.528 x 30.240 um
+channels, strips, margins       10.800, 10.368, 4.320 um
+==============================  ========================
