@@ -255,3 +255,9 @@ layout-place: report-vlane report-vseq report-vector_unit
 
 LAYOUT_CI += layout-place layout-final $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) check-floorplan-case \
   $(addprefix early-placed-,$(LAYOUT_LEVELS))
+
+# Small picture of a level's final database
+.PHONY: $(addprefix picture-,$(LAYOUT_LEVELS))
+$(addprefix picture-,$(LAYOUT_LEVELS)): picture-%: $(BUILD)/%/final.def
+	+$($*_FLOW) $(PICTURE_FLOW_ARGS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=6_picture \
+	  LAYOUT_STAGE=final
