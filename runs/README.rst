@@ -57,7 +57,7 @@ L22    lane         placed     -2.7      -3          +4.3       9,722      --   
 L23    lane         placed     -85.3     -436        +5.8       20,454     --     11,188      ``lane_route.rst``
 L24    lane         routed     +6.2      0           +8.3       73         0      11,944      ``lane_route.rst``
 L25    lane         routing    --        --          --         --         ~700   --          ``lane_route.rst``
-S6     sequencer    routed     +11.7     0           +12.2      0          0      2,740       ``vseq_route.rst``
+S6     sequencer    routed     +15.1     0           +12.3      0          0      2,780       ``vseq_route.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
@@ -73,3 +73,27 @@ that ``flow/floorplan.py`` computed from the netlists of commit ``0ba6218``
 (die 411.696 x 274.320 um); L5, S4 and T7 placed the same netlists on the
 earlier outline, which held the lane at 66.7% at the start. The top's
 overflow counts only its own wires, over the partitions' views.
+
+Sign-off runs
+=============
+
+The whole sign-off command was run once at each routed level, with
+``--record``, so that ``runs/signoff.csv`` holds its figures. The table
+below gives each verdict with the checks that failed.
+
+===========  ======  =========  ===========  ===========  ===========================================
+Level        Run     Commit     Setup (ps)   Hold (ps)    Verdict and failed checks
+===========  ======  =========  ===========  ===========  ===========================================
+lane         L24     3bb5172    +13.2        +5.8         FAIL: ir (1.24%), electrical (one clock
+                                                          buffer input at 101.8 ps), structure (an
+                                                          unread bit, since listed with its reason)
+sequencer    S6      3bb5172    +21.5        +12.2        FAIL: bench (run while the bench was being
+                                                          edited; the bench passes at the commit)
+===========  ======  =========  ===========  ===========  ===========================================
+
+Both runs passed slack at every mode and corner, clocks and the port
+budgets, DRC, LVS, equivalence of the routed netlist, gate-level
+simulation, crossings and coverage (100% of lines and branches). The
+antenna check found nothing to judge at either level (N/A). The
+sequencer's drop was 0.42%; its mutants were caught at 90%, the lane's at
+93%.

@@ -30,3 +30,24 @@ vlane,setup_slack_ns,0.01315
 vlane,synth_cells,50574
 vlane,timed_endpoints,53700
 vlane,wire_length_um,656290
+vseq,bench_compare_to_masked_consumer_cycles,8
+vseq,bench_cycles,1516
+vseq,bench_cycles_per_active_group,1.0229
+vseq,bench_lane_mults,16
+vseq,bench_load_cycles_per_group,1
+vseq,bench_load_to_store_cycles,10
+vseq,bench_mac_groups,1482
+vseq,bench_workload_end_ns,1770.7
+vseq,bench_workload_start_ns,480.6
+vseq,cell_area_um2,2780.23
+vseq,core_area_um2,3644.77
+vseq,die_area_um2,3644.77
+vseq,excepted_endpoints,0
+vseq,exceptions,1
+vseq,hold_slack_ns,0.012187
+vseq,period_ns,0.851
+vseq,power_mw,6.46218
+vseq,setup_slack_ns,0.021491
+vseq,synth_cells,17226
+vseq,timed_endpoints,10324
+vseq,wire_length_um,111252
