@@ -63,6 +63,17 @@ export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/scripts/release_crossings.tcl
 export TNS_END_PERCENT               = 100
 
 # ---------------------------------------------------------------------------
+# Clock tree: balanced against the partitions' routed views
+# ---------------------------------------------------------------------------
+
+# The views are checked for a clock tree path before the tree is built, and
+# the latency of the top flops that exchange data with each partition is
+# reported against that partition's registers after the tree and at the end.
+export PRE_CTS_TCL           = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
+export POST_CTS_TCL          = $(FLOW_DIR)/scripts/top_cts_repair.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
+
+# ---------------------------------------------------------------------------
 # Stages redone when a hook or the outline changes
 # ---------------------------------------------------------------------------
 
