@@ -51,9 +51,9 @@ if {$routed} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $out/$::env(DESIGN_NAME)_$corner.lib
 # Layers are closed but for 2 um along the edge, where the top's router
-# must reach the pins from outside, and the shapes there are not grown to
-# merge. A block closed on every layer in use covers its own edge pins, and
-# shapes grown tenfold shut in 18 of them.
+# must reach the pins from outside, and the shapes there are kept as drawn.
+# A block closed on every layer in use covers its own edge pins, and shapes
+# grown to merge shut the top out of 18 to 78 of them.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_factor 1 -edge_detail 2.0 $out/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $out/$::env(DESIGN_NAME).lef
 }
