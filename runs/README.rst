@@ -58,14 +58,24 @@ L23    lane         placed     -85.3     -436        +5.8       20,454     --   
 L24    lane         routed     +6.2      0           +8.3       73         0      11,944      ``lane_route.rst``
 L25    lane         routing    --        --          --         --         ~700   --          ``lane_route.rst``
 S6     sequencer    routed     +15.1     0           +12.3      0          0      2,780       ``vseq_route.rst``
+T9     top          placed     +62.3     0           +8.1       --         --     --          ``top_place.rst``
+T10    top          placed     -290.9    -411        +2.0       --         --     --          ``top_place.rst``
+T11    top          placed     +47.8     0           +5.3       --         --     --          ``top_place.rst``
+T14    top          routed     +19.1     0           +13.0      --         0      --          this table
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
 parasitics (setup at the slow corner, hold the worse of both corners),
 overflow that of its global route with the level's own capacities, and
 DRC the router's count. L24 and S6 are the present state of the lane and
-the sequencer, on the outline of commit ``465f5c0`` (die 408.240 x
-272.160 um).
+the sequencer, and T14 that of the top, on the outline of commit
+``465f5c0`` (die 408.240 x 272.160 um). T14 placed the top's netlist of
+commit ``eee27c4`` with the placement hook of T11 (+41.9 ps at placement)
+over the partitions' routed views, balanced its tree against them and
+routed with no violations. Two top runs between T11 and T14 stopped at
+global routing, because the partitions' abstracts first covered their own
+edge pins (1,082, then 18 and 78 pins unreachable); the abstracts now keep
+their shapes as drawn along the edge.
 
 The target is a WNS of -43 ps or better at every level at placement. Only
 the sequencer meets it. L6, S5 and T8 are the present state, on the outline

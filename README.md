@@ -12,61 +12,65 @@ at 1.175 GHz (851 ps) as a sequencer partition (`vseq`), four copies of a
 lane partition (`vlane`, eight 128x64 register-file macros each) and the
 top (`vector_unit`).
 
-![Top level after placement](doc/layout_top.png)
+![Routed top level](doc/layout_top.png)
 
-The picture shows the top after placement (run T8 of `runs/README.rst`),
-with the four lanes in rows, the sequencer in the centre of the middle row
-and the power grid over them.
+The picture shows the routed top (run T14 of `runs/README.rst`) without
+its wires: the four lanes in rows, the sequencer in the centre of the middle
+row and the register block region east of it. `doc/layout_lane.png` shows
+the lane's eight macros in their two columns.
 
 ## Status
 
-The RTL, the testbench, the constraints and every level up to placement
-exist at full size. No level has a clock tree or routing yet, so no level is
-signed off, and every timing figure below is a placement estimate. The
-design is not signed off.
+The design is **not signed off**. The lane and the sequencer are routed
+with no router violations and each has a whole sign-off run on record; the
+top is routed with no router violations, and its whole sign-off run had
+not finished when this was written. The RTL is frozen at commit
+`eee27c4`, with the outline below (specification, section 12).
 
 The table below gives the targets of the specification against what was
-measured. Each figure names its run; the runs are those of commit
-`0ba6218` (RTL, constraints and flow) unless stated.
+measured. Each figure names its run; `runs/README.rst` lists every run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | placed WNS: lane -89.3 ps, sequencer +24.0 ps, top -181.5 ps | L6, S5, T8 (placement, estimate) |
-| Placed setup within 5% | WNS -43 ps or better | met by the sequencer only (open for lane and top) | L6, S5, T8 |
-| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | bench `+test=workload`, `aa769d6` |
-| Load to store | at most 12 cycles | 10 cycles at the pins | bench `+test=chain`, `aa769d6` |
-| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | bench `+test=chain`, `aa769d6` |
-| Cells | about 320,000 placed | 366,701 placed (4 x 82,294 lane, 22,514 sequencer, 15,011 top); 235,385 synthesized | L6, S5, T8 |
-| SLVT share | at most 35% of cells | lane 8.5%, sequencer 13.0%, top 2.9% of placed cells | L6, S5, T8 |
-| Outline | 1.5 : 1 | 411.696 x 274.320 um (1.5008) | `flow/outline.mk`, L6, S5, T8 |
-| Utilization at start | lane 62%, sequencer 66% | lane 61.0%, sequencer 66.0% | floorplan check, L6, S5 |
-| Channels | at most 12 um | 10.8 um | floorplan check on L6, S5, T8 |
-| Max transition, IR drop, hold | 100/60 ps, 3% (2% top, 1% partition), hold at FF | not measured yet (no clock tree or routing) | |
-| Bench | every run passes | 11 of 11 runs pass | `--only lock,design,bench`, `aa769d6` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 in control | `--only mutants`, `aa769d6` |
-| Equivalence | placed netlist equal to RTL | proved at every level | `make equiv` on L6, S5, T8 |
-| Sign-off | SIGNOFF PASS at every level | not run whole (open); `--only lock,design,bench,mutants` and `--early` pass | CI steps on `f900519` and `aa769d6` |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | lane setup +13.2 ps, hold +5.8 ps; sequencer setup +21.5 ps, hold +12.2 ps (sign-off, extracted); top setup +19.1 ps, hold +13.0 ps (flow's report, extracted); all levels flat setup +7.1 ps, hold +10.1 ps | L24, S6, T14, `make flat-timing` |
+| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps, sequencer +57.6 ps, top +41.9 ps | L24, S6, T14 |
+| Router violations | 0 | lane 0, sequencer 0, top 0 | L24, S6, T14 |
+| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | bench `+test=workload` |
+| Load to store | at most 12 cycles | 10 cycles at the pins | bench `+test=chain` |
+| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | bench `+test=chain` |
+| Cells | about 320,000 placed | 4 x 86,587 lane, 22,063 sequencer, 16,779 top, 385,190 in all (routed) | L24, S6, T14 |
+| SLVT share | at most 35% of cells | lane 9.2%, sequencer 10.1%, top 1.9%, all 8.9% | `make check-levels` |
+| Outline | 1.5 : 1 | 408.240 x 272.160 um (1.5000) | `flow/outline.mk` |
+| Utilization at start | lane 62%, sequencer 66% | lane 62.2%, sequencer 65.8% | floorplan check |
+| Channels | at most 12 um | 10.8 um | floorplan check |
+| Max transition | 100 ps data, 60 ps clock | lane sign-off: one clock-buffer input behind a clock gate at 101.8 ps (open); flat over all levels: data 97.7 ps, clock 91.4 ps at that pin (open) | sign-off `electrical`, `make check-levels` |
+| Static IR drop | 1% per partition, 2% top | lane 1.24% (open); sequencer 0.42%; top not yet measured | sign-off `ir` |
+| Bench | every run passes | 11 of 11 runs pass | sign-off `bench` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30; lane 28 of 30; sequencer 29 of 30 (after the run on record, `--only mutants`) | sign-off `mutants` |
+| Equivalence | routed netlist equal to RTL | proved for the lane and the sequencer; top proved | `make equiv`, sign-off `equiv` |
+| Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | `make sims` |
+| Sign-off | SIGNOFF PASS at every level | lane FAIL (ir, electrical, and structure, since mended by a listed unread input), sequencer FAIL (bench, run while the bench was being edited; it passes at the commit), top not finished | whole runs on commit `3bb5172` (lane, sequencer) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`.
 The main open items are:
 
-- placed setup of the lane and the top (see `runs/`);
-- the lane's horizontal routing room: a trial global route of the placed
-  lane overflows on M2, M4 and M6 (`runs/lane_place.rst`);
-- clock trees, routing, GDS, the whole sign-off run, the B0 ECO.
+- the lane's static drop (1.24% against 1%) and one clock-buffer slew of
+  101.8 ps: both need a denser M5 grid over the bank columns or an ECO on
+  the routed lane, and any change of the lane's floorplan redraws its
+  placement (`runs/lane_route.rst`);
+- the top's whole sign-off run, which had not finished when this was written;
+- the B0 stepping ECO has not been started.
 
 Weaknesses that are known and not yet mended:
 
-- four mutants survive the bench (26 of 30 are caught, the bar is 26): the
-  interlock's older-writer term stuck at 1, which only blocks more often; a
-  16-bit mask summary inverted in the one cycle of its return; one bit of
-  the interlock's remaining-group test; and a bank read enable stuck on,
-  which is believed to be invisible at the ports but is not proved so;
+- the lane's placement changes widely with small changes of its inputs (a
+  16 nm move of four macros took the placed slack from -2.7 to -85.3 ps), so
+  its result is reproducible but fragile;
+- three mutants survive the top-level bench and are argued unobservable at
+  the ports (`doc/design_review.rst`), not proved so;
 - the sequencer's compute and memory walkers, and the lane's ALU and load
-  pipelines, repeat some of each other's code;
-- the lane's MAC stages are bound by the fan-out of operand and product
-  bits, and a rework (radix-4 recoding, or products held in carry-save form)
-  has not been made.
+  pipelines, repeat some of each other's code.
 
 ## Layout of the repository
 
@@ -76,12 +80,12 @@ Weaknesses that are known and not yet mended:
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench; `tb/models/` simulation models of the macro and clock-gate cells |
 | `model/` | Python reference model and its tests |
-| `tests/` | unit benches of each partition (`tests/unit/`), test inputs (`tests/cases/`) |
+| `tests/` | unit benches (`tests/unit/`), scan and reset harnesses, test inputs (`tests/cases/`) |
 | `constraints/` | SDC of each level, functional and shift modes |
 | `flow/` | floorplan generation, layout settings and hooks of each level |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items, design files |
-| `scripts/` | project checks (floorplan, placed slack) |
-| `runs/` | table of runs and records of the runs that decided something |
+| `scripts/` | project checks: floorplan, slack, scan shift, four-state reset, flat timing, cross-level figures |
+| `runs/` | table of runs, records of the runs that decided something, sign-off figures (`signoff.csv`) |
 | `tools/` | the tools used for each step, their versions and settings |
 
 ## Tools
@@ -97,10 +101,11 @@ with pytest runs the model's tests.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of the sources and bench, synthesis and early sign-off of every level, placement of every level with the floorplan and slack checks |
+| `make ci` | the test command: model tests, sign-off of the sources, bench and mutants, synthesis and early sign-off of every level, the flow of every level to its final database with the floorplan, slack and router checks, equivalence, scan and reset simulations, flat timing and the cross-level figures |
 | `make test` | `signoff run signoff/vector_unit.toml --only lock,design,bench,mutants` |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off at each level, and the project's own checks |
+| `make handoff` | GDS, netlist, SPEF and constraints of every level, and the partitions' LEF and Liberty views, in `build/handoff` |
 | `make synth-vlane`, `synth-vseq`, `synth-top` | synthesis of one level into `build/LEVEL/synth.v` |
-| `make -f flow/flow.mk place-LEVEL` | floorplan and placement of one level |
-| `make equiv` | equivalence of each level's placed netlist with its RTL |
+| `make -f flow/flow.mk final-LEVEL` | one level from its netlist to its final database |
 
 `build/` holds every result and is never committed.
