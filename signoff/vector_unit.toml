@@ -90,6 +90,13 @@ modes  = ["func"]
 reason = "asynchronous pin reset, which enters only its two-stage synchronizer on reg_clk"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in", "u_seq.scan_in"]
+modes  = ["func"]
+reason = "scan inputs are idle in the functional mode, where scan_en holds every flop on its data input; the constraints make them false paths there, and they are timed in the shift mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_front*port_request*"]
 reason = "register port request from reg_clk, synchronized into clk"

@@ -33,7 +33,7 @@ measured. Each figure names its run; `runs/README.rst` lists every run.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | lane setup +13.2 ps, hold +5.8 ps; sequencer setup +21.5 ps, hold +12.2 ps (sign-off, extracted); top setup +19.1 ps, hold +13.0 ps (flow's report, extracted); all levels flat setup +7.1 ps, hold +10.1 ps | L24, S6, T14, `make flat-timing` |
-| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps, sequencer +57.6 ps, top +41.9 ps | L24, S6, T14 |
+| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps, sequencer +23.6 ps, top +41.9 ps | L24, S6, T14 |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | L24, S6, T14 |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | bench `+test=workload` |
 | Load to store | at most 12 cycles | 10 cycles at the pins | bench `+test=chain` |
