@@ -10,7 +10,9 @@ FLOW_HOME   ?= /opt/orfs/flow
 include $(PROJECT_DIR)/tools/pnr.mk
 
 LAYOUT_LEVELS  := vlane vseq vector_unit
-LAYOUT_THREADS ?= 4
+# The runs on record used eight threads, and the lane's placement follows
+# the thread count as closely as any other input.
+LAYOUT_THREADS ?= 8
 LAYOUT_CPUS    ?=
 LAYOUT_PIN      = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 
