@@ -10,8 +10,8 @@ FLOW_HOME   ?= /opt/orfs/flow
 include $(PROJECT_DIR)/tools/pnr.mk
 
 LAYOUT_LEVELS  := vlane vseq vector_unit
-# The runs on record used eight threads, and the lane's placement follows
-# the thread count as closely as any other input.
+# The runs on record used eight threads; their results are known to repeat
+# only at the same count.
 LAYOUT_THREADS ?= 8
 LAYOUT_CPUS    ?=
 LAYOUT_PIN      = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
