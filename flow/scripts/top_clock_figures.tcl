@@ -4,7 +4,7 @@
 
 # Clock tree path tables of a partition's view, read from the Liberty file
 # of one corner. The result maps the clock pin to its min and max table,
-# each a list of template, own index and values.
+# each a list of its index and values.
 proc view_tree_tables {path} {
   set stream [open $path]
   set lines [split [read $stream] \n]

@@ -1,5 +1,5 @@
 # ===========================================================================
-# top_cts_repair.tcl : partition clock pins evened out, then repair
+# top_cts_repair.tcl : port buffers, partition clock pins, repair
 # ===========================================================================
 
 source $::env(FLOW_DIR)/scripts/top_clock_figures.tcl
@@ -49,6 +49,43 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# A port wired straight to a partition pin is held from buffering until
+# global routing, and came without the buffer that every switching port
+# needs (scan_in[30] to lane 3 in a trial route). One is put at the port,
+# and the wire on to the partition is held like the port's own was.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set partition_pin [lindex [$net getITerms] 0]
+  if {![[[$partition_pin getInst] getMaster] isBlock]} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  regsub -all {\W} $name _ stem
+  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer_$stem \
+    -net_name port_net_$stem -location $place
+  $net setDoNotTouch $held
+  set wire [$partition_pin getNet]
+  if {$held && $wire ne $net} {
+    $wire setDoNotTouch 1
+    odb::dbBoolProperty_create $wire held_crossing 1
+  }
+  utl::info FLW 987 "$name: buffer put at the port, before [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"
+}
+detailed_placement
 
 # ---------------------------------------------------------------------------
 # Partition clock pins

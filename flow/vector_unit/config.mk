@@ -66,9 +66,11 @@ export TNS_END_PERCENT               = 100
 # Clock tree: balanced against the partitions' routed views
 # ---------------------------------------------------------------------------
 
-# The views are checked for a clock tree path before the tree is built, and
-# the latency of the top flops that exchange data with each partition is
-# reported against that partition's registers after the tree and at the end.
+# The views are checked for a clock tree path before the tree is built.
+# After it, ports wired straight to a partition get a buffer, the partitions'
+# clock pins are evened out against the top flops, and the scan ports get
+# hold repair. The latency of the top flops that exchange data with each
+# partition is reported against its registers after the tree and at the end.
 export PRE_CTS_TCL           = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/scripts/top_cts_repair.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl

@@ -1,0 +1,181 @@
+.. ===========================================================================
+.. top_route.rst : top clock tree, routing and final database
+.. ===========================================================================
+
+==========================================
+Top Clock Tree, Routing and Final Database
+==========================================
+
+1. Run
+======
+
+The top was taken from placement through the clock tree, global and
+detailed routing to the final database and GDS with
+``make -f flow/flow.mk LAYOUT_THREADS=8 final-vector_unit``, over the
+partitions' views written from their routed databases (lane L24,
+sequencer S6). The whole flow from the netlist takes about 4 minutes.
+The table below compares the first tree built on the routed views with
+the final database. The first column is the tree stage of the stock hooks,
+the second the tree stage of the top's own hooks, and the third the flow's
+report on extracted parasitics.
+
+================================================  ===============  ===============  ===============
+Figure                                            Tree, stock      Tree, own hooks  Final
+================================================  ===============  ===============  ===============
+Setup, slow corner (ps)                           +33.1            +17.8            +19.1
+Hold, slow and fast corner (ps)                   +23.5, +5.5      -6.4, -21.8      +17.3, +13.0
+Hold in the shift mode, slow and fast (ps)        --               --               +17.3, +13.0
+Top flops, latency at slow (ps)                   479 to 530       524 to 566       477 to 514
+Partition registers, mean at slow (ps)            488 to 516       501 to 530       479 to 502
+Top flops against their partition (ps)            -34.5 to +35.8   -5.0 to +45.6    -20.1 to +27.0
+Clock pin slew, worst (ps)                        53.6             62.7             47.6
+Router violations, antenna violations             --               --               0, 0
+================================================  ===============  ===============  ===============
+
+Hold at the tree stage is low because the nets on partition pins are kept
+from repair until global routing. The partitions are set 20 ps ahead of
+the top flops at the tree stage (section 2.3), so the offsets there lean
+late by that much. The slew of 62.7 ps is that of the placement estimate.
+The partition registers' mean is the latency at the partition's clock pin
+plus the mean of the min and max clock tree path of its view.
+
+2. Causes and Fixes
+===================
+
+2.1 Views Written from a Placed Partition
+-----------------------------------------
+
+The first tree gave latencies of 177 to 536 ps, a leaf slew of 876 ps at
+lane 2's clock pin and hold of -54 ps (slow) and -16 ps (fast). The lane's
+views had been written again from its placed database at 03:06, after it
+was placed anew, and before its routed views were written at 03:45. Such
+a view has a clock tree path of 0 ps, and its clock pin carries the whole
+clock net of the lane:
+
+::
+
+    pin("clk") ... capacitance : 1172.3627;
+    timing_type : max_clock_tree_path;  values("0.00000");
+
+The tree therefore drove 1,172 fF from one leaf, and balanced the top's
+flops to the lane pins with no latency behind them, 330 ps later than the
+lanes' registers. The minimum of 177 ps was the sequencer's clock pin,
+which the tree's figures count as a register. With the routed views the
+leaf slew fell to 53.6 ps.
+
+``flow/scripts/top_cts_prepare.tcl`` now stops the tree stage when a view
+of either partition has no clock tree path at a corner. It was seen to stop
+on a copy of the lane's slow view with the tables set to 0.
+
+2.2 Latency Against the Partitions
+----------------------------------
+
+The tree's own figures count partition clock pins with the top's flops.
+``flow/scripts/top_clock_figures.tcl`` reports the top flops alone and, for
+each partition, the mean latency of its registers and the offset of every
+top flop that exchanges data with it through logic alone. The figures are
+written after the tree (``4_cts_top.txt``) and on the extracted final
+database (``6_final_top.txt``) in ``build/vector_unit/reports``.
+
+2.3 Partition Clock Pins
+------------------------
+
+The tree builder lines up the latest register of each partition, which is
+the max clock tree path of its view, and not their mean. The views give
+the figures below at the slow corner.
+
+=========  ==================  ==================  ======
+Partition  Min path (ps)       Max path (ps)       Spread
+=========  ==================  ==================  ======
+vlane      291 to 311          358 to 378          66
+vseq       306 to 326          323 to 343          17
+=========  ==================  ==================  ======
+
+The sequencer's pin thus came out 30 to 36 ps after the lanes' pins, and
+its registers 21 to 48 ps after the top flops that feed it: -34.5 ps at the
+tree and -48.1 ps in a routed trial. The routed trials also showed that
+extraction takes 20 to 27 ps more off the top's 15 levels of buffers than
+off the four to six levels to the partition pins.
+
+``flow/scripts/top_cts_repair.tcl`` therefore aims each partition 20 ps
+ahead of the mean of the top flops. A partition that lies more than 10 ps
+later than the aim has the buffer that drives its clock pin fed from a net
+further up the tree, at the level that brings it nearest the aim, as long
+as the slew at that buffer stays under 50 ps. In the final run the
+sequencer lay 12.1 ps late, and the next level up would have put it
+20.3 ps early, so the tree was left as built. On the placement of the
+trial that gave -48.1 ps, one level up took the sequencer from 26.9 ps
+after the other partitions to 0.6 ps before them, and its routed offsets
+to -21.6 to -6.5 ps.
+
+2.4 Pin Access
+--------------
+
+Global routing on the first routed views stopped because the router found
+no access to 18 pins of each lane (73 in all). The abstracts grew edge
+shapes to merge, and covered the pins themselves: the lane's ``ld_data[10]``
+lies under an M4 obstruction 5.5 um tall along the west edge. Abstracts
+written with their edge shapes as drawn (commit ``31c6d98``) routed the top
+in a trial with 0 violations, and are the views of the final run.
+
+2.5 Scan Ports
+--------------
+
+The scan ports are false paths in the functional constraints, so the flow
+repaired no hold on them, and a sign-off trial missed hold in the shift
+mode at ``scan_in[36]`` by 10.1 ps (fast) and 5.7 ps (typical). The hold
+side of those false paths is now taken back after the repair at the tree,
+and the constraints written for the later stages keep it.
+
+Ports wired straight to a partition pin are kept from buffering with the
+other crossing nets, so in one trial ``scan_in[30]`` reached lane 3 with no
+buffer, which the sign-off check of port buffers fails. Each of the 72 scan
+ports wired so gets a buffer at the port after the tree.
+
+2.6 Scan Enable
+---------------
+
+``scan_en`` has a buffer tree in the final database: 298 buffers in 28
+levels, at most 16 loads on a buffer, for 2,015 loads (every top flop, the
+clock gates and the five partitions). The worst slew at a scan enable pin
+is 57.6 ps in the shift mode. The tree is deep because repair built it for
+slew alone, which does no harm to a static mode pin.
+
+3. Sign-off Check
+=================
+
+``signoff run signoff/vector_unit.toml --only slack,clocks,electrical,routing,drc``
+was run on ``build/vector_unit/final.def``. The slack and electrical
+checks passed, and the run was stopped in the routing check after 21
+minutes, when it held 10 GB beside a whole sign-off run of the top on the
+same database. The clocks check then ran alone and passed. The figures are
+given below.
+
+==============================  ================================
+Check                           Result
+==============================  ================================
+slack                           36 of 36 items pass
+electrical                      13 of 13 items pass
+clocks                          16 of 16 items pass
+setup, func, SS / TT / FF       +22.7 / +173.4 / +225.9 ps
+hold, func and shift, SS        +19.0 ps
+hold, func and shift, TT / FF   +16.1 / +13.7 ps
+clock skew, port skew           36.5 ps, 13.7 ps
+clock slew (typical)            35.6 ps
+clock latency (SS)              492 ps
+routing, drc                    not judged here
+==============================  ================================
+
+The flow's own check of the final database found 0 router violations, 0
+antenna violations and every net routed.
+
+4. Not Checked
+==============
+
+The routing and drc checks of sign-off were not run to the end on this
+database. In a trial on the same views the routing check ran out of time
+in one tile after 30 minutes. The aim of 20 ps ahead rests on two routed
+trials, and each move of a partition pin changes its latency by one level
+of buffers, 20 to 40 ps. The stage stamps of the flow do not cover the
+top's hook scripts, so a change to one of them alone does not make the
+tree stage run again.
