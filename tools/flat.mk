@@ -42,8 +42,8 @@ FLAT_NETLIST_$(1)        ?= $(BUILD)/$(1)/$(FLAT_STAGE).v
 FLAT_DEF_$(1)            ?= $(BUILD)/$(1)/$(FLAT_STAGE).def
 FLAT_START_DEF_$(1)      ?= $(BUILD)/$(1)/3_place.def
 FLAT_ESTIMATED_$(1)      ?= $(FLAT_DIR)/$(1)_estimated.spef
-FLAT_EXTRACTED_$(1)_slow ?= $(BUILD)/$(1)/final_slow.spef
-FLAT_EXTRACTED_$(1)_fast ?= $(BUILD)/$(1)/final_fast.spef
+FLAT_EXTRACTED_$(1)_slow ?= $(BUILD)/$(1)/final.spef
+FLAT_EXTRACTED_$(1)_fast ?= $(BUILD)/$(1)/final.spef
 endef
 $(foreach level,$(FLAT_LEVELS),$(eval $(call FLAT_LEVEL_FILES,$(level))))
 
