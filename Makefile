@@ -68,13 +68,14 @@ signoff: synth
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Hand-off views of each level: GDS, LEF, Liberty of every corner, netlist,
-# SPEF of every corner and the constraints
+# SPEF (one for every corner, from the kit's one set of rules) and the
+# constraints
 HANDOFF = build/handoff
 handoff:
 	$(MAKE) -f flow/flow.mk layout-final
 	@for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final_*.spef $(HANDOFF)/$$level/; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
 	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
 	done
 	cp build/vlane/views/* $(HANDOFF)/vlane/

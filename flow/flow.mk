@@ -170,8 +170,9 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/route
 	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.*
 	+$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, GDS and report. The DEF is copied last and marks the
-# stage as done.
+# Final database, GDS, parasitics and report. The kit has one set of
+# extraction rules, so one SPEF serves every corner. The DEF is copied last
+# and marks the stage as done.
 $(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/final.sha
 	rm -f $$($(1)_RESULTS)/6_* $(BUILD)/$(1)/final.*
 	+$$($(1)_FLOW) do-finish
@@ -179,9 +180,7 @@ $(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/final.sha
 	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
 	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
 	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
-	for corner in slow fast typical; do \
-	  cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final_$$$$corner.spef; \
-	done
+	cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final.spef
 	cp $$($(1)_RESULTS)/6_final.def $(BUILD)/$(1)/final.def
 endef
 

@@ -87,26 +87,7 @@ foreach mode {func shift} {
 # Area and utilization
 # ---------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set cell_area 0.0
-set block_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set block_area [expr {$block_area + $area}]
-  } elseif {![$master isFiller] && ![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-lappend lines [list cells $cells]
-lappend lines [list cell_area [format %.1f $cell_area]]
-lappend lines [list macro_area [format %.1f $block_area]]
-lappend lines [list utilization [format %.1f [expr {100 * ($cell_area + $block_area) / $core_area}]]]
+source $::env(FLOW_DIR)/scripts/area_figures.tcl
+lappend lines {*}[area_figures]
 
 write_figures $out/6_final_summary.txt $lines

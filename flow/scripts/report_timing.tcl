@@ -19,27 +19,10 @@ puts $summary "hold_wns_ps  [sta::format_time [sta::worst_slack_cmd min] 1]"
 puts $summary "hold_tns_ps  [sta::format_time [sta::total_negative_slack_cmd min] 1]"
 
 # Area and utilization
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {![$master isFiller]} {
-    incr cells
-    set cell_area [expr {$cell_area + $area}]
-  }
+source $::env(FLOW_DIR)/scripts/area_figures.tcl
+foreach figure [area_figures] {
+  puts $summary [format "%-12s %s" {*}$figure]
 }
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
-puts $summary "cells        $cells"
-puts $summary "cell_area    [format %.1f $cell_area]"
-puts $summary "macro_area   [format %.1f $macro_area]"
-puts $summary "utilization  [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
 close $summary
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
