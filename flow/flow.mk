@@ -52,7 +52,13 @@ outline: $(NETLIST_vlane) $(NETLIST_vseq) $(NETLIST_vector_unit)
 # ---------------------------------------------------------------------------
 
 # Scripts of the stages after placement, which do not make placement stale
-POST_PLACE_SCRIPTS = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,cts_*.tcl final_*.tcl abstract.tcl))
+CTS_SCRIPTS        = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,cts_*.tcl top_cts_*.tcl top_clock_figures.tcl))
+GRT_SCRIPTS        = $(wildcard $(FLOW_DIR)/scripts/fastroute_*.tcl)
+ROUTE_SCRIPTS      = $(wildcard $(FLOW_DIR)/scripts/macro_pin_access.tcl)
+FINAL_SCRIPTS      = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,final_*.tcl top_final_report.tcl area_figures.tcl \
+                       cts_figures.tcl top_clock_figures.tcl))
+POST_PLACE_SCRIPTS = $(sort $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) \
+                       $(FLOW_DIR)/scripts/abstract.tcl)
 
 # The netlist and constraints are copied into the stock flow's results as if
 # it had synthesized them. Parameters on instances of the hardened partitions
@@ -143,14 +149,13 @@ $(1)_STAMPS   = $(BUILD)/$(1)/stamps
 $(1)_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk
 
 $$($(1)_STAMPS)/cts.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(wildcard $(FLOW_DIR)/scripts/cts_*.tcl))
+	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(CTS_SCRIPTS))
 $$($(1)_STAMPS)/grt.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS))
+	$$(call content_stamp,$$($(1)_SETTINGS) $(GRT_SCRIPTS))
 $$($(1)_STAMPS)/route.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS) $(LAYOUT_HOOKS))
+	$$(call content_stamp,$$($(1)_SETTINGS) $(LAYOUT_HOOKS) $(ROUTE_SCRIPTS))
 $$($(1)_STAMPS)/final.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(wildcard $(FLOW_DIR)/scripts/final_*.tcl) \
-	  $(FLOW_DIR)/scripts/cts_figures.tcl)
+	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(FINAL_SCRIPTS))
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb
