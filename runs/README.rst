@@ -61,7 +61,7 @@ S6     sequencer    routed     +15.1     0           +12.3      0          0    
 T9     top          placed     +62.3     0           +8.1       --         --     --          ``top_place.rst``
 T10    top          placed     -290.9    -411        +2.0       --         --     --          ``top_place.rst``
 T11    top          placed     +47.8     0           +5.3       --         --     --          ``top_place.rst``
-T14    top          routed     +19.1     0           +13.0      --         0      --          this table
+T14    top          routed     +19.1     0           +13.0      --         0      --          ``top_route.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted

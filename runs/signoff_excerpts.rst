@@ -1,0 +1,108 @@
+.. ===========================================================================
+.. signoff_excerpts.rst : lines of the whole sign-off runs
+.. ===========================================================================
+
+=========================
+Sign-off Report Excerpts
+=========================
+
+1. Lane, run L24
+================
+
+The whole run on the lane's final database of commit ``3bb5172``
+(``signoff run signoff/vlane.toml --record``), verdict and failed items:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  grid         7 of 7 items passed, 90 s
+    FAIL  structure    5 of 6 items passed, 93 s
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": cmd_ld_etype[1]
+    PASS  design       14 of 14 items passed, 144 s
+    PASS  crossings    2 of 2 items passed, 231 s
+    PASS  macros       7 of 7 items passed, 400 s
+    PASS  lvs          7 of 7 items passed, 420 s
+    PASS  rtl          6 of 6 items passed, 1323 s
+    PASS  routing      6 of 6 items passed, 2087 s
+    PASS  equiv        6 of 6 items passed, 2093 s
+    FAIL  electrical   11 of 13 items passed, 2268 s
+            fail slew/func/SS: 1 pins over; worst clkbuf_2_0__f__013442_/A 0.1018 ns (at most 0.1)
+            fail slew/shift/SS: 1 pins over; worst clkbuf_2_0__f__013442_/A 0.1018 ns (at most 0.1)
+    PASS  parasitics   3 of 3 items passed, 2275 s
+    PASS  slack        36 of 36 items passed, 2278 s
+    PASS  corners      11 of 11 items passed, 2279 s
+    PASS  coverage     3 of 3 items passed, 2371 s
+    PASS  power        3 of 3 items passed, 2403 s
+    FAIL  ir           0 of 2 items passed, 2804 s
+            fail drop/VDD: 1.0054 % (at most 1), 7.04 mV at g_bank[1].u_bank.u_high.u_macro (125.572, 29.904)
+            fail drop/VSS: 1.2406 % (at most 1), 8.68 mV at clkbuf_leaf_78_clk (350.298, 44.82)
+    PASS  bench        14 of 14 items passed, 2847 s
+    PASS  drc          3 of 3 items passed, 3323 s
+    PASS  gatesim      22 of 22 items passed, 3353 s
+    PASS  exceptions   3 of 3 items passed, 3356 s
+    PASS  clocks       10 of 10 items passed, 3358 s
+    PASS  constrained  19 of 19 items passed, 3358 s
+    PASS  sdc          22 of 22 items passed, 3358 s
+    PASS  mutants      2 of 2 items passed, 3588 s
+    SIGNOFF FAIL vlane (not signed off): 24 passed; failed: structure, ir, electrical; not applicable: frozen, ...
+
+The structure item was mended afterwards by an ``[[allow]]`` entry with its
+reason, and ``--only structure`` then passed.
+
+2. Sequencer, run S6
+====================
+
+The whole run on the sequencer's final database (flow of ``6907a49``),
+started at commit ``07eebda``:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 26 s
+    PASS  grid         7 of 7 items passed, 41 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 59 s
+    PASS  lvs          7 of 7 items passed, 144 s
+    PASS  equiv        5 of 5 items passed, 220 s
+    PASS  crossings    2 of 2 items passed, 830 s
+    PASS  routing      6 of 6 items passed, 959 s
+    PASS  coverage     3 of 3 items passed, 1158 s
+    PASS  rtl          6 of 6 items passed, 1471 s
+    PASS  electrical   13 of 13 items passed, 1494 s
+    PASS  parasitics   3 of 3 items passed, 1497 s
+    PASS  slack        30 of 30 items passed, 1498 s
+    PASS  corners      11 of 11 items passed, 1498 s
+    PASS  power        3 of 3 items passed, 1778 s
+    FAIL  bench        13 of 14 items passed, 2025 s
+            fail run/test=banks: BENCH FAIL: 2 errors, after: CHECK FAIL: partial ALU result read at gap 0: the...
+    PASS  ir           2 of 2 items passed, 2025 s
+    PASS  gatesim      22 of 22 items passed, 2526 s
+    PASS  drc          3 of 3 items passed, 2692 s
+    PASS  exceptions   3 of 3 items passed, 2706 s
+    PASS  constrained  19 of 19 items passed, 2706 s
+    PASS  clocks       10 of 10 items passed, 2706 s
+    PASS  sdc          22 of 22 items passed, 2706 s
+    PASS  mutants      2 of 2 items passed, 2917 s
+    SIGNOFF FAIL vseq (not signed off): 25 passed; failed: bench; not applicable: frozen, macros, antenna, rebu...
+
+The bench failed because the bench was being edited while the run read it.
+At commit ``2336907`` ``--only lock,design,bench`` passes.
+
+3. Top, run T14
+===============
+
+No whole run of the top is on record. A run of slack, electrical and clocks
+alone on the final database of T14 (flow of ``6c7efcf``) gave:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 234 s
+    PASS  slack        36 of 36 items passed, 234 s
+    PASS  clocks       16 of 16 items passed, 375 s
+    figures: period_ns=0.851 setup_slack_ns=0.022727 hold_slack_ns=0.01374
+    SIGNOFF PARTIAL sb_signoff (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gat...
+
+Routing, DRC, IR drop and the checks of the sources were not run on T14.
