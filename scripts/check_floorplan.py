@@ -296,7 +296,7 @@ def check_keepouts(report, design, masters, blocks, halo_x, halo_y, label):
                   else f"{len(intruders)} cells inside, such as {intruders[0]}")
 
 
-def check_lane_macros(report, design, masters):
+def check_lane_macros(report, design, masters, stage):
     die = design["die"]
     macros = sorted((component_box(c, masters), c["place"][2], name)
                     for name, c in design["components"].items() if c["master"] == MACRO_MASTER)
@@ -306,8 +306,9 @@ def check_lane_macros(report, design, masters):
     problems = []
     row_origin = min(r[1] for r in design["rows"]) if design["rows"] else die[1]
     for box, orient, name in macros:
-        # Plain macros stand 0.016 um east of the site grid, for pin access
-        shift = PLAIN_MACRO_SHIFT if orient == "N" else 0.0
+        # Plain macros stand on the site grid when placed and 0.016 um east
+        # of it from detailed routing on, for pin access
+        shift = PLAIN_MACRO_SHIFT if orient == "N" and stage == "routed" else 0.0
         if not on_grid(box[1] - row_origin, ROW_HEIGHT) or not on_grid(box[0] - die[0] - shift, SITE_WIDTH):
             problems.append(f"{name} off the row grid")
     # The four west macros stand MY with their pins on the east edge, the
@@ -518,6 +519,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and block LEF files")
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed",
+                        help="placed: every macro on the site grid; routed: plain lane macros 0.016 um east of it")
     args = parser.parse_args()
 
     report = Report()
@@ -535,7 +538,7 @@ def main():
         check_layers(report, level, design, settings)
         check_utilization(report, level, design, masters)
         if level == "lane":
-            check_lane_macros(report, design, masters)
+            check_lane_macros(report, design, masters, args.stage)
             check_keepouts(report, design, masters, {MACRO_MASTER}, halo_x, halo_y, "macros")
             check_pin_sides(report, design, lane_rules(design["die"]))
         elif level == "sequencer":
