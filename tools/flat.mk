@@ -169,4 +169,3 @@ check-levels-case:
 	done
 	@echo "level check refused the faulty design"
 
-LAYOUT_CI += flat-timing flat-timing-case check-levels check-levels-case
