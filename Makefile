@@ -127,4 +127,14 @@ check-slack-case:
 	grep -q "^FAIL vlane routed hold" build/check_slack_case.log
 	@echo "slack check refused the unlisted misses"
 
-ci: model-test test early $(LAYOUT_CI) check-slack check-slack-case
+# Checks on the routed netlists of every level. They run in a make of their
+# own, which reads its files anew: in a clean checkout the routed netlists
+# exist only once layout-final has made them, and this make chose each
+# check's stage when it started.
+ROUTED_CHECKS = flat-timing flat-timing-case check-levels check-levels-case sims sims-case
+
+.PHONY: routed-checks
+routed-checks: layout-final
+	$(MAKE) FLAT_STAGE=final SIM_STAGE=final $(ROUTED_CHECKS)
+
+ci: model-test test early $(LAYOUT_CI) routed-checks check-slack check-slack-case
