@@ -58,7 +58,7 @@ ROUTE_SCRIPTS      = $(wildcard $(FLOW_DIR)/scripts/macro_pin_access.tcl)
 FINAL_SCRIPTS      = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,final_*.tcl top_final_report.tcl area_figures.tcl \
                        cts_figures.tcl top_clock_figures.tcl))
 POST_PLACE_SCRIPTS = $(sort $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) \
-                       $(FLOW_DIR)/scripts/abstract.tcl)
+                       $(addprefix $(FLOW_DIR)/scripts/,abstract.tcl report_timing.tcl picture.tcl))
 
 # The netlist and constraints are copied into the stock flow's results as if
 # it had synthesized them. Parameters on instances of the hardened partitions
@@ -106,9 +106,9 @@ report-$(1): $$($(1)_RESULTS)/3_place.odb
 	+$$($(1)_FLOW) $(PICTURE_FLOW_ARGS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/picture.tcl RUN_LOG_NAME_STEM=3_picture \
 	  LAYOUT_STAGE=3_place
 
-abstract-$(1): $(BUILD)/$(1)/views/$(1).lef
+abstract-$(1): $(BUILD)/$(1)/views/placed/$(1).lef
 
-$(BUILD)/$(1)/views/$(1).lef: $$($(1)_RESULTS)/3_place.odb
+$(BUILD)/$(1)/views/placed/$(1).lef: $$($(1)_RESULTS)/3_place.odb
 	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	  LAYOUT_STAGE=3_place LAYOUT_CORNER=fast
 	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
@@ -119,11 +119,6 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
 
-# The top takes the partitions as hardened blocks, from views written from
-# their placed databases.
-PARTITION_VIEWS = $(BUILD)/vlane/views/vlane.lef $(BUILD)/vseq/views/vseq.lef
-floorplan-vector_unit: $(PARTITION_VIEWS)
-$(vector_unit_RESULTS)/3_place.odb: $(PARTITION_VIEWS)
 
 # ---------------------------------------------------------------------------
 # Stages after placement
@@ -210,9 +205,15 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call ROUTED_LEVEL_RULES,$(level))))
 $(foreach level,vlane vseq,$(eval $(call ROUTED_VIEW_RULES,$(level))))
 
-# The top's tree is balanced against the partitions' latency from their
-# routed views, and their GDS is merged into its own.
+# The top places the partitions as hardened blocks from the views of the
+# routed partitions, balances its tree against the latency that they give,
+# and merges their GDS into its own. A new view of a partition redoes the top
+# from its floorplan, so that every make, whatever it starts from, builds the
+# same top. (The views of a placed partition, abstract-LEVEL, go to a folder
+# of their own and feed no stage.)
 ROUTED_PARTITION_VIEWS = $(vlane_STAMPS)/views.done $(vseq_STAMPS)/views.done
+floorplan-vector_unit: $(ROUTED_PARTITION_VIEWS)
+$(vector_unit_RESULTS)/3_place.odb: $(ROUTED_PARTITION_VIEWS)
 $(vector_unit_RESULTS)/4_cts.odb: $(ROUTED_PARTITION_VIEWS)
 
 .PHONY: layout-route layout-final

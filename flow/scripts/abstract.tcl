@@ -8,7 +8,12 @@
 
 set stage $::env(LAYOUT_STAGE)
 set corner $::env(LAYOUT_CORNER)
+# Views of the routed partition feed the top; those of a placed one go to a
+# folder of their own.
 set out $::env(BUILD)/$::env(DESIGN_NAME)/views
+if {$stage ne "6_final"} {
+  set out $out/placed
+}
 file mkdir $out
 
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
