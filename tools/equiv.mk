@@ -60,6 +60,9 @@ define equiv_run
 	cd $$(realpath build/$(1)) && timeout $$(( $(EQUIV_BUDGET_S) + 120 )) \
 	  $(EQUIV) --config $(2)/job.yaml > $(2)/console.log 2>&1; \
 	  echo $$? > $(2)/exit_code
+	cd $$(realpath build/$(1)) && timeout $$(( $(EQUIV_BUDGET_S) + 120 )) \
+	  $(EQUIV) --config $(2)/copies.yaml > $(2)/copies_console.log 2>&1; \
+	  echo $$? > $(2)/copies_exit_code
 endef
 
 .PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) equiv-case
@@ -75,6 +78,14 @@ $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: build/%/$(EQUIV_STAGE).v build/%/s
 	if [ "$$status" != 0 ]; then \
 	  echo "equivalence of $* failed with exit $$status"; \
 	  cat build/$*/equiv/age.txt; \
+	  exit 1; \
+	fi; \
+	python3 tools/equiv.py summary build/$*/equiv/copies.json build/$*/equiv/copies_exit_code \
+	  > build/$*/equiv/copies_summary.txt || read=1; \
+	echo "clock gate copies:"; cat build/$*/equiv/copies_summary.txt; \
+	status=$$(cat build/$*/equiv/copies_exit_code); \
+	if [ "$$status" != 0 ]; then \
+	  echo "equivalence of $*'s clock gate copies failed with exit $$status"; \
 	  exit 1; \
 	fi; \
 	exit $$read
@@ -95,4 +106,21 @@ equiv-case: build/vseq/$(EQUIV_STAGE).v build/vseq/stages/hints.lec
 	grep -q "^verdict   NOT-EQUIVALENT" build/vseq/equiv_case/summary.txt
 	@echo "equivalence check found the inserted fault"
 
-LAYOUT_CI += equiv equiv-case
+# ---------------------------------------------------------------------------
+# Failing case: one clock gate copy of the lane folded onto another gate
+# ---------------------------------------------------------------------------
+
+equiv-copies-case: build/vlane/$(EQUIV_STAGE).v build/vlane/stages/hints.lec
+	$(call equiv_run,vlane,equiv_copies_case,--fault-fold)
+	python3 tools/equiv.py summary build/vlane/equiv_copies_case/copies.json \
+	  build/vlane/equiv_copies_case/copies_exit_code > build/vlane/equiv_copies_case/copies_summary.txt
+	@cat build/vlane/equiv_copies_case/copies_summary.txt; \
+	status=$$(cat build/vlane/equiv_copies_case/copies_exit_code); \
+	if [ "$$status" != 1 ]; then \
+	  echo "equivalence check did not find the wrongly folded clock gate copy (exit $$status)"; exit 1; \
+	fi
+	grep -q "^verdict   NOT-EQUIVALENT" build/vlane/equiv_copies_case/copies_summary.txt
+	@echo "equivalence check found the wrongly folded clock gate copy"
+
+.PHONY: equiv-copies-case
+LAYOUT_CI += equiv equiv-case equiv-copies-case

@@ -51,6 +51,41 @@ def insert_fault(text, outputs):
     sys.exit("equiv.py: no output buffer found for the fault")
 
 
+# The layout copies a clock gate whose flops spread wide once for each band
+# of them (instances NAME_bandN). The copies are folded back here: each
+# copy's output net is joined to its gate's, and the copy is removed. The
+# reference is compared with the folded netlist, and the folded netlist with
+# the netlist itself, so that the copies are proved as well. With wrong, the
+# first copy is folded onto another gate, for the failing case.
+GATE_COPY = re.compile(r"^[ \t]*(ICG\w+)[ \t]+(\\?\S+?)_band(\d+)[ \t]+\((.*?)\);[ \t]*\n", re.M | re.S)
+GATE = re.compile(r"^[ \t]*ICG\w+[ \t]+(\\?\S+)[ \t]+\((.*?)\);", re.M | re.S)
+
+
+def pin_nets(body):
+    return {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+
+
+def fold_gate_copies(text, wrong=False):
+    gates = {name: pin_nets(body)["GCLK"] for name, body in GATE.findall(text)
+             if not re.search(r"_band\d+$", name)}
+    joins = {}
+    for match in GATE_COPY.finditer(text):
+        gate = match.group(2)
+        if gate not in gates:
+            sys.exit(f"equiv.py: clock gate copy {gate}_band{match.group(3)} has no gate {gate}")
+        target = gates[gate]
+        if wrong and not joins:
+            others = sorted(name for name in gates if name != gate)
+            target = gates[others[0]]
+            print(f"fault: {gate}_band{match.group(3)} folded onto {others[0]}")
+        joins[pin_nets(match.group(4))["GCLK"]] = target
+    text = GATE_COPY.sub("", text)
+    for net, target in joins.items():
+        text = re.sub(r"^[ \t]*wire[ \t]+" + re.escape(net) + r"[ \t]*;[ \t]*\n", "", text, flags=re.M)
+        text = re.sub(r"\([ \t]*" + re.escape(net) + r"[ \t]*\)", "(" + target + ")", text)
+    return text, len(joins)
+
+
 # ---------------------------------------------------------------------------
 # Reference findings
 # ---------------------------------------------------------------------------
@@ -76,10 +111,10 @@ def read_findings(path):
 # Job file
 # ---------------------------------------------------------------------------
 
-def write_job(args, folder, open_values):
-    netlist = os.path.join(folder, "netlist.v")
-    reference = os.path.join(folder, "reference.v")
-    boxes = reference + ".boxes"
+def write_job(args, folder, open_values, job_name, golden, candidate, hints=True):
+    netlist = os.path.join(folder, candidate)
+    reference = os.path.join(folder, golden)
+    boxes = os.path.join(folder, "reference.v.boxes")
     lines = [
         "input_paths:",
         f"  - {listed([reference, boxes])}",
@@ -98,15 +133,15 @@ def write_job(args, folder, open_values):
         lines.append(f"constants: {{{held}}}")
     if len(args.clock) > 1:
         lines.append("control_rule: off")
-    if args.hints:
+    if args.hints and hints:
         lines.append(f"hints: {listed([args.hints])}")
     lines += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
-        f"report_json: {quoted(os.path.join(folder, 'report.json'))}",
-        f"log_file: {quoted(os.path.join(folder, 'equiv.log'))}",
+        f"report_json: {quoted(os.path.join(folder, 'report.json' if job_name == 'job' else job_name + '.json'))}",
+        f"log_file: {quoted(os.path.join(folder, 'equiv.log' if job_name == 'job' else job_name + '.log'))}",
     ]
-    with open(os.path.join(args.work, folder, "job.yaml"), "w") as job:
+    with open(os.path.join(args.work, folder, job_name + ".yaml"), "w") as job:
         job.write("\n".join(lines) + "\n")
 
 
@@ -143,8 +178,15 @@ def prepare(args):
         text = insert_fault(text, args.remove_output)
     with open(os.path.join(args.out, "netlist.v"), "w") as copy:
         copy.write(text)
+    folded, copies = fold_gate_copies(text, args.fault_fold)
+    print(f"clock gate copies folded: {copies}")
+    with open(os.path.join(args.out, "folded.v"), "w") as copy:
+        copy.write(folded)
 
-    write_job(args, folder, open_values)
+    # The reference against the folded netlist, then the folded netlist
+    # against the netlist
+    write_job(args, folder, open_values, "job", "reference.v", "folded.v")
+    write_job(args, folder, [], "copies", "folded.v", "netlist.v", hints=False)
     for note in write_age(args, os.path.join(args.out, "age.txt")):
         print("note: " + note)
 
@@ -196,6 +238,7 @@ def main():
     job.add_argument("--synthesis", help="netlist that the layout started from")
     job.add_argument("--sources", nargs="*", default=[])
     job.add_argument("--fault", action="store_true")
+    job.add_argument("--fault-fold", action="store_true", help="fold one clock gate copy onto another gate")
 
     verdict = commands.add_parser("summary")
     verdict.add_argument("report")
