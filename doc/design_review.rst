@@ -362,3 +362,40 @@ given below.
 The testbench drives the unit at its built value of LANE_MULTS, since it
 may not override a parameter. Cases that need another value (S3 and V6 at
 LANE_MULTS 4) are also run in the sequencer's unit bench.
+
+7. Findings of the sign-off runs
+================================
+
+The whole sign-off runs of the routed levels, the project's checks in
+clean checkouts and the reading of their reports gave the findings below.
+They come from reports, not from a review by other readers.
+
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by                 |
++======+==========+================================================+========================================+============================+
+| F1   | serious  | One lane clock gate drives flops spread over   | Gates whose flops span over 50 um are  | sign-off ``electrical`` of |
+|      |          | up to 307 um; the tree bridged up to 89 um     | copied once for each 50 um band before | the lane; ``make           |
+|      |          | between two cells of a gated subtree, and the  | the tree (floorplan document, section  | check-levels``             |
+|      |          | routed wire gave 101.8 ps of clock transition  | 8). Worst routed clock transition      |                            |
+|      |          | at the slow corner against 60 (run L24).       | 56.9 ps (run L27).                     |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| F2   | serious  | Rows in a lane pin gap and some macros get one | A second M5 strap of that rail is      | sign-off ``ir`` of the     |
+|      |          | M5 strap of a rail; the lane dropped 1.24% on  | added in each such gap and macro after | lane                       |
+|      |          | VSS and 1.005% on VDD against 1% (run L24).    | placement (floorplan document, section |                            |
+|      |          |                                                | 7.1).                                  |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| F3   | serious  | The floorplan check took plain lane macros to  | The check takes the stage: on the grid | CI floorplan stage;        |
+|      |          | stand 0.016 um off the site grid at placement, | when placed, 0.016 um east of it when  | ``make check-floorplan-    |
+|      |          | where they move only before detailed routing,  | routed.                                | case``                     |
+|      |          | and failed every clean checkout.               |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| F4   | serious  | In a clean checkout, flat timing took the      | These checks run in a make of their    | CI                         |
+|      |          | placed netlists with the routed parasitics     | own at the routed stage, after the     |                            |
+|      |          | (setup -12.5 ns), because make chose the stage | layout.                                |                            |
+|      |          | before the routed netlists existed.            |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| F5   | minor    | In a clean checkout the top was placed from    | The top is placed from the routed      | CI; a second ``make``      |
+|      |          | the partitions' placed views, which the routed | views only; placed views go to a       | redoes nothing             |
+|      |          | ones then overwrote, so that the next make     | folder of their own.                   |                            |
+|      |          | placed the top again and gave another layout.  |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+

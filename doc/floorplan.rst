@@ -241,6 +241,17 @@ M5       0.120          5.400        vertical       straps; cross the macros' M4
 M6       0.288          5.400        horizontal     straps and supply pins
 =======  =============  ===========  =============  ===================================
 
+At a 5.4 um pitch, a 6.75 um row segment in a lane's pin gap, or a
+macro, can get only one M5 strap of a rail, and a rail or supply bar then
+runs up to 5.3 um to it. The first routed lane (run L24) dropped 1.24% on
+VSS at clock buffers on the far side of such a gap and 1.005% on VDD at a
+macro with one VDD strap, against 1%. So, after placement and before the
+clock tree (``flow/scripts/cts_bank_straps.tcl``), each such gap and macro
+gets a second strap of that rail: a copy of its one strap with all of its
+vias, moved along the M5 tracks to where it halves the longest run. Five
+macros and four gaps take 17 straps in all. The placer does not read the
+M5 grid, so the placement stays as it was; the routers see the new straps.
+
 7.2 Top
 -------
 
@@ -296,8 +307,20 @@ The front end's registers are placed near the control and status registers
 east of the sequencer rather than in the north margin, because held there
 their crossings into ``clk`` missed by up to 301 ps.
 
-The routed lane reaches its registers in 313 to 361 ps and its macros in
-326 to 343 ps at the slow corner (run L24), and the sequencer in 322 ps.
+A lane clock gate drives a whole datapath register, whose flops the placer
+spreads over up to 307 um of the lane's width. With one gated subtree
+below each gate, the tree builder bridged up to 89 um between two of its
+cells, and routed round the bank columns these wires gave up to 102 ps of
+clock transition at the slow corner (run L24), against 60 ps. Before the
+tree is built (``flow/scripts/cts_split_gates.tcl``), each gate whose
+flops span more than 50 um is therefore copied once for each 50 um band
+of them: every copy takes the same clock, enable and test enable and
+drives the flops of its band, and the main tree carries the clock to
+each copy. In run L27, 74 of the lane's 75 gates were split into 97 more
+copies, and the worst routed clock transition was 56.9 ps.
+
+The routed lane reaches its registers in 317 to 348 ps and its macros in
+320 to 337 ps at the slow corner (run L27), and the sequencer in 322 ps.
 
 9. Checks
 =========

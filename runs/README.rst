@@ -57,39 +57,48 @@ L22    lane         placed     -2.7      -3          +4.3       9,722      --   
 L23    lane         placed     -85.3     -436        +5.8       20,454     --     11,188      ``lane_route.rst``
 L24    lane         routed     +6.2      0           +8.3       73         0      11,944      ``lane_route.rst``
 L25    lane         routing    --        --          --         --         ~700   --          ``lane_route.rst``
+L26    lane         routed     --        --          --         3,339      3      --          ``lane_route.rst``
+L27    lane         routed     +1.6      0           +10.1      37         0      11,555      ``lane_route.rst``
 S6     sequencer    routed     +15.1     0           +12.3      0          0      2,780       ``vseq_route.rst``
 T9     top          placed     +62.3     0           +8.1       --         --     --          ``top_place.rst``
 T10    top          placed     -290.9    -411        +2.0       --         --     --          ``top_place.rst``
 T11    top          placed     +47.8     0           +5.3       --         --     --          ``top_place.rst``
 T14    top          routed     +19.1     0           +13.0      --         0      --          ``top_route.rst``
+T15    top          routed     +25.0     0           +10.2      --         0      1,963       ``top_route.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
 parasitics (setup at the slow corner, hold the worse of both corners),
 overflow that of its global route with the level's own capacities, and
-DRC the router's count. L24 and S6 are the present state of the lane and
-the sequencer, and T14 that of the top, on the outline of commit
-``465f5c0`` (die 408.240 x 272.160 um). T14 placed the top's netlist of
-commit ``eee27c4`` with the placement hook of T11 (+41.9 ps at placement)
-over the partitions' routed views, balanced its tree against them and
-routed with no violations. Two top runs between T11 and T14 stopped at
-global routing, because the partitions' abstracts first covered their own
-edge pins (1,082, then 18 and 78 pins unreachable); the abstracts now keep
-their shapes as drawn along the edge.
+DRC the router's count. L27 and S6 are the present state of the lane and
+the sequencer, and T15 that of the top, all on the outline of commit
+``465f5c0`` (die 408.240 x 272.160 um) and the netlists of commit
+``eee27c4``. L27 keeps the placement of L22 and L24 and changes the clock
+gates and the supply straps after it (``lane_route.rst``, section 4); its
+global route left an overflow of 37 tracks after its repair passes. T15
+places the top anew over L27's and S6's routed views with the flow of
+T14. T14 placed the top's netlist with the placement hook of T11 (+41.9
+ps at placement) over the partitions' routed views, balanced its tree
+against them and routed with no violations. Two top runs between T11 and
+T14 stopped at global routing, because the partitions' abstracts first
+covered their own edge pins (1,082, then 18 and 78 pins unreachable); the
+abstracts now keep their shapes as drawn along the edge.
 
-The target is a WNS of -43 ps or better at every level at placement. Only
-the sequencer meets it. L6, S5 and T8 are the present state, on the outline
-that ``flow/floorplan.py`` computed from the netlists of commit ``0ba6218``
-(die 411.696 x 274.320 um); L5, S4 and T7 placed the same netlists on the
-earlier outline, which held the lane at 66.7% at the start. The top's
-overflow counts only its own wires, over the partitions' views.
+The target is a WNS of -43 ps or better at every level at placement. The
+lane's placement (L22, kept by L24 and L27) reaches -2.7 ps, the
+sequencer's +23.6 ps and the top's +41.9 ps (T11, whose placement hook T14
+and T15 use). Earlier runs used the outline that ``flow/floorplan.py``
+computed from the netlists of commit ``0ba6218`` (die 411.696 x 274.320
+um) or one before it. The top's overflow counts only its own wires, over
+the partitions' views.
 
 Sign-off runs
 =============
 
-The whole sign-off command was run once at each routed level, with
+The whole sign-off command was run at each routed level with
 ``--record``, so that ``runs/signoff.csv`` holds its figures. The table
-below gives each verdict with the checks that failed.
+below gives each verdict with the checks that failed. L24 and T14 are
+earlier states, kept for the record.
 
 ===========  ======  =========  ===========  ===========  ===========================================
 Level        Run     Commit     Setup (ps)   Hold (ps)    Verdict and failed checks
@@ -99,11 +108,34 @@ lane         L24     3bb5172    +13.2        +5.8         FAIL: ir (1.24%), elec
                                                           unread bit, since listed with its reason)
 sequencer    S6      3bb5172    +21.5        +12.2        FAIL: bench (run while the bench was being
                                                           edited; the bench passes at the commit)
+top          T14     c877b5e    --           --           stopped in drc after 78 minutes, to move on
+                                                          to T15; every check that had ended passed
+lane         L27     cd6ca62    +7.3         +10.1        FAIL: ir and electrical, only because their
+                                                          pending rows of L24 were still listed
+                                                          (drop 0.695%, clock transition 56.9 ps)
+top          T15     cd6ca62    +28.2        +10.0        FAIL: routing (time-out in one tile), drc
+                                                          (3 via pairs), levels (the partitions'
+                                                          runs were not yet on record)
+sequencer    S6      99dd3c2    +21.5        +12.2        PASS
+lane         L27     99dd3c2    +7.3         +10.1        PASS
 ===========  ======  =========  ===========  ===========  ===========================================
 
-Both runs passed slack at every mode and corner, clocks and the port
-budgets, DRC, LVS, equivalence of the routed netlist, gate-level
-simulation, crossings and coverage (100% of lines and branches). The
-antenna check found nothing to judge at either level (N/A). The
-sequencer's drop was 0.42%; its mutants were caught at 90%, the lane's at
-93%.
+The passing runs were made on commit ``bae0295`` with the open items that
+commit ``99dd3c2`` then recorded. The sequencer's database of S6 was rebuilt from its placement with the
+flow of commit ``cd6ca62`` and came out the same byte for byte, so S6 stands
+for both. Both passing runs passed every check, with slack at every mode
+and corner, clocks and the port budgets, DRC, LVS, equivalence of the
+routed netlist, gate-level simulation, crossings, coverage (100% of lines
+and branches) and static drop (lane 0.695%, sequencer 0.42%); the antenna
+check found nothing to judge (N/A). Mutants were caught at 93% (lane) and
+97% (sequencer), and in the control sets at 85%.
+
+T15 passed 26 checks: among them slack (setup +28.2 ps, hold +10.0 ps),
+clocks, electrical, LVS, static drop (0.45% against 2%), equivalence,
+gate-level simulation, crossings and mutants (97%; control 90%). Its
+levels check passed in a run of its own (``--only levels``) once the
+partitions' runs were on record. Its routing check ran out of time in tile
+17, as in T14; a routing check with six times the time-outs was started
+after it. Its drc check, on 230 of the die's 1,148 windows, found two V4
+and one V5 pair 24 nm apart (33 nm allowed), all where a partition's edge
+pins meet the top's wiring. These three are listed in ``signoff/pending``.

@@ -81,3 +81,64 @@ cells, utilization                   86,587, 77.1%
 
 The whole sign-off run on L24 is reported in ``runs/README.rst`` and its
 misses in ``signoff/pending``.
+
+4. Clock transition and supply drop of the routed lane
+======================================================
+
+The whole sign-off run of L24 failed on two figures: one clock buffer input
+behind a clock gate at 101.8 ps of transition at the slow corner (limit 100
+in the constraints' data limit, and 60 for clock nets in the
+specification), and a static drop of 1.24% on VSS and 1.005% on VDD
+(limit 1%). The reports gave the causes:
+
+* The clock nets over 60 ps were all inside gated subtrees. Each lane
+  clock gate drives a whole datapath register, whose flops lie over up to
+  307 um of the lane (``u_mac.u_products``: 1,620 flops). The tree builder
+  hung one subtree below each gate and bridged up to 89 um between two of
+  its cells; the estimate at the tree gave 40 to 50 ps on these nets, and
+  the routed wires, which go round the bank columns on M5 and M6, gave 60
+  to 102 ps. The main tree's nets of the same length stayed at 40 ps.
+* The worst VSS nodes (8.7 mV) lay in the pin gaps of the east bank
+  columns, on the far side from the gap's only VSS strap, 4.4 to 5.1 um
+  away over 0.018 um rails; the worst VDD node was a macro with one VDD
+  strap over it. A trial of the extra straps on the placed lane, with the
+  layout tool's own drop analysis, took the gap's worst VSS node from 2.7
+  to 1.0 mV and the macro's VDD drop from 7.8 to 4.2 mV.
+
+Both fixes act after placement, which stays as in L22 (section 2 shows how
+widely the lane's placement moves with its inputs).
+
+=====  ==============================================================  ==================================
+Run    Change                                                          Result
+=====  ==============================================================  ==================================
+L26    L24 from its placement, with the tree builder's longest way     tree latency 369 ps against the
+       between two cells of a tree at 45 um, and the extra straps      330 ps target; 3 router shorts
+                                                                       at the south pins among input
+                                                                       hold buffers; not kept
+L27    L24 from its placement, with every clock gate whose flops span  tree latency 331 ps, 0 router
+       over 50 um copied once for each 50 um band, and the extra       violations, worst clock
+       straps                                                          transition 56.9 ps
+=====  ==============================================================  ==================================
+
+The commit that brought L27's scripts (``cd6ca62``) calls the run L25 in
+its message; L25 is the run with long pins above. Its flow's final report
+gives the figures below.
+
+===================================  ============  ============
+Figure                               L24           L27
+===================================  ============  ============
+router violations, antenna           0, 0          0, 0
+setup, slow corner, func             +6.2 ps       +1.6 ps
+hold, worse corner, func             +8.3 ps       +10.1 ps
+clock latency, slow (registers)      313 to 361    317 to 348 ps
+clock latency, slow (macros)         326 to 343    320 to 337 ps
+clock pin slew, worst                42.8 ps       56.4 ps
+clock transition, worst (any pin)    101.8 ps      56.9 ps
+cells, utilization                   86,587, 77.1  81,236, 75.5%
+===================================  ============  ============
+
+The clock transitions are those of the slow corner on the flow's extracted
+parasitics, read for every input pin of every clock net. L27 has 5,351
+fewer cells than L24: 4,118 fewer hold buffers (2,587 against 6,705),
+1,543 fewer rebuffers and 271 fewer clock buffers, with 97 more clock
+gates.

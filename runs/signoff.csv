@@ -1,4 +1,37 @@
 name,figure,value
+vector_unit,bench_bank_alu_other_bank_cycles_per_group,1
+vector_unit,bench_bank_alu_own_conflict_cycles_per_group,1.65
+vector_unit,bench_bank_alu_two_operands_cycles_per_group,2
+vector_unit,bench_bank_conflicting_allocation_cycles_per_group,2.62
+vector_unit,bench_bank_load_write_cycles_per_group,2
+vector_unit,bench_bank_mac_alu_read_cycles_per_group,1.62
+vector_unit,bench_bank_mac_alu_write_cycles_per_group,1.62
+vector_unit,bench_bank_mac_three_operands_cycles_per_group,3
+vector_unit,bench_bank_mac_two_operands_cycles_per_group,2
+vector_unit,bench_bank_store_read_cycles_per_group,1.75
+vector_unit,bench_compare_to_masked_consumer_cycles,8
+vector_unit,bench_cycles,1516
+vector_unit,bench_cycles_per_active_group,1.0229
+vector_unit,bench_lane_mults,16
+vector_unit,bench_load_cycles_per_group,1
+vector_unit,bench_load_to_store_cycles,10
+vector_unit,bench_mac_groups,1482
+vector_unit,bench_workload_end_ns,1770.7
+vector_unit,bench_workload_start_ns,480.6
+vector_unit,cell_area_um2,1962.6
+vector_unit,core_area_um2,110373
+vector_unit,die_area_um2,111107
+vector_unit,excepted_endpoints,432
+vector_unit,exceptions,11
+vector_unit,hold_slack_ns,0.009952
+vector_unit,mac_issue_rate,1.0229
+vector_unit,max_delays_ns,14.851
+vector_unit,period_ns,0.851
+vector_unit,power_mw,6.89551
+vector_unit,setup_slack_ns,0.028164
+vector_unit,synth_cells,4743
+vector_unit,timed_endpoints,11462
+vector_unit,wire_length_um,157955
 vlane,bench_bank_alu_other_bank_cycles_per_group,1
 vlane,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vlane,bench_bank_alu_two_operands_cycles_per_group,2
@@ -18,18 +51,28 @@ vlane,bench_load_to_store_cycles,10
 vlane,bench_mac_groups,1482
 vlane,bench_workload_end_ns,1770.7
 vlane,bench_workload_start_ns,480.6
-vlane,cell_area_um2,11943.9
+vlane,cell_area_um2,11555.1
 vlane,core_area_um2,18414.2
 vlane,die_area_um2,18414.2
 vlane,excepted_endpoints,0
 vlane,exceptions,1
-vlane,hold_slack_ns,0.005786
+vlane,hold_slack_ns,0.010079
 vlane,period_ns,0.851
-vlane,power_mw,98.1902
-vlane,setup_slack_ns,0.01315
+vlane,power_mw,97.6857
+vlane,setup_slack_ns,0.007257
 vlane,synth_cells,50574
-vlane,timed_endpoints,53700
-vlane,wire_length_um,656290
+vlane,timed_endpoints,53894
+vlane,wire_length_um,644644
+vseq,bench_bank_alu_other_bank_cycles_per_group,1
+vseq,bench_bank_alu_own_conflict_cycles_per_group,1.65
+vseq,bench_bank_alu_two_operands_cycles_per_group,2
+vseq,bench_bank_conflicting_allocation_cycles_per_group,2.62
+vseq,bench_bank_load_write_cycles_per_group,2
+vseq,bench_bank_mac_alu_read_cycles_per_group,1.62
+vseq,bench_bank_mac_alu_write_cycles_per_group,1.62
+vseq,bench_bank_mac_three_operands_cycles_per_group,3
+vseq,bench_bank_mac_two_operands_cycles_per_group,2
+vseq,bench_bank_store_read_cycles_per_group,1.75
 vseq,bench_compare_to_masked_consumer_cycles,8
 vseq,bench_cycles,1516
 vseq,bench_cycles_per_active_group,1.0229

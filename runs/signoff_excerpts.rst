@@ -106,3 +106,59 @@ alone on the final database of T14 (flow of ``6c7efcf``) gave:
     SIGNOFF PARTIAL sb_signoff (not signed off): 3 passed; not run: lock, design, bench, coverage, mutants, gat...
 
 Routing, DRC, IR drop and the checks of the sources were not run on T14.
+
+4. Lane, run L27
+================
+
+Whole run on the routed lane of L27, commit ``bae0295`` with the open items
+of ``99dd3c2`` (``/var/cache`` paths shortened):
+
+::
+
+    PASS  equiv        6 of 6 items passed, 346 s
+    PASS  lvs          7 of 7 items passed, 420 s
+    PASS  electrical   13 of 13 items passed, 1620 s
+    PASS  slack        36 of 36 items passed, 1630 s
+    PASS  drc          3 of 3 items passed, 3301 s
+    PASS  ir           2 of 2 items passed, 3568 s
+    PASS  mutants      2 of 2 items passed, 3619 s
+    SIGNOFF PASS vlane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+5. Sequencer, run S6 again
+==========================
+
+Whole run on S6, rebuilt the same from its placement by the flow of
+``cd6ca62``, on commit ``bae0295`` with the open items of ``99dd3c2``:
+
+::
+
+    PASS  slack        30 of 30 items passed, 781 s
+    PASS  ir           2 of 2 items passed, 1308 s
+    PASS  bench        14 of 14 items passed, 1587 s
+    PASS  drc          3 of 3 items passed, 1967 s
+    PASS  mutants      2 of 2 items passed, 2054 s
+    SIGNOFF PASS vseq: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, rec
+
+6. Top, run T15
+===============
+
+Whole run on the routed top of T15, commit ``cd6ca62``, then the levels
+check alone once the partitions' runs were on record:
+
+::
+
+    PASS  slack        36 of 36 items passed, 1408 s
+    PASS  lvs          7 of 7 items passed, 2491 s
+    ERROR routing      5 of 6 items passed, 3225 s
+            error rules: openroad had not finished after 30 minutes (patience = 3 triples every time-out); ...
+    PASS  ir           2 of 2 items passed, 3722 s
+    PASS  mutants      2 of 2 items passed, 6823 s
+    FAIL  drc          3 of 5 items passed, 12143 s
+            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (397.81, 8.94) in vector_unit; stoc
+            fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (191.39, 151.02) in vector_unit; st
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail vseq: no run of its own has judged this GDS; see 'signoff help levels'
+            fail vlane: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL vector_unit (not signed off): 26 passed; failed: routing, drc, levels; not applicable: frozen
+    PASS  levels       2 of 2 items passed, 39 s
+    SIGNOFF PARTIAL vector_unit (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, g

@@ -179,3 +179,16 @@ trials, and each move of a partition pin changes its latency by one level
 of buffers, 20 to 40 ps. The stage stamps of the flow do not cover the
 top's hook scripts, so a change to one of them alone does not make the
 tree stage run again.
+
+5. Run T15
+==========
+
+T15 placed, routed and finished the top anew over the routed views of the
+lane L27 and the sequencer S6, with the flow of T14, in about ten minutes.
+The flow's final report gives 0 router and 0 antenna violations, setup
++25.0 ps at the slow corner, hold +10.2 ps, 16,154 cells and 72.0%
+utilization. Its whole sign-off run (``runs/README.rst``) passed 26 checks
+and failed routing (a time-out in tile 17, as in T14), drc (three via
+pairs where partition edge pins meet the top's wiring) and levels (the
+partitions' own runs were not yet on record; the check passed alone
+afterwards).

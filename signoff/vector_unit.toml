@@ -5,6 +5,11 @@
 include = "signoff/vector_unit.limits.toml"
 design  = "designs/vector_unit.json"
 
+# The routing check's tile 17 of the top, over the middle of the die, had not
+# finished after 30 minutes in two runs (T14, T15); every tool's time-out is
+# taken six times.
+patience = 6
+
 [files]
 synth = "build/vector_unit/synth.v"
 def   = "build/vector_unit/final.def"

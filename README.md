@@ -14,66 +14,77 @@ top (`vector_unit`).
 
 ![Routed top level](doc/layout_top.png)
 
-The picture shows the routed top (run T14 of `runs/README.rst`) without
+The picture shows the routed top (run T15 of `runs/README.rst`) without
 its wires: the four lanes in rows, the sequencer in the centre of the middle
 row and the register block region east of it. `doc/layout_lane.png` shows
-the lane's eight macros in their two columns.
+the routed lane (run L27) with its eight macros in their two columns.
 
 ## Status
 
-The design is **not signed off**. The lane and the sequencer are routed
-with no router violations and each has a whole sign-off run on record; the
-top is routed with no router violations, but no whole sign-off run of it
-is on record. The RTL is frozen at commit
-`eee27c4`, with the outline below (specification, section 12).
+The lane and the sequencer are **signed off**: the whole sign-off command
+gives SIGNOFF PASS on the routed lane of run L27 and the routed sequencer
+of run S6. The top is **not signed off**: its whole run on T15 passes 26
+checks and fails routing (the check's own router ran out of time in one
+tile), drc (three via pairs at partition edges) and levels (which passed
+alone once the partitions' runs were on record). The RTL is frozen at
+commit `eee27c4`, with the outline below (specification, section 12).
 
 The table below gives the targets of the specification against what was
 measured, and whether each is closed or open. Each figure names its run and
-commit; `runs/README.rst` lists every run. The runs are L24 (lane, flow of
-commit `3bb5172`), S6 (sequencer, flow of `6907a49`) and T14 (top, flow of
-`6c7efcf`), all on the RTL of `eee27c4`. The bench figures come from the
-sign-off runs of those commits, and the checks across levels (flat timing,
-cross-level figures, scan and reset simulations, equivalence) were run on
-L24, S6 and T14 at commit `d3d19e7`.
+commit; `runs/README.rst` lists every run. The runs are L27 (lane, flow of
+commit `cd6ca62`, on L24's placement), S6 (sequencer; rebuilt the same by
+the flow of `cd6ca62`) and T15 (top, flow of `cd6ca62`), all on the RTL of
+`eee27c4`. The passing sign-off runs of L27 and S6 were made on commit
+`bae0295` with the open items of `99dd3c2`, the run of T15 on `cd6ca62`.
+The checks across levels (flat timing, cross-level figures, scan and reset
+simulations) were run on L27, S6 and T15 at commit `bae0295`, and the
+continuous integration run of `.ci/run` passed on a clean clone of
+`99dd3c2` (66 minutes).
 
 | Target | Required | Measured | State | Run, commit |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | lane setup +13.2 ps, hold +5.8 ps; sequencer setup +21.5 ps, hold +12.2 ps (sign-off, extracted); top setup +22.7 ps, hold +13.7 ps (sign-off `slack` alone); all levels flat setup +7.1 ps, hold +10.1 ps | closed | L24 `3bb5172`, S6 `07eebda`, T14 `6c7efcf`, flat `d3d19e7` |
-| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps, sequencer +23.6 ps, top +41.9 ps | closed | L24 `3bb5172`, S6 `6907a49`, T14 `6c7efcf` |
-| Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L24, S6, T14 |
-| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, `07eebda` |
-| Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain`, `07eebda` |
-| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain`, `07eebda` |
-| Cells | about 320,000 placed | 4 x 86,587 lane, 22,063 sequencer, 16,779 top, 385,190 in all (routed) | measured | L24, S6, T14 |
-| SLVT share | at most 35% of cells | lane 9.2%, sequencer 10.1%, top 1.9%, all 8.9% | closed | `make check-levels`, `d3d19e7` |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | sign-off, extracted: lane setup +7.3 ps, hold +10.1 ps; sequencer setup +21.5 ps, hold +12.2 ps; top setup +28.2 ps, hold +10.0 ps; all levels flat setup +1.6 ps, hold +10.1 ps | closed | L27, S6 `bae0295`; T15 `cd6ca62`; flat `bae0295` |
+| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +41.9 ps | closed | L24 `3bb5172`, S6 `6907a49`, T11/T15 |
+| Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27, S6, T15 |
+| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6 and L27 |
+| Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain` |
+| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain` |
+| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,154 top, 363,161 in all (routed) | measured | L27, S6, T15 |
+| SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 2.5%, all 7.9% | closed | `make check-levels`, `bae0295` |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um (1.5000) | closed | `flow/outline.mk`, `465f5c0` |
-| Utilization at start | lane 62%, sequencer 66% | lane 62.2%, sequencer 65.8% | closed | floorplan check, `465f5c0` |
-| Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `d3d19e7` |
-| Max transition | 100 ps data, 60 ps clock | lane sign-off: one clock-buffer input behind a clock gate at 101.8 ps; flat over all levels: data 97.7 ps, clock 91.4 ps at that pin | **open** | L24 `3bb5172`; `make check-levels`, `d3d19e7` |
-| Static IR drop | 1% per partition, 2% top | lane 1.24%; sequencer 0.42%; top not measured | **open** | L24 `3bb5172`, S6 `07eebda` |
-| Bench | every run passes | 11 of 11 runs pass | closed | `--only lock,design,bench`, `2336907` |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage`, L24, S6 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30; lane 28 of 30; sequencer 29 of 30, 17 of 20 in control | closed | `--only mutants`, `2336907`; L24 `3bb5172` |
-| Equivalence | routed netlist equal to RTL | proved at every level | closed | `make equiv`, `d3d19e7` |
-| Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `d3d19e7` |
-| Sign-off | SIGNOFF PASS at every level | lane FAIL (ir, electrical, and structure, since mended by a listed unread input); sequencer FAIL (bench, run while the bench was being edited; it passes at `2336907`); top: no whole run on record | **open** | L24 `3bb5172`, S6 `07eebda` |
+| Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `bae0295` |
+| Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `bae0295` |
+| Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `bae0295`; L27 |
+| Static IR drop | 1% per partition, 2% top | lane 0.695%, sequencer 0.42%, top 0.45% | closed | L27, S6, T15 |
+| Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T15, S6 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T15, L27, S6 |
+| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27, S6, T15; `make equiv` in the CI run of `99dd3c2` |
+| Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `bae0295` |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS; top FAIL (routing time-out, drc 3 via pairs, levels since passed alone) | **open** | L27, S6 `bae0295`; T15 `cd6ca62` |
 
-What is open is listed, with its figure and cause, in `signoff/pending`.
-The main open items are:
+What is open is listed, with its figure and cause, in `signoff/pending`:
 
-- the lane's static drop (1.24% against 1%) and one clock-buffer slew of
-  101.8 ps: both need a denser M5 grid over the bank columns or an ECO on
-  the routed lane, and any change of the lane's floorplan redraws its
-  placement (`runs/lane_route.rst`);
-- a whole sign-off run of the top, including its static drop, routing and DRC
-  checks, none of which sign-off has judged yet;
+- the top's routing check, whose own router did not finish tile 17 in 30
+  minutes in two runs; the flow's own check of the routed top (0 router
+  and antenna violations, every net routed) stands in, and the sign-off
+  configuration now gives every time-out six times as long, but no routing
+  check of the top has ended yet;
+- three via spacing faults in the top's merged GDS (two V4, one V5, 24 nm
+  apart against 33), at lane and sequencer edge pins; each partition alone
+  passes drc, and the cause is not yet traced;
+- the top's drc ran on 230 of its 1,148 windows, as sign-off samples them;
 - the B0 stepping ECO has not been started.
 
 Weaknesses that are known and not yet mended:
 
 - the lane's placement changes widely with small changes of its inputs (a
   16 nm move of four macros took the placed slack from -2.7 to -85.3 ps), so
-  its result is reproducible but fragile;
+  the fixes of L27 act after placement, and its result is reproducible but
+  fragile;
+- flat setup across the levels, at the slow corner, is +1.6 ps, against
+  +7.3 ps for the lane and +28.2 ps for the top alone at sign-off: little
+  margin is left;
 - three mutants survive the top-level bench and are argued unobservable at
   the ports (`doc/design_review.rst`), not proved so;
 - the sequencer's compute and memory walkers, and the lane's ALU and load
