@@ -71,8 +71,10 @@ What is open is listed, with its figure and cause, in `signoff/pending`:
   configuration now gives every time-out six times as long, but no routing
   check of the top has ended yet;
 - three via spacing faults in the top's merged GDS (two V4, one V5, 24 nm
-  apart against 33), at lane and sequencer edge pins; each partition alone
-  passes drc, and the cause is not yet traced;
+  apart against 33): the top's router drops a via on a partition's edge
+  pin beside the partition's own via on that pin, which the partition's
+  abstract does not show; each partition alone passes drc, and neither a
+  repair of the routed top nor abstracts that show those vias is written;
 - the top's drc ran on 230 of its 1,148 windows, as sign-off samples them;
 - the B0 stepping ECO has not been started.
 
