@@ -111,7 +111,7 @@ Routing, DRC, IR drop and the checks of the sources were not run on T14.
 ================
 
 Whole run on the routed lane of L27, commit ``bae0295`` with the open items
-of ``99dd3c2`` (``/var/cache`` paths shortened):
+of ``99dd3c2``:
 
 ::
 
