@@ -74,8 +74,9 @@ DRC the router's count. L27 and S6 are the present state of the lane and
 the sequencer, and T15 that of the top, all on the outline of commit
 ``465f5c0`` (die 408.240 x 272.160 um) and the netlists of commit
 ``eee27c4``. L27 keeps the placement of L22 and L24 and changes the clock
-gates and the supply straps after it (``lane_route.rst``, section 4); its
-global route left an overflow of 37 tracks after its repair passes. T15
+gates and the supply straps after it (``lane_route.rst``, section 4); the
+last incremental pass of its global route started from an overflow of
+37 tracks, counted as for L24. T15
 places the top anew over L27's and S6's routed views with the flow of
 T14. T14 placed the top's netlist with the placement hook of T11 (+41.9
 ps at placement) over the partitions' routed views, balanced its tree
@@ -86,8 +87,8 @@ abstracts now keep their shapes as drawn along the edge.
 
 The target is a WNS of -43 ps or better at every level at placement. The
 lane's placement (L22, kept by L24 and L27) reaches -2.7 ps, the
-sequencer's +23.6 ps and the top's +41.9 ps (T11, whose placement hook T14
-and T15 use). Earlier runs used the outline that ``flow/floorplan.py``
+sequencer's +23.6 ps and the top's +54.1 ps (T15; +41.9 ps for T11,
+whose placement hook T14 and T15 use). Earlier runs used the outline that ``flow/floorplan.py``
 computed from the netlists of commit ``0ba6218`` (die 411.696 x 274.320
 um) or one before it. The top's overflow counts only its own wires, over
 the partitions' views.

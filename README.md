@@ -44,22 +44,22 @@ continuous integration run of `.ci/run` passed on a clean clone of
 | Target | Required | Measured | State | Run, commit |
 |---|---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | sign-off, extracted: lane setup +7.3 ps, hold +10.1 ps; sequencer setup +21.5 ps, hold +12.2 ps; top setup +28.2 ps, hold +10.0 ps; all levels flat setup +1.6 ps, hold +10.1 ps | closed | L27, S6 `bae0295`; T15 `cd6ca62`; flat `bae0295` |
-| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +41.9 ps | closed | L24 `3bb5172`, S6 `6907a49`, T11/T15 |
-| Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27, S6, T15 |
-| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6 and L27 |
-| Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain` |
-| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain` |
-| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,154 top, 363,161 in all (routed) | measured | L27, S6, T15 |
+| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +54.1 ps | closed | L24 `3bb5172`, S6 `6907a49`, T15 `cd6ca62` |
+| Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27 and T15 `cd6ca62`, S6 `6907a49` |
+| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6 and L27, `bae0295` |
+| Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain`, sign-off of S6 and L27, `bae0295` |
+| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain`, sign-off of S6 and L27, `bae0295` |
+| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,154 top, 363,161 in all (routed) | measured | L27 and T15 `cd6ca62`, S6 `6907a49` |
 | SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 2.5%, all 7.9% | closed | `make check-levels`, `bae0295` |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um (1.5000) | closed | `flow/outline.mk`, `465f5c0` |
 | Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `bae0295` |
 | Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `bae0295` |
 | Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `bae0295`; L27 |
-| Static IR drop | 1% per partition, 2% top | lane 0.695%, sequencer 0.42%, top 0.45% | closed | L27, S6, T15 |
-| Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T15, S6 |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T15, L27, S6 |
-| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27, S6, T15; `make equiv` in the CI run of `99dd3c2` |
+| Static IR drop | 1% per partition, 2% top | lane 0.695%, sequencer 0.42%, top 0.45% | closed | L27, S6 `bae0295`; T15 `cd6ca62` |
+| Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T15 `cd6ca62`, S6 `bae0295` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27, S6 `bae0295`; T15 `cd6ca62` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T15 `cd6ca62`; L27, S6 `bae0295` |
+| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27, S6 `bae0295`, T15 `cd6ca62`; `make equiv` in the CI run of `99dd3c2` |
 | Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `bae0295` |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS; top FAIL (routing time-out, drc 3 via pairs, levels since passed alone) | **open** | L27, S6 `bae0295`; T15 `cd6ca62` |
 
