@@ -187,7 +187,8 @@ endef
 # Views of a routed partition, one corner a session
 define ROUTED_VIEW_RULES
 $$($(1)_STAMPS)/views.sha: stamp-check
-	$$(call content_stamp,$(FLOW_DIR)/$(1)/config.mk $$(SDC_$(1)) $(FLOW_DIR)/scripts/abstract.tcl)
+	$$(call content_stamp,$(FLOW_DIR)/$(1)/config.mk $$(SDC_$(1)) $(FLOW_DIR)/scripts/abstract.tcl \
+	  $(FLOW_DIR)/scripts/edge_pins.py)
 
 .PHONY: views-$(1)
 views-$(1): $$($(1)_STAMPS)/views.done
