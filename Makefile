@@ -56,8 +56,8 @@ signoff-%:
 # one at a time because the lane alone takes most of the memory, and the
 # project's own checks follow. A failing step does not stop the others, and
 # the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-vlane signoff-vseq signoff-vector_unit sims sims-case flat-timing flat-timing-case \
-                check-levels check-levels-case equiv equiv-case check-slack check-slack-case
+SIGNOFF_STEPS = signoff-vlane signoff-vseq signoff-vector_unit check-ir check-ir-case sims sims-case flat-timing \
+                flat-timing-case check-levels check-levels-case equiv equiv-case check-slack check-slack-case
 
 .PHONY: signoff handoff
 signoff: synth
@@ -127,6 +127,33 @@ check-slack-case:
 	grep -q "^FAIL vlane routed hold" build/check_slack_case.log
 	@echo "slack check refused the unlisted misses"
 
+# The top's static drop with each partition's current spread over its own
+# grid: the top's worst node outside the partitions, from the top's sign-off
+# run, plus the worst drop inside a partition from that partition's run. It
+# stands in for the sign-off drop check of the top, which draws a partition's
+# whole current at one node (floorplan document, section "Power grid").
+IR_RUNS  = build/signoff
+IR_CHECK = python3 scripts/check_ir_blocks.py --volts 0.7 --limit-pct 2.0
+.PHONY: check-ir check-ir-case
+check-ir:
+	$(IR_CHECK) --net VDD=$(IR_RUNS)/vector_unit/ir/VDD.voltage.csv --net VSS=$(IR_RUNS)/vector_unit/ir/VSS.voltage.csv \
+	  --block u_lane0,u_lane1,u_lane2,u_lane3=$(IR_RUNS)/vlane/report.json --block u_seq=$(IR_RUNS)/vseq/report.json
+
+# The check must refuse a drop over the limit, and a missing partition node
+check-ir-case:
+	@mkdir -p build
+	@if $(IR_CHECK) --net VDD=tests/cases/ir_high_voltage.csv \
+	    --block u_lane0,u_seq=tests/cases/ir_block_report.json > build/check_ir_case.log; then \
+	  echo "drop check passed a drop over the limit"; exit 1; \
+	fi
+	grep -q "^FAIL VDD: top 2.143% (15.00 mV at hold_far" build/check_ir_case.log
+	@if $(IR_CHECK) --net VDD=tests/cases/ir_high_voltage.csv \
+	    --block u_lane0,u_lane1=tests/cases/ir_block_report.json > build/check_ir_case.log; then \
+	  echo "drop check passed a missing partition node"; exit 1; \
+	fi
+	grep -q "^FAIL VDD: no node of u_lane1" build/check_ir_case.log
+	@echo "drop check refused the drop over the limit and the missing node"
+
 # Checks on the routed netlists of every level. They run in a make of their
 # own, which reads its files anew: in a clean checkout the routed netlists
 # exist only once layout-final has made them, and this make chose each
@@ -137,4 +164,4 @@ ROUTED_CHECKS = flat-timing flat-timing-case check-levels check-levels-case sims
 routed-checks: layout-final
 	$(MAKE) FLAT_STAGE=final SIM_STAGE=final $(ROUTED_CHECKS)
 
-ci: model-test test early $(LAYOUT_CI) routed-checks check-slack check-slack-case
+ci: model-test test early $(LAYOUT_CI) routed-checks check-slack check-slack-case check-ir-case
