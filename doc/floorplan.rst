@@ -282,14 +282,25 @@ The grid is fed at bumps on a 50 um grid for each rail, the ground grid
 offset by 25 um in both directions from the supply grid: 35 supply and 35
 ground bumps, each a 16 um pad. Every M9 strap of a rail under a pad of that
 rail is a feed point, and ``flow/scripts/power_sources.tcl`` writes these
-points for the sign-off settings. The static drop limit of 3% is shared as 2%
-for the top and 1% inside each partition, with each macro taken at 2 mW.
+points in the form of the sign-off settings; the settings do not read them
+yet, so the sign-off drop check feeds the grid over the top's M9 supply pins
+along their whole length, which reads less drop than bumps would. The static
+drop limit of 3% is shared as 2% for the top and 1% inside each partition,
+with each macro taken at 2 mW.
 
 A 16 um pad covers one or two M9 straps of its rail. Between bumps the
 current spreads on M8 and M9 at 12.8 um pitch, and each partition draws from
 its M6 pins through a via stack at every M7 crossing, every 10.8 um along
 each M6 strap. These figures are a plan; the drop is measured by sign-off
 once the levels are routed.
+
+The top's sign-off drop check draws a partition's whole current at one node
+in its middle, which reads 5.44% at each lane's node on run T16 against
+0.814% at every other node. The project's drop check (``make check-ir``)
+stands in for that item: the worst node of the top outside the partitions
+plus the worst drop inside a partition from its own run, 1.509% on VDD and
+1.170% on VSS on T16, an estimate rather than a solve with each partition's
+current spread over its supply pins.
 
 8. Clocking plan
 ================

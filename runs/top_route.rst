@@ -192,3 +192,82 @@ and failed routing (a time-out in tile 17, as in T14), drc (three via
 pairs where partition edge pins meet the top's wiring) and levels (the
 partitions' own runs were not yet on record; the check passed alone
 afterwards).
+
+6. Run T16
+==========
+
+6.1 Abstracts with Their Own Wires on the Edge Pins
+---------------------------------------------------
+
+T15's three via faults, and the routing check's markers seen in its time-out
+run, had one cause: the partitions' abstracts drew the partition's own
+wires on an edge pin as obstructions of no net, the pin's own shape
+included, and left every cut layer out. The checker then read a foreign
+shape where the top's wire ends on the pin (469 end-of-line keep-out
+markers in the first third of the die, all against ``u_lane*`` and
+``u_seq``), and the top's router, which saw no cut, dropped a V4 or V5 on
+a pin 24 nm beside the partition's own.
+
+The views step now writes, for each signal pin, the partition's own shapes
+on M3 to M6, cuts included, that join the pin within the 2 um band along
+the edge, and moves them into the pin; obstruction rectangles that those
+shapes cover are dropped (``flow/scripts/edge_pins.py``). The lane's
+abstract gained 5,171 shapes on 497 pins and lost 1,240 of 231,935
+obstruction rectangles; the sequencer's 2,799 shapes on 241 pins and 646
+of 81,574. The partitions' databases, GDS and timing views are unchanged.
+
+T16 is the top placed, routed and finished anew over these views, with
+the flow of T15, in about four minutes:
+
+==============================  ===============  ===============
+Figure                          T15              T16
+==============================  ===============  ===============
+router and antenna violations   0, 0             0, 0
+setup, slow corner              +25.0 ps         +21.3 ps
+hold, worse corner              +10.2 ps         +10.5 ps
+cells                           16,154           16,123
+clock latency, slow, mean       440.3 ps         467.7 ps
+V4 or V5 pairs under 33 nm      2 and 2          0 and 0
+==============================  ===============  ===============
+
+The last row is a probe of the merged GDS: the 33 nm space of V4 and V5
+alone, over the whole die, in KLayout. It found one V5 pair more on T15
+than sign-off's drc did, since that check samples windows.
+
+6.2 The Routing Checker's Own Reading
+-------------------------------------
+
+The routing check runs the checker of the open router over the whole die
+in strips, one thread each. Run by hand on T16 in twelve strips side by
+side (about 25 minutes), it left 53 markers and none against a partition.
+51 are each on one net alone (14 nets): metal spacing, end-of-line spacing
+and keep-out on M2, M3 and M5, and min width on M5 and M6. Two are corner
+spacings on M3 between ``net1552`` and two neighbours. Every one stands
+where a net's wire runs on one track between two of its own vias: for
+``net6518`` a V4 and a V5 stand 52 nm apart on M5, their M5 enclosures
+leave 2 nm between them, and the net's M5 wire covers both and the gap;
+the checker marks the gap. A patch drawn over such a gap, in a copy of the
+DEF, and a copy with the net's patches taken out, both left the marker
+where it was. The layout tool's own check of the same database finds no
+violation, and the drawn metal is one piece. These markers are listed in
+``signoff/pending`` with a reason that starts with ``tool:``.
+
+6.3 Drop with the Partitions' Current
+-------------------------------------
+
+With the partitions' own runs on record, the top's drop check counts each
+lane at the 97.7 mW of its run and the sequencer at 6.46 mW (T15's run had
+counted neither, and read 0.45%). The check draws each partition's whole
+current at one node in its middle: on T16 the four lane nodes read 37.3 to
+38.1 mV (5.44%) on VDD and 34.8 to 35.6 mV on VSS, the sequencer's node
+2.4 mV. Of the other 937,679 nodes the worst read 5.70 mV (0.814%, at a
+hold buffer in the north-west corner) on VDD and 3.33 mV (0.475%) on VSS.
+A lane draws its current through the V6 stacks at every M7 crossing of
+its M6 supply straps, not at one point, so the project's own drop check
+(``scripts/check_ir_blocks.py``, ``make check-ir``) adds the worst node
+outside the partitions to the worst drop inside a partition from its own
+run: 1.509% on VDD and 1.170% on VSS against 2%. This is an estimate, not
+a solve with the partitions' current spread over their pins. The check
+feeds the grid over the top's M9 supply pins along their whole length; the
+bump points that ``flow/scripts/power_sources.tcl`` writes are not read by
+the sign-off settings.
