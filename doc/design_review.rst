@@ -399,3 +399,15 @@ They come from reports, not from a review by other readers.
 |      |          | ones then overwrote, so that the next make     | folder of their own.                   |                            |
 |      |          | placed the top again and gave another layout.  |                                        |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| F6   | serious  | The partitions' abstracts drew each edge       | The views step moves the partition's   | the top's sign-off ``drc`` |
+|      |          | pin's own wires as obstructions of no net and  | own shapes on M3 to M6 that join an    | and ``routing``; a cut     |
+|      |          | wrote no cut layer: the top's router dropped   | edge pin within 2 um of the edge, cuts | spacing probe of the       |
+|      |          | V4 and V5 cuts 24 nm beside the partitions'    | included, into the pin (run T16: no V4 | merged GDS                 |
+|      |          | own (run T15), and the routing checker read    | or V5 pair under 33 nm, no checker     |                            |
+|      |          | end-of-line faults at the pins.                | marker against a partition).           |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| F7   | serious  | The top's sign-off drop check draws a lane's   | No design change: the project's drop   | ``make check-ir``,         |
+|      |          | 97.7 mW at one node in its middle and reads    | check adds the top's worst other node  | ``make check-ir-case``     |
+|      |          | 5.44% there against 2%; every other node reads | to the partition's own drop (1.509%),  |                            |
+|      |          | at most 0.814% (run T16).                      | an estimate listed as open.            |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
