@@ -65,18 +65,21 @@ T10    top          placed     -290.9    -411        +2.0       --         --   
 T11    top          placed     +47.8     0           +5.3       --         --     --          ``top_place.rst``
 T14    top          routed     +19.1     0           +13.0      --         0      --          ``top_route.rst``
 T15    top          routed     +25.0     0           +10.2      --         0      1,963       ``top_route.rst``
+T16    top          routed     +21.3     0           +10.5      --         0      --          ``top_route.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
 parasitics (setup at the slow corner, hold the worse of both corners),
 overflow that of its global route with the level's own capacities, and
 DRC the router's count. L27 and S6 are the present state of the lane and
-the sequencer, and T15 that of the top, all on the outline of commit
+the sequencer, and T16 that of the top, all on the outline of commit
 ``465f5c0`` (die 408.240 x 272.160 um) and the netlists of commit
 ``eee27c4``. L27 keeps the placement of L22 and L24 and changes the clock
 gates and the supply straps after it (``lane_route.rst``, section 4); the
 last incremental pass of its global route started from an overflow of
-37 tracks, counted as for L24. T15
+37 tracks, counted as for L24. T16 is T15 placed, routed and
+finished anew over the partitions' new abstracts, whose edge pins carry the
+partitions' own wires and vias (``top_route.rst``, section 6). T15
 places the top anew over L27's and S6's routed views with the flow of
 T14. T14 placed the top's netlist with the placement hook of T11 (+41.9
 ps at placement) over the partitions' routed views, balanced its tree
@@ -119,6 +122,12 @@ top          T15     cd6ca62    +28.2        +10.0        FAIL: routing (time-ou
                                                           runs were not yet on record)
 sequencer    S6      99dd3c2    +21.5        +12.2        PASS
 lane         L27     99dd3c2    +7.3         +10.1        PASS
+top          T16     2418e9c    +24.4        +10.1        stopped before routing, drc, levels and
+                                                          mutants ended; 23 checks passed, ir
+                                                          failed (5.44% at the lanes' one current
+                                                          node, listed); levels passed alone;
+                                                          drc alone: PASS on 230
+                                                          of 1,148 windows
 ===========  ======  =========  ===========  ===========  ===========================================
 
 The passing runs were made on commit ``bae0295`` with the open items that
@@ -140,3 +149,20 @@ partitions' runs were on record. Its routing check ran out of time in tile
 after it. Its drc check, on 230 of the die's 1,148 windows, found two V4
 and one V5 pair 24 nm apart (33 nm allowed), all where a partition's edge
 pins meet the top's wiring. These three are listed in ``signoff/pending``.
+
+T16's whole run (``signoff run signoff/vector_unit.toml --out
+build/signoff/vector_unit -j 6 --record``) ran for 115 minutes. Of the
+checks that ended, all passed but ir: slack (setup +24.4 ps at the slow corner, hold
++10.1 ps at the fast one, both modes), clocks, electrical, LVS, equivalence,
+gate-level simulation, bench, coverage, crossings and power among them.
+The drop check counted each lane at its own run's 97.7 mW for the first
+time and drew it at one node in the lane's middle (``top_route.rst``,
+section 6.3). The run was stopped in its routing and drc checks: the
+routing check runs the checker in strips, one thread each, three strips
+for each of two tile sizes, about half an hour a strip, and drc had done
+53 of 230 windows on the two job slots that it was left. Since the run was
+stopped, ``runs/signoff.csv`` holds no figures of it. The levels check then
+passed alone (``--only levels``), and drc passed alone with eight jobs
+(``--only drc``, 113 minutes, on 230 of the die's 1,148 windows; T15 had
+failed on the same sample with three via pairs). The checker of the routing check was run by hand over the
+whole die in twelve strips side by side (``top_route.rst``, section 6.2).

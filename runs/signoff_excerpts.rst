@@ -162,3 +162,46 @@ check alone once the partitions' runs were on record:
     SIGNOFF FAIL vector_unit (not signed off): 26 passed; failed: routing, drc, levels; not applicable: frozen
     PASS  levels       2 of 2 items passed, 39 s
     SIGNOFF PARTIAL vector_unit (not signed off): 1 passed; not run: lock, design, bench, coverage, mutants, g
+
+7. Top, run T16
+===============
+
+Whole run on the routed top of T16, commit ``2418e9c``, stopped by hand
+after 115 minutes in its routing and drc checks; then the levels check
+alone:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 218 s
+    PASS  slack        36 of 36 items passed, 494 s
+            note: timed by the project's Liberty views as given, not flat: vseq, vlane
+    PASS  coverage     3 of 3 items passed, 1211 s
+    PASS  bench        15 of 15 items passed, 1327 s
+    PASS  gatesim      22 of 22 items passed, 1456 s
+    PASS  power        4 of 4 items passed, 1481 s
+            note: each vseq counts with the 6.462 mW of its own run
+            note: each vlane counts with the 97.69 mW of its own run
+    PASS  clocks       16 of 16 items passed, 1502 s
+    FAIL  ir           0 of 2 items passed, 1985 s
+            fail drop/VDD: 5.4431 % (at most 2), 38.1 mV at u_lane1 (204.12, 185.67)
+            fail drop/VSS: 5.0887 % (at most 2), 35.6 mV at u_lane3 (204.12, 28.22)
+            note: static, with ideal supplies: VDD over its 32 pin shapes on M9; VSS over its 32 pin shapes on M9
+    PASS  lvs          7 of 7 items passed, 2249 s
+    PASS  levels       2 of 2 items passed, 35 s
+
+The slowest paths of the timing check's reports (setup at SS, hold at FF,
+both modes): setup +24.4 ps (func) and +6,348 ps (shift), hold +10.1 ps.
+The project's drop check on that run's voltage files (``make check-ir``):
+
+::
+
+    PASS VDD: top 0.814% (5.70 mV at hold4257, 15.0390, 270.2700; 937684 nodes) + partition 0.695% = 1.509%, limit 2.0%
+    PASS VSS: top 0.475% (3.33 mV at FILLER_443_4916, 266.0580, 120.4200; 937684 nodes) + partition 0.695% = 1.170%, limit 2.0%
+
+The drc check alone on the same database (``--only drc -j 8``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 6762 s
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+            note: 167423 markers lie in 15 rules that stock blocks break too, and are not judged

@@ -14,7 +14,7 @@ top (`vector_unit`).
 
 ![Routed top level](doc/layout_top.png)
 
-The picture shows the routed top (run T15 of `runs/README.rst`) without
+The picture shows the routed top (run T16 of `runs/README.rst`) without
 its wires: the four lanes in rows, the sequencer in the centre of the middle
 row and the register block region east of it. `doc/layout_lane.png` shows
 the routed lane (run L27) with its eight macros in their two columns.
@@ -23,59 +23,75 @@ the routed lane (run L27) with its eight macros in their two columns.
 
 The lane and the sequencer are **signed off**: the whole sign-off command
 gives SIGNOFF PASS on the routed lane of run L27 and the routed sequencer
-of run S6. The top is **not signed off**: its whole run on T15 passes 26
-checks and fails routing (the check's own router ran out of time in one
-tile), drc (three via pairs at partition edges) and levels (which passed
-alone once the partitions' runs were on record). The RTL is frozen at
-commit `eee27c4`, with the outline below (specification, section 12).
+of run S6. The top is **not signed off**. Its whole run on T16 (commit
+`2418e9c`) passed 23 checks, among them slack, clocks, electrical, LVS,
+equivalence, gate-level simulation and bench, and of the checks that ended
+failed only the drop check, which draws each lane's current at one node (listed with a
+reason that starts with `tool:`, and checked by the project's own drop
+check instead); it was stopped before its routing, drc, levels and mutants
+checks had ended, because the routing check alone runs for about three
+hours in single-thread strips. The levels and drc checks then passed in
+runs of their own on the same database, drc on the 230 windows that
+sign-off samples. The routing check's own
+reading of the whole die, run by hand in strips, leaves 53 markers where it
+reads a net's vias without the wire between them; they are listed with a
+`tool:` reason. The RTL is frozen at commit `eee27c4`, with the outline
+below (specification, section 12).
 
 The table below gives the targets of the specification against what was
 measured, and whether each is closed or open. Each figure names its run and
 commit; `runs/README.rst` lists every run. The runs are L27 (lane, flow of
 commit `cd6ca62`, on L24's placement), S6 (sequencer; rebuilt the same by
-the flow of `cd6ca62`) and T15 (top, flow of `cd6ca62`), all on the RTL of
+the flow of `cd6ca62`) and T16 (top, flow of `0fe09fd`, over L27's and
+S6's routed databases with the views of `0fe09fd`), all on the RTL of
 `eee27c4`. The passing sign-off runs of L27 and S6 were made on commit
-`bae0295` with the open items of `99dd3c2`, the run of T15 on `cd6ca62`.
+`bae0295` with the open items of `99dd3c2`, the run of T16 on `2418e9c`.
 The checks across levels (flat timing, cross-level figures, scan and reset
-simulations) were run on L27, S6 and T15 at commit `bae0295`, and the
-continuous integration run of `.ci/run` passed on a clean clone of
-`99dd3c2` (66 minutes).
+simulations) and equivalence were run on L27, S6 and T16 at commit
+`0fe09fd`, and the continuous integration run of `.ci/run` passed on a clean clone of
+`4e50a3c` (76 minutes), whose top came out the same as T16's.
 
 | Target | Required | Measured | State | Run, commit |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | sign-off, extracted: lane setup +7.3 ps, hold +10.1 ps; sequencer setup +21.5 ps, hold +12.2 ps; top setup +28.2 ps, hold +10.0 ps; all levels flat setup +1.6 ps, hold +10.1 ps | closed | L27, S6 `bae0295`; T15 `cd6ca62`; flat `bae0295` |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | sign-off, extracted: lane setup +7.3 ps, hold +10.1 ps; sequencer setup +21.5 ps, hold +12.2 ps; top setup +24.4 ps, hold +10.1 ps; all levels flat setup +1.6 ps, hold +10.1 ps | closed | L27, S6 `bae0295`; T16 `2418e9c`; flat `0fe09fd` |
 | Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +54.1 ps | closed | L24 `3bb5172`, S6 `6907a49`, T15 `cd6ca62` |
-| Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27 and T15 `cd6ca62`, S6 `6907a49` |
+| Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27 `cd6ca62`, S6 `6907a49`, T16 `0fe09fd` |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6 and L27, `bae0295` |
 | Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain`, sign-off of S6 and L27, `bae0295` |
 | Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain`, sign-off of S6 and L27, `bae0295` |
-| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,154 top, 363,161 in all (routed) | measured | L27 and T15 `cd6ca62`, S6 `6907a49` |
-| SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 2.5%, all 7.9% | closed | `make check-levels`, `bae0295` |
+| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,123 top, 363,130 in all (routed) | measured | L27 `cd6ca62`, S6 `6907a49`, T16 `0fe09fd` |
+| SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 1.4%, all 7.8% | closed | `make check-levels`, `0fe09fd` |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um (1.5000) | closed | `flow/outline.mk`, `465f5c0` |
-| Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `bae0295` |
-| Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `bae0295` |
-| Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `bae0295`; L27 |
-| Static IR drop | 1% per partition, 2% top | lane 0.695%, sequencer 0.42%, top 0.45% | closed | L27, S6 `bae0295`; T15 `cd6ca62` |
-| Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T15 `cd6ca62`, S6 `bae0295` |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27, S6 `bae0295`; T15 `cd6ca62` |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T15 `cd6ca62`; L27, S6 `bae0295` |
-| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27, S6 `bae0295`, T15 `cd6ca62`; `make equiv` in the CI run of `99dd3c2` |
-| Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `bae0295` |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS; top FAIL (routing time-out, drc 3 via pairs, levels since passed alone) | **open** | L27, S6 `bae0295`; T15 `cd6ca62` |
+| Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `0fe09fd` |
+| Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `0fe09fd` |
+| Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `0fe09fd`; L27 |
+| Static IR drop | 1% per partition, 2% top | lane 0.695%, sequencer 0.42%; top: sign-off 5.44% at each lane's one current node, 0.814% at every other node; the project's drop check 1.509% (VDD), 1.170% (VSS) | **open** (sign-off item listed as `tool:`) | L27, S6 `bae0295`; T16 `2418e9c` |
+| Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T16 `2418e9c`, S6 `bae0295` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27, S6 `bae0295`; T16 `2418e9c` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T15 `cd6ca62` (not rerun on T16; the RTL and bench are the same); L27, S6 `bae0295` |
+| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27, S6 `bae0295`, T16 `2418e9c`; `make equiv` on T16, `0fe09fd` |
+| Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `0fe09fd` |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0; top passes alone on 230 of the die's 1,148 windows, as sign-off samples them (T15 failed there on three via pairs); a cut-spacing probe of the whole merged GDS finds no V4 or V5 pair under 33 nm | closed on the sampled windows | L27, S6 `bae0295`; T16 `2418e9c` |
+| Routing rules | no marker of the routing check | lane and sequencer pass; top: 53 markers of the checker's own reading, each where it reads a net's vias without the wire between them; the layout tool's check 0 | **open** (listed as `tool:`) | L27, S6 `bae0295`; T16, strips run by hand at `2418e9c` |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS; top: whole run stopped with 23 checks passed and ir failed (listed); levels and drc passed alone | **open** | L27, S6 `bae0295`; T16 `2418e9c` |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
-- the top's routing check, whose own router did not finish tile 17 in 30
-  minutes in two runs; the flow's own check of the routed top (0 router
-  and antenna violations, every net routed) stands in, and the sign-off
-  configuration now gives every time-out six times as long, but no routing
-  check of the top has ended yet;
-- three via spacing faults in the top's merged GDS (two V4, one V5, 24 nm
-  apart against 33): the top's router drops a via on a partition's edge
-  pin beside the partition's own via on that pin, which the partition's
-  abstract does not show; each partition alone passes drc, and neither a
-  repair of the routed top nor abstracts that show those vias is written;
-- the top's drc ran on 230 of its 1,148 windows, as sign-off samples them;
+- the top's routing check: its checker's own reading of T16's whole die
+  leaves 53 markers, 51 on one net each and 2 corner spacings, each where a
+  net's wire runs on one track between two of its own vias and the checker
+  reads the vias' enclosures without that wire; the layout tool's check of
+  the same database finds none, and the merged GDS draws the metal as one
+  piece; the sign-off routing check itself has not ended on T16;
+- the top's drop check, which draws each lane's 97.7 mW at one node in the
+  lane's middle (5.44% there); the project's drop check (`make check-ir`)
+  stands in and gives 1.509%, an estimate, not a solve with the lanes'
+  current spread over their supply pins; the drop check feeds the grid
+  over the top's M9 supply pins, not at the bumps, whose points the flow
+  writes but the sign-off settings do not read;
+- the top's whole sign-off run on T16 was stopped before its routing, drc,
+  levels and mutants checks ended; levels and drc were run alone on the
+  same database, and mutants were last run on T15 (same RTL and bench);
 - the B0 stepping ECO has not been started.
 
 Weaknesses that are known and not yet mended:
