@@ -79,7 +79,7 @@ gates and the supply straps after it (``lane_route.rst``, section 4); the
 last incremental pass of its global route started from an overflow of
 37 tracks, counted as for L24. T16 is T15 placed, routed and
 finished anew over the partitions' new abstracts, whose edge pins carry the
-partitions' own wires and vias (``top_route.rst``, section 6). T15
+partitions' own wires and vias (Top Clock Tree, Routing and Final Database, section 6). T15
 places the top anew over L27's and S6's routed views with the flow of
 T14. T14 placed the top's netlist with the placement hook of T11 (+41.9
 ps at placement) over the partitions' routed views, balanced its tree
@@ -156,7 +156,7 @@ checks that ended, all passed but ir: slack (setup +24.4 ps at the slow corner, 
 +10.1 ps at the fast one, both modes), clocks, electrical, LVS, equivalence,
 gate-level simulation, bench, coverage, crossings and power among them.
 The drop check counted each lane at its own run's 97.7 mW for the first
-time and drew it at one node in the lane's middle (``top_route.rst``,
+time and drew it at one node in the lane's middle (Top Clock Tree, Routing and Final Database,
 section 6.3). The run was stopped in its routing and drc checks: the
 routing check runs the checker in strips, one thread each, three strips
 for each of two tile sizes, about half an hour a strip, and drc had done
@@ -164,5 +164,6 @@ for each of two tile sizes, about half an hour a strip, and drc had done
 stopped, ``runs/signoff.csv`` holds no figures of it. The levels check then
 passed alone (``--only levels``), and drc passed alone with eight jobs
 (``--only drc``, 113 minutes, on 230 of the die's 1,148 windows; T15 had
-failed on the same sample with three via pairs). The checker of the routing check was run by hand over the
-whole die in twelve strips side by side (``top_route.rst``, section 6.2).
+failed its sample with three via pairs). The checker of the routing check was run by hand over the
+whole die in twelve strips side by side (Top Clock Tree, Routing and Final Database,
+section 6.2).
