@@ -239,18 +239,30 @@ than sign-off's drc did, since that check samples windows.
 
 The routing check runs the checker of the open router over the whole die
 in strips, one thread each. Run by hand on T16 in twelve strips side by
-side (about 25 minutes), it left 53 markers and none against a partition.
-51 are each on one net alone (14 nets): metal spacing, end-of-line spacing
-and keep-out on M2, M3 and M5, and min width on M5 and M6. Two are corner
-spacings on M3 between ``net1552`` and two neighbours. Every one stands
-where a net's wire runs on one track between two of its own vias: for
-``net6518`` a V4 and a V5 stand 52 nm apart on M5, their M5 enclosures
-leave 2 nm between them, and the net's M5 wire covers both and the gap;
-the checker marks the gap. A patch drawn over such a gap, in a copy of the
-DEF, and a copy with the net's patches taken out, both left the marker
-where it was. The layout tool's own check of the same database finds no
-violation, and the drawn metal is one piece. These markers are listed in
-``signoff/pending`` with a reason that starts with ``tool:``.
+side (75 minutes), it left 53 markers and none against a partition. 51 are
+each on one net alone (14 nets): metal spacing, end-of-line spacing and
+keep-out on M2, M3 and M5, and min width on M5 and M6. Two are corner
+spacings on M3 between ``net1552`` and two neighbours.
+
+A probe that builds each marked net's wires and patches from the DEF (vias
+left out) finds 49 of the 53 marker boxes inside the net's own wire. For
+``net6518``, a V4 and a V5 stand 52 nm apart on M5, their M5 enclosures
+leave 2 nm between them, and the net's M5 wire covers both and the gap; the
+checker marks the gap. A patch drawn over such a gap, in a copy of the DEF,
+and a copy with the net's patches taken out, both left the marker where it
+was, and the layout tool's own check of the same database finds no
+violation. These 49 are the checker's reading, not the drawn metal.
+
+The other four are not explained so, and may be real by the technology
+LEF's rules; the kit's DRC deck was not run at their places (sign-off's drc
+samples 230 of 1,148 windows, and these places were not looked up among
+them). Two are corner spacings at x = 401.0 um in the channel east of lane
+1: the top end of ``net8493``'s M3 via enclosure, and the bottom end of
+``net8540``'s, stand 18 nm from ``net1552``'s straight M3 wire, and the
+LEF's convex-corner rule on M3 asks 20 nm. Two are end-of-line keep-outs on
+M3 of ``net11567`` (at 400.97, 66.83) and ``_02559_`` (at 401.00, 99.81),
+outside their nets' wires. No repair of these four was made. All 53 stand
+under one item in ``signoff/pending``.
 
 6.3 Drop with the Partitions' Current
 -------------------------------------

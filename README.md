@@ -33,9 +33,11 @@ checks had ended, because the routing check alone runs for about three
 hours in single-thread strips. The levels and drc checks then passed in
 runs of their own on the same database, drc on the 230 windows that
 sign-off samples. The routing check's own
-reading of the whole die, run by hand in strips, leaves 53 markers where it
-reads a net's vias without the wire between them; they are listed with a
-`tool:` reason. The RTL is frozen at commit `eee27c4`, with the outline
+reading of the whole die, run by hand in strips, leaves 53 markers: 49 lie
+inside a net's own wire, where the checker reads the net's vias without
+the wire between them, and 4 on M3 in the channel east of the lanes may be
+real (two corner spacings 18 nm against 20, two end-of-line keep-outs) and
+are not repaired. The RTL is frozen at commit `eee27c4`, with the outline
 below (specification, section 12).
 
 The table below gives the targets of the specification against what was
@@ -71,18 +73,20 @@ simulations) and equivalence were run on L27, S6 and T16 at commit
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T15 `cd6ca62` (not rerun on T16; the RTL and bench are the same); L27, S6 `bae0295` |
 | Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27, S6 `bae0295`, T16 `2418e9c`; `make equiv` on T16, `0fe09fd` |
 | Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `0fe09fd` |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0; top passes alone on 230 of the die's 1,148 windows, as sign-off samples them (T15 failed there on three via pairs); a cut-spacing probe of the whole merged GDS finds no V4 or V5 pair under 33 nm | closed on the sampled windows | L27, S6 `bae0295`; T16 `2418e9c` |
-| Routing rules | no marker of the routing check | lane and sequencer pass; top: 53 markers of the checker's own reading, each where it reads a net's vias without the wire between them; the layout tool's check 0 | **open** (listed as `tool:`) | L27, S6 `bae0295`; T16, strips run by hand at `2418e9c` |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0; top passes alone on 230 of the die's 1,148 windows, as sign-off samples them (T15 failed its own sample on three via pairs); a cut-spacing probe of the whole merged GDS finds no V4 or V5 pair under 33 nm | closed on the sampled windows | L27, S6 `bae0295`; T16 `2418e9c` |
+| Routing rules | no marker of the routing check | lane and sequencer pass; top: 53 markers of the checker's own reading (run by hand); 49 inside the nets' own wires, where the checker reads two vias without the wire between them; 4 on M3 east of the lanes that may be real and are not repaired; the layout tool's check 0 | **open** | L27, S6 `bae0295`; T16, strips run by hand at `2418e9c` |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS; top: whole run stopped with 23 checks passed and ir failed (listed); levels and drc passed alone | **open** | L27, S6 `bae0295`; T16 `2418e9c` |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
 - the top's routing check: its checker's own reading of T16's whole die
-  leaves 53 markers, 51 on one net each and 2 corner spacings, each where a
-  net's wire runs on one track between two of its own vias and the checker
-  reads the vias' enclosures without that wire; the layout tool's check of
-  the same database finds none, and the merged GDS draws the metal as one
-  piece; the sign-off routing check itself has not ended on T16;
+  leaves 53 markers; 49 lie inside the marked net's own wire as the DEF
+  draws it, where the checker reads two of the net's vias on one track
+  without the wire between them, and the layout tool's check finds none;
+  4 on M3 in the channel east of lanes 1 and 2 may be
+  real by the technology LEF's rules (two corner spacings of 18 nm against
+  20, two end-of-line keep-outs) and are not repaired; the sign-off routing
+  check itself has not ended on T16;
 - the top's drop check, which draws each lane's 97.7 mW at one node in the
   lane's middle (5.44% there); the project's drop check (`make check-ir`)
   stands in and gives 1.509%, an estimate, not a solve with the lanes'
