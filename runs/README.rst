@@ -90,8 +90,12 @@ abstracts now keep their shapes as drawn along the edge.
 
 The target is a WNS of -43 ps or better at every level at placement. The
 lane's placement (L22, kept by L24 and L27) reaches -2.7 ps, the
-sequencer's +23.6 ps and the top's +54.1 ps (T15; +41.9 ps for T11,
-whose placement hook T14 and T15 use). Earlier runs used the outline that ``flow/floorplan.py``
+sequencer's +23.6 ps and the top's +5.9 ps (T16, on a register-port
+crossing path under its maximum delay, with an overflow of 8 at the placed
+trial route; measured by the CI run on a clean clone of ``4e50a3c``, whose
+top is T16's to the byte in its final report). T15 had +54.1 ps and T11
++41.9 ps, with the placement hook that T14 to T16 use; the new abstracts'
+pin shapes gave T16 another placement. Earlier runs used the outline that ``flow/floorplan.py``
 computed from the netlists of commit ``0ba6218`` (die 411.696 x 274.320
 um) or one before it. The top's overflow counts only its own wires, over
 the partitions' views.

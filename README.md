@@ -56,7 +56,7 @@ simulations) and equivalence were run on L27, S6 and T16 at commit
 | Target | Required | Measured | State | Run, commit |
 |---|---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | sign-off, extracted: lane setup +7.3 ps, hold +10.1 ps; sequencer setup +21.5 ps, hold +12.2 ps; top setup +24.4 ps, hold +10.1 ps; all levels flat setup +1.6 ps, hold +10.1 ps | closed | L27, S6 `bae0295`; T16 `2418e9c`; flat `0fe09fd` |
-| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +54.1 ps | closed | L24 `3bb5172`, S6 `6907a49`, T15 `cd6ca62` |
+| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +5.9 ps (T16, a register-port crossing path under its maximum delay; +54.1 ps for T15) | closed | L24 `3bb5172`, S6 `6907a49`, T16 `0fe09fd` (measured in the CI clone of `4e50a3c`, which rebuilds T16), T15 `cd6ca62` |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27 `cd6ca62`, S6 `6907a49`, T16 `0fe09fd` |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6 and L27, `bae0295` |
 | Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain`, sign-off of S6 and L27, `bae0295` |
