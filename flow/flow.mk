@@ -60,6 +60,16 @@ FINAL_SCRIPTS      = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,final_*.tcl top
 POST_PLACE_SCRIPTS = $(sort $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) \
                        $(addprefix $(FLOW_DIR)/scripts/,abstract.tcl report_timing.tcl picture.tcl))
 
+# Scripts that only the other kind of level runs, which do not make a level's
+# placement stale
+TOP_ONLY_SCRIPTS       = $(addprefix $(FLOW_DIR)/scripts/,pdn_top.tcl top_place.tcl hold_crossings.tcl \
+                           release_crossings.tcl power_sources.tcl)
+PARTITION_ONLY_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,pdn_partition.tcl pre_place.tcl port_registers.tcl \
+                           fastroute_lane.tcl)
+OTHER_LEVEL_SCRIPTS_vlane       = $(TOP_ONLY_SCRIPTS)
+OTHER_LEVEL_SCRIPTS_vseq        = $(TOP_ONLY_SCRIPTS)
+OTHER_LEVEL_SCRIPTS_vector_unit = $(PARTITION_ONLY_SCRIPTS)
+
 # The netlist and constraints are copied into the stock flow's results as if
 # it had synthesized them. Parameters on instances of the hardened partitions
 # are dropped, because the layout tool's netlist reader refuses them. A new
@@ -87,7 +97,7 @@ netlist-$(1):
 	fi
 
 LAYOUT_INPUTS_$(1) = $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/outline.mk \
-  $(filter-out $(POST_PLACE_SCRIPTS),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
+  $(filter-out $(POST_PLACE_SCRIPTS) $(OTHER_LEVEL_SCRIPTS_$(1)),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 
 floorplan-$(1): netlist-$(1)
 	+$$($(1)_FLOW) floorplan
