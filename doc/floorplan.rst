@@ -261,46 +261,107 @@ and M9 form a mesh that carries power only. The M9 straps are the top's
 supply pins. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and
 between M8 and M9 of 0.114 um, which keeps the cut spacing of the rule deck.
 
-The layers above M6 are listed below.
+The layers above M6 are listed below. Pitch is that of a pair of straps,
+one of each rail.
 
-=======  =============  ===========  =============
-Layer    Width (um)     Pitch (um)   Direction
-=======  =============  ===========  =============
-M7       0.544          10.800       vertical
-M8       1.600          12.800       horizontal
-M9       1.600          12.800       vertical
-=======  =============  ===========  =============
+=======  =============  ===========  ==========  =============  ==============
+Layer    Width (um)     Pitch (um)   Direction   Metal share    Ohm a square
+=======  =============  ===========  ==========  =============  ==============
+M7       0.544          10.800       vertical    10%            0.401
+M8       1.600          6.400        horizontal  50%            0.338
+M9       1.600          6.400        vertical    50%            0.356
+=======  =============  ===========  ==========  =============  ==============
 
-The M7 straps of both rails take about 11% of the M7 tracks over the
-partitions, which leaves about 5,200 tracks across each lane for the wires of
-the top that cross it.
+The mesh is sized from the current. The die draws about 404 mW at 0.7 V,
+577 mA a rail over 111,100 um2 (3.6 W/mm2), and a lane draws 97.7 mW over
+its 18,400 um2 (5.3 W/mm2). Each bump of a rail serves a 50 x 50 um cell,
+13.0 mA. In its own direction a rail of straps of width w at pitch p has a
+sheet resistance of R x p / w, where R is the layer's resistance a square:
+1.42 ohm a square on M9 and 1.35 on M8 at the pitch of 6.4 um, twice that
+at 12.8 um. The drop across a uniformly loaded cell fed in its middle is
+about k x I x R_s, with k of about 0.2 where the pad feeds two or three
+straps and 0.3 where it feeds one. At 12.8 um (one or two straps under a
+pad) that is about 10 mV within the bump array, and the die's edge rows,
+which lie up to 48 um beyond the last bump row of a rail, read two to three
+times as much. At 6.4 um it is about 4 mV, and every pad covers two or
+three straps of its rail.
+
+The width of 1.6 um and the spacing of 1.6 um between straps are those that
+have passed the rule deck, and only the pitch was halved. The technology
+LEF allows M8 up to 2.0 um wide and asks 1.0 um of spacing from a width of
+1.0 um, so a wider mesh remains possible. M7 is unchanged, because at the
+pins nearest a bump the drop through M7 and the via stack is under 1 mV. Its
+straps of both rails take about 11% of the M7 tracks over the partitions,
+which leaves about 5,200 tracks across each lane for the wires of the top
+that cross it.
 
 7.3 Bumps and drop budget
 -------------------------
 
 The grid is fed at bumps on a 50 um grid for each rail, the ground grid
-offset by 25 um in both directions from the supply grid: 35 supply and 35
-ground bumps, each a 16 um pad. Every M9 strap of a rail under a pad of that
-rail is a feed point, and ``flow/scripts/power_sources.tcl`` writes these
-points in the form of the sign-off settings; the settings do not read them
-yet, so the sign-off drop check feeds the grid over the top's M9 supply pins
-along their whole length, which reads less drop than bumps would. The static
-drop limit of 3% is shared as 2% for the top and 1% inside each partition,
-with each macro taken at 2 mW.
+offset by 25 um in both directions from the supply grid: 40 supply and 40
+ground bumps, each a 16 um pad. The static drop limit of 3% a rail is shared
+as 2% for the top and 1% inside each partition, with each macro taken at
+2 mW.
 
-A 16 um pad covers one or two M9 straps of its rail. Between bumps the
-current spreads on M8 and M9 at 12.8 um pitch, and each partition draws from
-its M6 pins through a via stack at every M7 crossing, every 10.8 um along
-each M6 strap. These figures are a plan; the drop is measured by sign-off
-once the levels are routed.
+Each pad feeds every M9 strap of its rail that it covers.
+``flow/scripts/power_sources.tcl`` (``make -f flow/flow.mk power-sources``)
+writes a feed point every 1 um along each such strap over the pad's height
+into ``signoff/vector_unit.sources.toml``, which the top's sign-off settings
+include: 1,785 points on VDD and 1,955 on VSS. The file is generated and
+committed, and must be written again after any change of the grid or the
+bumps.
 
-The top's sign-off drop check draws a partition's whole current at one node
-in its middle, which reads 5.44% at each lane's node on run T16 against
-0.814% at every other node. The project's drop check (``make check-ir``)
-stands in for that item: the worst node of the top outside the partitions
-plus the worst drop inside a partition from its own run, 1.509% on VDD and
-1.170% on VSS on T16, an estimate rather than a solve with each partition's
-current spread over its supply pins.
+The sign-off drop check draws each partition's whole current at one node
+in the partition's middle, so it cannot judge the drop at the partitions'
+pins. The project's drop check (``make check-ir``) stands in for it. It
+solves the top's grid from the final DEF with the open solver
+(``scripts/ir_top.tcl``), fed at the same points, and removes every
+partition from the grid while keeping its M6 supply pins as wires. The
+partition's current, from its own sign-off run, is drawn by loads every
+2.7 um along those pins in proportion to their length. The top's own cells
+draw the power of the top's sign-off run. ``scripts/check_ir.py`` then
+holds the worst node of the top to 2%, and the worst pin of each partition
+plus that partition's own drop of the same rail, from its sign-off run, to
+3%.
+
+The resistances are the kit's. M1 to M7 and the vias take the platform's
+wire resistances, given in kilohm a micrometre at each layer's minimum
+width, and M8 and M9 the extraction rules' values (8.45 and 8.89 ohm a
+micrometre at 0.04 um). Vias take 17.2 ohm a cut on V1 to V3, 11.8 on V4
+and V5, 8.2 on V6 and V7 and 6.3 on V8. The sign-off command takes M8 and M9
+at M7's 0.401 ohm a square.
+
+The drop before and after the mesh pitch was halved is listed below, with
+the lanes at 97.7 mW and 0.695% of their own drop and the sequencer at
+6.46 mW and 0.417% (VDD) and 0.333% (VSS). For this comparison the top's
+cells were taken at an estimate of 6.8 mW, spread evenly over them.
+
+============================  =================  =================
+Figure                        M8, M9 at 12.8 um  M8, M9 at 6.4 um
+============================  =================  =================
+VDD, top worst                3.175%             1.386%
+VSS, top worst                2.624%             1.189%
+VDD, worst lane with its own  3.870%             2.081%
+VSS, worst lane with its own  3.319%             1.884%
+============================  =================  =================
+
+With the top's cells at the 6.98 mW of the top's sign-off power run, the
+6.4 um mesh reads 1.408% on VDD and 1.189% on VSS, and 2.103% with the
+lane's own drop. The worst nodes lie over the lanes at the die's edges
+farthest from a bump of their rail: VDD at the east end of lane 0's north
+pins, VSS along the south pins of lane 3. Inside the bump array the drop is
+2 to 5 mV. With M8 and M9 at the sign-off command's 0.401 ohm a square, VDD
+reads 1.52% on the top.
+
+Fed at the same points, the sign-off drop check reads 6.20% on VDD and
+6.42% on VSS at the lanes' single nodes. That sink also pulls down the
+top's own cells along the lanes, which read up to 2.53% on VDD and 3.32% on
+VSS there, against 1.33% and 1.09% with the lanes' current along their
+pins. Solved with each partition drawn at one node, the project's script
+gives the sign-off figures within 0.6 mV (43.9 against 43.4 mV at lane 0's
+node, 18.2 against 17.7 mV at the worst other node on VDD), so both solve
+the same grid from the same feed points.
 
 8. Clocking plan
 ================
