@@ -262,11 +262,13 @@ check-floorplan-case:
 $(addprefix early-placed-,$(LAYOUT_LEVELS)): early-placed-%: report-%
 	signoff run $(PROJECT_DIR)/signoff/$*.toml --early $(BUILD)/$*/3_place.def
 
-# Bump feed points on the top's grid, for the sign-off settings
+# Bump feed points on the top's grid, written into the top's sign-off
+# settings. The file is committed, so a change to the grid or the bumps needs
+# this target once.
 .PHONY: power-sources
 power-sources: $(vector_unit_RESULTS)/3_place.odb
 	+$(vector_unit_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
-	  LAYOUT_STAGE=3_place
+	  LAYOUT_STAGE=3_place POWER_SOURCES=$(PROJECT_DIR)/signoff/vector_unit.sources.toml
 
 .PHONY: layout-place
 layout-place: report-vlane report-vseq report-vector_unit

@@ -2,7 +2,9 @@
 # vector_unit.toml : top-level sign-off configuration
 # ===========================================================================
 
-include = "signoff/vector_unit.limits.toml"
+# The bump feed points of the drop check are generated from the top's grid
+# (make -f flow/flow.mk power-sources).
+include = ["signoff/vector_unit.limits.toml", "signoff/vector_unit.sources.toml"]
 design  = "designs/vector_unit.json"
 
 # The routing check's tile 17 of the top, over the middle of the die, had not
