@@ -127,32 +127,54 @@ check-slack-case:
 	grep -q "^FAIL vlane routed hold" build/check_slack_case.log
 	@echo "slack check refused the unlisted misses"
 
-# The top's static drop with each partition's current spread over its own
-# grid: the top's worst node outside the partitions, from the top's sign-off
-# run, plus the worst drop inside a partition from that partition's run. It
-# stands in for the sign-off drop check of the top, which draws a partition's
-# whole current at one node (floorplan document, section "Power grid").
-IR_RUNS  = build/signoff
-IR_CHECK = python3 scripts/check_ir_blocks.py --volts 0.7 --limit-pct 2.0
+# The top's static drop, fed at the bump points of the sign-off settings,
+# with each partition's current drawn along its M6 supply pins and the top's
+# cells at the power of the top's sign-off run. The worst node of the top is
+# held to 2%, and the worst pin of each partition, plus the partition's own
+# drop from its run, to 3%. It stands in for the sign-off drop check of the
+# top, which draws a partition's whole current at one node (floorplan
+# document, section "Bumps and drop budget").
+IR_RUNS   = build/signoff
+IR_DIR    = build/ir
+IR_VOLTS  = 0.7
+IR_BLOCKS = --block u_lane0,u_lane1,u_lane2,u_lane3=$(IR_RUNS)/vlane/report.json \
+            --block u_seq=$(IR_RUNS)/vseq/report.json
+IR_CELLS  = --cells $(IR_RUNS)/vector_unit/power/instances.tsv
+IR_LEFS   = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+              asap7sc7p5t_28_SL_1x_220121a fakeregfile_128x64,$(KIT_LEF)/$(lef).lef) \
+            build/vlane/views/vlane.lef build/vseq/views/vseq.lef
+IR_JUDGE  = python3 scripts/check_ir.py judge --volts $(IR_VOLTS) --top-limit-pct 2.0 --rail-limit-pct 3.0
+
 .PHONY: check-ir check-ir-case
 check-ir:
-	$(IR_CHECK) --net VDD=$(IR_RUNS)/vector_unit/ir/VDD.voltage.csv --net VSS=$(IR_RUNS)/vector_unit/ir/VSS.voltage.csv \
-	  --block u_lane0,u_lane1,u_lane2,u_lane3=$(IR_RUNS)/vlane/report.json --block u_seq=$(IR_RUNS)/vseq/report.json
+	@mkdir -p $(IR_DIR)
+	python3 scripts/check_ir.py prepare --volts $(IR_VOLTS) --sources signoff/vector_unit.sources.toml \
+	  $(IR_BLOCKS) $(IR_CELLS) --out $(IR_DIR)
+	for net in VDD VSS; do \
+	  IR_LEFS="$(IR_LEFS)" IR_DEF=build/vector_unit/final.def IR_NET=$$net IR_VOLTS=$(IR_VOLTS) \
+	  IR_LOADS=$(IR_DIR)/loads.txt IR_PIN_LAYER=M6 IR_LOAD_PITCH=2.7 IR_SOURCES=$(IR_DIR)/$$net.vsrc \
+	  IR_VOLTAGE=$(IR_DIR)/$$net.voltage.csv openroad -no_splash -no_init -exit scripts/ir_top.tcl \
+	    > $(IR_DIR)/$$net.log 2>&1 || { tail -20 $(IR_DIR)/$$net.log; exit 1; }; \
+	  grep -A10 "IR report" $(IR_DIR)/$$net.log; \
+	done
+	$(IR_JUDGE) --net VDD=$(IR_DIR)/VDD.voltage.csv --net VSS=$(IR_DIR)/VSS.voltage.csv $(IR_BLOCKS)
 
-# The check must refuse a drop over the limit, and a missing partition node
+# The check must refuse a drop over the limit, and a partition without pins
 check-ir-case:
 	@mkdir -p build
-	@if $(IR_CHECK) --net VDD=tests/cases/ir_high_voltage.csv \
+	@if $(IR_JUDGE) --net VDD=tests/cases/ir_over_limit.csv \
 	    --block u_lane0,u_seq=tests/cases/ir_block_report.json > build/check_ir_case.log; then \
 	  echo "drop check passed a drop over the limit"; exit 1; \
 	fi
-	grep -q "^FAIL VDD: top 2.143% (15.00 mV at hold_far" build/check_ir_case.log
-	@if $(IR_CHECK) --net VDD=tests/cases/ir_high_voltage.csv \
+	grep -q "^FAIL VDD top: 2.571% (18.00 mV at u_lane0__pin_1" build/check_ir_case.log
+	grep -q "^FAIL VDD u_lane0: pins 2.571% (18.00 mV at 204.12, 245.16) + own 0.700% = 3.271%" build/check_ir_case.log
+	grep -q "^PASS VDD u_seq: pins 0.429% " build/check_ir_case.log
+	@if $(IR_JUDGE) --net VDD=tests/cases/ir_over_limit.csv \
 	    --block u_lane0,u_lane1=tests/cases/ir_block_report.json > build/check_ir_case.log; then \
-	  echo "drop check passed a missing partition node"; exit 1; \
+	  echo "drop check passed a partition without pins"; exit 1; \
 	fi
-	grep -q "^FAIL VDD: no node of u_lane1" build/check_ir_case.log
-	@echo "drop check refused the drop over the limit and the missing node"
+	grep -q "^FAIL VDD: no pin node of u_lane1" build/check_ir_case.log
+	@echo "drop check refused the drop over the limit and the partition without pins"
 
 # Checks on the routed netlists of every level. They run in a make of their
 # own, which reads its files anew: in a clean checkout the routed netlists
