@@ -406,8 +406,12 @@ They come from reports, not from a review by other readers.
 |      |          | own (run T15), and the routing checker read    | or V5 pair under 33 nm, no checker     |                            |
 |      |          | end-of-line faults at the pins.                | marker against a partition).           |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
-| F7   | serious  | The top's sign-off drop check draws a lane's   | No design change: the project's drop   | ``make check-ir``,         |
-|      |          | 97.7 mW at one node in its middle and reads    | check adds the top's worst other node  | ``make check-ir-case``     |
-|      |          | 5.44% there against 2%; every other node reads | to the partition's own drop (1.509%),  |                            |
-|      |          | at most 0.814% (run T16).                      | an estimate listed as open.            |                            |
+| F7   | serious  | The top's sign-off drop check draws a lane's   | The M8 and M9 mesh pitch is halved to  | ``make check-ir``,         |
+|      |          | 97.7 mW at one node in its middle and reads    | 6.4 um (floorplan document, section    | ``make check-ir-case``     |
+|      |          | 5.44% there against 2%; every other node reads | 7.2). The project's drop check solves  |                            |
+|      |          | at most 0.814% (run T16). Fed at the bumps     | the top fed at the bumps with each     |                            |
+|      |          | with the lanes' current along their pins, the  | partition's current along its M6 pins: |                            |
+|      |          | top read 3.175% at the die's edge.             | 1.408% on the top, 2.103% with the     |                            |
+|      |          |                                                | lane's own drop. The one-node sink     |                            |
+|      |          |                                                | stays a tool item.                     |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+

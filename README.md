@@ -67,7 +67,7 @@ simulations) and equivalence were run on L27, S6 and T16 at commit
 | Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `0fe09fd` |
 | Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `0fe09fd` |
 | Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `0fe09fd`; L27 |
-| Static IR drop | 1% per partition, 2% top | lane 0.695%, sequencer 0.42%; top: sign-off 5.44% at each lane's one current node, 0.814% at every other node; the project's drop check 1.509% (VDD), 1.170% (VSS) | **open** (sign-off item listed as `tool:`) | L27, S6 `bae0295`; T16 `2418e9c` |
+| Static IR drop | 1% per partition, 2% top | lane 0.695%, sequencer 0.42%; top, fed at the bumps: sign-off 6.2% at each lane's one current node; the project's drop check, with the lanes' current along their pins, 1.408% (VDD), 1.189% (VSS), and 2.103% with a lane's own | **open** (sign-off item listed as `tool:`) | L27, S6 `bae0295`; T16 `2418e9c` |
 | Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T16 `2418e9c`, S6 `bae0295` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27, S6 `bae0295`; T16 `2418e9c` |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T15 `cd6ca62` (not rerun on T16; the RTL and bench are the same); L27, S6 `bae0295` |
@@ -88,11 +88,11 @@ What is open is listed, with its figure and cause, in `signoff/pending`:
   20, two end-of-line keep-outs) and are not repaired; the sign-off routing
   check itself has not ended on T16;
 - the top's drop check, which draws each lane's 97.7 mW at one node in the
-  lane's middle (5.44% there); the project's drop check (`make check-ir`)
-  stands in and gives 1.509%, an estimate, not a solve with the lanes'
-  current spread over their supply pins; the drop check feeds the grid
-  over the top's M9 supply pins, not at the bumps, whose points the flow
-  writes but the sign-off settings do not read;
+  lane's middle (6.2% on VDD and 6.4% on VSS there, fed at the bumps); the
+  project's drop check (`make check-ir`) stands in, with the grid fed at the
+  same bump points and each partition's current drawn along its supply pins,
+  and gives 1.408% on the top and 2.103% with a lane's own drop, since the
+  M8 and M9 mesh was drawn at half its former pitch;
 - the top's whole sign-off run on T16 was stopped before its routing, drc,
   levels and mutants checks ended; levels and drc were run alone on the
   same database, and mutants were last run on T15 (same RTL and bench);
