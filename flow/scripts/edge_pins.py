@@ -14,6 +14,14 @@ the pin beside the partition's own via there (cut spacing in the merged
 GDS). Here every such shape joins its pin's port, cuts too, and the
 obstruction rectangles that those shapes cover are dropped.
 
+A wire that joins a pin may run on past the band, under the obstruction
+that closes the partition's inside. Only its part inside the band joins the
+pin, and a cut only if it lies wholly inside: a pin shape under that
+obstruction lets the top's router put a via there, which the routing
+checker reads as a short against the obstruction. An obstruction rectangle
+inside the band that overlaps one pin's shape on its layer is that pin's
+own metal, since the partition is free of shorts, and joins the pin too.
+
 Input: the written LEF and a table of shapes (pin, layer, x1, y1, x2, y2 in
 database units) from the partition's routed database. Output: the new LEF.
 The counts go to standard output; a shape that overlaps an obstruction that
@@ -40,6 +48,53 @@ def parse_shapes(path):
             pin, layer = fields[0], fields[1]
             shapes[pin].append((layer, *map(int, fields[2:])))
     return shapes
+
+
+def macro_size(lines, dbu):
+    for line in lines:
+        fields = line.split()
+        if len(fields) >= 4 and fields[0] == "SIZE" and fields[2] == "BY":
+            return int(round(float(fields[1]) * dbu)), int(round(float(fields[3].rstrip(";")) * dbu))
+    sys.exit("edge_pins: the LEF has no SIZE line")
+
+
+def clip_to_band(rect, width, height, band):
+    """Parts of rect within band of the outline's edges: the four strips
+    along the edges, which do not overlap."""
+    layer, x1, y1, x2, y2 = rect
+    strips = [(0, 0, band, height), (width - band, 0, width, height),
+              (band, 0, width - band, band), (band, height - band, width - band, height)]
+    parts = []
+    for a1, b1, a2, b2 in strips:
+        c1, d1, c2, d2 = max(x1, a1), max(y1, b1), min(x2, a2), min(y2, b2)
+        if c1 < c2 and d1 < d2:
+            parts.append((layer, c1, d1, c2, d2))
+    if layer.startswith("V"):
+        return [rect] if parts == [rect] else []
+    return parts
+
+
+def obstructions_in(lines, dbu):
+    """Obstruction rectangles in the order of the LEF, numbered from 1."""
+    rects = []
+    in_obs = False
+    layer = None
+    for line in lines:
+        fields = line.split()
+        key = fields[0] if fields else ""
+        if key == "OBS":
+            in_obs = True
+        elif in_obs and key == "END":
+            in_obs = False
+        elif in_obs and key == "LAYER":
+            layer = fields[1]
+        elif in_obs and key == "RECT":
+            rects.append((layer, *[int(round(float(v) * dbu)) for v in fields[1:5]]))
+    return rects
+
+
+def overlaps(a, b):
+    return a[0] == b[0] and a[1] < b[3] and b[1] < a[3] and a[2] < b[4] and b[2] < a[4]
 
 
 def buckets(rect):
@@ -79,14 +134,41 @@ def main():
     parser.add_argument("shapes")
     parser.add_argument("out")
     parser.add_argument("--dbu", type=int, default=1000)
+    parser.add_argument("--band", type=float, default=2.0, help="width of the open band along the edge, um")
     args = parser.parse_args()
 
+    with open(args.lef) as handle:
+        lines = handle.readlines()
+    width, height = macro_size(lines, args.dbu)
+    band = int(round(args.band * args.dbu))
     shapes = parse_shapes(args.shapes)
+    clipped = 0
+    for pin, pin_shapes in shapes.items():
+        kept = []
+        for rect in pin_shapes:
+            parts = clip_to_band(rect, width, height, band)
+            if parts != [rect]:
+                clipped += 1
+            kept.extend(parts)
+        shapes[pin] = kept
     index = collections.defaultdict(list)
-    for pin_shapes in shapes.values():
+    for pin, pin_shapes in shapes.items():
         for rect in pin_shapes:
             for bucket in buckets(rect):
-                index[(rect[0], *bucket)].append(rect)
+                index[(rect[0], *bucket)].append((pin, rect))
+
+    # Obstructions inside the band that overlap the shapes of exactly one pin
+    joined = {}
+    for number, rect in enumerate(obstructions_in(lines, args.dbu), 1):
+        if clip_to_band(rect, width, height, band) != [rect]:
+            continue
+        owners = set()
+        for bucket in buckets(rect):
+            owners.update(pin for pin, other in index.get((rect[0], *bucket), ()) if overlaps(rect, other))
+        if len(owners) == 1:
+            joined[number] = (owners.pop(), rect)
+    for pin, rect in joined.values():
+        shapes[pin].append(rect)
 
     out = []
     seen_pins = set()
@@ -95,8 +177,6 @@ def main():
     in_obs = False
     layer = None
     dropped = kept_overlap = obs_rects = 0
-    with open(args.lef) as handle:
-        lines = handle.readlines()
     for line in lines:
         fields = line.split()
         key = fields[0] if fields else ""
@@ -122,18 +202,19 @@ def main():
             layer = fields[1]
         elif in_obs and key == "RECT":
             obs_rects += 1
+            if obs_rects in joined:
+                continue
             values = [int(round(float(v) * args.dbu)) for v in fields[1:5]]
             rect = (layer, *values)
             candidates = set()
             for bucket in buckets(rect):
-                candidates.update(index.get((layer, *bucket), ()))
+                candidates.update(other for _, other in index.get((layer, *bucket), ()))
             candidates = [c for c in candidates
                           if c[1] <= rect[3] and rect[1] <= c[3] and c[2] <= rect[4] and rect[2] <= c[4]]
             if candidates and covered(rect, candidates):
                 dropped += 1
                 continue
-            if any(c[1] < rect[3] and rect[1] < c[3] and c[2] < rect[4] and rect[2] < c[4]
-                   for c in candidates):
+            if any(overlaps(rect, c) for c in candidates):
                 kept_overlap += 1
         out.append(line)
 
@@ -142,10 +223,12 @@ def main():
         sys.exit(f"edge_pins: {len(missing)} pins of the table are not in the LEF, first {missing[0]}")
     with open(args.out, "w") as handle:
         handle.writelines(out)
-    added = sum(len(v) for v in shapes.values())
+    added = sum(len(v) for v in shapes.values()) - len(joined)
     print(f"edge_pins: {added} shapes added to {len(shapes)} pins; "
-          f"{dropped} of {obs_rects} obstruction rectangles dropped as covered by them; "
-          f"{kept_overlap} kept that overlap them in part")
+          f"{len(joined)} obstruction rectangles in the band that overlap them joined them; "
+          f"{dropped} of {obs_rects} dropped as covered by them; "
+          f"{kept_overlap} kept that overlap them in part; "
+          f"{clipped} shapes cut back to the {args.band:g} um band")
 
 
 if __name__ == "__main__":
