@@ -268,8 +268,8 @@ one of each rail.
 Layer    Width (um)     Pitch (um)   Direction   Metal share    Ohm a square
 =======  =============  ===========  ==========  =============  ==============
 M7       0.544          10.800       vertical    10%            0.401
-M8       1.600          6.400        horizontal  50%            0.338
-M9       1.600          6.400        vertical    50%            0.356
+M8       1.600          6.400        horizontal  50%            0.401
+M9       1.600          6.400        vertical    50%            0.401
 =======  =============  ===========  ==========  =============  ==============
 
 The mesh is sized from the current. The die draws about 404 mW at 0.7 V,
@@ -277,8 +277,8 @@ The mesh is sized from the current. The die draws about 404 mW at 0.7 V,
 its 18,400 um2 (5.3 W/mm2). Each bump of a rail serves a 50 x 50 um cell,
 13.0 mA. In its own direction a rail of straps of width w at pitch p has a
 sheet resistance of R x p / w, where R is the layer's resistance a square:
-1.42 ohm a square on M9 and 1.35 on M8 at the pitch of 6.4 um, twice that
-at 12.8 um. The drop across a uniformly loaded cell fed in its middle is
+1.6 ohm a square on M8 and M9 at the pitch of 6.4 um, twice that at
+12.8 um. The drop across a uniformly loaded cell fed in its middle is
 about k x I x R_s, with k of about 0.2 where the pad feeds two or three
 straps and 0.3 where it feeds one. At 12.8 um (one or two straps under a
 pad) that is about 10 mV within the bump array, and the die's edge rows,
@@ -327,15 +327,17 @@ plus that partition's own drop of the same rail, from its sign-off run, to
 
 The resistances are the kit's. M1 to M7 and the vias take the platform's
 wire resistances, given in kilohm a micrometre at each layer's minimum
-width, and M8 and M9 the extraction rules' values (8.45 and 8.89 ohm a
-micrometre at 0.04 um). Vias take 17.2 ohm a cut on V1 to V3, 11.8 on V4
-and V5, 8.2 on V6 and V7 and 6.3 on V8. The sign-off command takes M8 and M9
-at M7's 0.401 ohm a square.
+width. The platform gives M8 and M9 none, and they take M7's 0.401 ohm a
+square, which lies above the extraction rules' values (8.45 and 8.89 ohm a
+micrometre at 0.04 um, or 0.338 and 0.356 ohm a square), so the drop reads
+on the safe side. Vias take 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5,
+8.2 on V6 and V7 and 6.3 on V8.
 
 The drop before and after the mesh pitch was halved is listed below, with
 the lanes at 97.7 mW and 0.695% of their own drop and the sequencer at
-6.46 mW and 0.417% (VDD) and 0.333% (VSS). For this comparison the top's
-cells were taken at an estimate of 6.8 mW, spread evenly over them.
+6.46 mW and 0.417% (VDD) and 0.333% (VSS). For this comparison M8 and M9
+took the extraction rules' values, and the top's cells an estimate of
+6.8 mW, spread evenly over them.
 
 ============================  =================  =================
 Figure                        M8, M9 at 12.8 um  M8, M9 at 6.4 um
@@ -346,19 +348,18 @@ VDD, worst lane with its own  3.870%             2.081%
 VSS, worst lane with its own  3.319%             1.884%
 ============================  =================  =================
 
-With the top's cells at the 6.98 mW of the top's sign-off power run, the
-6.4 um mesh reads 1.408% on VDD and 1.189% on VSS, and 2.103% with the
+On the routed top of run T18, with M8 and M9 at 0.401 ohm a square and the
+top's cells at the power of its sign-off run, ``make check-ir`` reads
+1.536% on VDD and 1.299% on VSS on the top, and 2.231% and 1.994% with the
 lane's own drop. The worst nodes lie over the lanes at the die's edges
 farthest from a bump of their rail: VDD at the east end of lane 0's north
 pins, VSS along the south pins of lane 3. Inside the bump array the drop is
-2 to 5 mV. With M8 and M9 at the sign-off command's 0.401 ohm a square, VDD
-reads 1.52% on the top.
+2 to 5 mV.
 
 Fed at the same points, the sign-off drop check reads 6.20% on VDD and
-6.42% on VSS at the lanes' single nodes. That sink also pulls down the
-top's own cells along the lanes, which read up to 2.53% on VDD and 3.32% on
-VSS there, against 1.33% and 1.09% with the lanes' current along their
-pins. Solved with each partition drawn at one node, the project's script
+6.42% on VSS at the lanes' single nodes (run T18). That sink also pulls
+down the top's own cells near the lanes, which read up to 2.53% on VDD and
+3.33% on VSS there. Solved with each partition drawn at one node, the project's script
 gives the sign-off figures within 0.6 mV (43.9 against 43.4 mV at lane 0's
 node, 18.2 against 17.7 mV at the worst other node on VDD), so both solve
 the same grid from the same feed points.

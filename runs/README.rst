@@ -66,15 +66,21 @@ T11    top          placed     +47.8     0           +5.3       --         --   
 T14    top          routed     +19.1     0           +13.0      --         0      --          ``top_route.rst``
 T15    top          routed     +25.0     0           +10.2      --         0      1,963       ``top_route.rst``
 T16    top          routed     +21.3     0           +10.5      --         0      --          ``top_route.rst``
+T17    top          routed     +38.5     0           +12.0      --         0      1,989       ``top_route.rst``
+T18    top          routed     +38.4     0           +11.3      --         0      1,984       ``top_route.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
 parasitics (setup at the slow corner, hold the worse of both corners),
 overflow that of its global route with the level's own capacities, and
 DRC the router's count. L27 and S6 are the present state of the lane and
-the sequencer, and T16 that of the top, all on the outline of commit
+the sequencer, and T18 that of the top, all on the outline of commit
 ``465f5c0`` (die 408.240 x 272.160 um) and the netlists of commit
-``eee27c4``. L27 keeps the placement of L22 and L24 and changes the clock
+``eee27c4``. L27 and S6 were rebuilt from a clean build folder at commit
+``046321e`` and came out as before, to the figure. T17 is T16 with the M8
+and M9 mesh at half its pitch, for the drop at the bumps, and T18 is T17
+over partition views whose edge pins stop at the open band along the edge
+(Top Clock Tree, Routing and Final Database, section 7). L27 keeps the placement of L22 and L24 and changes the clock
 gates and the supply straps after it (``lane_route.rst``, section 4); the
 last incremental pass of its global route started from an overflow of
 37 tracks, counted as for L24. T16 is T15 placed, routed and
@@ -90,7 +96,8 @@ abstracts now keep their shapes as drawn along the edge.
 
 The target is a WNS of -43 ps or better at every level at placement. The
 lane's placement (L22, kept by L24 and L27) reaches -2.7 ps, the
-sequencer's +23.6 ps and the top's +5.9 ps (T16, on a register-port
+sequencer's +23.6 ps and the top's +41.3 ps with no overflow at the placed
+trial route (T18; T17 had +5.6 ps with an overflow of 8). T16 had +5.9 ps (on a register-port
 crossing path under its maximum delay, with an overflow of 8 at the placed
 trial route; measured by the CI run on a clean clone of ``4e50a3c``, whose
 top is T16's to the byte in its final report). T15 had +54.1 ps and T11
