@@ -411,7 +411,13 @@ They come from reports, not from a review by other readers.
 |      |          | 5.44% there against 2%; every other node reads | 7.2). The project's drop check solves  |                            |
 |      |          | at most 0.814% (run T16). Fed at the bumps     | the top fed at the bumps with each     |                            |
 |      |          | with the lanes' current along their pins, the  | partition's current along its M6 pins: |                            |
-|      |          | top read 3.175% at the die's edge.             | 1.408% on the top, 2.103% with the     |                            |
-|      |          |                                                | lane's own drop. The one-node sink     |                            |
-|      |          |                                                | stays a tool item.                     |                            |
+|      |          | top read 3.175% at the die's edge.             | 1.536% on the top, 2.231% with the     |                            |
+|      |          |                                                | lane's own drop (run T18). The         |                            |
+|      |          |                                                | one-node sink stays a tool item.       |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| F8   | serious  | An edge pin's own wire ran on past the open    | The views step cuts each edge pin's    | the top's sign-off         |
+|      |          | band into the obstruction that closes the      | shapes back to the band and joins to   | ``routing``                |
+|      |          | partition, and the top's via there read as a   | the pin every obstruction rectangle in |                            |
+|      |          | short against it (run T17, lane pin            | the band that overlaps it (run T18).   |                            |
+|      |          | ``ld_data[121]``).                             |                                        |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
