@@ -25,6 +25,11 @@ LAYOUT_HOOKS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/route_repair
 LAYOUT_FLOW_ARGS   = OPENROAD_EXE=$(LAYOUT_EXE) PNR_EFFORT=$(LAYOUT_EFFORT) LAYOUT_OPT_CONFIG="$(LAYOUT_OPT_CONFIG)" \
                      CTS_ARGS="$(LAYOUT_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(LAYOUT_HOOKS)
 
+# B0 ECO: hold repair only where hold is missed (the tool pads near misses
+# too unless told), and its repair on extracted wires after detailed routing
+LAYOUT_ECO_HOLD_ARGS ?= -hold_missed_only
+LAYOUT_ECO_HOOK      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/eco_route_repair.tcl
+
 # Pictures, from DEF: the layout tool draws none
 PICTURE_EXE       ?= openroad
 PICTURE_FLOW_ARGS  = OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) QT_QPA_PLATFORM=offscreen
