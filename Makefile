@@ -94,6 +94,44 @@ handoff:
 -include tools/flat.mk
 
 # ---------------------------------------------------------------------------
+# B0 stepping of the partitions
+# ---------------------------------------------------------------------------
+
+# The ECO runs on copies of the routed A0 databases (flow/b0.mk), and the
+# checks below judge its DEF.
+B0_PARTITIONS = vlane vseq
+ECO_KIT_LEFS  = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+                  fakeregfile_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+CHECK_ECO     = python3 scripts/check_eco.py $(ECO_KIT_LEFS)
+
+.PHONY: b0 b0-sizing check-eco check-eco-case $(addprefix b0-,$(B0_PARTITIONS)) \
+        $(addprefix signoff-b0-,$(B0_PARTITIONS))
+b0 b0-sizing $(addprefix b0-,$(B0_PARTITIONS)):
+	$(MAKE) -f flow/b0.mk $@
+
+signoff-b0-%:
+	signoff run signoff/$*_b0.toml --out build/signoff/$*_b0 -j 2
+
+# Hold buffer area and SLVT share of each partition after the ECO
+check-eco:
+	$(CHECK_ECO) $(foreach level,$(B0_PARTITIONS),--def $(level)=build/$(level)_b0/$(level)/final.def)
+
+# The check must refuse too many hold buffers and SLVT cells, and a missing
+# DEF.
+check-eco-case:
+	@mkdir -p build
+	@if $(CHECK_ECO) --def vlane=tests/cases/eco_bad_vlane.def > build/check_eco_case.log; then \
+	  echo "ECO check passed a level over its limits"; exit 1; \
+	fi
+	grep -q "^FAIL vlane slvt: 37.50%" build/check_eco_case.log
+	grep -q "^FAIL vlane hold buffers: 41.67%" build/check_eco_case.log
+	@if $(CHECK_ECO) --def vlane=build/check_eco_case_missing.def > build/check_eco_case.log; then \
+	  echo "ECO check passed a missing DEF"; exit 1; \
+	fi
+	grep -q "^FAIL vlane: DEF .* can't be read" build/check_eco_case.log
+	@echo "ECO check refused the level over its limits and the missing DEF"
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
@@ -186,4 +224,4 @@ ROUTED_CHECKS = flat-timing flat-timing-case check-levels check-levels-case sims
 routed-checks: layout-final
 	$(MAKE) FLAT_STAGE=final SIM_STAGE=final $(ROUTED_CHECKS)
 
-ci: model-test test early $(LAYOUT_CI) routed-checks check-slack check-slack-case check-ir-case
+ci: model-test test early $(LAYOUT_CI) routed-checks check-slack check-slack-case check-ir-case check-eco-case

@@ -68,6 +68,8 @@ T15    top          routed     +25.0     0           +10.2      --         0    
 T16    top          routed     +21.3     0           +10.5      --         0      --          ``top_route.rst``
 T17    top          routed     +38.5     0           +12.0      --         0      1,989       ``top_route.rst``
 T18    top          routed     +38.4     0           +11.3      --         0      1,984       ``top_route.rst``
+L28    lane         B0 ECO     +0.5      0           +5.1       --         0      11,574      ``b0_eco.rst``
+S7     sequencer    B0 ECO     +15.1     0           +7.3       --         0      2,780       ``b0_eco.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
@@ -93,6 +95,10 @@ against them and routed with no violations. Two top runs between T11 and
 T14 stopped at global routing, because the partitions' abstracts first
 covered their own edge pins (1,082, then 18 and 78 pins unreachable); the
 abstracts now keep their shapes as drawn along the edge.
+
+L28 and S7 are the B0 ECO applied to copies of L27 and S6, and their hold
+is read with the B0 uncertainty of 10 ps (``b0_eco.rst``); the A0 runs keep
+5 ps.
 
 The target is a WNS of -43 ps or better at every level at placement. The
 lane's placement (L22, kept by L24 and L27) reaches -2.7 ps, the

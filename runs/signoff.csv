@@ -63,6 +63,38 @@ vlane,setup_slack_ns,0.007257
 vlane,synth_cells,50574
 vlane,timed_endpoints,53894
 vlane,wire_length_um,644644
+vlane_b0,bench_bank_alu_other_bank_cycles_per_group,1
+vlane_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
+vlane_b0,bench_bank_alu_two_operands_cycles_per_group,2
+vlane_b0,bench_bank_conflicting_allocation_cycles_per_group,2.62
+vlane_b0,bench_bank_load_write_cycles_per_group,2
+vlane_b0,bench_bank_mac_alu_read_cycles_per_group,1.62
+vlane_b0,bench_bank_mac_alu_write_cycles_per_group,1.62
+vlane_b0,bench_bank_mac_three_operands_cycles_per_group,3
+vlane_b0,bench_bank_mac_two_operands_cycles_per_group,2
+vlane_b0,bench_bank_store_read_cycles_per_group,1.75
+vlane_b0,bench_compare_to_masked_consumer_cycles,8
+vlane_b0,bench_cycles,1516
+vlane_b0,bench_cycles_per_active_group,1.0229
+vlane_b0,bench_lane_mults,16
+vlane_b0,bench_load_cycles_per_group,1
+vlane_b0,bench_load_to_store_cycles,10
+vlane_b0,bench_mac_groups,1482
+vlane_b0,bench_workload_end_ns,1770.7
+vlane_b0,bench_workload_start_ns,480.6
+vlane_b0,cell_area_um2,11574.1
+vlane_b0,core_area_um2,18414.2
+vlane_b0,die_area_um2,18414.2
+vlane_b0,eco_changed_pct,0.617953
+vlane_b0,excepted_endpoints,0
+vlane_b0,exceptions,1
+vlane_b0,hold_slack_ns,0.00508
+vlane_b0,period_ns,0.851
+vlane_b0,power_mw,97.7367
+vlane_b0,setup_slack_ns,0.005882
+vlane_b0,synth_cells,50574
+vlane_b0,timed_endpoints,53894
+vlane_b0,wire_length_um,644801
 vseq,bench_bank_alu_other_bank_cycles_per_group,1
 vseq,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vseq,bench_bank_alu_two_operands_cycles_per_group,2

@@ -1,0 +1,84 @@
+# ===========================================================================
+# b0.mk : B0 stepping ECO of the partitions
+# ===========================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+
+B0_LEVELS := vlane vseq
+ECO_DIR   := $(FLOW_DIR)/eco
+
+# Repair targets. Transition is repaired to 5% under the 80 ps limit,
+# because the rerouted nets are extracted only after the repair, and sign-off
+# read the lane's worst data transition within 1 ps of the flow at A0. Hold
+# is repaired to the B0 uncertainty at the endpoints that miss it, and no
+# further: padding every endpoint that meets hold narrowly took 1,133 hold
+# buffers on the lane, whose routes detoured untouched nets in the crowded
+# rows and cost 90 ps of setup.
+export B0_SLEW_MARGIN   ?= 5
+export B0_HOLD_MARGIN   ?= 0
+export B0_HOLD_ARGS     ?= $(LAYOUT_ECO_HOLD_ARGS)
+export B0_ROUTED_REPAIR ?= $(LAYOUT_ECO_HOOK)
+
+# ---------------------------------------------------------------------------
+# ECO of one partition, on a copy of its routed A0 database
+# ---------------------------------------------------------------------------
+
+# The A0 database, parasitics and constraints are copied into the results of
+# a work folder of B0's own (build/LEVEL_b0/LEVEL), so that A0 stays as make
+# built it. The scripts of the stock flow and the project's own report and
+# view scripts then run there as they do at A0, with the B0 constraints.
+define B0_LEVEL_RULES
+$(1)_B0_BUILD   = $(BUILD)/$(1)_b0
+$(1)_B0_WORK    = $$($(1)_B0_BUILD)/$(1)/layout
+$(1)_B0_RESULTS = $$($(1)_B0_WORK)/results/asap7/$(1)/base
+$(1)_B0_SDC     = $(PROJECT_DIR)/constraints/$(1)_b0.sdc
+$(1)_B0_FLOW    = cd $$($(1)_B0_WORK) && LAYOUT_SDC=$$($(1)_B0_SDC) BUILD=$$($(1)_B0_BUILD) $$(LAYOUT_PIN) \
+  $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_B0_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" SDC_FILE=$$($(1)_B0_SDC)
+
+.PHONY: b0-start-$(1) b0-sizing-$(1) b0-$(1) b0-views-$(1)
+b0-start-$(1): $$($(1)_B0_RESULTS)/a0_final.odb
+b0-sizing-$(1): $$($(1)_B0_BUILD)/$(1)/reports/b0_sizing.txt
+b0-$(1): $$($(1)_B0_BUILD)/$(1)/final.def
+b0-views-$(1): $$($(1)_B0_BUILD)/$(1)/views/$(1).lef
+
+$$($(1)_B0_RESULTS)/a0_final.odb: $(BUILD)/$(1)/final.def
+	mkdir -p $$($(1)_B0_RESULTS)
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_B0_RESULTS)/a0_final.spef
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_B0_RESULTS)/a0_final.sdc
+	cp $$($(1)_RESULTS)/6_final.odb $$@
+
+$$($(1)_B0_BUILD)/$(1)/reports/b0_sizing.txt: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_sizing.tcl
+	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_sizing.tcl RUN_LOG_NAME_STEM=b0_sizing
+
+# Database and DEF, netlist and parasitics from the ECO, then the GDS and the
+# final report of A0's own script. The DEF is copied last and marks the
+# stage as done.
+$$($(1)_B0_BUILD)/$(1)/final.def: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_repair.tcl \
+    $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/scripts/final_report.tcl $(B0_ROUTED_REPAIR)
+	rm -f $$($(1)_B0_RESULTS)/6_* $$($(1)_B0_BUILD)/$(1)/final.*
+	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_repair.tcl RUN_LOG_NAME_STEM=b0_repair
+	+$$($(1)_B0_FLOW) do-gds
+	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+	cp $$($(1)_B0_RESULTS)/6_final.gds $$($(1)_B0_BUILD)/$(1)/final.gds
+	cp $$($(1)_B0_RESULTS)/6_final.v $$($(1)_B0_BUILD)/$(1)/final.v
+	cp $$($(1)_B0_RESULTS)/6_final.spef $$($(1)_B0_BUILD)/$(1)/final.spef
+	cp $$($(1)_B0_RESULTS)/6_final.def $$($(1)_B0_BUILD)/$(1)/final.def
+
+# Views of the B0 partition, one corner a session, with the pins of A0
+$$($(1)_B0_BUILD)/$(1)/views/$(1).lef: $$($(1)_B0_BUILD)/$(1)/final.def $(FLOW_DIR)/scripts/abstract.tcl \
+    $(FLOW_DIR)/scripts/edge_pins.py
+	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_fast \
+	  LAYOUT_STAGE=6_final LAYOUT_CORNER=fast
+	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_slow \
+	  LAYOUT_STAGE=6_final LAYOUT_CORNER=slow
+	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_typical \
+	  LAYOUT_STAGE=6_final LAYOUT_CORNER=typical
+endef
+
+$(foreach level,$(B0_LEVELS),$(eval $(call B0_LEVEL_RULES,$(level))))
+
+.PHONY: b0-sizing b0
+b0-sizing: $(addprefix b0-sizing-,$(B0_LEVELS))
+b0: $(addprefix b0-views-,$(B0_LEVELS))
