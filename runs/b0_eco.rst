@@ -83,20 +83,17 @@ violations, and did so once.
 3. Sign-off
 ===========
 
-The sequencer's B0 configuration was run whole (``signoff run
-signoff/vseq_b0.toml --out build/signoff/vseq_b0 -j 2``, 34 minutes). Every
-check passed but ``record``, which has no row of ``vseq_b0`` in
-``runs/signoff.csv`` yet, because the run was made without ``--record``.
-The DEF of the ECO was made again with the final scripts afterwards and is
-the same to the byte.
+The sequencer's B0 configuration was first run whole without
+``--record`` (34 minutes, ``-j 2``), and every check passed but
+``record``, which then had no row of ``vseq_b0``. The ECO was then run
+again in the main build folder from its A0 copy, with the same DEF to the
+byte, and the whole configuration run once more with ``--record``
+(``signoff run signoff/vseq_b0.toml --out build/signoff/vseq_b0 -j 2
+--record``, commit ``a9d534f``):
 
 ::
 
-    PASS  frozen       6 of 6 items passed, 69 s
-    PASS  equiv        5 of 5 items passed, 80 s
-    ERROR record       0 of 1 items passed, 0 s
-            error run: runs/signoff.csv has no row for vseq_b0: run once with --record, and commit it
-    SIGNOFF FAIL vseq_b0 (not signed off): 28 passed; failed: record; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vseq_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 Its figures are listed below against A0's sign-off (run S6).
 
@@ -150,8 +147,7 @@ for the rerouted nets. Routing the port nets first and letting them give
 way last moved 45 pins' wires instead, so it was not kept. The top must be
 routed and checked over the B0 views.
 
-The sequencer's sign-off must be run once more with ``--record`` to pass
-its ``record`` check. The project's own equivalence check (``make equiv``)
+The project's own equivalence check (``make equiv``)
 and the scan and reset simulations were not run on the B0 netlists, and
 ``make handoff`` still copies the A0 views. The sizing script's list of
 hold endpoints was never exercised, since no endpoint missed.

@@ -126,3 +126,35 @@ vseq,setup_slack_ns,0.021491
 vseq,synth_cells,17226
 vseq,timed_endpoints,10324
 vseq,wire_length_um,111252
+vseq_b0,bench_bank_alu_other_bank_cycles_per_group,1
+vseq_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
+vseq_b0,bench_bank_alu_two_operands_cycles_per_group,2
+vseq_b0,bench_bank_conflicting_allocation_cycles_per_group,2.62
+vseq_b0,bench_bank_load_write_cycles_per_group,2
+vseq_b0,bench_bank_mac_alu_read_cycles_per_group,1.62
+vseq_b0,bench_bank_mac_alu_write_cycles_per_group,1.62
+vseq_b0,bench_bank_mac_three_operands_cycles_per_group,3
+vseq_b0,bench_bank_mac_two_operands_cycles_per_group,2
+vseq_b0,bench_bank_store_read_cycles_per_group,1.75
+vseq_b0,bench_compare_to_masked_consumer_cycles,8
+vseq_b0,bench_cycles,1516
+vseq_b0,bench_cycles_per_active_group,1.0229
+vseq_b0,bench_lane_mults,16
+vseq_b0,bench_load_cycles_per_group,1
+vseq_b0,bench_load_to_store_cycles,10
+vseq_b0,bench_mac_groups,1482
+vseq_b0,bench_workload_end_ns,1770.7
+vseq_b0,bench_workload_start_ns,480.6
+vseq_b0,cell_area_um2,2780.38
+vseq_b0,core_area_um2,3644.77
+vseq_b0,die_area_um2,3644.77
+vseq_b0,eco_changed_pct,0.00906495
+vseq_b0,excepted_endpoints,0
+vseq_b0,exceptions,1
+vseq_b0,hold_slack_ns,0.007187
+vseq_b0,period_ns,0.851
+vseq_b0,power_mw,6.46234
+vseq_b0,setup_slack_ns,0.021084
+vseq_b0,synth_cells,17226
+vseq_b0,timed_endpoints,10324
+vseq_b0,wire_length_um,111252
