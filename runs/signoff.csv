@@ -18,20 +18,20 @@ vector_unit,bench_load_to_store_cycles,10
 vector_unit,bench_mac_groups,1482
 vector_unit,bench_workload_end_ns,1770.7
 vector_unit,bench_workload_start_ns,480.6
-vector_unit,cell_area_um2,1962.6
+vector_unit,cell_area_um2,1983.78
 vector_unit,core_area_um2,110373
 vector_unit,die_area_um2,111107
 vector_unit,excepted_endpoints,432
 vector_unit,exceptions,11
-vector_unit,hold_slack_ns,0.009952
+vector_unit,hold_slack_ns,0.010709
 vector_unit,mac_issue_rate,1.0229
 vector_unit,max_delays_ns,14.851
 vector_unit,period_ns,0.851
-vector_unit,power_mw,6.89551
-vector_unit,setup_slack_ns,0.028164
+vector_unit,power_mw,404.455
+vector_unit,setup_slack_ns,0.041196
 vector_unit,synth_cells,4743
-vector_unit,timed_endpoints,11462
-vector_unit,wire_length_um,157955
+vector_unit,timed_endpoints,11464
+vector_unit,wire_length_um,161110
 vlane,bench_bank_alu_other_bank_cycles_per_group,1
 vlane,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vlane,bench_bank_alu_two_operands_cycles_per_group,2

@@ -205,3 +205,51 @@ The drc check alone on the same database (``--only drc -j 8``):
     PASS  drc          3 of 3 items passed, 6762 s
             note: the deck ran on 230 of the die's 1148 windows; --seed draws others
             note: 167423 markers lie in 15 rules that stock blocks break too, and are not judged
+
+8. Lane L27, sequencer S6 and top T18
+=====================================
+
+The lane and the sequencer were rebuilt from a clean build folder at
+commit ``046321e``, with the outline in their locked limits, and each was
+run whole with ``--record`` (lane at ``4bb8ae2``, 35 minutes with
+``-j 4``; sequencer at ``046321e``, 20 minutes). Their recorded figures
+came out as before:
+
+::
+
+    SIGNOFF PASS vlane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's whole run on T18 (``signoff run signoff/vector_unit.toml --out
+build/signoff/vector_unit -j 8 --record``, commit ``b6b1fba``, 102
+minutes):
+
+::
+
+    PASS  slack        36 of 36 items passed, 274 s
+    PASS  power        4 of 4 items passed, 760 s
+            note: each vseq counts with the 6.462 mW of its own run
+            note: each vlane counts with the 97.69 mW of its own run
+    OPEN  ir           0 of 2 items passed, 1068 s
+            fail drop/VDD: 6.1994 % (at most 2), 43.4 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.4187 % (at most 2), 44.9 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+            note: static, with ideal supplies: VDD at the 1785 points of power.sources; VSS at the 1955 points of power.sources
+    PASS  lvs          7 of 7 items passed, 1139 s
+    PASS  mutants      2 of 2 items passed, 4376 s
+    PASS  drc          3 of 3 items passed, 4754 s
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 6094 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF OPEN vector_unit (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +41.2 ps at SS and hold +10.7 ps at FF in the functional mode.
+Mutants were caught at 29 of 30 and 18 of 20 in the control set. The
+project's drop check on T18 (``make check-ir``):
+
+::
+
+    PASS VDD top: 1.536% (10.75 mV at u_lane0__pin_142, 396.53, 264.42; 942253 nodes), limit 2.0%
+    PASS VDD u_lane0: pins 1.536% (10.75 mV at 396.53, 264.42) + own 0.695% = 2.231%, limit 3.0%
+    PASS VSS top: 1.299% (9.09 mV at u_lane3__pin_70, 201.42, 8.15; 942253 nodes), limit 2.0%
+    PASS VSS u_lane3: pins 1.299% (9.09 mV at 201.42, 8.15) + own 0.695% = 1.994%, limit 3.0%

@@ -390,3 +390,29 @@ The min-width marker sits on a router patch of a clock net's tapered M3
 end (``RECT ( -9 8 9 20 )`` on a 3 nm segment beside a V3). The checker,
 run by hand on the window x 0 to 30 um, y 40 to 80 um of T17 with tiles of
 21 um, finds neither marker there.
+
+7.4 Sign-off of T18
+-------------------
+
+T18 is T17 placed, routed and finished anew over the new views (setup
++38.4 ps, hold +11.3 ps, 0 router violations; placed setup +41.3 ps with
+no overflow at the trial route). Its whole sign-off run (commit
+``b6b1fba``, 102 minutes with eight jobs) gave SIGNOFF OPEN: 28 checks
+passed and the drop check stays open on its ``tool:`` items (section 7.2;
+``runs/signoff_excerpts.rst``, section 8).
+
+The routing check ran the checker over three strips with tiles of 17 um
+and again with tiles of 21 um. The first reading left 28 markers and the
+second 32, and no marker stood at the same place in both, so the check
+passed. Each of the 28 of the first reading was also read by hand with
+21 um tiles in a window around it, with none found. Of the second
+reading, 24 lie on one row at y = 210.9 um, less than 1 um from a tile
+edge at 210.0 um. As no marker was left, no net was marked, and no ECO
+stage that routes marked nets again was written; the stage that the
+checker's first reading on T16 called for would have re-routed nets
+whose markers sign-off leaves out.
+
+The project's own checks were run again on T18: flat timing across the
+levels (setup +1.6 ps, hold +10.1 ps, both inside the lane), the
+cross-level figures, the scan shift and reset simulations, and the
+two-step equivalence check, all passing (6 minutes).
