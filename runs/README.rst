@@ -145,6 +145,17 @@ top          T16     2418e9c    +24.4        +10.1        stopped before routing
                                                           node, listed); levels passed alone;
                                                           drc alone: PASS on 230
                                                           of 1,148 windows
+sequencer    S6      046321e    +21.5        +12.2        PASS (rebuilt from a clean build folder)
+lane         L27     4bb8ae2    +7.3         +10.1        PASS (rebuilt from a clean build folder)
+top          T17     80ba7bb    --           --           stopped after 27 minutes on a routing marker
+                                                          (``top_route.rst``, section 7.3)
+top          T18     b6b1fba    +41.2        +10.7        OPEN: 28 checks passed, among them routing,
+                                                          drc, levels and mutants; ir open on its
+                                                          ``tool:`` items (one node a partition)
+lane B0      L28     a9d534f    +5.9         +5.1 at      PASS (``b0_eco.rst``)
+                                             10 ps
+seq. B0      S7      a9d534f    +21.1        +7.2 at      PASS (``b0_eco.rst``)
+                                             10 ps
 ===========  ======  =========  ===========  ===========  ===========================================
 
 The passing runs were made on commit ``bae0295`` with the open items that
