@@ -191,7 +191,7 @@ check-ir:
 	for net in VDD VSS; do \
 	  IR_LEFS="$(IR_LEFS)" IR_DEF=build/vector_unit/final.def IR_NET=$$net IR_VOLTS=$(IR_VOLTS) \
 	  IR_LOADS=$(IR_DIR)/loads.txt IR_PIN_LAYER=M6 IR_LOAD_PITCH=2.7 IR_SOURCES=$(IR_DIR)/$$net.vsrc \
-	  IR_VOLTAGE=$(IR_DIR)/$$net.voltage.csv openroad -no_splash -no_init -exit scripts/ir_top.tcl \
+	  IR_VOLTAGE=$(IR_DIR)/$$net.voltage.csv $(LAYOUT_EXE) -no_splash -no_init -exit scripts/ir_top.tcl \
 	    > $(IR_DIR)/$$net.log 2>&1 || { tail -20 $(IR_DIR)/$$net.log; exit 1; }; \
 	  grep -A10 "IR report" $(IR_DIR)/$$net.log; \
 	done

@@ -411,7 +411,7 @@ They come from reports, not from a review by other readers.
 |      |          | 5.44% there against 2%; every other node reads | 7.2). The project's drop check solves  |                            |
 |      |          | at most 0.814% (run T16). Fed at the bumps     | the top fed at the bumps with each     |                            |
 |      |          | with the lanes' current along their pins, the  | partition's current along its M6 pins: |                            |
-|      |          | top read 3.175% at the die's edge.             | 1.536% on the top, 2.231% with the     |                            |
+|      |          | top read 3.175% at the die's edge.             | 1.596% on the top, 2.291% with the     |                            |
 |      |          |                                                | lane's own drop (run T18). The         |                            |
 |      |          |                                                | one-node sink stays a tool item.       |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+

@@ -315,7 +315,7 @@ bumps.
 The sign-off drop check draws each partition's whole current at one node
 in the partition's middle, so it cannot judge the drop at the partitions'
 pins. The project's drop check (``make check-ir``) stands in for it. It
-solves the top's grid from the final DEF with the open solver
+solves the top's grid from the final DEF with the layout tool's grid solver
 (``scripts/ir_top.tcl``), fed at the same points, and removes every
 partition from the grid while keeping its M6 supply pins as wires. The
 partition's current, from its own sign-off run, is drawn by loads every
@@ -350,7 +350,7 @@ VSS, worst lane with its own  3.319%             1.884%
 
 On the routed top of run T18, with M8 and M9 at 0.401 ohm a square and the
 top's cells at the power of its sign-off run, ``make check-ir`` reads
-1.536% on VDD and 1.299% on VSS on the top, and 2.231% and 1.994% with the
+1.596% on VDD and 1.302% on VSS on the top, and 2.291% and 1.997% with the
 lane's own drop. The worst nodes lie over the lanes at the die's edges
 farthest from a bump of their rail: VDD at the east end of lane 0's north
 pins, VSS along the south pins of lane 3. Inside the bump array the drop is
@@ -359,10 +359,13 @@ pins, VSS along the south pins of lane 3. Inside the bump array the drop is
 Fed at the same points, the sign-off drop check reads 6.20% on VDD and
 6.42% on VSS at the lanes' single nodes (run T18). That sink also pulls
 down the top's own cells near the lanes, which read up to 2.53% on VDD and
-3.33% on VSS there. Solved with each partition drawn at one node, the project's script
-gives the sign-off figures within 0.6 mV (43.9 against 43.4 mV at lane 0's
-node, 18.2 against 17.7 mV at the worst other node on VDD), so both solve
-the same grid from the same feed points.
+3.33% on VSS there. Solved with each partition drawn at one node, the
+project's script, run in the open solver on T17, gave the sign-off figures
+within 0.6 mV (43.9 against 43.4 mV at lane 0's node, 18.2 against 17.7 mV
+at the worst other node on VDD), so both solve the same grid from the same
+feed points. The layout tool's solver, which ``make check-ir`` runs, reads
+0.06 points more than the open solver on the same inputs (1.596% against
+1.536% on VDD), and was not compared in the one-node form.
 
 8. Clocking plan
 ================

@@ -249,7 +249,11 @@ project's drop check on T18 (``make check-ir``):
 
 ::
 
-    PASS VDD top: 1.536% (10.75 mV at u_lane0__pin_142, 396.53, 264.42; 942253 nodes), limit 2.0%
-    PASS VDD u_lane0: pins 1.536% (10.75 mV at 396.53, 264.42) + own 0.695% = 2.231%, limit 3.0%
-    PASS VSS top: 1.299% (9.09 mV at u_lane3__pin_70, 201.42, 8.15; 942253 nodes), limit 2.0%
-    PASS VSS u_lane3: pins 1.299% (9.09 mV at 201.42, 8.15) + own 0.695% = 1.994%, limit 3.0%
+    PASS VDD top: 1.596% (11.17 mV at u_lane0__pin_142, 396.53, 264.42; 942253 nodes), limit 2.0%
+    PASS VDD u_lane0: pins 1.596% (11.17 mV at 396.53, 264.42) + own 0.695% = 2.291%, limit 3.0%
+    PASS VSS top: 1.302% (9.12 mV at u_lane3__pin_7, 30.70, 8.15; 942253 nodes), limit 2.0%
+    PASS VSS u_lane3: pins 1.302% (9.12 mV at 30.70, 8.15) + own 0.695% = 1.997%, limit 3.0%
+
+The solve ran in the layout tool's grid solver (12 seconds for both
+rails). The open solver, run first on the same inputs, read 1.536% and
+1.299% on the top, 2.231% and 1.994% with the lane's own.

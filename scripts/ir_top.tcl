@@ -90,8 +90,9 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# The power run names instances without the database's escapes, and the
-# power is set on the object rather than found by a pattern.
+# The power run names instances without the database's escapes, so the
+# table is matched on the plain name and the solver is given the
+# database's own.
 if {$cells_total_watts ne ""} {
   set logic {}
   foreach inst [$block getInsts] {
@@ -108,7 +109,7 @@ set found 0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[dict exists $cell_watts $name]} {
-    psm::set_inst_power $inst [sta::cmd_scene] [dict get $cell_watts $name]
+    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $cell_watts $name]
     incr found
   }
 }
@@ -219,7 +220,7 @@ dict for {name watts} $partition_watts {
     $load setLocation $x $y
     $load setPlacementStatus FIRM
     [$load findITerm $net_name] connect $net
-    psm::set_inst_power $load [sta::cmd_scene] [expr {$watts * $share / $length}]
+    set_pdnsim_inst_power -inst [$load getName] -power [expr {$watts * $share / $length}]
     incr index
   }
   incr load_count $index

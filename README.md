@@ -32,8 +32,8 @@ items listed with a reason that starts with `tool:`. That check draws each
 partition's whole current at one node in the partition's middle (6.20% on
 VDD and 6.42% on VSS there). The project's drop check (`make check-ir`)
 stands in for it: it solves the top's grid fed at the bumps with each
-partition's current drawn along its M6 supply pins, and reads 1.536% on the
-top and 2.231% with a lane's own drop, within 2% and 3%.
+partition's current drawn along its M6 supply pins, and reads 1.596% on the
+top and 2.291% with a lane's own drop, within 2% and 3%.
 
 The B0 stepping ECO (10 ps hold uncertainty, 80 ps data transition) is
 done for the partitions: the lane's B0 run L28 and the sequencer's S7 give
@@ -67,7 +67,7 @@ of `d1be34e`).
 | Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `b6b1fba` |
 | Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `b6b1fba` |
 | Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `b6b1fba`; L27 |
-| Static IR drop | 1% per partition, 2% top, 3% a rail | lane 0.695%, sequencer 0.417%; top fed at the bumps, the project's drop check: 1.536% (VDD), 1.299% (VSS), and 2.231% and 1.994% with a lane's own; sign-off's drop check 6.20% and 6.42% at the lanes' one current node | **open** (sign-off item listed as `tool:`) | L27, S6; T18 `b6b1fba`, `make check-ir` on T18 |
+| Static IR drop | 1% per partition, 2% top, 3% a rail | lane 0.695%, sequencer 0.417%; top fed at the bumps, the project's drop check: 1.596% (VDD), 1.302% (VSS), and 2.291% and 1.997% with a lane's own; sign-off's drop check 6.20% and 6.42% at the lanes' one current node | **open** (sign-off item listed as `tool:`) | L27, S6; T18 `b6b1fba`, `make check-ir` on T18 |
 | Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T18 `b6b1fba`, S6 `046321e` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27, S6, T18 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T18 `b6b1fba`, L27 `4bb8ae2`, S6 `046321e` |
