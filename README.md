@@ -49,9 +49,8 @@ T18 is the top over their routed views, with the flow of `d1be34e`, all on
 the RTL of `eee27c4`. The checks across levels (flat timing, cross-level
 figures, scan and reset simulations) and equivalence were run on L27, S6
 and T18 at commit `b6b1fba`. The continuous integration run of `.ci/run`
-passed on a clean clone of `80ba7bb` in 42 minutes, while other runs shared
-the machine (T17's top, the flow of the commit before the edge-pin change
-of `d1be34e`).
+passed on a clean clone of `0dc0611` in 32 minutes, with an empty `HOME`,
+and its top came out the same as T18's to the byte in its DEF.
 
 | Target | Required | Measured | State | Run, commit |
 |---|---|---|---|---|
