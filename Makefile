@@ -94,30 +94,34 @@ handoff:
 -include tools/flat.mk
 
 # ---------------------------------------------------------------------------
-# B0 stepping of the partitions
+# B0 stepping
 # ---------------------------------------------------------------------------
 
-# The ECO runs on copies of the routed A0 databases (flow/b0.mk), and the
-# checks below judge its DEF.
+# The ECO runs on copies of the routed A0 databases (flow/b0.mk), the
+# partitions first and then the top over their B0 views, and the checks
+# below judge its DEF.
 B0_PARTITIONS = vlane vseq
+B0_LEVELS     = $(B0_PARTITIONS) vector_unit
 ECO_KIT_LEFS  = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
                   fakeregfile_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+ECO_VIEW_LEFS = $(foreach level,$(B0_PARTITIONS),--lef build/$(level)_b0/$(level)/views/$(level).lef)
 CHECK_ECO     = python3 scripts/check_eco.py $(ECO_KIT_LEFS)
 
-.PHONY: b0 b0-sizing check-eco check-eco-case $(addprefix b0-,$(B0_PARTITIONS)) \
-        $(addprefix signoff-b0-,$(B0_PARTITIONS))
-b0 b0-sizing $(addprefix b0-,$(B0_PARTITIONS)):
+.PHONY: b0 b0-top b0-sizing check-eco check-eco-case $(addprefix b0-,$(B0_LEVELS)) \
+        $(addprefix signoff-b0-,$(B0_LEVELS))
+b0 b0-top b0-sizing $(addprefix b0-,$(B0_LEVELS)):
 	$(MAKE) -f flow/b0.mk $@
 
 signoff-b0-%:
 	signoff run signoff/$*_b0.toml --out build/signoff/$*_b0 -j 2
 
-# Hold buffer area and SLVT share of each partition after the ECO
+# Hold buffer area and SLVT share of each level after the ECO
 check-eco:
-	$(CHECK_ECO) $(foreach level,$(B0_PARTITIONS),--def $(level)=build/$(level)_b0/$(level)/final.def)
+	$(CHECK_ECO) $(ECO_VIEW_LEFS) --pending signoff/pending \
+	  $(foreach level,$(B0_LEVELS),--def $(level)=build/$(level)_b0/$(level)/final.def)
 
-# The check must refuse too many hold buffers and SLVT cells, and a missing
-# DEF.
+# The check must refuse too many hold buffers and SLVT cells, a missing DEF,
+# and a miss of which only the other is listed as open.
 check-eco-case:
 	@mkdir -p build
 	@if $(CHECK_ECO) --def vlane=tests/cases/eco_bad_vlane.def > build/check_eco_case.log; then \
@@ -125,6 +129,12 @@ check-eco-case:
 	fi
 	grep -q "^FAIL vlane slvt: 37.50%" build/check_eco_case.log
 	grep -q "^FAIL vlane hold buffers: 41.67%" build/check_eco_case.log
+	@if $(CHECK_ECO) --def vlane=tests/cases/eco_bad_vlane.def --pending tests/cases/eco_pending_hold.txt \
+	    > build/check_eco_case.log; then \
+	  echo "ECO check passed a level whose SLVT miss is not listed"; exit 1; \
+	fi
+	grep -q "^FAIL vlane slvt: 37.50%" build/check_eco_case.log
+	grep -q "^OPEN vlane hold buffers: 41.67%" build/check_eco_case.log
 	@if $(CHECK_ECO) --def vlane=build/check_eco_case_missing.def > build/check_eco_case.log; then \
 	  echo "ECO check passed a missing DEF"; exit 1; \
 	fi

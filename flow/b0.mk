@@ -1,5 +1,5 @@
 # ===========================================================================
-# b0.mk : B0 stepping ECO of the partitions
+# b0.mk : B0 stepping ECO of the partitions and the top
 # ===========================================================================
 
 include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
@@ -79,6 +79,61 @@ endef
 
 $(foreach level,$(B0_LEVELS),$(eval $(call B0_LEVEL_RULES,$(level))))
 
-.PHONY: b0-sizing b0
-b0-sizing: $(addprefix b0-sizing-,$(B0_LEVELS))
+# ---------------------------------------------------------------------------
+# ECO of the top, over the partitions' B0 views
+# ---------------------------------------------------------------------------
+
+# The top reads the partitions' B0 views and merges their B0 GDS. Its flow
+# is given the views on the command line, where they take the place of A0's.
+# The top is repaired to 15% under the transition limit, because sign-off
+# reads its long M7 wires slower than the flow does: load_slew6827/A, 75.6 ps
+# in the flow, came out at 85.4 ps.
+B0_TOP_SLEW_MARGIN ?= 15
+B0_TOP          = vector_unit
+B0_TOP_BUILD    = $(BUILD)/$(B0_TOP)_b0
+B0_TOP_WORK     = $(B0_TOP_BUILD)/$(B0_TOP)/layout
+B0_TOP_RESULTS  = $(B0_TOP_WORK)/results/asap7/$(B0_TOP)/base
+B0_TOP_SDC      = $(PROJECT_DIR)/constraints/$(B0_TOP)_b0.sdc
+B0_TOP_VIEWS    = $(foreach level,$(B0_LEVELS),$($(level)_B0_BUILD)/$(level)/views)
+B0_TOP_VIEW_LEF = $(foreach level,$(B0_LEVELS),$($(level)_B0_BUILD)/$(level)/views/$(level).lef)
+B0_TOP_FLOW     = cd $(B0_TOP_WORK) && LAYOUT_SDC=$(B0_TOP_SDC) BUILD=$(B0_TOP_BUILD) \
+  B0_SLEW_MARGIN=$(B0_TOP_SLEW_MARGIN) $(LAYOUT_PIN) \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(B0_TOP)/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(B0_TOP_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" SDC_FILE=$(B0_TOP_SDC) \
+  VIEWS="$(B0_TOP_VIEWS)"
+
+.PHONY: b0-start-$(B0_TOP) b0-sizing-$(B0_TOP) b0-$(B0_TOP)
+b0-start-$(B0_TOP): $(B0_TOP_RESULTS)/a0_final.odb
+b0-sizing-$(B0_TOP): $(B0_TOP_BUILD)/$(B0_TOP)/reports/b0_sizing.txt
+b0-$(B0_TOP): $(B0_TOP_BUILD)/$(B0_TOP)/final.def
+
+# The routed A0 top is read over the B0 views, and its wires that clash with
+# them are removed, so that the ECO's detailed route draws them again.
+$(B0_TOP_RESULTS)/a0_final.odb: $(BUILD)/$(B0_TOP)/final.def $(B0_TOP_VIEW_LEF) $(ECO_DIR)/b0_views.tcl
+	mkdir -p $(B0_TOP_RESULTS)
+	cp $($(B0_TOP)_RESULTS)/6_final.spef $(B0_TOP_RESULTS)/a0_final.spef
+	cp $($(B0_TOP)_RESULTS)/6_final.sdc $(B0_TOP_RESULTS)/a0_final.sdc
+	+$(B0_TOP_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_views.tcl RUN_LOG_NAME_STEM=b0_views \
+	  B0_A0_ODB=$($(B0_TOP)_RESULTS)/6_final.odb
+
+$(B0_TOP_BUILD)/$(B0_TOP)/reports/b0_sizing.txt: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_sizing.tcl
+	+$(B0_TOP_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_sizing.tcl RUN_LOG_NAME_STEM=b0_sizing
+
+$(B0_TOP_BUILD)/$(B0_TOP)/final.def: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_repair.tcl \
+    $(FLOW_DIR)/$(B0_TOP)/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/scripts/final_report.tcl \
+    $(FLOW_DIR)/scripts/top_final_report.tcl $(B0_ROUTED_REPAIR) \
+    $(foreach level,$(B0_LEVELS),$($(level)_B0_BUILD)/$(level)/final.def)
+	rm -f $(B0_TOP_RESULTS)/6_* $(B0_TOP_BUILD)/$(B0_TOP)/final.*
+	+$(B0_TOP_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_repair.tcl RUN_LOG_NAME_STEM=b0_repair
+	+$(B0_TOP_FLOW) do-gds
+	+$(B0_TOP_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+	cp $(B0_TOP_RESULTS)/6_final.gds $(B0_TOP_BUILD)/$(B0_TOP)/final.gds
+	cp $(B0_TOP_RESULTS)/6_final.v $(B0_TOP_BUILD)/$(B0_TOP)/final.v
+	cp $(B0_TOP_RESULTS)/6_final.spef $(B0_TOP_BUILD)/$(B0_TOP)/final.spef
+	cp $(B0_TOP_RESULTS)/6_final.def $(B0_TOP_BUILD)/$(B0_TOP)/final.def
+
+.PHONY: b0-sizing b0 b0-top
+b0-sizing: $(addprefix b0-sizing-,$(B0_LEVELS) $(B0_TOP))
 b0: $(addprefix b0-views-,$(B0_LEVELS))
+b0-top: b0 b0-$(B0_TOP)

@@ -70,6 +70,7 @@ T17    top          routed     +38.5     0           +12.0      --         0    
 T18    top          routed     +38.4     0           +11.3      --         0      1,984       ``top_route.rst``
 L28    lane         B0 ECO     +0.5      0           +5.1       --         0      11,574      ``b0_eco.rst``
 S7     sequencer    B0 ECO     +15.1     0           +7.3       --         0      2,780       ``b0_eco.rst``
+T19    top          B0 ECO     +38.4     0           +6.3       --         0      1,990       ``b0_eco.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted

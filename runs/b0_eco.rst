@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. b0_eco.rst : B0 transition and hold ECO of the partitions
+.. b0_eco.rst : B0 transition and hold ECO of every level
 .. ===========================================================================
 
-========================
-B0 ECO of the Partitions
-========================
+====================================
+B0 ECO of the Partitions and the Top
+====================================
 
 1. Run
 ======
@@ -144,8 +144,8 @@ The lane's timing views differ from A0's in 28 of its 500 pins. The pins
 themselves are the same, but the abstract also carries the lane's own wires
 within 2 um of the edge, and the router moved some of these to make way
 for the rerouted nets. Routing the port nets first and letting them give
-way last moved 45 pins' wires instead, so it was not kept. The top must be
-routed and checked over the B0 views.
+way last moved 45 pins' wires instead, so it was not kept. The top was
+routed and checked over the B0 views (section 5).
 
 The project's own equivalence check (``make equiv``)
 and the scan and reset simulations were not run on the B0 netlists, and
@@ -153,5 +153,194 @@ and the scan and reset simulations were not run on the B0 netlists, and
 hold endpoints was never exercised, since no endpoint missed.
 
 Hold at the lane's fast corner stays at +5.1 ps. Flat timing of the levels
-read hold inside a block 4 to 6 ps worse than the block alone at A0, so
-the top's B0 hold may miss by up to 1 ps and has not been timed.
+read hold inside a block 4 to 6 ps worse than the block alone at A0, but
+flat timing of the three B0 levels reads the same +5.1 ps (section 5.3).
+
+5. Top (run T19)
+================
+
+5.1 Method
+----------
+
+The top's ECO (``make b0-top``) starts from a copy of the routed A0 top
+(T18) and reads the partitions' B0 views and GDS, which ``make b0`` builds
+again from their A0 copies, to the same DEF as L28 and S7 byte for byte.
+``flow/eco/b0_views.tcl`` reads the A0 database, puts each partition on its
+B0 view, and removes the wires of every top net that clashes with the new
+view, and ``b0_repair.tcl`` then runs as on the partitions, with
+``constraints/vector_unit_b0.sdc``. The GDS merges the partitions' B0 GDS.
+
+The A0 top measured against the B0 limits is listed below
+(``reports/b0_sizing.txt``).
+
+==================================  ==============
+Figure                              A0 top at B0
+==================================  ==============
+Standard cells                      16,126
+ECO budget, 4% of the cells         645
+Nets over 80 ps, slow corner        13
+Nets over 80 ps, fast corner        0
+Worst data transition (ps)          93.4 (slow)
+Hold endpoints missing at 10 ps     0
+Worst hold at 10 ps, fast (ps)      +6.3
+Worst hold at 10 ps, slow (ps)      +25.4
+Worst setup, slow (ps)              +38.4
+==================================  ==============
+
+5.2 Lane Edge Pins
+------------------
+
+Of the lane's 500 pins, 27 differ in shape between the A0 and B0 views, and
+none of the sequencer's 299. The router's rule check reads the A0 top's
+wires clean against the A0 views and finds 76 violations against the B0
+views, all at the lanes' edge pins between x = 246 and 259 um (u_lane1 32,
+u_lane3 21, u_lane2 11, u_lane0 3, the rest between two top nets there):
+
+::
+
+    violation type: Short                   39
+    violation type: Lef58EolKeepOut         22
+    violation type: Corner Spacing           5
+    violation type: Lef58SpacingEndOfLine    4
+    violation type: Metal Spacing            3
+    violation type: Min Area                 2
+    violation type: Cut Spacing              1
+
+They lie on 34 nets. Of the 105 top nets on the 27 changed pins of the four
+lanes, 7 no longer reach the pin's new shapes, 6 of them among the 34. The
+wires of these 35 nets were removed, and the ECO's detailed route drew them
+again from their A0 global routes. The layout tool's own wiring check read
+107 opens and dead ends on the A0 wires over the B0 views, all on those 35
+nets, and none on the final database.
+
+5.3 Result
+----------
+
+The first run repaired transition to 76 ps as on the partitions, and
+sign-off then read one pin over the limit on the slow corner:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 169 s
+            fail slew/func/SS: 1 pins over; worst load_slew6827/A 0.08535 ns (at most 0.08)
+
+The net (``net6784``) is an A0 wire that the ECO did not touch, from a
+``BUFx4f`` over 57 um of M7 to the next buffer. The flow read 75.6 ps there,
+under its margin. Both extractions give it the same load (15.5 and 16.2 fF,
+1,199 and 1,206 ohm), so the 10 ps lie in how the two timers carry the slew
+along the resistive wire. That run was stopped, and the top is now repaired
+to 68 ps (``B0_TOP_SLEW_MARGIN`` of 15% in ``flow/b0.mk``). The repair then
+found 62 transition misses and 20 long wires, resized 67 cells and put 65
+buffers on 63 nets, and found no hold miss. The detailed route of the 191
+touched nets and the 35 clashing ones ended with no violation, and the
+repair on extracted wires changed nothing more. The changes are listed
+below from ``reports/b0_eco.txt``.
+
+==========================  ==============  ==============
+Change                      76 ps (first)   68 ps (T19)
+==========================  ==============  ==============
+Cells added                 28              65
+Hold cells added            0               0
+Cells resized               22              64
+Cells moved                 1               1
+Cells removed               0               0
+Share of the A0 cells       0.32%           0.81%
+Nets routed again           75 and 35       191 and 35
+==========================  ==============  ==============
+
+The flow's final report on the extracted wires, with the B0 constraints, is
+compared with T18 below, together with sign-off's timing and electrical
+checks of T19 (``signoff run ... --only electrical,slack``). T18's hold is
+given at 5 ps of uncertainty, and its worst data transition is that of its
+own sign-off run.
+
+==================================  ===============  ===============  ===============
+Figure                              T18 (A0)         T19 (B0)         T19, sign-off
+==================================  ===============  ===============  ===============
+Setup, slow, func (ps)              +38.4            +38.4            +41.2
+Hold, fast (ps)                     +11.3 at 5 ps    +6.3 at 10 ps    +5.7 at 10 ps
+Hold, typical (ps)                  --               --               +13.5 at 10 ps
+Hold, slow (ps)                     +30.4 at 5 ps    +25.4 at 10 ps   +26.1 at 10 ps
+Worst data transition (ps)          90.7             --               75.6
+Pins over 80 ps transition          15               0                0
+Router violations                   0                0                --
+Cells                               16,126           16,191           --
+Cell area (um2)                     1,983.8          1,990.1          --
+SLVT share                          1.79%            1.79%            --
+Hold buffer area                    25.38%           25.31%           --
+==================================  ===============  ===============  ===============
+
+Flat timing of the three B0 levels joined, on their extracted wires with
+the B0 constraints (``make -f tools/flat.mk flat-timing`` with the B0
+netlists, parasitics and constraints given on the command line), gives
+setup +0.5 ps and hold +5.1 ps, both the lane's own figures, so the hold
+loss of 4 to 6 ps inside a block that A0 saw does not appear at B0.
+
+Partitions, pins, die and power grid are the same in the A0 and B0 DEF
+files, and the layout tool's wiring check finds no fault in the final
+database. The partitions' ECO and views took 3.3 minutes, and the top's,
+from its A0 copy to the final report, under one minute with eight threads.
+
+The hold buffers take a quarter of the top's cell area, which is A0's
+figure, against the 7% of the specification. The ECO added none, and the
+short paths that they mend stay as long as the clock tree is frozen, so the
+miss is listed as open (``b0_hold_area_vector_unit``).
+
+5.4 Sign-off
+------------
+
+The lane's B0 GDS is written again by every build, with new dates in its
+records, and the GDS that L28 judged is no longer on disk, so the levels
+check could not find a run on the lane's present GDS. The lane's B0
+configuration was therefore run again on the rebuilt GDS, whose DEF equals
+L28's byte for byte and whose records differ from the present GDS of L28's
+folder only in their dates (``signoff run signoff/vlane_b0.toml --out
+build/signoff/vlane_b0 -j 2``, 57 minutes, beside the top's runs):
+
+::
+
+    SIGNOFF PASS vlane_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The sequencer's S7 judged the GDS that the top merges.
+
+A first whole run of the top, started while the lane's run was still going,
+passed every check that ended in its first 19 minutes (among them frozen,
+placement, parasitics, electrical, slack, corners, bench, gatesim, grid,
+clocks, sdc, macros and LVS). Its power and drop checks stopped, because
+they read each partition's power from its own run's report:
+
+::
+
+    ERROR power        0 of 1 items passed, 777 s
+            error run: macro.report: there is no file build/signoff/vlane_b0/report.json
+
+That run was stopped, and the whole run of the top's B0 configuration was
+started again at 02:50 UTC, once the lane's run had ended
+(``signoff run signoff/vector_unit_b0.toml --out build/signoff/vector_unit_b0
+-j 8 --record``).
+
+By 03:09 UTC the run had passed 25 checks (among them frozen, placement,
+parasitics, electrical, slack, power, grid, clocks, bench, gatesim and
+macros), and the drop check stood open on its ``tool:`` items only, with
+one node for each partition as on T18:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 978 s
+            fail drop/VDD: 6.2026 % (at most 2), 43.4 mV at u_lane0 (204.12, 243.99)
+            fail drop/VSS: 6.422 % (at most 2), 45 mV at u_lane3 (204.12, 28.22)
+
+LVS passed at 03:10 UTC. Routing, DRC, mutants, levels, goals and the
+record had not ended when this record was written, and their results are
+not recorded here.
+
+5.5 Not Done
+------------
+
+The project's equivalence check, the scan and reset simulations and the
+floorplan check were not run on the B0 top, and ``make handoff`` still
+copies the A0 views. The lane's B0 abstract written by the present scripts
+differs from the one in L28's build folder, which an older edge-pin step
+wrote, so the top was checked against the present one only. The
+sequencer's B0 GDS in the build folder is the copy that S7 judged, put in
+place of the rebuilt one, whose records differ only in their dates.

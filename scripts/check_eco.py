@@ -4,8 +4,9 @@
 # ===========================================================================
 """Hold the routed DEF of each level to the B0 limits on hold buffers and SLVT.
 
-Prints one PASS or FAIL line a figure and exits 1 when a figure misses its
-limit or cannot be measured.
+Prints one PASS, OPEN or FAIL line a figure and exits 1 when a figure misses
+its limit or cannot be measured. A miss is OPEN when signoff/pending lists
+its key (b0_slvt_LEVEL or b0_hold_area_LEVEL).
 """
 
 import argparse
@@ -13,6 +14,7 @@ import re
 import sys
 
 from check_floorplan import read_def, read_lef
+from check_slack import read_pending
 
 # ---------------------------------------------------------------------------
 # Limits of the specification
@@ -52,7 +54,15 @@ def figures(design, masters):
     return cells, slvt, cell_area, hold_area, unknown
 
 
-def check_level(level, path, masters):
+def verdict(ok, key, pending):
+    if ok:
+        return "PASS", True
+    if key in pending:
+        return "OPEN", True
+    return "FAIL", False
+
+
+def check_level(level, path, masters, pending):
     try:
         design = read_def(path)
     except (OSError, AttributeError) as error:
@@ -65,30 +75,29 @@ def check_level(level, path, masters):
     if cells == 0:
         print(f"FAIL {level}: no standard cells in {path}")
         return False
-    ok = True
     slvt_pct = 100.0 * slvt / cells
-    result = "PASS" if slvt_pct <= SLVT_LIMIT_PCT else "FAIL"
-    ok &= result == "PASS"
+    result, slvt_ok = verdict(slvt_pct <= SLVT_LIMIT_PCT, f"b0_slvt_{level}", pending)
     print(f"{result} {level} slvt: {slvt_pct:.2f}% ({slvt} of {cells} cells), at most {SLVT_LIMIT_PCT}%")
     hold_pct = 100.0 * hold_area / cell_area
-    result = "PASS" if hold_pct < HOLD_AREA_LIMIT_PCT else "FAIL"
-    ok &= result == "PASS"
+    result, hold_ok = verdict(hold_pct < HOLD_AREA_LIMIT_PCT, f"b0_hold_area_{level}", pending)
     print(f"{result} {level} hold buffers: {hold_pct:.2f}% ({hold_area:.1f} of {cell_area:.1f} um2), "
           f"under {HOLD_AREA_LIMIT_PCT}%")
-    return ok
+    return slvt_ok and hold_ok
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--def", dest="def_files", action="append", required=True, help="LEVEL=routed DEF")
+    parser.add_argument("--pending", help="list of open items")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
+    pending = read_pending(args.pending) if args.pending else set()
     ok = True
     for item in args.def_files:
         level, _, path = item.partition("=")
-        ok &= check_level(level, path, masters)
+        ok &= check_level(level, path, masters, pending)
     return 0 if ok else 1
 
 
