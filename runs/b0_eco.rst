@@ -344,3 +344,25 @@ differs from the one in L28's build folder, which an older edge-pin step
 wrote, so the top was checked against the present one only. The
 sequencer's B0 GDS in the build folder is the copy that S7 judged, put in
 place of the rebuilt one, whose records differ only in their dates.
+
+5.4 Sign-off of T19
+-------------------
+
+The whole run of the top's B0 configuration (``signoff run
+signoff/vector_unit_b0.toml --out build/signoff/vector_unit_b0 -j 8
+--record``, started at 02:50 UTC on the files of commit ``8d26422``, 113
+minutes) judged the lane's B0 run made again on the same database as L28
+(SIGNOFF PASS, 30 passed) and the sequencer's S7:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 978 s
+            fail drop/VDD: 6.2026 % (at most 2), 43.4 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.422 % (at most 2), 45 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+    PASS  lvs          7 of 7 items passed, 1174 s
+    PASS  mutants      2 of 2 items passed, 3926 s
+    PASS  drc          3 of 3 items passed, 4814 s
+    PASS  routing      6 of 6 items passed, 6742 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF OPEN vector_unit_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record

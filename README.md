@@ -40,7 +40,11 @@ done for every level: the lane's B0 run L28 and the sequencer's S7 give
 SIGNOFF PASS, and the top's B0 run T19 (0.81% of its cells changed, setup
 +41.2 ps, hold +5.7 ps at 10 ps, worst data transition 75.6 ps in
 sign-off's timing and electrical checks) is described in
-`runs/b0_eco.rst`; its whole sign-off run is listed below. The top's
+`runs/b0_eco.rst`. The top's whole B0 run (`signoff run
+signoff/vector_unit_b0.toml --record`, files of commit `8d26422`, 113
+minutes) gives SIGNOFF OPEN: 29 checks pass, frozen, routing, drc, levels
+(judging the B0 partitions) and goals among them, and the drop check is
+open on the same `tool:` cause as A0's. The top's
 hold buffers, which A0 placed, take 25.3% of its cell area against the
 7% target. The hand-off views of B0 are not done. The RTL is frozen at commit `eee27c4`,
 with the outline below (specification, section 12).
@@ -79,7 +83,7 @@ and its top came out the same as T18's to the byte in its DEF.
 | DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 on the windows that sign-off samples (230 of the top's 1,148) | closed on the sampled windows | L27, S6, T18 |
 | Routing rules | no marker of the routing check | lane, sequencer and top pass | closed | L27, S6, T18 `b6b1fba` |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (drop check's `tool:` items) | **open** | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
-| B0 stepping | 10 ps hold uncertainty, 80 ps data transition, at most 4% of cells changed, hold buffers under 7% of cell area | lane: setup +5.9 ps, hold +5.1 ps, transition 75.7 ps, 0.62% changed; sequencer: +21.1 ps, +7.2 ps, 73.3 ps, 0.009%; top: +41.2 ps, +5.7 ps, 75.6 ps, 0.81%; hold buffers lane 1.75%, sequencer 0.67%, top 25.3% | **open** (top's hold-buffer area; top's whole B0 run, see below) | L28, S7 `a9d534f`; T19 `8d26422` |
+| B0 stepping | 10 ps hold uncertainty, 80 ps data transition, at most 4% of cells changed, hold buffers under 7% of cell area | lane: setup +5.9 ps, hold +5.1 ps, transition 75.7 ps, 0.62% changed; sequencer: +21.1 ps, +7.2 ps, 73.3 ps, 0.009%; top: +41.2 ps, +5.7 ps, 75.6 ps, 0.81%; hold buffers lane 1.75%, sequencer 0.67%, top 25.3% | **open** (top's hold-buffer area; top's drop check `tool:` items) | L28, S7 `a9d534f`; T19 `8d26422` |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
