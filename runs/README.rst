@@ -157,6 +157,8 @@ lane B0      L28     a9d534f    +5.9         +5.1 at      PASS (``b0_eco.rst``)
                                              10 ps
 seq. B0      S7      a9d534f    +21.1        +7.2 at      PASS (``b0_eco.rst``)
                                              10 ps
+top B0       T19     8d26422    +41.2        +5.7 at      OPEN: 29 checks passed; ir open on its
+                                             10 ps        ``tool:`` items (``b0_eco.rst``)
 ===========  ======  =========  ===========  ===========  ===========================================
 
 The passing runs were made on commit ``bae0295`` with the open items that
