@@ -124,12 +124,13 @@ check-eco:
 # and a miss of which only the other is listed as open.
 check-eco-case:
 	@mkdir -p build
-	@if $(CHECK_ECO) --def vlane=tests/cases/eco_bad_vlane.def > build/check_eco_case.log; then \
+	python3 tests/cases/eco_bad_vlane.py build/eco_bad_vlane.def
+	@if $(CHECK_ECO) --def vlane=build/eco_bad_vlane.def > build/check_eco_case.log; then \
 	  echo "ECO check passed a level over its limits"; exit 1; \
 	fi
 	grep -q "^FAIL vlane slvt: 37.50%" build/check_eco_case.log
 	grep -q "^FAIL vlane hold buffers: 41.67%" build/check_eco_case.log
-	@if $(CHECK_ECO) --def vlane=tests/cases/eco_bad_vlane.def --pending tests/cases/eco_pending_hold.txt \
+	@if $(CHECK_ECO) --def vlane=build/eco_bad_vlane.def --pending tests/cases/eco_pending_hold.txt \
 	    > build/check_eco_case.log; then \
 	  echo "ECO check passed a level whose SLVT miss is not listed"; exit 1; \
 	fi
