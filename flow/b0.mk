@@ -49,13 +49,13 @@ $$($(1)_B0_RESULTS)/a0_final.odb: $(BUILD)/$(1)/final.def
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_B0_RESULTS)/a0_final.sdc
 	cp $$($(1)_RESULTS)/6_final.odb $$@
 
-$$($(1)_B0_BUILD)/$(1)/reports/b0_sizing.txt: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_sizing.tcl
+$$($(1)_B0_BUILD)/$(1)/reports/b0_sizing.txt: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_sizing.tcl $(ECO_DIR)/b0_timing.tcl
 	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_sizing.tcl RUN_LOG_NAME_STEM=b0_sizing
 
 # Database and DEF, netlist and parasitics from the ECO, then the GDS and the
 # final report of A0's own script. The DEF is copied last and marks the
 # stage as done.
-$$($(1)_B0_BUILD)/$(1)/final.def: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_repair.tcl \
+$$($(1)_B0_BUILD)/$(1)/final.def: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_repair.tcl $(ECO_DIR)/b0_timing.tcl \
     $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/scripts/final_report.tcl $(B0_ROUTED_REPAIR)
 	rm -f $$($(1)_B0_RESULTS)/6_* $$($(1)_B0_BUILD)/$(1)/final.*
 	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_repair.tcl RUN_LOG_NAME_STEM=b0_repair
@@ -69,12 +69,7 @@ $$($(1)_B0_BUILD)/$(1)/final.def: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SD
 # Views of the B0 partition, one corner a session, with the pins of A0
 $$($(1)_B0_BUILD)/$(1)/views/$(1).lef: $$($(1)_B0_BUILD)/$(1)/final.def $(FLOW_DIR)/scripts/abstract.tcl \
     $(FLOW_DIR)/scripts/edge_pins.py
-	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_fast \
-	  LAYOUT_STAGE=6_final LAYOUT_CORNER=fast
-	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_slow \
-	  LAYOUT_STAGE=6_final LAYOUT_CORNER=slow
-	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_typical \
-	  LAYOUT_STAGE=6_final LAYOUT_CORNER=typical
+	+$$(call write_views,$$($(1)_B0_FLOW),6_final,6_views)
 endef
 
 $(foreach level,$(B0_LEVELS),$(eval $(call B0_LEVEL_RULES,$(level))))
@@ -117,10 +112,10 @@ $(B0_TOP_RESULTS)/a0_final.odb: $(BUILD)/$(B0_TOP)/final.def $(B0_TOP_VIEW_LEF) 
 	+$(B0_TOP_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_views.tcl RUN_LOG_NAME_STEM=b0_views \
 	  B0_A0_ODB=$($(B0_TOP)_RESULTS)/6_final.odb
 
-$(B0_TOP_BUILD)/$(B0_TOP)/reports/b0_sizing.txt: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_sizing.tcl
+$(B0_TOP_BUILD)/$(B0_TOP)/reports/b0_sizing.txt: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_sizing.tcl $(ECO_DIR)/b0_timing.tcl
 	+$(B0_TOP_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_sizing.tcl RUN_LOG_NAME_STEM=b0_sizing
 
-$(B0_TOP_BUILD)/$(B0_TOP)/final.def: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_repair.tcl \
+$(B0_TOP_BUILD)/$(B0_TOP)/final.def: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_repair.tcl $(ECO_DIR)/b0_timing.tcl \
     $(FLOW_DIR)/$(B0_TOP)/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/scripts/final_report.tcl \
     $(FLOW_DIR)/scripts/top_final_report.tcl $(B0_ROUTED_REPAIR) \
     $(foreach level,$(B0_LEVELS),$($(level)_B0_BUILD)/$(level)/final.def)

@@ -70,6 +70,13 @@ OTHER_LEVEL_SCRIPTS_vlane       = $(TOP_ONLY_SCRIPTS)
 OTHER_LEVEL_SCRIPTS_vseq        = $(TOP_ONLY_SCRIPTS)
 OTHER_LEVEL_SCRIPTS_vector_unit = $(PARTITION_ONLY_SCRIPTS)
 
+# A level's abstract and its timing views, one corner a session, since with
+# several corners loaded the fast view takes the slow clock-to-output: $(1) is
+# the level's flow command, $(2) the stage and $(3) the stem of the logs.
+write_views = for corner in fast slow typical; do \
+  $(1) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=$(3)_$$corner \
+  LAYOUT_STAGE=$(2) LAYOUT_CORNER=$$corner || exit 1; done
+
 # The netlist and constraints are copied into the stock flow's results as if
 # it had synthesized them. Parameters on instances of the hardened partitions
 # are dropped, because the layout tool's netlist reader refuses them. A new
@@ -119,12 +126,7 @@ report-$(1): $$($(1)_RESULTS)/3_place.odb
 abstract-$(1): $(BUILD)/$(1)/views/placed/$(1).lef
 
 $(BUILD)/$(1)/views/placed/$(1).lef: $$($(1)_RESULTS)/3_place.odb
-	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
-	  LAYOUT_STAGE=3_place LAYOUT_CORNER=fast
-	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
-	  LAYOUT_STAGE=3_place LAYOUT_CORNER=slow
-	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
-	  LAYOUT_STAGE=3_place LAYOUT_CORNER=typical
+	+$$(call write_views,$$($(1)_FLOW),3_place,abstract)
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
@@ -204,12 +206,7 @@ $$($(1)_STAMPS)/views.sha: stamp-check
 views-$(1): $$($(1)_STAMPS)/views.done
 
 $$($(1)_STAMPS)/views.done: $(BUILD)/$(1)/final.def $$($(1)_STAMPS)/views.sha
-	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_fast \
-	  LAYOUT_STAGE=6_final LAYOUT_CORNER=fast
-	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_slow \
-	  LAYOUT_STAGE=6_final LAYOUT_CORNER=slow
-	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=6_views_typical \
-	  LAYOUT_STAGE=6_final LAYOUT_CORNER=typical
+	+$$(call write_views,$$($(1)_FLOW),6_final,6_views)
 	touch $$@
 endef
 

@@ -19,22 +19,7 @@ file mkdir $out
 # Timing on the A0 parasitics, with the B0 constraints
 # ---------------------------------------------------------------------------
 
-# scan_en is left free, as in the A0 repairs, so that the shift paths into
-# SI get hold repair along with the functional ones.
-set spef $::env(RESULTS_DIR)/a0_final.spef
-set corners $::env(CORNERS)
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+source $::env(FLOW_DIR)/eco/b0_timing.tcl
 
 proc timing_lines {stage corners} {
   set lines {}

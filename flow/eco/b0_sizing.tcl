@@ -60,22 +60,7 @@ proc free_um2 {x y} {
 # Timing of A0 under the B0 constraints
 # ---------------------------------------------------------------------------
 
-# scan_en is left free, as in the flow's repairs, so that the shift paths
-# into SI are timed for hold along with the functional ones.
-set spef $::env(RESULTS_DIR)/a0_final.spef
-set corners $::env(CORNERS)
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
-set ::SIGNOFF_MODE func
-set ::clock_tree_built 1
-source $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+source $::env(FLOW_DIR)/eco/b0_timing.tcl
 
 # ---------------------------------------------------------------------------
 # Nets over the transition limit
