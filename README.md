@@ -14,7 +14,8 @@ top (`vector_unit`).
 
 ![Routed top level](doc/layout_top.png)
 
-The picture shows the routed top (run T18 of `runs/README.rst`) without
+The picture shows the routed top (run T18 of `runs/README.rst`, drawn at
+commit `04a6f97`) without
 its wires: the four lanes in rows, the sequencer in the centre of the middle
 row and the register block region east of it. `doc/layout_lane.png` shows
 the routed lane (run L27) with its eight macros in their two columns.
@@ -65,23 +66,23 @@ and its top came out the same as T18's to the byte in its DEF.
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | sign-off, extracted: lane setup +7.3 ps, hold +10.1 ps; sequencer setup +21.5 ps, hold +12.2 ps; top setup +41.2 ps, hold +10.7 ps; all levels flat setup +1.6 ps, hold +10.1 ps | closed | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba`; flat `b6b1fba` |
 | Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +41.3 ps | closed | L24 `3bb5172`, S6 `6907a49`, T18 `d1be34e` |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27 `cd6ca62`, S6 `6907a49`, T18 `d1be34e` |
-| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6, L27 and T18 |
-| Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain`, sign-off of S6, L27 and T18 |
-| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain`, sign-off of S6, L27 and T18 |
-| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,126 top, 363,133 in all (routed) | measured | L27, S6, T18 |
+| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6 `046321e`, L27 `4bb8ae2`, T18 `b6b1fba` |
+| Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain`, sign-off of S6 `046321e`, L27 `4bb8ae2`, T18 `b6b1fba` |
+| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain`, sign-off of S6 `046321e`, L27 `4bb8ae2`, T18 `b6b1fba` |
+| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,126 top, 363,133 in all (routed) | measured | L27 `cd6ca62`, S6 `6907a49`, T18 `d1be34e` |
 | SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 1.8%, all 7.9% | closed | `make check-levels`, `b6b1fba` |
-| Outline | 1.5 : 1 | 408.240 x 272.160 um (1.5000), in the locked limits | closed | `flow/outline.mk`, `465f5c0`; sign-off `goals` of T18 |
+| Outline | 1.5 : 1 | 408.240 x 272.160 um (1.5000), in the locked limits | closed | `flow/outline.mk`, `465f5c0`; sign-off `goals` of T18 `b6b1fba` |
 | Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `b6b1fba` |
 | Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `b6b1fba` |
-| Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `b6b1fba`; L27 |
-| Static IR drop | 1% per partition, 2% top, 3% a rail | lane 0.695%, sequencer 0.417%; top fed at the bumps, the project's drop check: 1.596% (VDD), 1.302% (VSS), and 2.291% and 1.997% with a lane's own; sign-off's drop check 6.20% and 6.42% at the lanes' one current node | **open** (sign-off item listed as `tool:`) | L27, S6; T18 `b6b1fba`, `make check-ir` on T18 |
+| Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `b6b1fba`; L27 `4bb8ae2` |
+| Static IR drop | 1% per partition, 2% top, 3% a rail | lane 0.695%, sequencer 0.417%; top fed at the bumps, the project's drop check: 1.596% (VDD), 1.302% (VSS), and 2.291% and 1.997% with a lane's own; sign-off's drop check 6.20% and 6.42% at the lanes' one current node | **open** (sign-off item listed as `tool:`) | L27 `4bb8ae2`, S6 `046321e`; T18 `b6b1fba`, `make check-ir` on T18 at `827c36f` |
 | Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T18 `b6b1fba`, S6 `046321e` |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27, S6, T18 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T18 `b6b1fba`, L27 `4bb8ae2`, S6 `046321e` |
-| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27, S6, T18; `make equiv` on T18, `b6b1fba` |
+| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba`; `make equiv` on T18, `b6b1fba` |
 | Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `b6b1fba` |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 on the windows that sign-off samples (230 of the top's 1,148) | closed on the sampled windows | L27, S6, T18 |
-| Routing rules | no marker of the routing check | lane, sequencer and top pass | closed | L27, S6, T18 `b6b1fba` |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 on the windows that sign-off samples (230 of the top's 1,148) | closed on the sampled windows | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
+| Routing rules | no marker of the routing check | lane, sequencer and top pass | closed | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (drop check's `tool:` items) | **open** | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
 | B0 stepping | 10 ps hold uncertainty, 80 ps data transition, at most 4% of cells changed, hold buffers under 7% of cell area | lane: setup +5.9 ps, hold +5.1 ps, transition 75.7 ps, 0.62% changed; sequencer: +21.1 ps, +7.2 ps, 73.3 ps, 0.009%; top: +41.2 ps, +5.7 ps, 75.6 ps, 0.81%; hold buffers lane 1.75%, sequencer 0.67%, top 25.3% | **open** (top's hold-buffer area; top's drop check `tool:` items) | L28, S7 `a9d534f`; T19 `8d26422` |
 
