@@ -58,8 +58,9 @@ T18 is the top over their routed views, with the flow of `d1be34e`, all on
 the RTL of `eee27c4`. The checks across levels (flat timing, cross-level
 figures, scan and reset simulations) and equivalence were run on L27, S6
 and T18 at commit `b6b1fba`. The continuous integration run of `.ci/run`
-passed on a clean clone of `0dc0611` in 32 minutes, with an empty `HOME`,
-and its top came out the same as T18's to the byte in its DEF.
+passed on a clean clone of `04a6f97` in 35 minutes (and of `0dc0611` in 32),
+with an empty `HOME`, and its top came out the same as T18's to the byte in
+its DEF.
 
 | Target | Required | Measured | State | Run, commit |
 |---|---|---|---|---|
