@@ -43,7 +43,8 @@ EQUIV_SCAN_OUTPUTS := scan_out
 # one folder below. It stops itself at the wall budget, and timeout is only
 # a backstop.
 
-# $(call equiv_run,LEVEL,JOB FOLDER,extra prepare options)
+# $(call equiv_run,LEVEL,JOB FOLDER,extra prepare options[,NETLIST]): the
+# netlist defaults to the level's own of EQUIV_STAGE
 define equiv_run
 	rm -rf build/$(1)/$(2)
 	mkdir -p build/$(1)/$(2)
@@ -52,7 +53,7 @@ define equiv_run
 	  --threads $(EQUIV_THREADS) --findings build/$(1)/$(2)/findings.txt -o build/$(1)/$(2)/reference.v \
 	  $(call design_files,$(1)) > build/$(1)/$(2)/reference.log 2>&1 \
 	  || (tail -20 build/$(1)/$(2)/reference.log; exit 1)
-	python3 tools/equiv.py prepare --top $(1) --netlist build/$(1)/$(EQUIV_STAGE).v \
+	python3 tools/equiv.py prepare --top $(1) --netlist $(if $(4),$(4),build/$(1)/$(EQUIV_STAGE).v) \
 	  --work build/$(1) --out build/$(1)/$(2) --liberty $(EQUIV_LIBERTY) \
 	  --clock $(EQUIV_CLOCKS_$(1)) --constant $(EQUIV_CONSTANTS) --remove-output $(EQUIV_SCAN_OUTPUTS) \
 	  --hints stages --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
@@ -65,30 +66,48 @@ define equiv_run
 	  echo $$? > $(2)/copies_exit_code
 endef
 
-.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) equiv-case
+.PHONY: equiv $(addprefix equiv-,$(EQUIV_LEVELS)) equiv-case equiv-b0 $(addprefix equiv-b0-,$(EQUIV_LEVELS))
+
+# $(call equiv_verdict,LEVEL,JOB FOLDER): both proofs' verdicts, failing
+# unless each was proved equivalent
+define equiv_verdict
+	@python3 tools/equiv.py summary build/$(1)/$(2)/report.json build/$(1)/$(2)/exit_code \
+	  > build/$(1)/$(2)/summary.txt; \
+	read=$$?; cat build/$(1)/$(2)/summary.txt; \
+	status=$$(cat build/$(1)/$(2)/exit_code); \
+	if [ "$$status" != 0 ]; then \
+	  echo "equivalence of $(1) ($(2)) failed with exit $$status"; \
+	  cat build/$(1)/$(2)/age.txt; \
+	  exit 1; \
+	fi; \
+	python3 tools/equiv.py summary build/$(1)/$(2)/copies.json build/$(1)/$(2)/copies_exit_code \
+	  > build/$(1)/$(2)/copies_summary.txt || read=1; \
+	echo "clock gate copies:"; cat build/$(1)/$(2)/copies_summary.txt; \
+	status=$$(cat build/$(1)/$(2)/copies_exit_code); \
+	if [ "$$status" != 0 ]; then \
+	  echo "equivalence of $(1)'s clock gate copies ($(2)) failed with exit $$status"; \
+	  exit 1; \
+	fi; \
+	exit $$read
+endef
 
 equiv: $(addprefix equiv-,$(EQUIV_LEVELS))
 
 $(addprefix equiv-,$(EQUIV_LEVELS)): equiv-%: build/%/$(EQUIV_STAGE).v build/%/stages/hints.lec
 	$(call equiv_run,$*,equiv)
-	@python3 tools/equiv.py summary build/$*/equiv/report.json build/$*/equiv/exit_code \
-	  > build/$*/equiv/summary.txt; \
-	read=$$?; cat build/$*/equiv/summary.txt; \
-	status=$$(cat build/$*/equiv/exit_code); \
-	if [ "$$status" != 0 ]; then \
-	  echo "equivalence of $* failed with exit $$status"; \
-	  cat build/$*/equiv/age.txt; \
-	  exit 1; \
-	fi; \
-	python3 tools/equiv.py summary build/$*/equiv/copies.json build/$*/equiv/copies_exit_code \
-	  > build/$*/equiv/copies_summary.txt || read=1; \
-	echo "clock gate copies:"; cat build/$*/equiv/copies_summary.txt; \
-	status=$$(cat build/$*/equiv/copies_exit_code); \
-	if [ "$$status" != 0 ]; then \
-	  echo "equivalence of $*'s clock gate copies failed with exit $$status"; \
-	  exit 1; \
-	fi; \
-	exit $$read
+	$(call equiv_verdict,$*,equiv)
+
+# B0: the ECO's netlist of each level against the same reference from the
+# RTL, with A0's stage hints (the ECO adds and resizes buffers and keeps every
+# register's name). Both revisions proved equal to the RTL are equal to each
+# other.
+EQUIV_B0_NETLIST = build/$(1)_b0/$(1)/$(EQUIV_STAGE).v
+
+equiv-b0: $(addprefix equiv-b0-,$(EQUIV_LEVELS))
+
+$(addprefix equiv-b0-,$(EQUIV_LEVELS)): equiv-b0-%: build/%/stages/hints.lec
+	$(call equiv_run,$*,equiv_b0,,$(call EQUIV_B0_NETLIST,$*))
+	$(call equiv_verdict,$*,equiv_b0)
 
 # ---------------------------------------------------------------------------
 # Failing case: one output buffer of the sequencer turned into an inverter

@@ -13,7 +13,28 @@ FLAT_THREADS   ?= 4
 FLAT_CPUS      ?=
 FLAT_RUN        = $(if $(FLAT_CPUS),taskset -c $(FLAT_CPUS)) $(FLAT_TIMER) -threads $(FLAT_THREADS) -exit
 
-FLAT_DIR       := $(BUILD)/checks/flat
+# FLAT_REVISION = b0 times the B0 ECO's netlists (build/LEVEL_b0/LEVEL) on
+# their extracted parasitics, with the B0 constraints and views, and judges
+# them against the B0 targets, in folders of their own.
+FLAT_REVISION  ?= a0
+ifeq ($(FLAT_REVISION),b0)
+FLAT_DIR           ?= $(BUILD)/checks_b0/flat
+FLAT_SDC           ?= $(FLAT_PROJECT)/constraints/vector_unit_b0.sdc
+FLAT_STAGE         ?= final
+FLAT_PARASITICS    ?= extracted
+FLAT_VIEW_LEFS     ?= $(BUILD)/vlane_b0/vlane/views/vlane.lef $(BUILD)/vseq_b0/vseq/views/vseq.lef
+FLAT_LEVELS_OUT    ?= $(BUILD)/checks_b0/levels.txt
+FLAT_CHECK_OPTIONS ?= --revision b0
+define FLAT_B0_FILES
+FLAT_NETLIST_$(1)        ?= $(BUILD)/$(1)_b0/$(1)/final.v
+FLAT_DEF_$(1)            ?= $(BUILD)/$(1)_b0/$(1)/final.def
+FLAT_EXTRACTED_$(1)_slow ?= $(BUILD)/$(1)_b0/$(1)/final.spef
+FLAT_EXTRACTED_$(1)_fast ?= $(BUILD)/$(1)_b0/$(1)/final.spef
+endef
+$(foreach level,vector_unit vseq vlane,$(eval $(call FLAT_B0_FILES,$(level))))
+endif
+
+FLAT_DIR       ?= $(BUILD)/checks/flat
 FLAT_TOP       := vector_unit
 FLAT_PARTITIONS := vseq vlane
 FLAT_LEVELS    := $(FLAT_TOP) $(FLAT_PARTITIONS)
@@ -28,8 +49,9 @@ FLAT_PENDING   ?= $(FLAT_PROJECT)/signoff/pending
 
 # The routed stage once every level has one, else the placed stage. A level's
 # extracted parasitics are used where they are not older than its netlist;
-# otherwise they are estimated from its placement (FLAT_PARASITICS = auto),
-# and FLAT_PARASITICS = estimated or none forces either choice.
+# otherwise they are estimated from its placement (FLAT_PARASITICS = auto).
+# FLAT_PARASITICS = estimated or none forces either choice, and extracted
+# takes the extracted files only, failing where one is missing.
 FLAT_FINAL      = $(wildcard $(foreach level,$(FLAT_LEVELS),$(BUILD)/$(level)/final.v))
 FLAT_STAGE     ?= $(if $(filter $(words $(FLAT_LEVELS)),$(words $(FLAT_FINAL))),final,3_place)
 FLAT_PARASITICS ?= auto
@@ -64,7 +86,7 @@ flat_liberty    = $(foreach vt,RVT LVT SLVT, \
 FLAT_LIBERTY_slow = $(call flat_liberty,SS)
 FLAT_LIBERTY_fast = $(call flat_liberty,FF)
 
-FLAT_VIEW_LEFS  = $(BUILD)/vlane/views/vlane.lef $(BUILD)/vseq/views/vseq.lef
+FLAT_VIEW_LEFS ?= $(BUILD)/vlane/views/vlane.lef $(BUILD)/vseq/views/vseq.lef
 FLAT_KIT_LEFS   = $(FLAT_KIT)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,R L SL,$(FLAT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(FLAT_KIT)/lef/fakeregfile_128x64.lef
@@ -89,7 +111,7 @@ $$(FLAT_ESTIMATED_$(1)): $$(FLAT_DEF_$(1)) $(FLAT_PROJECT)/scripts/placed_parasi
 endef
 $(foreach level,$(FLAT_LEVELS),$(eval $(call FLAT_ESTIMATE_RULE,$(level))))
 
-FLAT_ESTIMATES = $(if $(filter none,$(FLAT_PARASITICS)),,$(foreach level,$(FLAT_LEVELS),$(FLAT_ESTIMATED_$(level))))
+FLAT_ESTIMATES = $(if $(filter none extracted,$(FLAT_PARASITICS)),,$(foreach level,$(FLAT_LEVELS),$(FLAT_ESTIMATED_$(level))))
 
 # ---------------------------------------------------------------------------
 # One session a corner and mode
@@ -122,13 +144,16 @@ $(FLAT_SESSIONS): flat-session-%: $(FLAT_ESTIMATES) $(foreach level,$(FLAT_LEVEL
 # Checks
 # ---------------------------------------------------------------------------
 
+# FLAT_CHECK_OPTIONS passes a revision's own targets and pending keys
+FLAT_CHECK_OPTIONS ?=
+FLAT_LEVELS_OUT    ?= $(BUILD)/checks/levels.txt
 FLAT_CHECK = python3 $(FLAT_PROJECT)/scripts/check_levels.py
 
 .PHONY: flat-timing flat-timing-case check-levels check-levels-case
 
 # Setup and hold of the joined levels, every corner and mode
 flat-timing: flat-sessions
-	$(FLAT_CHECK) timing --pending $(FLAT_PENDING) --out $(FLAT_DIR)/timing.txt \
+	$(FLAT_CHECK) $(FLAT_CHECK_OPTIONS) timing --pending $(FLAT_PENDING) --out $(FLAT_DIR)/timing.txt \
 	  $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(corner)_$(mode)/summary.txt))
 
 # The check must refuse clocks whose uncertainty leaves no room for any path.
@@ -147,7 +172,7 @@ CHECK_LEVELS_INPUTS = $(foreach lef,$(FLAT_KIT_LEFS) $(FLAT_VIEW_LEFS),--lef $(l
   $(foreach level,$(FLAT_PARTITIONS),--start-def $(level)=$(FLAT_START_DEF_$(level)))
 
 check-levels: flat-session-slow-func flat-session-fast-func
-	$(FLAT_CHECK) levels --pending $(FLAT_PENDING) --out $(BUILD)/checks/levels.txt \
+	$(FLAT_CHECK) $(FLAT_CHECK_OPTIONS) levels --pending $(FLAT_PENDING) --out $(FLAT_LEVELS_OUT) \
 	  $(CHECK_LEVELS_INPUTS) --flat slow=$(FLAT_DIR)/slow_func --flat fast=$(FLAT_DIR)/fast_func
 
 # The check must refuse a design that misses every figure.
@@ -169,3 +194,26 @@ check-levels-case:
 	done
 	@echo "level check refused the faulty design"
 
+
+# The B0 data transition limit must bite where A0's passes: the faulty
+# design's data transition set to 90 ps passes at A0 and fails at B0, under
+# B0's own pending key.
+.PHONY: check-levels-b0-case
+check-levels-b0-case:
+	@mkdir -p $(FLAT_CASE_DIR)_b0
+	python3 $(FLAT_PROJECT)/tests/cases/levels_bad.py $(FLAT_CASE_DIR)_b0
+	sed -i 's/^transition_data_ps .*/transition_data_ps  90.0 u_lane0\/u_store.q[0]\/QN/' \
+	  $(FLAT_CASE_DIR)_b0/slow_func/summary.txt
+	@for revision in a0 b0; do \
+	  $(FLAT_CHECK) --revision $$revision levels --pending /dev/null --out $(FLAT_CASE_DIR)_b0/levels_$$revision.txt \
+	    --lef $(FLAT_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(FLAT_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(FLAT_CASE_DIR)_b0/partitions.lef \
+	    $(foreach level,$(FLAT_LEVELS),--def $(level)=$(FLAT_CASE_DIR)_b0/$(level).def) \
+	    $(foreach level,$(FLAT_PARTITIONS),--start-def $(level)=$(FLAT_CASE_DIR)_b0/$(level).def) \
+	    --flat slow=$(FLAT_CASE_DIR)_b0/slow_func --flat fast=$(FLAT_CASE_DIR)_b0/fast_func \
+	    > $(FLAT_CASE_DIR)_b0/check_$$revision.log; \
+	done; true
+	grep -q "^PASS transition data: 90.0 ps" $(FLAT_CASE_DIR)_b0/check_a0.log
+	grep -q "^FAIL transition data: 90.0 ps .*target <= 80 ps, not listed as b0_levels_transition_data" \
+	  $(FLAT_CASE_DIR)_b0/check_b0.log
+	@echo "level check at B0 refused the 90 ps data transition that A0 allows"

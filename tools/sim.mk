@@ -16,14 +16,17 @@ SIM_RUN       = $(if $(SIM_CPUS),taskset -c $(SIM_CPUS)) $(SIMULATOR) sim --thre
 SIM_RUN_RTL   = $(SIM_RUN)
 SIM_RUN_GATES = $(SIM_RUN) -nospecify
 
-SIM_DIR      := $(BUILD)/sims
+# SIM_REVISION = b0 runs the gate-level checks on the B0 ECO's netlists
+# (build/LEVEL_b0/LEVEL) and keeps them in a folder of their own.
+SIM_REVISION ?= a0
+SIM_DIR      := $(BUILD)/sims$(if $(filter b0,$(SIM_REVISION)),_b0)
 SIM_LEVELS   := vlane vseq vector_unit
 SIM_PYTHON   ?= python3
 
 # The routed stage once every level has one, else the placed stage
 SIM_FINAL     = $(wildcard $(foreach level,$(SIM_LEVELS),$(BUILD)/$(level)/final.v))
 SIM_STAGE    ?= $(if $(filter $(words $(SIM_LEVELS)),$(words $(SIM_FINAL))),final,3_place)
-sim_netlist   = $(BUILD)/$(1)/$(SIM_STAGE).v
+sim_netlist   = $(BUILD)/$(if $(filter b0,$(SIM_REVISION)),$(1)_b0/$(1),$(1))/$(SIM_STAGE).v
 
 # ---------------------------------------------------------------------------
 # Models
