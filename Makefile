@@ -49,38 +49,77 @@ signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$* -j 4
 
 # ---------------------------------------------------------------------------
-# Sign-off of every level from a clean checkout, and the hand-off views
+# Sign-off of every level and revision from a clean checkout, and hand-off
 # ---------------------------------------------------------------------------
 
-# Every level is built to GDS, then the sign-off command runs at each level,
-# one at a time because the lane alone takes most of the memory, and the
-# project's own checks follow. A failing step does not stop the others, and
-# the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-vlane signoff-vseq signoff-vector_unit check-ir check-ir-case sims sims-case flat-timing \
-                flat-timing-case check-levels check-levels-case equiv equiv-case check-slack check-slack-case
+# Every level is built to GDS at A0, and the B0 ECO then runs on copies of
+# the routed databases. The sign-off command judges each level of each
+# revision: the partitions first, since the top's runs read their reports,
+# then both tops side by side; the lane's two runs follow each other, the
+# sequencer's two run beside them. The project's own checks follow, for A0
+# and for B0. A failing step does not stop the others, and the target fails
+# at the end if any did. Every run is recorded (runs/signoff.csv).
+SIGNOFF_RECORD   ?= --record
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_TOP_JOBS ?= 7
+SIGNOFF_OWN_A0 = check-slack check-slack-case check-ir check-ir-case sims sims-case flat-timing flat-timing-case \
+                 check-levels check-levels-case equiv equiv-case
+SIGNOFF_OWN_B0 = check-eco check-eco-case equiv-b0 sims-b0 flat-timing-b0 check-levels-b0 check-levels-b0-case
 
-.PHONY: signoff handoff
-signoff: synth
-	$(MAKE) -f flow/flow.mk layout-final
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
+.PHONY: signoff signoff-build signoff-runs sims-b0 flat-timing-b0 check-levels-b0
+signoff: signoff-build
+	@failed=""; \
+	$(MAKE) -k -j 2 signoff-chain-vlane signoff-chain-vseq || failed="$$failed partitions"; \
+	$(MAKE) -k -j 2 signoff-vector_unit signoff-vector_unit_b0 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
+	  || failed="$$failed tops"; \
+	for step in $(SIGNOFF_OWN_A0) $(SIGNOFF_OWN_B0); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Hand-off views of each level: GDS, LEF, Liberty of every corner, netlist,
-# SPEF (one for every corner, from the kit's one set of rules) and the
-# constraints
-HANDOFF = build/handoff
-handoff:
+signoff-build: synth
 	$(MAKE) -f flow/flow.mk layout-final
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/; \
-	done
-	cp build/vlane/views/* $(HANDOFF)/vlane/
-	cp build/vseq/views/* $(HANDOFF)/vseq/
-	@echo "hand-off views in $(HANDOFF)"
+	$(MAKE) -f flow/b0.mk b0-top
+
+.PHONY: signoff-chain-vlane signoff-chain-vseq
+signoff-chain-%:
+	@status=0; $(MAKE) signoff-$* || status=1; $(MAKE) signoff-$*_b0 || status=1; exit $$status
+
+signoff-%:
+	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# The project's own checks on the B0 netlists, with B0's targets
+sims-b0:
+	$(MAKE) SIM_REVISION=b0 SIM_STAGE=final scan-sim reset-sim-gates
+flat-timing-b0:
+	$(MAKE) FLAT_REVISION=b0 flat-timing
+check-levels-b0:
+	$(MAKE) FLAT_REVISION=b0 check-levels
+
+# Hand-off views of each level and revision: GDS, LEF as a block, Liberty of
+# every corner, netlist, SPEF of every corner (from the kit's one set of
+# rules), and constraints by mode, with a manifest naming the run and commit
+# (HANDOFF_RUN names the run).
+HANDOFF     = build/handoff
+HANDOFF_RUN ?= unnamed
+HANDOFF_LEVELS = $(foreach level,$(LEVELS),a0:$(level)=build/$(level) b0:$(level)=build/$(level)_b0/$(level))
+.PHONY: handoff handoff-case
+handoff:
+	$(MAKE) -f flow/b0.mk handoff-views
+	python3 scripts/handoff.py --out $(HANDOFF) --run $(HANDOFF_RUN) $(addprefix --level ,$(HANDOFF_LEVELS))
+
+# The collection must refuse a level whose views are incomplete
+handoff-case:
+	@rm -rf build/handoff_case && mkdir -p build/handoff_case/vseq/views build/handoff_case/vseq/sdc
+	@for file in final.gds final.v final.spef views/vseq.lef views/vseq_slow.lib views/vseq_fast.lib \
+	    sdc/func.sdc sdc/shift.sdc; do echo "case" > build/handoff_case/vseq/$$file; done
+	@if python3 scripts/handoff.py --out build/handoff_case/out --run case \
+	    --level a0:vseq=build/handoff_case/vseq > build/handoff_case/check.log; then \
+	  cat build/handoff_case/check.log; echo "hand-off passed a level without its typical Liberty"; exit 1; \
+	fi
+	grep -q "^FAIL handoff: missing or empty a0 vseq liberty typical" build/handoff_case/check.log
+	@test ! -e build/handoff_case/out/manifest.tsv
+	@echo "hand-off refused the level without its typical Liberty"
 
 # ---------------------------------------------------------------------------
 # Layout
@@ -107,13 +146,9 @@ ECO_KIT_LEFS  = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_22
 ECO_VIEW_LEFS = $(foreach level,$(B0_PARTITIONS),--lef build/$(level)_b0/$(level)/views/$(level).lef)
 CHECK_ECO     = python3 scripts/check_eco.py $(ECO_KIT_LEFS)
 
-.PHONY: b0 b0-top b0-sizing check-eco check-eco-case $(addprefix b0-,$(B0_LEVELS)) \
-        $(addprefix signoff-b0-,$(B0_LEVELS))
+.PHONY: b0 b0-top b0-sizing check-eco check-eco-case $(addprefix b0-,$(B0_LEVELS))
 b0 b0-top b0-sizing $(addprefix b0-,$(B0_LEVELS)):
 	$(MAKE) -f flow/b0.mk $@
-
-signoff-b0-%:
-	signoff run signoff/$*_b0.toml --out build/signoff/$*_b0 -j 2
 
 # Hold buffer area and SLVT share of each level after the ECO
 check-eco:
@@ -235,4 +270,5 @@ ROUTED_CHECKS = flat-timing flat-timing-case check-levels check-levels-case sims
 routed-checks: layout-final
 	$(MAKE) FLAT_STAGE=final SIM_STAGE=final $(ROUTED_CHECKS)
 
-ci: model-test test early $(LAYOUT_CI) routed-checks check-slack check-slack-case check-ir-case check-eco-case
+ci: model-test test early $(LAYOUT_CI) routed-checks check-slack check-slack-case check-ir-case check-eco-case \
+    check-levels-b0-case handoff-case

@@ -128,6 +128,29 @@ $(B0_TOP_BUILD)/$(B0_TOP)/final.def: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC
 	cp $(B0_TOP_RESULTS)/6_final.spef $(B0_TOP_BUILD)/$(B0_TOP)/final.spef
 	cp $(B0_TOP_RESULTS)/6_final.def $(B0_TOP_BUILD)/$(B0_TOP)/final.def
 
+# ---------------------------------------------------------------------------
+# Hand-off files of B0: constraints by mode at every level, the top's views
+# ---------------------------------------------------------------------------
+
+vector_unit_B0_BUILD = $(B0_TOP_BUILD)
+vector_unit_B0_SDC   = $(B0_TOP_SDC)
+vector_unit_B0_FLOW  = $(B0_TOP_FLOW)
+
+define B0_HANDOFF_RULES
+$$($(1)_B0_BUILD)/$(1)/sdc/shift.sdc: $$($(1)_B0_BUILD)/$(1)/final.def $$($(1)_B0_SDC) $(FLOW_DIR)/scripts/mode_sdc.tcl
+	+$$(call write_mode_sdcs,$$($(1)_B0_FLOW),$$($(1)_B0_BUILD)/$(1)/sdc)
+endef
+$(foreach level,$(B0_LEVELS) $(B0_TOP),$(eval $(call B0_HANDOFF_RULES,$(level))))
+
+$(B0_TOP_BUILD)/$(B0_TOP)/views/$(B0_TOP).lef: $(B0_TOP_BUILD)/$(B0_TOP)/final.def $(FLOW_DIR)/scripts/abstract.tcl \
+    $(FLOW_DIR)/scripts/edge_pins.py
+	+$(call write_views,$(B0_TOP_FLOW) TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS),6_final,6_views)
+
+.PHONY: handoff-views-b0 handoff-views
+handoff-views-b0: $(foreach level,$(B0_LEVELS),b0-views-$(level) $($(level)_B0_BUILD)/$(level)/sdc/shift.sdc) \
+  $(B0_TOP_BUILD)/$(B0_TOP)/sdc/shift.sdc $(B0_TOP_BUILD)/$(B0_TOP)/views/$(B0_TOP).lef
+handoff-views: handoff-views-a0 handoff-views-b0
+
 .PHONY: b0-sizing b0 b0-top
 b0-sizing: $(addprefix b0-sizing-,$(B0_LEVELS) $(B0_TOP))
 b0: $(addprefix b0-views-,$(B0_LEVELS))

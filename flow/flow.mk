@@ -77,6 +77,16 @@ write_views = for corner in fast slow typical; do \
   $(1) run RUN_SCRIPT=$(FLOW_DIR)/scripts/abstract.tcl RUN_LOG_NAME_STEM=$(3)_$$corner \
   LAYOUT_STAGE=$(2) LAYOUT_CORNER=$$corner || exit 1; done
 
+# Constraints of each mode, written whole from a routed level for the
+# hand-off: $(call write_mode_sdcs,FLOW,FOLDER)
+write_mode_sdcs = for mode in func shift; do \
+  $(1) run RUN_SCRIPT=$(FLOW_DIR)/scripts/mode_sdc.tcl RUN_LOG_NAME_STEM=6_sdc_$$mode \
+  LAYOUT_MODE=$$mode HANDOFF_SDC=$(2)/$$mode.sdc || exit 1; done
+
+# The top's views are written for the hand-off only. Its typical corner
+# takes the partitions' typical views, which its flow does not read.
+TOP_TYPICAL_LIBS = '$$(TC_NLDM_LIB_FILES) $$(foreach view,$$(VIEWS),$$(wildcard $$(view)/*_typical.lib))'
+
 # The netlist and constraints are copied into the stock flow's results as if
 # it had synthesized them. Parameters on instances of the hardened partitions
 # are dropped, because the layout tool's netlist reader refuses them. A new
@@ -212,6 +222,26 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call ROUTED_LEVEL_RULES,$(level))))
 $(foreach level,vlane vseq,$(eval $(call ROUTED_VIEW_RULES,$(level))))
+
+# Hand-off files of each routed level: its constraints by mode, and for the
+# top its views as a block (the partitions' views are written above).
+define HANDOFF_LEVEL_RULES
+.PHONY: handoff-views-$(1)
+handoff-views-$(1): $(BUILD)/$(1)/sdc/shift.sdc
+$(BUILD)/$(1)/sdc/shift.sdc: $(BUILD)/$(1)/final.def $$(SDC_$(1)) $(FLOW_DIR)/scripts/mode_sdc.tcl
+	+$$(call write_mode_sdcs,$$($(1)_FLOW),$(BUILD)/$(1)/sdc)
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call HANDOFF_LEVEL_RULES,$(level))))
+
+handoff-views-vlane: views-vlane
+handoff-views-vseq: views-vseq
+handoff-views-vector_unit: $(BUILD)/vector_unit/views/vector_unit.lef
+$(BUILD)/vector_unit/views/vector_unit.lef: $(BUILD)/vector_unit/final.def $(FLOW_DIR)/scripts/abstract.tcl \
+    $(FLOW_DIR)/scripts/edge_pins.py
+	+$(call write_views,$(vector_unit_FLOW) TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS),6_final,6_views)
+
+.PHONY: handoff-views-a0
+handoff-views-a0: $(addprefix handoff-views-,$(LAYOUT_LEVELS))
 
 # The top places the partitions as hardened blocks from the views of the
 # routed partitions, balances its tree against the latency that they give,

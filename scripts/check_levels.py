@@ -26,6 +26,9 @@ UTILIZATION_TOLERANCE = 2.0
 CHANNEL_LIMIT_UM = 12.0
 SLVT_LIMIT_PCT = 35.0
 TRANSITION_LIMIT_PS = {"data": 100.0, "clock": 60.0}
+# The B0 stepping lowers the data transition limit; its pending keys start
+# with "b0_".
+B0_TRANSITION_DATA_PS = 80.0
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_FLOOR_PS = 30.0
 INSTANCES = {"vlane": 4, "vseq": 1, "vector_unit": 1}
@@ -35,12 +38,15 @@ PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")
 
 
 class Verdict:
+    prefix = ""
+
     def __init__(self, pending):
         self.pending = pending
         self.rows = []
         self.failed = 0
 
     def judge(self, key, label, value, target, ok):
+        key = self.prefix + key
         if ok:
             result = "PASS"
         elif key in self.pending:
@@ -324,6 +330,8 @@ def check_levels(args):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", choices=("a0", "b0"), default="a0",
+                        help="b0: the B0 stepping's transition limit and pending keys")
     commands = parser.add_subparsers(dest="command", required=True)
 
     timing = commands.add_parser("timing", help="setup and hold of the flat timing sessions")
@@ -340,6 +348,10 @@ def main():
     levels.add_argument("--flat", action="append", required=True, help="CORNER=folder of the func session")
 
     args = parser.parse_args()
+    if args.revision == "b0":
+        Verdict.prefix = "b0_"
+        TRANSITION_LIMIT_PS["data"] = B0_TRANSITION_DATA_PS
+    print(f"INFO revision {args.revision.upper()}")
     return check_timing(args) if args.command == "timing" else check_levels(args)
 
 

@@ -25,9 +25,10 @@ link_design $top
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# Each level's file is read once for every instance of it. An extracted file
-# is taken only when it is not older than the level's netlist, otherwise the
-# estimate from the level's placement stands in.
+# Each level's file is read once for every instance of it. With auto, an
+# extracted file is taken only when it is not older than the level's
+# netlist, otherwise the estimate from the level's placement stands in;
+# extracted takes the extracted file or stops.
 proc parasitics_of {level} {
   set extracted $::env(FLAT_EXTRACTED_$level)
   set netlist $::env(FLAT_NETLIST_$level)
@@ -38,6 +39,12 @@ proc parasitics_of {level} {
     estimated {
       return [list estimated $::env(FLAT_ESTIMATED_$level)]
     }
+    extracted {
+      if {![file exists $extracted]} {
+        error "flat_timing: no extracted parasitics of $level at $extracted"
+      }
+      return [list extracted $extracted]
+    }
     auto {
       if {[file exists $extracted] && [file mtime $extracted] >= [file mtime $netlist]} {
         return [list extracted $extracted]
@@ -45,7 +52,7 @@ proc parasitics_of {level} {
       return [list estimated $::env(FLAT_ESTIMATED_$level)]
     }
   }
-  error "flat_timing: FLAT_PARASITICS is auto, estimated or none, not $::env(FLAT_PARASITICS)"
+  error "flat_timing: FLAT_PARASITICS is auto, extracted, estimated or none, not $::env(FLAT_PARASITICS)"
 }
 
 set sources {}
