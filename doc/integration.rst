@@ -139,56 +139,55 @@ chain lengths are those of the scan report of the routed database. After
 shifting, both resets are applied at their minimum lengths before functional
 operation, because the shifted state is not a legal one.
 
-7. Hand-off views
-=================
+7. Port budgets
+===============
 
-The Makefile target ``views`` builds the hand-off views from the signed-off
-databases into ``build/views/a0/``, and the B0 stepping's into
-``build/views/b0/``. Nothing under ``build/`` is committed. The views are
-listed below.
+Port budgets count from the mean clock arrival at the block's registers of
+the port's clock, at the corner being timed. The chip's driver is taken as a
+``BUFx4_ASAP7_75t_R`` and every output load as 10 fF. An input budget is the
+latest arrival of the input after the clock edge, as the chip delivers it;
+an output budget is the latest time, after the edge, at which the block's
+output is valid at its pin. The earliest figure is 0 ns on every port, so
+the chip's own hold check starts at the clock edge.
 
-+-----------+----------------------------------+------------------------------------------+
-| View      | Files                            | Contents                                 |
-+===========+==================================+==========================================+
-| GDS       | ``vector_unit.gds``              | the routed top merged with both          |
-|           |                                  | partitions and the standard cells        |
-+-----------+----------------------------------+------------------------------------------+
-| LEF       | ``vector_unit.lef``              | abstract with the outline, the signal    |
-|           |                                  | and supply pins, and obstructions        |
-+-----------+----------------------------------+------------------------------------------+
-| Liberty   | ``vector_unit_ss.lib``,          | timing models at SS (0.63 V, 100 C) and  |
-|           | ``vector_unit_ff.lib``           | FF (0.77 V, 0 C), each written alone     |
-+-----------+----------------------------------+------------------------------------------+
-| Netlist   | ``vector_unit.v``, ``vseq.v``,   | routed netlists of the three levels      |
-|           | ``vlane.v``                      |                                          |
-+-----------+----------------------------------+------------------------------------------+
-| SPEF      | ``vector_unit.spef``,            | extracted parasitics of the three levels |
-|           | ``vseq.spef``, ``vlane.spef``    |                                          |
-+-----------+----------------------------------+------------------------------------------+
-| SDC       | ``vector_unit_func.sdc``,        | the block's constraints by mode, with    |
-|           | ``vector_unit_shift.sdc``        | the port budgets                         |
-+-----------+----------------------------------+------------------------------------------+
++------------------------------------------+-----------+----------+---------------------+
+| Ports                                    | Direction | Clock    | Budget (functional) |
++==========================================+===========+==========+=====================+
+| ``op_valid``, ``op_data``                | in        | clk      | 0.340 ns            |
++------------------------------------------+-----------+----------+---------------------+
+| ``op_ready``                             | out       | clk      | 0.380 ns            |
++------------------------------------------+-----------+----------+---------------------+
+| ``ld_valid``, ``ld_data``                | in        | clk      | 0.425 ns            |
++------------------------------------------+-----------+----------+---------------------+
+| ``st_valid``, ``st_data``                | out       | clk      | 0.425 ns            |
++------------------------------------------+-----------+----------+---------------------+
+| ``st_credit``                            | in        | clk      | 0.340 ns            |
++------------------------------------------+-----------+----------+---------------------+
+| ``reg_req``, ``reg_we``, ``reg_addr``,   | in        | reg_clk  | 1.600 ns            |
+| ``reg_wdata``                            |           |          |                     |
++------------------------------------------+-----------+----------+---------------------+
+| ``reg_ack``, ``reg_rdata``               | out       | reg_clk  | 1.600 ns            |
++------------------------------------------+-----------+----------+---------------------+
+| ``scan_in``, ``scan_out``                | in, out   | clk;     | 3.0 ns, shift mode  |
+|                                          |           | reg_clk  | only                |
+|                                          |           | for bit  |                     |
+|                                          |           | 39       |                     |
++------------------------------------------+-----------+----------+---------------------+
 
-For flat timing the top netlist is linked with the partition netlists, and
-each partition's SPEF is read once for each of its instances, with that
-instance's path. The Liberty views are written from constraints without a
-driving cell on the clock ports, so that hold at the chip level is not
-flattered by the driver's delay. They time only the block's port paths, and
-flat timing with the netlists and SPEF remains the reference.
-
-Note that the kit ships no layout for ``fakeregfile_128x64``, so its 32
-instances are empty cells in the GDS. The kit also ships only a typical
-Liberty for it, which sign-off derates by 10% at both corners, so every
-timing and power figure that involves the macros is an estimate.
+``rst_n``, ``reg_rst_n`` and ``scan_en`` are static or synchronized inside
+the block and carry no budget. In the shift mode every functional port has
+3.0 ns on each side. The hand-off constraints of each mode (section 10) hold
+these budgets with each clock's reference register resolved on the routed
+tree.
 
 8. Physical
 ===========
 
-The outline is a rectangle 1.5 times as wide, west to east, as it is tall.
-Its size is fixed at RTL freeze and given by the LEF. The first estimate,
-before synthesis, was 408 by 272 um. The pins lie on the edges given below,
-at the positions of the LEF. Each 128-bit slice of ``ld_data`` and
-``st_data`` sits beside the lane that uses it.
+The outline is a rectangle of 408.24 by 272.16 um, 1.5 times as wide, west
+to east, as it is tall, fixed at RTL freeze and given by the LEF. The pins
+lie on the edges given below, at the positions of the LEF, on M4 (west and
+east edges) and M5 (north and south edges). Each 128-bit slice of
+``ld_data`` and ``st_data`` sits beside the lane that uses it.
 
 +---------+------------------------------------------------------------------------+
 | Edge    | Pins                                                                   |
@@ -203,26 +202,130 @@ at the positions of the LEF. Each 128-bit slice of ``ld_data`` and
 | south   | ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``             |
 +---------+------------------------------------------------------------------------+
 
-Signals use M1 to M7 inside the block, and M8 and M9 carry its power mesh
-over the whole outline. The chip routes no signal across the block.
+Layers and blockages:
+
+- Signals use M1 to M7 inside the block. The LEF closes M1 to M7 over the
+  whole outline but for a 2 um band along each edge, where the chip's router
+  reaches the pins; the block's own wires and vias that join a pin within
+  that band are drawn as pin shapes, not as obstructions.
+- M8 and M9 carry the block's power mesh over the whole outline, and M9 is
+  also the block's supply pin layer. The chip routes no signal across the
+  block, and places no cell, fill or wire of its own within the outline.
+- The four lanes are strips that run west to east across the die, stacked
+  north to south with the sequencer between lanes 1 and 2 and channels of
+  10.8 um between partitions; the floorplan is described in the Vector Unit
+  Floorplan.
 
 9. Power
 ========
 
 The block has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal, with no
-power gating and no retention. Its pins are the M9 straps of its mesh, and
-the chip feeds them at bump positions on a 50 um grid over the outline.
+power gating and no retention. Its supply pins are the M9 straps of its
+mesh, 1.6 um wide on a 6.4 um pitch of a pair, running north to south.
 
-The static drop stays within 3% of the supply on each rail inside the block,
-shared as 2% in the top level and 1% in each partition, since the drops of
-the levels add. That analysis takes the supply as ideal at the bump
-positions, each register file macro at 2 mW and the logic at the activity of
-the testbench's workload. The drop in the chip's bumps and package comes on
-top of it and is the chip's own budget. The power and drop figures of each
-run are recorded in ``runs/``.
+- Bumps: the chip feeds each rail at 16 um bump pads on a 50 um grid over
+  the outline, the ground grid offset by 25 um in both directions from the
+  supply grid, 40 bumps a rail. The bump positions that the sign-off drop
+  analysis uses are listed in the top's sign-off settings and described in
+  the Vector Unit Floorplan, section 7.3.
+- Current: at the workload of the testbench, with each register file macro
+  at 2 mW, the block draws 404 mW at the typical corner, about 577 mA a
+  rail, of which each lane draws 97.7 mW and the sequencer 6.5 mW. Leakage
+  at the slow corner is several times that at the typical one.
+- Drop budget: the static drop stays within 3% of the supply on each rail
+  inside the block, shared as 2% in the top level and 1% in each partition,
+  taking the supply as ideal at the bumps. The drop in the chip's bumps,
+  package and board comes on top of it and is the chip's own budget.
+- Measured: the lanes' own drop is 0.695% and the sequencer's 0.417%. The
+  sign-off drop check of the top draws each partition's whole current at
+  one node and reads 6.2 to 6.4% there; the project's own drop check, with
+  each partition's current spread along its supply pins, reads 1.60% (VDD)
+  and 1.30% (VSS) in the top, and 2.29% and 2.00% with a lane's own drop.
+  The top's drop is therefore not signed off by the sign-off command; see
+  section 12.
 
-10. Known limits
-================
+10. Hand-off views
+==================
+
+``make handoff`` collects the views of both revisions from the routed
+databases into ``build/handoff/a0/LEVEL/`` and ``build/handoff/b0/LEVEL/``
+for the three levels ``vector_unit``, ``vseq`` and ``vlane``, and writes
+``build/handoff/manifest.tsv``, which lists each file with its size,
+SHA-256, and the run and commit that made it. Nothing under ``build/`` is
+committed. The views of each level are listed below.
+
++-----------+---------------------------------------+------------------------------------------+
+| View      | Files                                 | Contents                                 |
++===========+=======================================+==========================================+
+| GDS       | ``LEVEL.gds``                         | the routed level; the top's has both     |
+|           |                                       | partitions and the standard cells merged |
++-----------+---------------------------------------+------------------------------------------+
+| LEF       | ``LEVEL.lef``                         | abstract with the outline, the signal    |
+|           |                                       | and supply pins, and obstructions        |
++-----------+---------------------------------------+------------------------------------------+
+| Liberty   | ``LEVEL_slow.lib``,                   | timing models at SS (0.63 V, 100 C), TT  |
+|           | ``LEVEL_typical.lib``,                | (0.7 V, 25 C) and FF (0.77 V, 0 C), each |
+|           | ``LEVEL_fast.lib``                    | written in a session of its own          |
++-----------+---------------------------------------+------------------------------------------+
+| Netlist   | ``LEVEL.v``                           | routed netlist; the top's instantiates   |
+|           |                                       | ``vseq`` and ``vlane``                   |
++-----------+---------------------------------------+------------------------------------------+
+| SPEF      | ``LEVEL_slow.spef``,                  | extracted parasitics; the kit has one    |
+|           | ``LEVEL_typical.spef``,               | set of extraction rules, so the three    |
+|           | ``LEVEL_fast.spef``                   | files are the same                       |
++-----------+---------------------------------------+------------------------------------------+
+| SDC       | ``LEVEL_func.sdc``,                   | the level's constraints by mode, in ps   |
+|           | ``LEVEL_shift.sdc``                   | and fF, with the port budgets            |
++-----------+---------------------------------------+------------------------------------------+
+
+For flat timing the top netlist is linked with the partition netlists, and
+each partition's SPEF is read once for each of its instances, with that
+instance's path. The Liberty views are written from constraints without a
+driving cell, so that hold at the chip level is not flattered by the
+driver's delay, with ``scan_en`` left free so that they carry both modes'
+arcs. They time only the block's port paths, and flat timing with the
+netlists and SPEF remains the reference.
+
+The kit ships no layout for ``fakeregfile_128x64``, so its 32 instances
+are empty cells in the GDS. The kit also ships only a typical Liberty for
+it, which sign-off derates by 10% at both corners, so every timing and
+power figure that involves the macros is an estimate.
+
+11. A0 and B0
+=============
+
+Both revisions ship. B0 is a hold and transition ECO on the routed A0
+databases of every level; it differs from A0 as below.
+
++-------------------------------+------------------------------+------------------------------+
+| Item                          | A0                           | B0                           |
++===============================+==============================+==============================+
+| Hold uncertainty              | 5 ps                         | 10 ps                        |
++-------------------------------+------------------------------+------------------------------+
+| Setup uncertainty             | 25 ps                        | 25 ps                        |
++-------------------------------+------------------------------+------------------------------+
+| Data transition limit         | 100 ps                       | 80 ps                        |
++-------------------------------+------------------------------+------------------------------+
+| Clock transition limit        | 60 ps                        | 60 ps                        |
++-------------------------------+------------------------------+------------------------------+
+| Pins, outline, macros,        | as built                     | unchanged from A0            |
+| partition outlines, clock     |                              |                              |
+| tree                          |                              |                              |
++-------------------------------+------------------------------+------------------------------+
+| Logic                         | RTL                          | proven equivalent to the RTL |
+|                               |                              | and to A0                    |
++-------------------------------+------------------------------+------------------------------+
+| Standard cells changed        | -                            | at most 4% of each level's   |
+|                               |                              | (added, resized or moved)    |
++-------------------------------+------------------------------+------------------------------+
+
+A chip built with B0 takes B0's views of every level together: B0's top
+reads B0's partitions. The cells changed at each level, the slack and the
+sign-off status of each revision are given in the README and the run
+records.
+
+12. Known limits and open items
+===============================
 
 The limits that the chip team must allow for are listed below.
 
@@ -240,11 +343,18 @@ The limits that the chip team must allow for are listed below.
 - The load to store bound of 12 cycles holds only without bank conflicts.
 - Timing and power figures that involve the register file macros are
   estimates, and their layout is empty in the GDS.
-- Only the SS and FF corners are signed off, and no typical view is
-  delivered.
-- The B0 stepping keeps the pins, outline, macros, partition outlines and
-  clock tree of A0. It raises the hold uncertainty to 10 ps at both corners
-  and lowers the data transition limit to 80 ps, and its netlist is proven
-  equivalent to that of A0. Both revisions ship with their own views.
-- The sign-off status of each revision is given in the README and the run
-  records in ``runs/``.
+- The SS and FF corners are signed off; the typical views are delivered
+  for power and reference and are not signed off on their own.
+- Open: the top's static drop is judged by the project's own drop check
+  only, since the sign-off drop check draws each partition's current at
+  one node. The chip's drop analysis should spread each lane's current
+  along its M6 supply pins.
+- Open at B0: the top's hold buffers, all of them from A0's repair, are a
+  quarter of its standard-cell area against B0's target of 7%; they cost
+  area and leakage but no timing.
+- Setup margins are thin: about +0.5 ps flat at B0's slow corner and +1.6
+  ps at A0's, so the chip should keep its clock uncertainty at the block's
+  pins to the figures of section 3.
+
+The sign-off status of each revision is given in the README and the run
+records in ``runs/``.
