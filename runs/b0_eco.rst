@@ -147,9 +147,9 @@ for the rerouted nets. Routing the port nets first and letting them give
 way last moved 45 pins' wires instead, so it was not kept. The top was
 routed and checked over the B0 views (section 5).
 
-The project's own equivalence check (``make equiv``)
-and the scan and reset simulations were not run on the B0 netlists, and
-``make handoff`` still copies the A0 views. The sizing script's list of
+The project's own equivalence check and the scan and reset simulations were
+not run on the B0 netlists when this section was written; they were run
+later (section 6), as was the hand-off of B0's views. The sizing script's list of
 hold endpoints was never exercised, since no endpoint missed.
 
 Hold at the lane's fast corner stays at +5.1 ps. Flat timing of the levels
@@ -338,8 +338,8 @@ not recorded here.
 ------------
 
 The project's equivalence check, the scan and reset simulations and the
-floorplan check were not run on the B0 top, and ``make handoff`` still
-copies the A0 views. The lane's B0 abstract written by the present scripts
+floorplan check were not run on the B0 top when this section was written;
+section 6 gives the first three, and the hand-off of B0's views. The lane's B0 abstract written by the present scripts
 differs from the one in L28's build folder, which an older edge-pin step
 wrote, so the top was checked against the present one only. The
 sequencer's B0 GDS in the build folder is the copy that S7 judged, put in
@@ -366,3 +366,42 @@ minutes) judged the lane's B0 run made again on the same database as L28
     PASS  levels       2 of 2 items passed, 0 s
     PASS  goals        8 of 8 items passed, 0 s
     SIGNOFF OPEN vector_unit_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+6. Own Checks on B0
+===================
+
+Run at commit 96e3c8b on the build folder whose B0 databases are those of
+L28, S7 and T19 (rebuilt to the byte from their A0 copies). Each check is a
+make target of its own, and ``make signoff`` runs them all.
+
+==============================  =========================================================
+Check (target)                  Result
+==============================  =========================================================
+``equiv-b0``                    each level's B0 routed netlist against the reference from
+                                the RTL, with A0's stage hints: lane, sequencer and top
+                                EQUIVALENT, and each level's clock gate copies
+                                EQUIVALENT; the top's proof holds the partitions as
+                                black boxes, which their own proofs cover
+``sims-b0``                     scan shift through all 40 chains of the top with the B0
+                                partitions' netlists, and each partition alone: PASS;
+                                four-state reset of each B0 netlist: every control
+                                output known (top 21 of 21 in 87 cycles, lane 3 of 3,
+                                sequencer 12 of 12, each in 64 cycles)
+``flat-timing-b0``              the three B0 netlists joined, on their extracted SPEF, B0
+                                constraints (10 ps hold uncertainty), propagated clocks:
+                                setup +0.5 ps (slow, func), hold +5.1 ps (fast, func);
+                                shift mode +6352.3 ps and +5.1 ps
+``check-levels-b0``             every figure PASS: data transition 78.3 ps at
+                                ``u_lane0/rebuffer33687/A`` against 80 ps, clock
+                                transition 58.1 ps against 60 ps, SLVT 7.8% of all
+                                cells, port skew within 38.2 ps of 42.6 ps
+``check-levels-b0-case``        refuses a 90 ps data transition that A0's limit allows
+``handoff``                     66 files of both revisions and three levels, with the
+                                manifest (a trial, not the release run)
+==============================  =========================================================
+
+The flat setup margin at B0 is only +0.5 ps, the lane's own worst path as
+the lane's B0 flow also reads it (its sign-off run, L28, read +5.9 ps); it
+is met, but with no room. These figures equal those of section 5.3, which
+were then taken with the netlists given on the command line.
+
