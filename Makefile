@@ -66,7 +66,7 @@ SIGNOFF_OWN_A0 = check-slack check-slack-case check-ir check-ir-case sims sims-c
                  check-levels check-levels-case equiv equiv-case
 SIGNOFF_OWN_B0 = check-eco check-eco-case equiv-b0 sims-b0 flat-timing-b0 check-levels-b0 check-levels-b0-case
 
-.PHONY: signoff signoff-build signoff-runs sims-b0 flat-timing-b0 check-levels-b0
+.PHONY: signoff signoff-build sims-b0 flat-timing-b0 check-levels-b0
 signoff: signoff-build
 	@failed=""; \
 	$(MAKE) -k -j 2 signoff-chain-vlane signoff-chain-vseq || failed="$$failed partitions"; \
@@ -81,7 +81,9 @@ signoff-build: synth
 	$(MAKE) -f flow/flow.mk layout-final
 	$(MAKE) -f flow/b0.mk b0-top
 
-.PHONY: signoff-chain-vlane signoff-chain-vseq
+# Each chain runs a partition's A0 and then its B0 configuration. (These
+# targets are not declared phony, since make applies no pattern rule to a
+# phony target; no file of these names is ever made.)
 signoff-chain-%:
 	@status=0; $(MAKE) signoff-$* || status=1; $(MAKE) signoff-$*_b0 || status=1; exit $$status
 
