@@ -159,6 +159,17 @@ seq. B0      S7      a9d534f    +21.1        +7.2 at      PASS (``b0_eco.rst``)
                                              10 ps
 top B0       T19     8d26422    +41.2        +5.7 at      OPEN: 29 checks passed; ir open on its
                                              10 ps        ``tool:`` items (``b0_eco.rst``)
+sequencer    R1      342e29a    +21.5        +12.2        PASS (release run, ``release.rst``)
+lane         R1      342e29a    +7.3         +10.1        PASS
+seq. B0      R1      342e29a    +21.1        +7.2 at      PASS
+                                             10 ps
+lane B0      R1      342e29a    +5.9         +5.1 at      PASS
+                                             10 ps
+top          R1      342e29a    +41.2        +10.7        OPEN: 28 checks passed; ir open on its
+                                                          ``tool:`` items
+top B0       R1      342e29a    +41.2        +5.7 at      OPEN: 29 checks passed; ir open on its
+                                             10 ps        ``tool:`` items (run again after the
+                                                          first start was killed for memory)
 ===========  ======  =========  ===========  ===========  ===========================================
 
 The passing runs were made on commit ``bae0295`` with the open items that

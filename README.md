@@ -22,108 +22,121 @@ the routed lane (run L27) with its eight macros in their two columns.
 
 ## Status
 
-The lane and the sequencer are **signed off**: the whole sign-off command
-gives SIGNOFF PASS on the routed lane of run L27 (commit `4bb8ae2`) and the
-routed sequencer of run S6 (commit `046321e`), both rebuilt from a clean
-build folder. The top is **not signed off**. Its whole run on T18 (commit
-`b6b1fba`, 102 minutes) gives SIGNOFF OPEN: 28 checks pass, among them
-slack, clocks, electrical, LVS, equivalence, gate-level simulation, bench,
-coverage, mutants, drc, routing and levels, and the drop check is open on
+Release 1.0 is commit `342e29a`. Its figures come from release run R1
+(`runs/release.rst`): one `make signoff` in a fresh clone of that commit,
+with an empty build folder, which rebuilt every level of A0 from the RTL and
+of B0 by the ECO on copies of the routed A0 databases, ran the whole
+sign-off of each level of both revisions with `--record`, and then the
+project's own checks of both revisions. The databases it built are the
+same to the byte as those of the runs L27, S6 and T18 (A0) and L28, S7 and
+T19 (B0) of `runs/README.rst`.
+
+Signed off (SIGNOFF PASS in R1): the lane and the sequencer, at A0 and at
+B0.
+
+Not signed off: the top, at A0 and at B0. Both whole runs give SIGNOFF
+OPEN (28 checks passed at A0, 29 at B0): every check passes but the static drop check, which is open on
 items listed with a reason that starts with `tool:`. That check draws each
 partition's whole current at one node in the partition's middle (6.20% on
-VDD and 6.42% on VSS there). The project's drop check (`make check-ir`)
-stands in for it: it solves the top's grid fed at the bumps with each
-partition's current drawn along its M6 supply pins, and reads 1.596% on the
-top and 2.291% with a lane's own drop, within 2% and 3%.
+VDD and 6.42% on VSS there, against 2%). The project's drop check (`make
+check-ir`) stands in for it: it solves the top's grid fed at the bumps with
+each partition's current drawn along its M6 supply pins, and reads 1.596%
+(VDD) and 1.302% (VSS) on the top, and 2.291% and 1.997% with a lane's own
+drop, within 2% and 3%. The top's B0 also misses one target of the B0
+stepping: its hold buffers, all of them placed by A0's repair, take 25.3%
+of its cell area against 7%.
 
-The B0 stepping ECO (10 ps hold uncertainty, 80 ps data transition) is
-done for every level: the lane's B0 run L28 and the sequencer's S7 give
-SIGNOFF PASS, and the top's B0 run T19 (0.81% of its cells changed, setup
-+41.2 ps, hold +5.7 ps at 10 ps, worst data transition 75.6 ps in
-sign-off's timing and electrical checks) is described in
-`runs/b0_eco.rst`. The top's whole B0 run (`signoff run
-signoff/vector_unit_b0.toml --record`, files of commit `8d26422`, 113
-minutes) gives SIGNOFF OPEN: 29 checks pass, frozen, routing, drc, levels
-(judging the B0 partitions) and goals among them, and the drop check is
-open on the same `tool:` cause as A0's. The top's
-hold buffers, which A0 placed, take 25.3% of its cell area against the
-7% target. The hand-off views of B0 are not done. The RTL is frozen at commit `eee27c4`,
-with the outline below (specification, section 12).
+The RTL is frozen at commit `eee27c4`, with the outline below
+(specification, section 12).
 
-The table below gives the targets of the specification against what was
-measured, and whether each is closed or open. Each figure names its run and
-commit; `runs/README.rst` lists every run. L27 and S6 are the lane and the
-sequencer on the flow of commit `cd6ca62`, rebuilt the same at `046321e`;
-T18 is the top over their routed views, with the flow of `d1be34e`, all on
-the RTL of `eee27c4`. The checks across levels (flat timing, cross-level
-figures, scan and reset simulations) and equivalence were run on L27, S6
-and T18 at commit `b6b1fba`. The continuous integration run of `.ci/run`
-passed on a clean clone of `04a6f97` in 35 minutes (and of `0dc0611` in 32),
-with an empty `HOME`, and its top came out the same as T18's to the byte in
-its DEF.
+The table below gives the targets of the specification against what R1
+measured at A0 and at B0, and whether each is closed or open. Figures of
+the sign-off command come from the R1 run of the level named; the project's
+own checks (`make check-levels`, `flat-timing`, `sims`, `equiv`,
+`check-ir`, `check-eco` and their B0 twins) ran in R1 too. Placed figures
+come from the placement that R1 rebuilt, the same as L24's (lane), S6's and
+T18's. The continuous integration run of `.ci/run` passed on a clean clone
+of `342e29a` in 36.8 minutes, with an empty `HOME`.
 
-| Target | Required | Measured | State | Run, commit |
+| Target | Required | A0 (R1, `342e29a`) | B0 (R1, `342e29a`) | State |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | sign-off, extracted: lane setup +7.3 ps, hold +10.1 ps; sequencer setup +21.5 ps, hold +12.2 ps; top setup +41.2 ps, hold +10.7 ps; all levels flat setup +1.6 ps, hold +10.1 ps | closed | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba`; flat `b6b1fba` |
-| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps (L24's placement, kept by L27), sequencer +23.6 ps, top +41.3 ps | closed | L24 `3bb5172`, S6 `6907a49`, T18 `d1be34e` |
-| Router violations | 0 | lane 0, sequencer 0, top 0 | closed | L27 `cd6ca62`, S6 `6907a49`, T18 `d1be34e` |
-| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | closed | bench `+test=workload`, sign-off of S6 `046321e`, L27 `4bb8ae2`, T18 `b6b1fba` |
-| Load to store | at most 12 cycles | 10 cycles at the pins | closed | bench `+test=chain`, sign-off of S6 `046321e`, L27 `4bb8ae2`, T18 `b6b1fba` |
-| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer at the pins | closed | bench `+test=chain`, sign-off of S6 `046321e`, L27 `4bb8ae2`, T18 `b6b1fba` |
-| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,126 top, 363,133 in all (routed) | measured | L27 `cd6ca62`, S6 `6907a49`, T18 `d1be34e` |
-| SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 1.8%, all 7.9% | closed | `make check-levels`, `b6b1fba` |
-| Outline | 1.5 : 1 | 408.240 x 272.160 um (1.5000), in the locked limits | closed | `flow/outline.mk`, `465f5c0`; sign-off `goals` of T18 `b6b1fba` |
-| Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | closed | `make check-levels`, `b6b1fba` |
-| Channels | at most 12 um | 10.8 um | closed | `make check-levels`, `b6b1fba` |
-| Max transition | 100 ps data, 60 ps clock | flat over all levels at the slow corner: data 98.1 ps, clock 56.9 ps; lane sign-off 97.4 ps | closed | `make check-levels`, `b6b1fba`; L27 `4bb8ae2` |
-| Static IR drop | 1% per partition, 2% top, 3% a rail | lane 0.695%, sequencer 0.417%; top fed at the bumps, the project's drop check: 1.596% (VDD), 1.302% (VSS), and 2.291% and 1.997% with a lane's own; sign-off's drop check 6.20% and 6.42% at the lanes' one current node | **open** (sign-off item listed as `tool:`) | L27 `4bb8ae2`, S6 `046321e`; T18 `b6b1fba`, `make check-ir` on T18 at `827c36f` |
-| Bench | every run passes | every bench item passes (top 15 of 15, sequencer 14 of 14) | closed | sign-off of T18 `b6b1fba`, S6 `046321e` |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | closed | sign-off `coverage` of L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | closed | sign-off of T18 `b6b1fba`, L27 `4bb8ae2`, S6 `046321e` |
-| Equivalence | routed netlist equal to RTL | proved at every level by sign-off; the project's own check proves it in two steps (clock gate copies folded, then the copies) | closed | sign-off of L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba`; `make equiv` on T18, `b6b1fba` |
-| Scan | every chain shifts | every chain at every level on the routed netlists; no control output unknown after reset | closed | `make sims`, `b6b1fba` |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 on the windows that sign-off samples (230 of the top's 1,148) | closed on the sampled windows | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
-| Routing rules | no marker of the routing check | lane, sequencer and top pass | closed | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (drop check's `tool:` items) | **open** | L27 `4bb8ae2`, S6 `046321e`, T18 `b6b1fba` |
-| B0 stepping | 10 ps hold uncertainty, 80 ps data transition, at most 4% of cells changed, hold buffers under 7% of cell area | lane: setup +5.9 ps, hold +5.1 ps, transition 75.7 ps, 0.62% changed; sequencer: +21.1 ps, +7.2 ps, 73.3 ps, 0.009%; top: +41.2 ps, +5.7 ps, 75.6 ps, 0.81%; hold buffers lane 1.75%, sequencer 0.67%, top 25.3% | **open** (top's hold-buffer area; top's drop check `tool:` items) | L28, S7 `a9d534f`; T19 `8d26422` |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +7.3 ps, sequencer +21.5 ps, top +41.2 ps; flat over the levels +1.6 ps | setup: lane +5.9 ps, sequencer +21.1 ps, top +41.2 ps; flat +0.5 ps | closed |
+| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +10.1 ps, sequencer +12.2 ps, top +10.7 ps; flat +10.1 ps | lane +5.1 ps, sequencer +7.2 ps, top +5.7 ps; flat +5.1 ps | closed |
+| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 97.4, sequencer 76.6, top 90.7 ps; flat data 98.1 ps, clock 56.9 ps | sign-off: lane 75.7, sequencer 73.3, top 75.6 ps; flat data 78.3 ps, clock 58.1 ps | closed |
+| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps, sequencer +23.6 ps, top +41.3 ps | (placement of A0) | closed |
+| Router violations | 0 | lane 0, sequencer 0, top 0 | lane 0, sequencer 0, top 0 | closed |
+| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 16,126 top, 363,133 in all | 4 x 81,480, 22,065, 16,191 top, 364,176 in all | measured |
+| Cells changed by B0 | at most 4% a level | -- | lane 0.618%, sequencer 0.009%, top 0.812% | closed |
+| Hold-buffer area (B0) | under 7% of a level's cell area | -- | lane 1.75%, sequencer 0.67%, top 25.3% | **open** (top) |
+| SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 1.8%, all 7.9% | lane 8.0%, sequencer 10.1%, top 1.8%, all 7.8% | closed |
+| Outline | 1.5 : 1 | 408.240 x 272.160 um, in the locked limits | unchanged (frozen) | closed |
+| Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | (placement of A0) | closed |
+| Channels | at most 12 um | 10.8 um | 10.8 um | closed |
+| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.695%, sequencer 0.417%; top, project's check: 1.596% (VDD), 1.302% (VSS), 2.291% and 1.997% with a lane's own; sign-off's check 6.20% and 6.42% at the lanes' one node | the same grid: lane 0.695%, sequencer 0.417%; top, sign-off's check 6.20% and 6.42% at the lanes' one node; the project's drop check was run on A0 only (B0 keeps A0's grid, bumps and outlines, and a B0 lane draws 97.74 mW against 97.69) | **open** (top: sign-off's items listed as `tool:`) |
+| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | RTL unchanged | closed |
+| Load to store | at most 12 cycles | 10 cycles at the pins | RTL unchanged | closed |
+| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer | RTL unchanged | closed |
+| Bench | every run passes | top 15 of 15, lane and sequencer every item | the same bench, at every B0 level | closed |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | 100% and 100% | closed |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | the same | closed |
+| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
+| Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 on the windows that sign-off samples (230 of the top's 1,148) | the same | closed on the sampled windows |
+| Routing rules | no marker of the routing check | lane, sequencer and top pass | lane, sequencer and top pass | closed |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN | lane PASS, sequencer PASS, top OPEN | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
-- the top's drop check, which draws each partition's whole current at one
-  node in its middle (6.20% on VDD and 6.42% on VSS at the lanes' nodes,
-  and 2.53% and 3.33% at the top's cells that this sink pulls down); the
-  rows quote the lines of its voltage files that show the one node each,
-  and the project's drop check stands in for it;
-- the lane's placed setup of -2.7 ps, within the target, which
-  `make check-slack` lists;
-- the same drop check's `tool:` items on the B0 top (T19);
-- the top's hold buffers, 5,932 cells and 25.3% of its cell area, all left
-  by A0's repairs, against the B0 target of 7%; removing them would need a
-  change of the clock tree, which B0 keeps frozen.
+- the top's drop check at A0 and at B0, which draws each partition's whole
+  current at one node in its middle; the rows quote the lines of its
+  voltage files that show the one node each, and the project's drop check
+  stands in for it;
+- the top's hold buffers at B0, 5,932 cells and 25.3% of its cell area, all
+  left by A0's repairs, against B0's 7%; removing them would need a change
+  of the clock tree, which B0 keeps frozen, and more changed cells than
+  B0's 4%;
+- the lane's placed setup of -2.7 ps, within the target, which `make
+  check-slack` lists.
 
-Not done yet: the project's own scan simulations and equivalence check on
-the B0 netlists, and the hand-off views of B0 (`make handoff` copies A0's).
-Flat timing of the three B0 levels was run by hand (setup +0.5 ps, hold
-+5.1 ps, both inside the lane).
-
-Weaknesses that are known and not yet mended:
+Weaknesses that are known and not mended:
 
 - the lane's placement changes widely with small changes of its inputs (a
   16 nm move of four macros took the placed slack from -2.7 to -85.3 ps), so
   the fixes of L27 act after placement, and its result is reproducible but
   fragile;
-- flat setup across the levels, at the slow corner, is +1.6 ps, on a path
-  inside the lane: little margin is left, and the lane's B0 setup is +0.5 ps
-  in the flow's report (+5.9 ps at sign-off);
+- flat setup across the levels, at the slow corner, is +1.6 ps at A0 and
+  +0.5 ps at B0, on a path inside the lane: it is met with almost no room;
 - sign-off's drc runs the deck on 230 of the top's 1,148 windows, so the
   rest of the merged GDS is unchecked by it;
 - the project's drop check spreads each partition's current evenly along
   its supply pins rather than where the partition draws it, and takes M8 and
   M9 at M7's resistance, which the platform leaves unset;
+- the B0 ECO reads the A0 parasitics twice in its timing set-up; read once,
+  after the constraints, the lane's setup read 0.6 ps differently and the
+  ECO changed other cells, for a cause not found;
 - three mutants survive the top-level bench and are argued unobservable at
   the ports (`doc/design_review.rst`), not proved so;
 - the sequencer's compute and memory walkers, and the lane's ALU and load
-  pipelines, repeat some of each other's code.
+  pipelines, repeat some of each other's code; the copy of the final
+  database's files stands three times in the layout makefiles.
+
+## Release 1.0
+
+Release 1.0 is commit `342e29a`, with the figures of release run R1
+(`runs/release.rst`). It delivers both revisions of every level: `make
+handoff HANDOFF_RUN=R1` writes GDS, LEF, Liberty of the slow, typical and
+fast corners, netlist, SPEF of every corner and constraints of the
+functional and shift modes of the top, the sequencer and the lane, for A0
+and for B0, with a manifest of every file, its SHA-256, run and commit
+(66 files, 1.7 GB, written in R1's clone). The integration notes (`doc/integration.rst`) give the
+block's pins and budgets, clocks and resets, supply, bumps and drop budget,
+layers and blockages, the views, what B0 changes and what stays open.
+
+The lane and the sequencer are signed off at A0 and at B0. The top is
+not: at both revisions its sign-off run is OPEN on the drop check's `tool:`
+items alone, with the project's own drop check within its limits in their
+place, and at B0 its hold-buffer area misses its target. These are listed
+in `signoff/pending` with their figures and causes.
 
 ## Layout of the repository
 
@@ -156,11 +169,13 @@ with pytest runs the model's tests.
 |---|---|
 | `make ci` | the test command: model tests, sign-off of the sources, bench and mutants, synthesis and early sign-off of every level, the flow of every level to its final database with the floorplan, slack and router checks, equivalence, scan and reset simulations, flat timing and the cross-level figures |
 | `make test` | `signoff run signoff/vector_unit.toml --only lock,design,bench,mutants` |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off at each level, and the project's own checks |
-| `make handoff` | GDS, netlist, SPEF and constraints of every level, and the partitions' LEF and Liberty views, in `build/handoff` |
+| `make signoff` | from a clean checkout: every level built to GDS at A0, the B0 ECO on copies of the routed databases, the whole sign-off of each level of both revisions (recorded in `runs/signoff.csv`), and the project's own checks of both revisions |
+| `make handoff HANDOFF_RUN=NAME` | GDS, LEF, Liberty and SPEF of every corner, netlist and constraints by mode of every level of A0 and B0 in `build/handoff`, with `manifest.tsv` naming the run and commit |
 | `make synth-vlane`, `synth-vseq`, `synth-top` | synthesis of one level into `build/LEVEL/synth.v` |
 | `make -f flow/flow.mk final-LEVEL` | one level from its netlist to its final database |
+| `make b0-top` | the B0 ECO of the partitions and then of the top, on copies of their A0 databases |
+| `make signoff-LEVEL`, `signoff-LEVEL_b0` | the whole sign-off of one level and revision |
 | `make check-ir` | the project's drop check of the top, fed at the bumps, after the sign-off runs of every level |
-| `make b0`, `make signoff-b0-vlane`, `signoff-b0-vseq`, `make check-eco` | the B0 ECO of the partitions on copies of their A0 databases, their sign-off, and their hold-buffer area and SLVT share |
+| `make check-eco`, `equiv-b0`, `sims-b0`, `flat-timing-b0`, `check-levels-b0` | the project's own checks of B0: hold-buffer area and SLVT share, equivalence, scan and reset simulations, flat timing and cross-level figures with B0's targets |
 
 `build/` holds every result and is never committed.
