@@ -59,6 +59,11 @@ signoff-%:
 # sequencer's two run beside them. The project's own checks follow, for A0
 # and for B0. A failing step does not stop the others, and the target fails
 # at the end if any did. Every run is recorded (runs/signoff.csv).
+# The two tops' runs side by side peaked at 42 GB of memory in release run
+# R1, each sign-off process holding up to 20 GB for some minutes; on a
+# machine with less than 48 GB free, or shared with other work, run them
+# one after the other (SIGNOFF_TOP_SLOTS = 1).
+SIGNOFF_TOP_SLOTS ?= 2
 SIGNOFF_RECORD   ?= --record
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_TOP_JOBS ?= 7
@@ -70,7 +75,7 @@ SIGNOFF_OWN_B0 = check-eco check-eco-case equiv-b0 sims-b0 flat-timing-b0 check-
 signoff: signoff-build
 	@failed=""; \
 	$(MAKE) -k -j 2 signoff-chain-vlane signoff-chain-vseq || failed="$$failed partitions"; \
-	$(MAKE) -k -j 2 signoff-vector_unit signoff-vector_unit_b0 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
+	$(MAKE) -k -j $(SIGNOFF_TOP_SLOTS) signoff-vector_unit signoff-vector_unit_b0 SIGNOFF_JOBS=$(SIGNOFF_TOP_JOBS) \
 	  || failed="$$failed tops"; \
 	for step in $(SIGNOFF_OWN_A0) $(SIGNOFF_OWN_B0); do \
 	  $(MAKE) $$step || failed="$$failed $$step"; \
