@@ -116,6 +116,11 @@ Weaknesses that are known and not mended:
   ECO changed other cells, for a cause not found;
 - three mutants survive the top-level bench and are argued unobservable at
   the ports (`doc/design_review.rst`), not proved so;
+- `make signoff` runs the two tops' sign-off side by side, which takes up
+  to 42 GB; in R1 the B0 top's first start was killed for want of memory
+  while a continuous integration run shared the machine, and was run again
+  by its own target (`SIGNOFF_TOP_SLOTS = 1` runs them one after the
+  other);
 - the sequencer's compute and memory walkers, and the lane's ALU and load
   pipelines, repeat some of each other's code; the copy of the final
   database's files stands three times in the layout makefiles.
@@ -123,7 +128,9 @@ Weaknesses that are known and not mended:
 ## Release 1.0
 
 Release 1.0 is commit `342e29a`, with the figures of release run R1
-(`runs/release.rst`). It delivers both revisions of every level: `make
+(`runs/release.rst`). The commits after it change documents and records,
+and make the number of top-level sign-off runs side by side a setting of
+`make signoff`; no design, constraint or layout file. It delivers both revisions of every level: `make
 handoff HANDOFF_RUN=R1` writes GDS, LEF, Liberty of the slow, typical and
 fast corners, netlist, SPEF of every corner and constraints of the
 functional and shift modes of the top, the sequencer and the lane, for A0
