@@ -19,6 +19,15 @@ LAYOUT_OPT_CONFIG ?= -area_per_period 1
 LAYOUT_CTS_ARGS   ?= -max_skew 20 -max_slew 50 \
                      -buf_list {BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# The top's tree builds the latencies of its clock plan as skew
+# (-latency_as_skew), and its hold repairs stop at the margin at the ends that
+# miss it (-hold_missed_only): without this the tool pads ends that meet the
+# margin narrowly too, which took 3,420 delay cells at the top's global route
+# stage in a trial, where 258 mended every miss.
+LAYOUT_CTS_ARGS_TOP  ?= $(LAYOUT_CTS_ARGS) -latency_as_skew
+LAYOUT_HOLD_ARGS_TOP ?= -hold_missed_only
+LAYOUT_FLOW_ARGS_vector_unit = CTS_ARGS="$(LAYOUT_CTS_ARGS_TOP)" LAYOUT_HOLD_ARGS="$(LAYOUT_HOLD_ARGS_TOP)"
+
 # Repair on extracted wires after detailed routing, with the tool's own command
 LAYOUT_HOOKS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/route_repair.tcl
 

@@ -4,8 +4,12 @@
 
 # Misses that only the routed wires show are repaired with the layout tool's
 # own routed repair, to the same hold margin as after the tree, and the
-# touched nets are routed again.
-repair_routed_timing -hold_margin $::env(LAYOUT_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+# touched nets are routed again. A level's own hold options
+# (LAYOUT_HOLD_ARGS) go to its hold repairs.
+set repair_args [list -hold_margin $::env(LAYOUT_HOLD_MARGIN)]
+if {[info exists ::env(LAYOUT_HOLD_ARGS)] && $::env(LAYOUT_HOLD_ARGS) ne ""} {
+  lappend repair_args -hold_args $::env(LAYOUT_HOLD_ARGS)
+}
+repair_routed_timing {*}$repair_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 utl::info FLW 986 "routed: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
