@@ -21,6 +21,16 @@ LAYOUT_PIN      = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 # platform sets it after the design's settings.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The top's hold repair takes the kit's delay cells (HB1xp67 to HB4xp67),
+# which give about twice a buffer's delay for the same area at the fast
+# corner, and which the pattern *xp* bars along with the weak gates. Every
+# other weak cell stays barred.
+LAYOUT_DONT_USE_vector_unit = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# A level's own list, else the common one
+level_dont_use = $(or $(LAYOUT_DONT_USE_$(1)),$(LAYOUT_DONT_USE))
+
 # Filler cells of every threshold, given on the command line for the same
 # reason. Decap cells are left out, because placed after detailed routing they
 # can break the spacing to wires beside them.
@@ -98,7 +108,8 @@ $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_FLOW    = cd $$($(1)_WORK) && LAYOUT_SDC=$$(SDC_$(1)) BUILD=$(BUILD) $$(LAYOUT_PIN) \
   $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
-  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" SDC_FILE=$$(SDC_$(1)) \
+  $(LAYOUT_FLOW_ARGS_$(1)) DONT_USE_CELLS="$(call level_dont_use,$(1))" FILL_CELLS="$(LAYOUT_FILL_CELLS)" \
+  SDC_FILE=$$(SDC_$(1)) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 .PHONY: netlist-$(1) floorplan-$(1) place-$(1) abstract-$(1) report-$(1)
@@ -150,11 +161,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
 # redone when that database changes, or when the content of its settings and
 # scripts or the tool settings on the command line change. A stamp holds
 # their checksums and is rewritten only when these differ.
-LAYOUT_STAGE_ARGS = $(LAYOUT_FLOW_ARGS) $(LAYOUT_DONT_USE) $(LAYOUT_FILL_CELLS)
+layout_stage_args = $(LAYOUT_FLOW_ARGS)$(if $(LAYOUT_FLOW_ARGS_$(1)), $(LAYOUT_FLOW_ARGS_$(1))) \
+  $(call level_dont_use,$(1)) $(LAYOUT_FILL_CELLS)
 
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(LAYOUT_STAGE_ARGS)'; } > $@.new
+@{ sha256sum $(1); echo '$(call layout_stage_args,$(2))'; } > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -166,13 +178,13 @@ $(1)_STAMPS   = $(BUILD)/$(1)/stamps
 $(1)_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk
 
 $$($(1)_STAMPS)/cts.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(CTS_SCRIPTS))
+	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(CTS_SCRIPTS),$(1))
 $$($(1)_STAMPS)/grt.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS) $(GRT_SCRIPTS))
+	$$(call content_stamp,$$($(1)_SETTINGS) $(GRT_SCRIPTS),$(1))
 $$($(1)_STAMPS)/route.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS) $(LAYOUT_HOOKS) $(ROUTE_SCRIPTS))
+	$$(call content_stamp,$$($(1)_SETTINGS) $(LAYOUT_HOOKS) $(ROUTE_SCRIPTS),$(1))
 $$($(1)_STAMPS)/final.sha: stamp-check
-	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(FINAL_SCRIPTS))
+	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(FINAL_SCRIPTS),$(1))
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 cts-$(1): $$($(1)_RESULTS)/4_cts.odb
@@ -210,7 +222,7 @@ endef
 define ROUTED_VIEW_RULES
 $$($(1)_STAMPS)/views.sha: stamp-check
 	$$(call content_stamp,$(FLOW_DIR)/$(1)/config.mk $$(SDC_$(1)) $(FLOW_DIR)/scripts/abstract.tcl \
-	  $(FLOW_DIR)/scripts/edge_pins.py)
+	  $(FLOW_DIR)/scripts/edge_pins.py,$(1))
 
 .PHONY: views-$(1)
 views-$(1): $$($(1)_STAMPS)/views.done

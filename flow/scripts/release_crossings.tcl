@@ -13,3 +13,5 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 962 "$released nets on partition pins released to repair"
+
+source $::env(FLOW_DIR)/scripts/top_hold_repair.tcl

@@ -202,8 +202,6 @@ proc partition_clock_figures {scenes} {
     }
   }
 
-  set period [get_property [get_clocks clk] period]
-  set limit [expr {max(0.05 * $period, 30.0)}]
   set worst 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -244,10 +242,5 @@ proc partition_clock_figures {scenes} {
     }
   }
   lappend lines [list part_top_offset_worst_ps [format %.1f $worst]]
-  lappend lines [list part_top_offset_limit_ps [format %.1f $limit]]
-  if {$worst > $limit} {
-    utl::warn FLW 974 [format "top flops lie up to %.1f ps from their partition's registers, over the %.1f ps allowed" \
-      $worst $limit]
-  }
   return $lines
 }

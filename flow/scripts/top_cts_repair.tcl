@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source $::env(FLOW_DIR)/scripts/top_clock_figures.tcl
+source $::env(FLOW_DIR)/scripts/top_hold_repair.tcl
 
 # Nets above an input along its chain of clock buffers, nearest first
 proc clock_ancestors {iterm} {
@@ -91,19 +92,18 @@ detailed_placement
 # Partition clock pins
 # ---------------------------------------------------------------------------
 
-# The tree builder lines up the latest register of each partition, the max
-# clock tree path of its view, instead of their mean. The lane's registers
-# spread over 66 ps at the slow corner and the sequencer's over 17, so the
-# sequencer came out 27 ps later than the lanes. Extraction after routing
-# also takes 20 to 27 ps more off the top's deep tree than off the shallow
-# branches to the partition pins (two trial routes), so the partitions are
-# aimed that far ahead of the top flops here. A partition that lies later
-# than that by more than a margin has the buffer that drives its clock pin
-# fed from a net further up the tree, at the level that brings it nearest
-# the aim, as long as the slew at that buffer stays within the tree's aim.
-# A buffer that drives two partitions moves them together.
+# The clock plan puts each partition's registers later than the mean of the
+# top flops, by TOP_CLOCK_AIM_PARTITIONS at the slow corner, so that the
+# lanes' outputs into the east registers keep their hold budget after the
+# west registers have been clocked early. The tree builder lines up the
+# latest register of each partition (the max clock tree path of its view)
+# instead of their mean, so a partition that lies later than its aim by more
+# than a margin has the buffer that drives its clock pin fed from a net
+# further up the tree, at the level that brings it nearest the aim, as long
+# as the slew at that buffer stays within the tree's aim. A buffer that
+# drives two partitions moves them together.
 set balance_scene  slow
-set balance_lead   20.0
+set balance_lead   [expr {-$::env(TOP_CLOCK_AIM_PARTITIONS)}]
 set balance_margin 10.0
 set balance_slew   50.0
 
@@ -188,6 +188,25 @@ dict for {buffer members} $groups {
 }
 
 # ---------------------------------------------------------------------------
+# Timing by interface group before repair
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/scripts/top_hold_classes.tcl
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set reports $::env(BUILD)/$::env(DESIGN_NAME)/reports
+set lines {}
+foreach {kind scene margin} {min fast 10 min slow 10 max slow 50 max fast 50 min fast 150 min slow 150 max slow 400} {
+  lappend lines "# $kind $scene: class, endpoints under $margin ps, worst ps, sum short of it ps"
+  lappend lines {*}[report_class_paths $kind $scene $margin $reports/4_cts_paths_${kind}_${scene}.rpt]
+}
+set stream [open $reports/4_cts_classes.txt w]
+puts $stream [join $lines \n]
+close $stream
+
+# ---------------------------------------------------------------------------
 # Repair, then slack and the top flops against each partition
 # ---------------------------------------------------------------------------
 
@@ -209,4 +228,9 @@ foreach scene {slow fast} {
   lappend lines [list hold_${scene}_ps [format %.1f [worst_slack -min -scene $scene]]]
 }
 lappend lines {*}[partition_clock_figures {slow fast}]
+lappend lines {*}[group_offset_figures {slow fast}]
 write_figures $::env(BUILD)/$::env(DESIGN_NAME)/reports/4_cts_top.txt $lines
+
+set stream [open $reports/4_cts_hold_cells.txt w]
+puts $stream [join [hold_cell_classes] \n]
+close $stream

@@ -68,9 +68,23 @@ export TNS_END_PERCENT               = 100
 
 # The views are checked for a clock tree path before the tree is built.
 # After it, ports wired straight to a partition get a buffer, the partitions'
-# clock pins are evened out against the top flops, and the scan ports get
+# clock pins are aimed against the top flops, and the scan ports get
 # hold repair. The latency of the top flops that exchange data with each
 # partition is reported against its registers after the tree and at the end.
+#
+# The clock plan (floorplan document, clocking section) clocks the west
+# registers early and the east registers a little early against the mean of
+# the top flops, with the partitions later. The tree builder builds these
+# latencies (ps at the slow corner) as skew and reaches about two thirds of
+# them, which the figures after the tree and at the end report.
+export TOP_CLOCK_SKEW_WEST      = -90
+export TOP_CLOCK_SKEW_EAST      = -20
+export TOP_CLOCK_AIM_PARTITIONS = 25
+
+# The remaining hold is repaired to 5 ps, which B0's extra 5 ps of
+# uncertainty takes, and only at the ends that miss it.
+export LAYOUT_HOLD_MARGIN       = 5
+
 export PRE_CTS_TCL           = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/scripts/top_cts_repair.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
