@@ -21,15 +21,16 @@ LAYOUT_PIN      = $(if $(LAYOUT_CPUS),taskset -c $(LAYOUT_CPUS))
 # platform sets it after the design's settings.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The top's hold repair takes the kit's delay cells (HB1xp67 to HB4xp67),
-# which give about twice a buffer's delay for the same area at the fast
-# corner, and which the pattern *xp* bars along with the weak gates. Every
-# other weak cell stays barred.
-LAYOUT_DONT_USE_vector_unit = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
-  O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+# After placement the top's repairs also take the kit's delay cells
+# (HB1xp67 to HB4xp67), which give about twice a buffer's delay for the same
+# area at the fast corner, and which the pattern *xp* bars along with the
+# weak gates. Every other weak cell stays barred, and placement keeps the
+# common list.
+LAYOUT_ROUTED_DONT_USE_vector_unit = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# A level's own list, else the common one
-level_dont_use = $(or $(LAYOUT_DONT_USE_$(1)),$(LAYOUT_DONT_USE))
+# A level's own list for the stages after placement, else the common one
+routed_dont_use = $(or $(LAYOUT_ROUTED_DONT_USE_$(1)),$(LAYOUT_DONT_USE))
 
 # Filler cells of every threshold, given on the command line for the same
 # reason. Decap cells are left out, because placed after detailed routing they
@@ -62,11 +63,11 @@ outline: $(NETLIST_vlane) $(NETLIST_vseq) $(NETLIST_vector_unit)
 # ---------------------------------------------------------------------------
 
 # Scripts of the stages after placement, which do not make placement stale
-CTS_SCRIPTS        = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,cts_*.tcl top_cts_*.tcl top_clock_figures.tcl))
+CTS_SCRIPTS        = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,cts_*.tcl top_cts_*.tcl top_clock_*.tcl top_hold_*.tcl))
 GRT_SCRIPTS        = $(wildcard $(FLOW_DIR)/scripts/fastroute_*.tcl)
 ROUTE_SCRIPTS      = $(wildcard $(FLOW_DIR)/scripts/macro_pin_access.tcl)
 FINAL_SCRIPTS      = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,final_*.tcl top_final_report.tcl area_figures.tcl \
-                       cts_figures.tcl top_clock_figures.tcl))
+                       cts_figures.tcl top_clock_figures.tcl top_hold_classes.tcl))
 POST_PLACE_SCRIPTS = $(sort $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) \
                        $(addprefix $(FLOW_DIR)/scripts/,abstract.tcl report_timing.tcl picture.tcl))
 
@@ -108,7 +109,7 @@ $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_FLOW    = cd $$($(1)_WORK) && LAYOUT_SDC=$$(SDC_$(1)) BUILD=$(BUILD) $$(LAYOUT_PIN) \
   $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
-  $(LAYOUT_FLOW_ARGS_$(1)) DONT_USE_CELLS="$(call level_dont_use,$(1))" FILL_CELLS="$(LAYOUT_FILL_CELLS)" \
+  $(LAYOUT_FLOW_ARGS_$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" \
   SDC_FILE=$$(SDC_$(1)) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
@@ -162,7 +163,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call LAYOUT_LEVEL_RULES,$(level))))
 # scripts or the tool settings on the command line change. A stamp holds
 # their checksums and is rewritten only when these differ.
 layout_stage_args = $(LAYOUT_FLOW_ARGS)$(if $(LAYOUT_FLOW_ARGS_$(1)), $(LAYOUT_FLOW_ARGS_$(1))) \
-  $(call level_dont_use,$(1)) $(LAYOUT_FILL_CELLS)
+  $(call routed_dont_use,$(1)) $(LAYOUT_FILL_CELLS)
 
 define content_stamp
 @mkdir -p $(@D)
@@ -176,6 +177,7 @@ stamp-check:
 define ROUTED_LEVEL_RULES
 $(1)_STAMPS   = $(BUILD)/$(1)/stamps
 $(1)_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/$(1)/config.mk
+$(1)_ROUTED_FLOW = $$($(1)_FLOW) DONT_USE_CELLS="$(call routed_dont_use,$(1))"
 
 $$($(1)_STAMPS)/cts.sha: stamp-check
 	$$(call content_stamp,$$($(1)_SETTINGS) $$(SDC_$(1)) $(CTS_SCRIPTS),$(1))
@@ -194,24 +196,24 @@ final-$(1): $(BUILD)/$(1)/final.def
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_STAMPS)/cts.sha
 	rm -f $$($(1)_RESULTS)/4_*
-	+$$($(1)_FLOW) do-cts
+	+$$($(1)_ROUTED_FLOW) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_STAMPS)/grt.sha
 	rm -f $$($(1)_RESULTS)/5_*
-	+$$($(1)_FLOW) do-5_1_grt
+	+$$($(1)_ROUTED_FLOW) do-5_1_grt
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_STAMPS)/route.sha
 	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.*
-	+$$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	+$$($(1)_ROUTED_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, GDS, parasitics and report. The kit has one set of
 # extraction rules, so one SPEF serves every corner. The DEF is copied last
 # and marks the stage as done.
 $(BUILD)/$(1)/final.def: $$($(1)_RESULTS)/5_route.odb $$($(1)_STAMPS)/final.sha
 	rm -f $$($(1)_RESULTS)/6_* $(BUILD)/$(1)/final.*
-	+$$($(1)_FLOW) do-finish
-	+$$($(1)_FLOW) do-gds
-	+$$($(1)_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
+	+$$($(1)_ROUTED_FLOW) do-finish
+	+$$($(1)_ROUTED_FLOW) do-gds
+	+$$($(1)_ROUTED_FLOW) run RUN_SCRIPT=$(FLOW_DIR)/scripts/final_report.tcl RUN_LOG_NAME_STEM=6_final_report
 	cp $$($(1)_RESULTS)/6_final.gds $(BUILD)/$(1)/final.gds
 	cp $$($(1)_RESULTS)/6_final.v $(BUILD)/$(1)/final.v
 	cp $$($(1)_RESULTS)/6_final.spef $(BUILD)/$(1)/final.spef

@@ -16,7 +16,8 @@ foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] 
     continue
   }
   set group [interface_group [get_full_name $pin]]
-  if {[dict exists $plan $group] && [info exists ::env([dict get $plan $group])]} {
+  if {[dict exists $plan $group] && [info exists ::env([dict get $plan $group])]
+      && $::env([dict get $plan $group]) ne ""} {
     set_clock_latency $::env([dict get $plan $group]) $pin
     dict incr counts $group
   }
