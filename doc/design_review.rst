@@ -421,3 +421,69 @@ They come from reports, not from a review by other readers.
 |      |          | short against it (run T17, lane pin            | the band that overlaps it (run T18).   |                            |
 |      |          | ``ld_data[121]``).                             |                                        |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+
+8. Review of the top clock plan
+===============================
+
+The top's clock plan (floorplan document, section 8) changes the design,
+so it was reviewed in the same way as the plan, by an engineer with no part
+in it who read only the specification's requirements, the plan and the
+constraints, and worked concrete paths through it. The findings below were
+then checked against run T20, and the plan was restated where a finding
+held.
+
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by                 |
++======+==========+================================================+========================================+============================+
+| C1   | serious  | With the west registers about 58 ps (slow)     | The repair buffers the enable's fan-   | sign-off ``slack`` (setup, |
+|      |          | early, the west inputs' setup loses the        | out: +17.9 ps on extracted wires       | func, SS); the top's       |
+|      |          | offset: their worst, the load enable           | (T20). The plan states the cost and    | timing by interface before |
+|      |          | ``ld_valid`` into the load slices' clock       | the result; the data bits keep over    | repair                     |
+|      |          | gates, had +9.1 ps at the mean and reads -48.4 | 200 ps.                                |                            |
+|      |          | ps at the tree stage of run T20 before repair. |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C2   | serious  | The aims contradicted the mean that they count | The plan derives the aims with their   | sign-off ``clocks`` (port  |
+|      |          | from: with the west registers at -60 ps and    | weighted sum at zero: the east         | window) and ``slack``; the |
+|      |          | the east at -10 ps, the other 782 flops would  | registers lie where the sum leaves     | group offsets of the top's |
+|      |          | have to sit at +54 ps. T20's east registers    | them, inside the window. Their         | final report               |
+|      |          | came out at +15.8 ps, and their outputs'       | outputs' setup reads +132.0 ps on      |                            |
+|      |          | setup, -3.9 ps at the mean, would lose that    | extracted wires (T20).                 |                            |
+|      |          | much.                                          |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C3   | serious  | The plan said nothing of hold in the shift     | The flow's repairs leave ``scan_en``   | sign-off ``slack`` (hold,  |
+|      |          | mode, where the scan ports and chain hops      | free and keep the scan ports' hold     | shift, every corner, A0    |
+|      |          | between early and late groups are timed        | checks, so the shift paths are         | and B0); ``make flat-      |
+|      |          | (estimated -80 ps on a hop from a west         | repaired with the functional ones; T20 | timing``                   |
+|      |          | register into a control register).             | reads +5.2 ps (fast) in both modes.    |                            |
+|      |          |                                                | The plan now says so.                  |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C4   | minor    | The plan's 13 ps kept on the paths into the    | The table gives the measured slack of  | the top's timing by        |
+|      |          | lanes left out the lanes' own offset, and its  | every check before repair in T18 and   | interface before repair    |
+|      |          | pair accounting ignored that one lane offset   | T20 (west into lanes +12.4 ps, fast),  | (``4_cts_classes.txt``)    |
+|      |          | moves slack between the west and the east      | and the plan accounts the pairs        |                            |
+|      |          | pair.                                          | together. No partition was more than   |                            |
+|      |          |                                                | 10 ps late after the tree, so none was |                            |
+|      |          |                                                | fed from higher.                       |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C5   | minor    | The pairs' need was counted as 10 and 20 ps,   | Restated: a check meets A0 at 0 ps and | the plan's table           |
+|      |          | although the slacks already include A0's 5 ps  | B0 at 5 ps.                            |                            |
+|      |          | of uncertainty.                                |                                        |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C6   | minor    | The claim that a later split gains at most 4   | The measured credit on lane paths is 7 | path reports of the top's  |
+|      |          | ps did not follow from a split near the root.  | to 12 ps (fast), so the trees split 10 | timing by interface        |
+|      |          |                                                | to 20 ps above the lanes' clock pins;  |                            |
+|      |          |                                                | the plan says so and gives 2 ps.       |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C7   | minor    | The hold target of the repair was not tied to  | A0 repairs hold to 5 ps above A0's     | the B0 ECO's count of hold |
+|      |          | B0.                                            | uncertainty, which is B0's 10 ps.      | cells; sign-off ``slack``  |
+|      |          |                                                |                                        | of B0                      |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C8   | minor    | The table left out classes that the offsets    | Added with measured slack: +68.2,      | the top's timing by        |
+|      |          | move: ``op_ready``, ``st_credit``, west        | +48.2 and +25.6 ps (fast, T20 before   | interface before repair    |
+|      |          | registers into the sequencer.                  | repair).                               |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+| C9   | minor    | The plan's groups held 1,912 flops against     | The 5 other sinks are the partitions'  | the group offsets of the   |
+|      |          | 1,917 clock sinks, and the reset and register- | clock pins. The control group names    | top's final report         |
+|      |          | port flops had no named group.                 | ``u_csr``, ``u_reg_front`` and         |                            |
+|      |          |                                                | ``u_reset``.                           |                            |
++------+----------+------------------------------------------------+----------------------------------------+----------------------------+

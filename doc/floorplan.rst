@@ -398,6 +398,112 @@ copies, and the worst routed clock transition was 56.9 ps.
 The routed lane reaches its registers in 317 to 348 ps and its macros in
 320 to 337 ps at the slow corner (run L27), and the sequencer in 322 ps.
 
+Top-level clock plan
+--------------------
+
+The top's flops sit at the end of a deep tree, because the registers that
+they exchange data with lie about 325 ps (slow) or 200 ps (fast) behind the
+partitions' clock pins. Run T18 clocked every top flop within 20 ps of the
+mean, 505 ps (slow) and 317 ps (fast) from the clock pin. The port budgets
+count from the mean arrival with a ``-min`` of 0, and a hold check from a
+port gets no clock reconvergence credit, so the 5% derates take about 32 ps
+(fast) and 50 ps (slow) off it over the two whole clock paths. T18 mended
+this with 3,239 hold cells at the west inputs. Paths between the top flops
+and the lanes get credit for their shared trunk, 7 to 12 ps at the fast
+corner, because the trees split 10 to 20 ps above the lanes' clock pins; a
+split at the pins would gain at most 2 ps more, so the tree is left to
+split where it does.
+
+The plan counts every offset against the mean of the top's 1,912 flops of
+``clk`` (its 5 other sinks are the partitions' clock pins), so the offsets
+of the groups, weighted by their flops, sum to zero. Partition offsets count from the same
+mean to the mean of the registers behind the clock pin. The slacks below
+include A0's 5 ps of hold uncertainty, so a check meets A0 at 0 ps and B0
+at 5 ps. They are the worst of each interface at the tree stage before hold
+repair, on estimated wires, in run T18 (every group at the mean) and in run
+T20 (the plan).
+
+===============================  ==============  ==============  ==============
+Interface                        Hold fast       Hold slow       Setup slow
+                                 T18 / T20       T18 / T20       T18 / T20
+===============================  ==============  ==============  ==============
+West inputs to west registers    -44.8 / +0.9    -47.3 / +21.9   +9.1 / -48.4
+West registers to lanes          +49.2 / +12.4   +116.0 / +52.4  +108.9 / +224.1
+West registers to sequencer      +79.3 / +25.6   -- / +102.4     +230.5 / +332.3
+West registers to ``op_ready``   +132.0 / +68.2  -- / +132.1     over 400
+Lanes to east registers          -22.7 / -2.0    -21.6 / +12.2   +254.6 / +251.0
+``st_credit`` to east registers  +48.6 / +48.2   -- / --         +185.5 / +180.3
+East registers to outputs        +29.9 / +31.9   +70.8 / +75.6   -3.9 / -0.6
+Sequencer to broadcast           +5.8 / -2.7     +19.9 / +19.6   over 400
+Broadcast to lanes               +77.2 / +94.2   -- / --         +196.6 / +183.9
+Lanes to reduction               +42.4 / +16.5   +59.2 / +46.7   over 400
+===============================  ==============  ==============  ==============
+
+A dash stands for a check with more than 150 ps (hold) or 400 ps (setup).
+Each data bit through a lane meets two checks in a row, and a group's
+offset moves slack from one to the other: the west inputs and the paths
+into the lanes, then the lanes' outputs and the east outputs. In T18 the
+west pair summed to 4.4 ps and the east pair to 7.2 ps at the fast corner,
+which meets A0 but leaves B0 short by 5.6 and 2.8 ps, and the first check
+of each pair carried the whole deficit. The plan moves the slack to the
+first checks, and a group clocked earlier also loses derate with its
+shorter tree, so that in T20 the pairs sum to 13.3 and 29.9 ps.
+
+The aims are therefore as follows. The west registers go early by what
+their inputs lack at the fast corner, about 40 ps, which the paths into
+the lanes can give. Cells make the tree, so the slow corner follows at
+about 1.6 times that, beyond the window of 42.55 ps (5% of the period) that
+sign-off allows registers on port paths: they are listed as registers
+clocked apart for pin timing in the top's sign-off settings. The west
+registers hold a third of the flops and pull the mean 20 ps down, and the
+other groups must sum against them. The broadcast, reduction and control
+registers (``u_csr``, ``u_reg_front``, ``u_reset``) have no port paths in
+the functional mode and go late with the partitions they serve, so the
+sequencer-to-broadcast and lanes-to-reduction checks keep most of their
+slack. The east registers are asked to come early, and lie where the sum
+leaves them, within the window. The partitions' registers aim 25 ps (slow)
+after the mean, which moves the lanes-to-east deficit onto the lanes'
+inputs. The figures reached are those of T20 on extracted wires.
+
+=========================  =====  =================  ==================  ==================
+Group                      Flops  Aim (slow)         Reached slow        Reached fast
+=========================  =====  =================  ==================  ==================
+West registers             615    -60                -57.7 (-66 to -54)  -36.0 (-41 to -32)
+East registers             515    within window      +15.8 (+12 to +20)  +8.1 (+5 to +13)
+Broadcast, reduction and   782    with the           +33 to +38          +23 to +24
+control                           partitions
+Lane registers             --     +25                +30 to +40          +14 to +23
+Sequencer registers        --     +25                +36.4               +25.2
+=========================  =====  =================  ==================  ==================
+
+The offset costs the west inputs' setup only on the load enable
+``ld_valid``, which feeds the load slices' clock gates: their gating check
+read -48.4 ps before repair and +17.9 ps on extracted wires, after the
+repair buffered the enable's fan-out. The data bits keep over 200 ps. The
+east outputs' setup reads +132.0 ps on extracted wires. A few register
+pairs between the west registers and the late groups cross the full offset
+(three into broadcast registers and one into the reset stage, -62 to -64 ps
+before repair), and delay cells mend them. ``reg_clk`` is not changed.
+
+The shift mode times the same tree at a period of 10 ns, where the window
+is 500 ps. The flow's repairs leave ``scan_en`` free and keep the scan
+ports' hold checks, so the scan paths, chain hops between early and late
+groups included, are repaired with the functional ones: T20 reads the same
+worst hold in both modes, +5.2 ps (fast) on extracted wires.
+
+Hold that remains is repaired with the kit's delay cells (``HB1xp67`` to
+``HB4xp67``) to 5 ps above A0's uncertainty, which is B0's, at the ends
+that miss it only. B0 freezes the tree, so its ECO mends only what its own
+changes and extraction move. The tree builder builds the aims as skew from
+latencies set on the flops before the tree
+(``flow/scripts/top_clock_plan.tcl``), and reaches about two thirds of what
+it is asked, so the settings ask -90 ps of the west registers and -20 ps
+of the east ones (``flow/vector_unit/config.mk``). A partition more than
+10 ps later than its aim after the tree has its clock pin fed from higher
+in the tree; in T20 none was. The top's flow reports the timing of each
+interface before repair, the group offsets, and the hold cells by the
+interface they mend, after the tree and at the end.
+
 9. Checks
 =========
 
