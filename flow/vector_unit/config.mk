@@ -85,6 +85,13 @@ export TOP_CLOCK_AIM_PARTITIONS = 25
 # uncertainty takes, and only at the ends that miss it.
 export LAYOUT_HOLD_MARGIN       = 5
 
+# Timed flat, the levels take their port budgets from the mean of every
+# register, the lanes' included, which lie about 30 ps after the top flops
+# in this plan. The load enable into the west clock gates then read 22 ps
+# less setup than in the top's own timing (-4.0 ps against +17.9 ps in a
+# trial), so the top's repairs keep 25 ps of setup in hand.
+export SETUP_SLACK_MARGIN       = 25
+
 export PRE_CTS_TCL           = $(FLOW_DIR)/scripts/top_cts_prepare.tcl
 export POST_CTS_TCL          = $(FLOW_DIR)/scripts/top_cts_repair.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
