@@ -10,8 +10,10 @@ does not list its key.
 """
 
 import argparse
+import fnmatch
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 from check_floorplan import FLOW_CELL, ROW_HEIGHT, component_box, read_def, read_lef
@@ -32,6 +34,7 @@ B0_TRANSITION_DATA_PS = 80.0
 PORT_SKEW_SHARE = 0.05
 PORT_SKEW_FLOOR_PS = 30.0
 INSTANCES = {"vlane": 4, "vseq": 1, "vector_unit": 1}
+TOP_LEVEL = "vector_unit"
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL")
@@ -258,7 +261,21 @@ def read_registers(path):
     return registers
 
 
-def check_port_skew(verdict, corner, folder):
+def read_offsets(path):
+    """Register name patterns of the top that its sign-off settings list as
+    clocked apart for pin timing ([[timing.offset]])."""
+    if path is None:
+        return []
+    with open(path, "rb") as stream:
+        settings = tomllib.load(stream)
+    patterns = []
+    for entry in settings.get("timing", {}).get("offset", []):
+        names = entry["name"]
+        patterns.extend([names] if isinstance(names, str) else names)
+    return patterns
+
+
+def check_port_skew(verdict, corner, folder, offsets=()):
     key = "levels_port_skew"
     try:
         summary = read_summary(Path(folder) / "summary.txt")
@@ -280,6 +297,16 @@ def check_port_skew(verdict, corner, folder):
         limit = max(PORT_SKEW_SHARE * period, PORT_SKEW_FLOOR_PS)
         for level in sorted({register[0] for register in members}):
             inside = [register for register in members if register[0] == level]
+            apart = [register for register in inside
+                     if level == TOP_LEVEL and any(fnmatch.fnmatchcase(register[4], name) for name in offsets)]
+            if apart:
+                lowest = min(register[3] - mean for register in apart)
+                highest = max(register[3] - mean for register in apart)
+                print(f"INFO port skew {corner} {clock} {level}: {len(apart)} registers clocked apart for pin timing, "
+                      f"{lowest:+.1f} to {highest:+.1f} ps from the mean, not held to it")
+                inside = [register for register in inside if register not in apart]
+            if not inside:
+                continue
             own_mean = sum(register[3] for register in inside) / len(inside)
             far = max(inside, key=lambda register: abs(register[3] - mean))
             verdict.judge(key, f"port skew {corner} {clock} {level}",
@@ -321,7 +348,7 @@ def check_levels(args):
         if corner not in folders:
             verdict.judge("levels_port_skew", f"port skew {corner}", "no flat timing given", "both corners", False)
             continue
-        check_port_skew(verdict, corner, folders[corner])
+        check_port_skew(verdict, corner, folders[corner], read_offsets(args.offsets))
     if "slow" in folders:
         check_transitions(verdict, folders["slow"])
     verdict.write(args.out, ("Figure", "Value", "Target", "Result"))
@@ -346,6 +373,8 @@ def main():
     levels.add_argument("--def", dest="def_files", action="append", required=True, help="LEVEL=DEF of the timed stage")
     levels.add_argument("--start-def", action="append", required=True, help="LEVEL=placed DEF of a partition")
     levels.add_argument("--flat", action="append", required=True, help="CORNER=folder of the func session")
+    levels.add_argument("--offsets", help="sign-off settings of the top, whose [[timing.offset]] registers are "
+                        "clocked apart for pin timing")
 
     args = parser.parse_args()
     if args.revision == "b0":

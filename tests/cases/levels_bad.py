@@ -75,6 +75,7 @@ def main():
                ("u_west.op_valid", "DFFHQNx1_ASAP7_75t_R", 2.16, 0.0)])
 
     registers = [("vector_unit", "vector_unit", "300.0", "u_west.op_valid"),
+                 ("vector_unit", "vector_unit", "400.0", "u_east.st_valid"),
                  ("vlane", "u_lane0", "300.0", "u_lane0/u_load.q_0"),
                  ("vlane", "u_lane1", "300.0", "u_lane1/u_load.q_0"),
                  ("vseq", "u_seq", "400.0", "u_seq/u_queue.head")]
