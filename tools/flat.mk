@@ -25,6 +25,7 @@ FLAT_PARASITICS    ?= extracted
 FLAT_VIEW_LEFS     ?= $(BUILD)/vlane_b0/vlane/views/vlane.lef $(BUILD)/vseq_b0/vseq/views/vseq.lef
 FLAT_LEVELS_OUT    ?= $(BUILD)/checks_b0/levels.txt
 FLAT_CHECK_OPTIONS ?= --revision b0
+FLAT_OFFSETS       ?= $(FLAT_PROJECT)/signoff/vector_unit_b0.toml
 define FLAT_B0_FILES
 FLAT_NETLIST_$(1)        ?= $(BUILD)/$(1)_b0/$(1)/final.v
 FLAT_DEF_$(1)            ?= $(BUILD)/$(1)_b0/$(1)/final.def
@@ -42,6 +43,9 @@ FLAT_CORNERS   := slow fast
 FLAT_MODES     := func shift
 FLAT_SDC       ?= $(FLAT_PROJECT)/constraints/vector_unit.sdc
 FLAT_PENDING   ?= $(FLAT_PROJECT)/signoff/pending
+# Registers of the top that its sign-off settings list as clocked apart for
+# pin timing are not held to the mean arrival
+FLAT_OFFSETS   ?= $(FLAT_PROJECT)/signoff/vector_unit.toml
 
 # ---------------------------------------------------------------------------
 # Netlists and parasitics of each level
@@ -173,7 +177,8 @@ CHECK_LEVELS_INPUTS = $(foreach lef,$(FLAT_KIT_LEFS) $(FLAT_VIEW_LEFS),--lef $(l
 
 check-levels: flat-session-slow-func flat-session-fast-func
 	$(FLAT_CHECK) $(FLAT_CHECK_OPTIONS) levels --pending $(FLAT_PENDING) --out $(FLAT_LEVELS_OUT) \
-	  $(CHECK_LEVELS_INPUTS) --flat slow=$(FLAT_DIR)/slow_func --flat fast=$(FLAT_DIR)/fast_func
+	  $(CHECK_LEVELS_INPUTS) --flat slow=$(FLAT_DIR)/slow_func --flat fast=$(FLAT_DIR)/fast_func \
+	  --offsets $(FLAT_OFFSETS)
 
 # The check must refuse a design that misses every figure.
 FLAT_CASE_DIR = $(BUILD)/checks/levels_case
@@ -192,6 +197,18 @@ check-levels-case:
 	    "slvt vlane" "slvt all" "transition data" "transition clock"; do \
 	  grep -q "^FAIL $$item" $(FLAT_CASE_DIR)/check.log || { echo "no FAIL line for $$item"; exit 1; }; \
 	done
+	@# Registers listed as clocked apart leave the others of their level held to the mean
+	@if $(FLAT_CHECK) levels --pending /dev/null --out $(FLAT_CASE_DIR)/levels_offsets.txt \
+	    --lef $(FLAT_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef --lef $(FLAT_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    --lef $(FLAT_CASE_DIR)/partitions.lef \
+	    $(foreach level,$(FLAT_LEVELS),--def $(level)=$(FLAT_CASE_DIR)/$(level).def) \
+	    $(foreach level,$(FLAT_PARTITIONS),--start-def $(level)=$(FLAT_CASE_DIR)/$(level).def) \
+	    --flat slow=$(FLAT_CASE_DIR)/slow_func --flat fast=$(FLAT_CASE_DIR)/fast_func \
+	    --offsets $(FLAT_PROJECT)/signoff/vector_unit.toml > $(FLAT_CASE_DIR)/check_offsets.log; then \
+	  cat $(FLAT_CASE_DIR)/check_offsets.log; echo "level check passed a design that misses every figure"; exit 1; \
+	fi
+	grep -q "^INFO port skew slow clk vector_unit: 1 registers clocked apart" $(FLAT_CASE_DIR)/check_offsets.log
+	grep -q "^FAIL port skew slow clk vector_unit" $(FLAT_CASE_DIR)/check_offsets.log
 	@echo "level check refused the faulty design"
 
 
