@@ -81,9 +81,11 @@ export TOP_CLOCK_SKEW_WEST      = -90
 export TOP_CLOCK_SKEW_EAST      = -20
 export TOP_CLOCK_AIM_PARTITIONS = 25
 
-# The remaining hold is repaired to 5 ps, which B0's extra 5 ps of
-# uncertainty takes, and only at the ends that miss it.
-export LAYOUT_HOLD_MARGIN       = 5
+# The remaining hold is repaired at the ends that miss it, to 8 ps: B0's
+# extra 5 ps of uncertainty, and 3 ps for sign-off, whose timing of the top
+# read hold 2.0 ps below the flow's (+3.0 against +5.0 ps in a trial), and
+# for flat timing, which read the west registers into lane 1 0.5 ps below it.
+export LAYOUT_HOLD_MARGIN       = 8
 
 # Timed flat, the levels take their port budgets from the mean of every
 # register, the lanes' included, which lie about 30 ps after the top flops
