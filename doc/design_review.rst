@@ -436,17 +436,17 @@ held.
 | Id   | Severity | Failing case                                   | Fix, or reason for none                | Covered by                 |
 +======+==========+================================================+========================================+============================+
 | C1   | serious  | With the west registers about 58 ps (slow)     | The repair buffers the enable's fan-   | sign-off ``slack`` (setup, |
-|      |          | early, the west inputs' setup loses the        | out: +17.9 ps on extracted wires       | func, SS); the top's       |
-|      |          | offset: their worst, the load enable           | (T20). The plan states the cost and    | timing by interface before |
-|      |          | ``ld_valid`` into the load slices' clock       | the result; the data bits keep over    | repair                     |
-|      |          | gates, had +9.1 ps at the mean and reads -48.4 | 200 ps.                                |                            |
-|      |          | ps at the tree stage of run T20 before repair. |                                        |                            |
+|      |          | early, the west inputs' setup loses the        | out, with 25 ps of setup in hand for   | func, SS); the top's       |
+|      |          | offset: their worst, the load enable           | flat timing: +31.1 ps on extracted     | timing by interface before |
+|      |          | ``ld_valid`` into the load slices' clock       | wires (T20). The plan states the cost  | repair                     |
+|      |          | gates, had +9.1 ps at the mean and reads -48.4 | and the result; the data bits keep     |                            |
+|      |          | ps at the tree stage of run T20 before repair. | over 200 ps.                           |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 | C2   | serious  | The aims contradicted the mean that they count | The plan derives the aims with their   | sign-off ``clocks`` (port  |
 |      |          | from: with the west registers at -60 ps and    | weighted sum at zero: the east         | window) and ``slack``; the |
 |      |          | the east at -10 ps, the other 782 flops would  | registers lie where the sum leaves     | group offsets of the top's |
 |      |          | have to sit at +54 ps. T20's east registers    | them, inside the window. Their         | final report               |
-|      |          | came out at +15.8 ps, and their outputs'       | outputs' setup reads +132.0 ps on      |                            |
+|      |          | came out at +15.7 ps, and their outputs'       | outputs' setup reads +125.0 ps on      |                            |
 |      |          | setup, -3.9 ps at the mean, would lose that    | extracted wires (T20).                 |                            |
 |      |          | much.                                          |                                        |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
@@ -454,7 +454,7 @@ held.
 |      |          | mode, where the scan ports and chain hops      | free and keep the scan ports' hold     | shift, every corner, A0    |
 |      |          | between early and late groups are timed        | checks, so the shift paths are         | and B0); ``make flat-      |
 |      |          | (estimated -80 ps on a hop from a west         | repaired with the functional ones; T20 | timing``                   |
-|      |          | register into a control register).             | reads +5.2 ps (fast) in both modes.    |                            |
+|      |          | register into a control register).             | reads +7.9 ps (fast) in both modes.    |                            |
 |      |          |                                                | The plan now says so.                  |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 | C4   | minor    | The plan's 13 ps kept on the paths into the    | The table gives the measured slack of  | the top's timing by        |
@@ -474,9 +474,10 @@ held.
 |      |          |                                                | to 20 ps above the lanes' clock pins;  |                            |
 |      |          |                                                | the plan says so and gives 2 ps.       |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
-| C7   | minor    | The hold target of the repair was not tied to  | A0 repairs hold to 5 ps above A0's     | the B0 ECO's count of hold |
-|      |          | B0.                                            | uncertainty, which is B0's 10 ps.      | cells; sign-off ``slack``  |
-|      |          |                                                |                                        | of B0                      |
+| C7   | minor    | The hold target of the repair was not tied to  | A0 repairs hold to 8 ps above A0's     | the B0 ECO's count of hold |
+|      |          | B0.                                            | uncertainty: B0's 10 ps, and 3 ps for  | cells; sign-off ``slack``  |
+|      |          |                                                | sign-off's and flat timing's lower     | of B0                      |
+|      |          |                                                | readings.                              |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 | C8   | minor    | The table left out classes that the offsets    | Added with measured slack: +68.2,      | the top's timing by        |
 |      |          | move: ``op_ready``, ``st_credit``, west        | +48.2 and +25.6 ps (fast, T20 before   | interface before repair    |

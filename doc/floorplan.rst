@@ -468,19 +468,22 @@ inputs. The figures reached are those of T20 on extracted wires.
 =========================  =====  =================  ==================  ==================
 Group                      Flops  Aim (slow)         Reached slow        Reached fast
 =========================  =====  =================  ==================  ==================
-West registers             615    -60                -57.7 (-66 to -54)  -36.0 (-41 to -32)
-East registers             515    within window      +15.8 (+12 to +20)  +8.1 (+5 to +13)
-Broadcast, reduction and   782    with the           +33 to +38          +23 to +24
+West registers             615    -60                -57.3 (-65 to -54)  -35.6 (-41 to -32)
+East registers             515    within window      +15.7 (+11 to +19)  +8.0 (+5 to +13)
+Broadcast, reduction and   782    with the           +33 to +37          +22 to +24
 control                           partitions
-Lane registers             --     +25                +30 to +40          +14 to +23
-Sequencer registers        --     +25                +36.4               +25.2
+Lane registers             --     +25                +31 to +40          +15 to +24
+Sequencer registers        --     +25                +36.6               +25.5
 =========================  =====  =================  ==================  ==================
 
 The offset costs the west inputs' setup only on the load enable
 ``ld_valid``, which feeds the load slices' clock gates: their gating check
-read -48.4 ps before repair and +17.9 ps on extracted wires, after the
-repair buffered the enable's fan-out. The data bits keep over 200 ps. The
-east outputs' setup reads +132.0 ps on extracted wires. A few register
+read -48.4 ps before repair and +31.1 ps on extracted wires, after the
+repair buffered the enable's fan-out. The top's repairs keep 25 ps of setup
+in hand for it, because flat timing takes the port budgets from the mean of
+every register, the lanes' included, and reads this path 22 ps lower. The
+data bits keep over 200 ps. The east outputs' setup reads +125.0 ps on
+extracted wires. A few register
 pairs between the west registers and the late groups cross the full offset
 (three into broadcast registers and one into the reset stage, -62 to -64 ps
 before repair), and delay cells mend them. ``reg_clk`` is not changed.
@@ -489,11 +492,12 @@ The shift mode times the same tree at a period of 10 ns, where the window
 is 500 ps. The flow's repairs leave ``scan_en`` free and keep the scan
 ports' hold checks, so the scan paths, chain hops between early and late
 groups included, are repaired with the functional ones: T20 reads the same
-worst hold in both modes, +5.2 ps (fast) on extracted wires.
+worst hold in both modes, +7.9 ps (fast) on extracted wires.
 
 Hold that remains is repaired with the kit's delay cells (``HB1xp67`` to
-``HB4xp67``) to 5 ps above A0's uncertainty, which is B0's, at the ends
-that miss it only. B0 freezes the tree, so its ECO mends only what its own
+``HB4xp67``) at the ends that miss it only, to 8 ps above A0's
+uncertainty: B0's extra 5 ps, and 3 ps because sign-off read the top's hold
+2 ps below the flow and flat timing 0.5 ps below it. B0 freezes the tree, so its ECO mends only what its own
 changes and extraction move. The tree builder builds the aims as skew from
 latencies set on the flops before the tree
 (``flow/scripts/top_clock_plan.tcl``), and reaches about two thirds of what

@@ -71,6 +71,8 @@ T18    top          routed     +38.4     0           +11.3      --         0    
 L28    lane         B0 ECO     +0.5      0           +5.1       --         0      11,574      ``b0_eco.rst``
 S7     sequencer    B0 ECO     +15.1     0           +7.3       --         0      2,780       ``b0_eco.rst``
 T19    top          B0 ECO     +38.4     0           +6.3       --         0      1,990       ``b0_eco.rst``
+T20    top          routed     +31.1     0           +7.9       --         0      1,558       ``top_hold.rst``
+T21    top          B0 ECO     +31.1     0           +2.9       --         0      1,563       ``top_hold.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
@@ -96,6 +98,11 @@ against them and routed with no violations. Two top runs between T11 and
 T14 stopped at global routing, because the partitions' abstracts first
 covered their own edge pins (1,082, then 18 and 78 pins unreachable); the
 abstracts now keep their shapes as drawn along the edge.
+
+T20 is T18's placement with the top's clock plan (floorplan document,
+section 8) and its hold repair with the kit's delay cells, and T21 the B0
+ECO on it (Top-Level Hold Cells, sections 2 and 3); T21's hold is at B0's
+10 ps of uncertainty.
 
 L28 and S7 are the B0 ECO applied to copies of L27 and S6, and their hold
 is read with the B0 uncertainty of 10 ps (``b0_eco.rst``); the A0 runs keep

@@ -71,7 +71,7 @@ output_ns  = [0.0, 3.0]
 
 [[timing.offset]]
 name   = ["u_west.*"]
-reason = "The west pin registers are clocked about 58 ps (slow) and 36 ps (fast) ahead of the mean arrival. Hold checks from the west inputs get no clock reconvergence credit, so the 5% derates on both whole clock paths take 32 ps (fast) to 50 ps (slow) off their -min 0 budget; the top's clock plan (floorplan document, section 8) takes that from the slack of the paths on into the lanes instead of from delay cells on 615 bits. The inputs' setup budgets (340 and 425 ps) are still met: the worst, the load enable into the load slices' clock gates, reads +17.9 ps on extracted wires in run T20 after its fan-out was buffered."
+reason = "The west pin registers are clocked about 58 ps (slow) and 36 ps (fast) ahead of the mean arrival. Hold checks from the west inputs get no clock reconvergence credit, so the 5% derates on both whole clock paths take 32 ps (fast) to 50 ps (slow) off their -min 0 budget; the top's clock plan (floorplan document, section 8) takes that from the slack of the paths on into the lanes instead of from delay cells on 615 bits. The inputs' setup budgets (340 and 425 ps) are still met: the worst, the load enable into the load slices' clock gates, reads +31.1 ps on extracted wires in run T20 after its fan-out was buffered."
 
 # ---------------------------------------------------------------------------
 # Hardened blocks and macros
