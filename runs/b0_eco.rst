@@ -405,3 +405,37 @@ the lane's B0 flow also reads it (its sign-off run, L28, read +5.9 ps); it
 is met, but with no room. These figures equal those of section 5.3, which
 were then taken with the netlists given on the command line.
 
+
+7. Parasitics Read Twice
+========================
+
+``flow/eco/b0_timing.tcl`` reads the A0 parasitics before and after the B0
+constraints. Read only after them, the lane's A0 setup had come out at
++1.0 ps instead of +1.6 ps. A study on the lane's A0 database under the B0
+constraints timed four orders of reading in the layout tool and the same
+orders in the open timer, from a DEF equal to sign-off's start DEF.
+
+==============================  ==========  =========  ==========  =========
+Order                           Setup slow  Hold slow  Setup fast  Hold fast
+==============================  ==========  =========  ==========  =========
+Before and after (the flow)     +1.645      +18.312    +98.615     +5.110
+After only                      +0.994      +18.312    +96.171     +5.110
+Before only                     +1.645      +18.312    +98.615     +5.110
+Before, after and once more     +1.645      +18.312    +98.615     +5.110
+==============================  ==========  =========  ==========  =========
+
+The cause is not a load set after the parasitics were read: the loads and
+drivers on all 994 port nets, every slew and the annotation are the same
+in all four orders. The port budgets count from the register nearest the
+mean clock arrival, which the constraints pick when they are read. Without
+parasitics the mean at the slow corner is 212.3 ps and the nearest
+register another one, whose clock arrives 4.7 ps below the mean once the
+parasitics are read. About 500 endpoints a corner, the 199 outputs and the
+registers that inputs feed, then move by 6.6 ps (slow) or 2.4 ps (fast),
+and an output became the worst setup path. The flow's order, which is
+sign-off's, picks the register from annotated arrivals and is right; the
+second read changes nothing in the layout tool. In the open timer a load
+changed after the parasitics are read is timed on stale values until they
+are read again, which the second read covers. The partitions' B0 stands as
+it is, and the set-up's comment now gives this cause. The ECO itself was
+not run with the other order again.
