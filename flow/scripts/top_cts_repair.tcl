@@ -197,6 +197,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set reports $::env(BUILD)/$::env(DESIGN_NAME)/reports
+file mkdir $reports
 set lines {}
 foreach {kind scene margin} {min fast 10 min slow 10 max slow 50 max fast 50 min fast 150 min slow 150 max slow 400} {
   lappend lines "# $kind $scene: class, endpoints under $margin ps, worst ps, sum short of it ps"
