@@ -150,6 +150,14 @@ an output budget is the latest time, after the edge, at which the block's
 output is valid at its pin. The earliest figure is 0 ns on every port, so
 the chip's own hold check starts at the clock edge.
 
+The registers that capture the west inputs (``op_*`` and ``ld_*``) are
+clocked ahead of the mean arrival, by about 57 ps at the slow corner and
+36 ps at the fast one, and the east output registers about 16 ps and 8 ps
+after it (floorplan document, section 8). The budgets below already count
+these offsets: the inputs' setup is timed against the earlier capture, and
+their hold, which gets no clock reconvergence credit across the pins, is
+met with the ``-min`` of 0.
+
 +------------------------------------------+-----------+----------+---------------------+
 | Ports                                    | Direction | Clock    | Budget (functional) |
 +==========================================+===========+==========+=====================+
@@ -349,9 +357,6 @@ The limits that the chip team must allow for are listed below.
   only, since the sign-off drop check draws each partition's current at
   one node. The chip's drop analysis should spread each lane's current
   along its M6 supply pins.
-- Open at B0: the top's hold buffers, all of them from A0's repair, are a
-  quarter of its standard-cell area against B0's target of 7%; they cost
-  area and leakage but no timing.
 - Setup margins are thin: about +0.5 ps flat at B0's slow corner and +1.6
   ps at A0's, so the chip should keep its clock uncertainty at the block's
   pins to the figures of section 3.
