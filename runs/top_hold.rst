@@ -61,6 +61,31 @@ Sequencer to broadcast       sequencer to ``u_broadcast_``    109.2     337.6   
 port                                                          (ref.)
 ===========================  ===============================  ========  =========  =======  ==========  ======
 
+The west path reads as follows (excerpt). Its two clock paths share the
+tree's first five levels, but the check credits none of it, because the
+launch side is the input's reference register.
+
+::
+
+       Cap   Slew  Delay   Time   Description
+                     0.0    0.0   clock clk (rise edge)
+      19.1    9.2   13.7   18.3 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+       9.7   11.6   16.0  293.7 ^ clkbuf_leaf_17_clk/Y (BUFx10_ASAP7_75t_L)
+             14.3    2.7  296.4 ^ u_reset.u_sync.second_stage$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                     0.0  296.4 v input external delay
+       1.6    7.6   13.6  310.9 v input501/Y (BUFx2_ASAP7_75t_R)
+              7.6    0.2  311.2 v u_west.load_slice[3].slice_data[69]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                          311.2   data arrival time
+                     0.0    0.0   clock clk (rise edge)
+      19.8    9.2   15.3   21.1 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_L)
+      10.4   11.7   23.2  266.0 ^ clkbuf_leaf_5_clk/Y (BUFx12_ASAP7_75t_L)
+       1.5   12.1   15.1  286.3 ^ u_west.load_slice[3].u_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+             18.7    3.4  344.7 ^ u_west.load_slice[3].slice_data[69]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                     5.0  349.7   clock uncertainty
+                     0.0  349.7   clock reconvergence pessimism
+                     6.3  356.0   library hold time
+                         -44.8   slack (VIOLATED)
+
 This confirms the reading that the top loses about 30 ps of hold on every
 path between a top register and a port or a lane, and refines it. The top
 flops sat at 500 to 521 ps (slow) and 308 to 323 ps (fast) after the tree,
