@@ -59,11 +59,12 @@ signoff-%:
 # sequencer's two run beside them. The project's own checks follow, for A0
 # and for B0. A failing step does not stop the others, and the target fails
 # at the end if any did. Every run is recorded (runs/signoff.csv).
-# The two tops' runs side by side peaked at 42 GB of memory in release run
-# R1, each sign-off process holding up to 20 GB for some minutes; on a
-# machine with less than 48 GB free, or shared with other work, run them
-# one after the other (SIGNOFF_TOP_SLOTS = 1).
-SIGNOFF_TOP_SLOTS ?= 2
+# The two tops' sign-off runs go one after the other. Side by side they
+# peaked at 42 GB of memory in release run R1, each sign-off process holding
+# up to 20 GB for some minutes, and in release run R2 the kernel killed one
+# of them on a 47 GB machine with nothing else running. SIGNOFF_TOP_SLOTS = 2
+# runs them side by side where memory allows.
+SIGNOFF_TOP_SLOTS ?= 1
 SIGNOFF_RECORD   ?= --record
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_TOP_JOBS ?= 7
