@@ -177,6 +177,16 @@ top          R1      342e29a    +41.2        +10.7        OPEN: 28 checks passed
 top B0       R1      342e29a    +41.2        +5.7 at      OPEN: 29 checks passed; ir open on its
                                              10 ps        ``tool:`` items (run again after the
                                                           first start was killed for memory)
+sequencer    R2      a01220b    +21.5        +12.2        PASS (release run, ``release.rst``)
+lane         R2      a01220b    +7.3         +10.1        PASS
+seq. B0      R2      a01220b    +21.1        +7.2 at      PASS
+                                             10 ps
+lane B0      R2      a01220b    +5.9         +5.1 at      PASS
+                                             10 ps
+top          R2      a01220b    +28.9        +6.0          not ended at this record: 24 checks
+                                                          passed, ir open (run again)
+top B0       R2      a01220b    +28.9        +0.9 at      OPEN: 29 checks passed; ir open on its
+                                             10 ps        ``tool:`` items
 ===========  ======  =========  ===========  ===========  ===========================================
 
 The passing runs were made on commit ``bae0295`` with the open items that

@@ -1,13 +1,109 @@
 .. ===========================================================================
-.. release.rst : the release run R1 of both revisions from a clean checkout
+.. release.rst : release runs R1 and R2 from clean checkouts
 .. ===========================================================================
 
-=======================
-Release Run R1
-=======================
+============================
+Release Runs R1 and R2
+============================
 
-1. Run
-======
+1. Release Run R2
+=================
+
+Release run R2 is ``make signoff SIGNOFF_JOBS=6`` in a fresh clone of
+commit ``a01220b``, with its build folder empty at the start, on 24
+December 2026, for release 1.1. It rebuilt every level of A0 from the RTL
+and the B0 ECO of every level, ran the whole sign-off of each level of both
+revisions with ``--record``, and then the project's own checks of both
+revisions. ``make handoff HANDOFF_RUN=R2`` followed in the same clone. A
+first start at ``0fdab3f`` stopped at the top's tree stage, whose new
+report found no reports folder in a clean build (mended in ``a01220b``).
+
+======================================  ============  ==========================================
+Step                                    Time (UTC)    Result
+======================================  ============  ==========================================
+synthesis and A0 layout of every level  18:29-18:42   DEF of each level byte-identical to L27,
+                                                      S6 and T20 of the working build
+B0 ECO of every level                   18:42-18:47   DEF of each level byte-identical to L28,
+                                                      S7 and T21
+lane A0 then lane B0 sign-off (-j 6)    18:47-19:37   PASS, PASS
+sequencer A0 then B0 sign-off (-j 6)    18:47-19:15   PASS, PASS
+top A0 sign-off (-j 7)                  19:37-19:58   killed for want of memory
+top B0 sign-off (-j 7)                  19:37-21:37   OPEN (ir, listed as ``tool:``)
+own checks of A0 and B0                 21:37-21:50   every check passes or is listed
+top A0 sign-off, run again (-j 4)       from 20:04    24 passed, ir OPEN; still
+                                                      running at this record
+======================================  ============  ==========================================
+
+The two tops' runs started side by side, and at 19:58 the kernel killed
+the A0 top's sign-off process (20 GB) for want of memory, with nothing but
+R2 on the 47 GB machine. It was run again with its own target in the same
+clone and build folder (``make signoff-vector_unit SIGNOFF_JOBS=4``) from
+20:04, beside the B0 run, with its processes marked as the kernel's first
+choice should memory run out again. The target ``make signoff`` therefore
+recorded the tops as failed; the verdicts below are those of the complete
+runs. ``make signoff`` now runs the two tops one after the other by
+default.
+
+The partitions' verdicts and figures are those of R1 (section 2), to the
+figure, and ``runs/signoff.csv`` kept their rows unchanged.
+
+::
+
+    SIGNOFF PASS vseq: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vlane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vlane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    vector_unit, run again: 24 checks passed, ir open; gatesim, mutants, drc, routing, levels not ended at this record
+    SIGNOFF OPEN vector_unit_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+    OPEN  ir           0 of 2 items passed, 2010 s                                   (A0)
+            fail drop/VDD: 6.1956 % (at most 2), 43.4 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.4094 % (at most 2), 44.9 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+    OPEN  ir           0 of 2 items passed, 1165 s                                   (B0)
+            fail drop/VDD: 6.1987 % (at most 2), 43.4 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.4129 % (at most 2), 44.9 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+
+The tops' figures are listed below, with R1's for the top of release 1.0.
+
+=================================  ============  ============  ============  ============
+Figure                             top A0, R1    top A0, R2    top B0, R1    top B0, R2
+=================================  ============  ============  ============  ============
+Setup, worst mode and corner (ps)  +41.2         +28.9         +41.2         +28.9
+Hold, worst mode and corner (ps)   +10.7 at 5    +6.0 at 5     +5.7 at 10    +0.9 at 10
+Worst data transition, SS (ps)     90.7          92.9          75.6          74.3
+Clock transition (ps)              31.0          29.9          31.0          29.9
+Placed cells                       16,126        11,463        16,191        11,526
+Cells added, resized, moved        --            --            65, 64, 2     63, 60, 0
+Share changed (goal: at most 4%)   --            --            0.812%        1.073%
+Hold-cell area (own check)         --            3.85%         25.31%        3.84%
+Power, typical (mW)                404.46        --            404.66        402.80
+drc windows run (of 1,148)         230           --            230           230
+=================================  ============  ============  ============  ============
+
+The A0 top's setup, hold and transition in R2 are those of sign-off's
+timing group run alone on the same database before R2 (it passed, with
++28.9 ps, +6.0 ps and 92.9 ps); its whole run again had passed slack,
+clocks and electrical at this record, and its report with the figures is
+written at its end.
+
+The top's own checks in R2 all passed: drop at the bumps 1.585% (VDD) and
+1.301% (VSS) on the top, 2.280% and 1.996% with a lane's own; flat timing
+A0 setup +1.6 ps and hold +7.6 ps, B0 +0.5 ps and +2.5 ps at 10 ps; the
+cross-level figures with the 615 west registers reported as clocked apart
+(41 to 50 ps before the mean of every level's port registers at the fast
+corner, 69 to 81 ps at the slow one) and every other register within
+42.6 ps; data transition 98.1 ps (A0) and 78.3 ps (B0), clock 56.9 and
+58.1 ps; equivalence of every level's routed netlist with the RTL at both
+revisions; scan shift and four-state reset on the A0 and B0 netlists; B0
+hold-cell area 1.75% (lane), 0.67% (sequencer) and 3.84% (top); every
+failing case refused. ``make handoff HANDOFF_RUN=R2`` wrote 66 files (11 a level and revision, 1.7 GB) and ``manifest.tsv``, whose first line names run R2 at commit ``a01220b-modified``: the clone's ``runs/signoff.csv`` had been rewritten by the runs' records.
+
+
+2. Release Run R1
+=================
+
+R1: Run
+-------
 
 Release run R1 is ``make signoff SIGNOFF_JOBS=6`` in a fresh clone of
 commit ``342e29a``, with its build folder empty at the start, on 24
@@ -51,8 +147,8 @@ processes marked as the kernel's first choice should memory run out again.
 The target ``make signoff`` therefore recorded the tops as failed; the
 verdicts below are those of the two complete runs.
 
-2. Partitions
-=============
+R1: Partitions
+--------------
 
 Each line is the verdict of the whole run.
 
@@ -85,8 +181,8 @@ Every figure equals that of the earlier runs of the same databases (L27,
 L28, S6, S7), and ``runs/signoff.csv``, rewritten by each run, came out
 the same to the byte.
 
-3. Tops
-=======
+R1: Tops
+--------
 
 ::
 
@@ -123,8 +219,8 @@ their R1 runs) and goals among them. Both drop items of each top are the
 listed ``tool:`` rows: the check draws each partition's current at one
 node in its middle.
 
-4. Own Checks
-=============
+R1: Own Checks
+--------------
 
 Every own check of both revisions passed, or found only a listed miss:
 
@@ -149,16 +245,16 @@ Every own check of both revisions passed, or found only a listed miss:
 - every failing case was refused as it should be (slack, drop, scan,
   reset, flat timing, levels, levels at B0, equivalence, ECO).
 
-5. Hand-off
-===========
+R1: Hand-off
+------------
 
 ``make handoff HANDOFF_RUN=R1`` wrote 66 files (11 a level and revision,
 1.7 GB) and ``manifest.tsv``, whose first line reads ``hand-off views
 written by scripts/handoff.py from run R1 at commit 342e29a``. The top's
 GDS (238 MB) holds the partitions' layouts.
 
-6. Against the README
-=====================
+R1: Against the README
+----------------------
 
 Every figure of R1 equals the one that the README gave before this run,
 from the runs L27, S6, T18 (A0) and L28, S7, T19 (B0) on the same
