@@ -29,13 +29,15 @@ the RTL and of B0 by the ECO on copies of the routed A0 databases, ran the
 whole sign-off of each level of both revisions with `--record`, and then
 the project's own checks of both revisions. The databases it built are the
 same to the byte as those of the runs L27, S6 and T20 (A0) and L28, S7 and
-T21 (B0) of `runs/README.rst`. The commits after `a01220b` change documents
-and records only.
+T21 (B0) of `runs/README.rst`. The commits after `a01220b` change documents,
+records and the open items' text, and make `make signoff` run the two tops'
+sign-off one after the other by default; no design, constraint or layout
+file.
 
 Signed off (SIGNOFF PASS in R2): the lane and the sequencer, at A0 and at
 B0.
 
-Not signed off: the top, at A0 and at B0. The B0 top's whole run gives SIGNOFF OPEN (29 checks passed): every check passes but the static drop check, which is open on items listed with a reason that starts with `tool:`. The A0 top's run beside it was killed by the kernel for want of memory; it was run again by its own target in the same clone (`runs/release.rst`), and gives the same at the time of this record: 24 checks passed and ir open on its `tool:` rows, with gate-level simulation, mutants, drc, routing and the level checks still running (`runs/release.rst`). That check draws
+Not signed off: the top, at A0 and at B0. The B0 top's whole run gives SIGNOFF OPEN (29 checks passed): every check passes but the static drop check, which is open on items listed with a reason that starts with `tool:`. The A0 top's run beside it was killed by the kernel for want of memory; it was run again by its own target in the same clone and at the time of this record had passed 24 checks with ir open on the same `tool:` rows, while gate-level simulation, mutants, drc, routing and the level checks were still running. The drop check draws
 each partition's whole current at one node in the partition's middle
 (6.20% on VDD and 6.41% on VSS there, against 2%). The project's drop
 check (`make check-ir`) stands in for it: it solves the top's grid fed at
