@@ -183,8 +183,9 @@ seq. B0      R2      a01220b    +21.1        +7.2 at      PASS
                                              10 ps
 lane B0      R2      a01220b    +5.9         +5.1 at      PASS
                                              10 ps
-top          R2      a01220b    +28.9        +6.0          not ended at this record: 24 checks
-                                                          passed, ir open (run again)
+top          R2      a01220b    +28.9        +6.0         OPEN: 28 checks passed; ir open on its
+                                                          ``tool:`` items (run again after the
+                                                          first start was killed for memory)
 top B0       R2      a01220b    +28.9        +0.9 at      OPEN: 29 checks passed; ir open on its
                                              10 ps        ``tool:`` items
 ===========  ======  =========  ===========  ===========  ===========================================

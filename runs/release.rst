@@ -30,8 +30,7 @@ sequencer A0 then B0 sign-off (-j 6)    18:47-19:15   PASS, PASS
 top A0 sign-off (-j 7)                  19:37-19:58   killed for want of memory
 top B0 sign-off (-j 7)                  19:37-21:37   OPEN (ir, listed as ``tool:``)
 own checks of A0 and B0                 21:37-21:50   every check passes or is listed
-top A0 sign-off, run again (-j 4)       from 20:04    24 passed, ir OPEN; still
-                                                      running at this record
+top A0 sign-off, run again (-j 4)       20:04-23:26   OPEN (ir, listed as ``tool:``)
 ======================================  ============  ==========================================
 
 The two tops' runs started side by side, and at 19:58 the kernel killed
@@ -53,7 +52,7 @@ figure, and ``runs/signoff.csv`` kept their rows unchanged.
     SIGNOFF PASS vlane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vseq_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vlane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    vector_unit, run again: 24 checks passed, ir open; gatesim, mutants, drc, routing, levels not ended at this record
+    SIGNOFF OPEN vector_unit (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF OPEN vector_unit_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
     OPEN  ir           0 of 2 items passed, 2010 s                                   (A0)
@@ -76,15 +75,14 @@ Placed cells                       16,126        11,463        16,191        11,
 Cells added, resized, moved        --            --            65, 64, 2     63, 60, 0
 Share changed (goal: at most 4%)   --            --            0.812%        1.073%
 Hold-cell area (own check)         --            3.85%         25.31%        3.84%
-Power, typical (mW)                404.46        --            404.66        402.80
-drc windows run (of 1,148)         230           --            230           230
+Power, typical (mW)                404.46        402.59        404.66        402.80
+drc windows run (of 1,148)         230           230           230           230
 =================================  ============  ============  ============  ============
 
-The A0 top's setup, hold and transition in R2 are those of sign-off's
-timing group run alone on the same database before R2 (it passed, with
-+28.9 ps, +6.0 ps and 92.9 ps); its whole run again had passed slack,
-clocks and electrical at this record, and its report with the figures is
-written at its end.
+Every other check passed at both revisions, slack, clocks (with the 615
+listed west registers not held to the mean), electrical, routing, drc,
+LVS, equivalence, gate-level simulation, bench, coverage, mutants (29 of
+30, 18 of 20), power, levels and goals among them.
 
 The top's own checks in R2 all passed: drop at the bumps 1.585% (VDD) and
 1.301% (VSS) on the top, 2.280% and 1.996% with a lane's own; flat timing

@@ -37,7 +37,7 @@ file.
 Signed off (SIGNOFF PASS in R2): the lane and the sequencer, at A0 and at
 B0.
 
-Not signed off: the top, at A0 and at B0. The B0 top's whole run gives SIGNOFF OPEN (29 checks passed): every check passes but the static drop check, which is open on items listed with a reason that starts with `tool:`. The A0 top's run beside it was killed by the kernel for want of memory; it was run again by its own target in the same clone and at the time of this record had passed 24 checks with ir open on the same `tool:` rows, while gate-level simulation, mutants, drc, routing and the level checks were still running. The drop check draws
+Not signed off: the top, at A0 and at B0. The B0 top's whole run gives SIGNOFF OPEN (29 checks passed): every check passes but the static drop check, which is open on items listed with a reason that starts with `tool:`. The A0 top's run beside it was killed by the kernel for want of memory; it was run again by its own target in the same clone and gives SIGNOFF OPEN (28 checks passed) on the same `tool:` rows alone. The drop check draws
 each partition's whole current at one node in the partition's middle
 (6.20% on VDD and 6.41% on VSS there, against 2%). The project's drop
 check (`make check-ir`) stands in for it: it solves the top's grid fed at
@@ -93,7 +93,7 @@ empty `HOME`.
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
 | DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 on the windows that sign-off samples (230 of 1,148 of the top's windows) | the same | closed on the sampled windows |
 | Routing rules | no marker of the routing check | lane, sequencer and top pass | lane, sequencer and top pass | closed |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN so far (24 checks passed, ir open; gatesim, mutants, drc, routing and levels not ended at this record) | lane PASS, sequencer PASS, top OPEN (drop check only) | **open** (top) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (drop check only) | lane PASS, sequencer PASS, top OPEN (drop check only) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
