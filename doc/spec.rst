@@ -350,11 +350,17 @@ one cycle are never issued.
 
 Each lane keeps a shadow of the mask bits of ``v0`` to ``v3`` (4 registers
 by 16 groups by 8 bits, one bit per 16-bit slot). The write merge turns the
-op's mask and element width into the macros' bit write mask. The shadow is
-updated at the end of the C6 write of a mask register. The lane computes
-its two partial summary bits for that group in C5 from the write that
-follows and the old shadow row, and returns them from a register in C6,
-with the write.
+op's mask and element width into the macros' bit write mask. For a MAC or
+ALU op that writes a mask register, the lane computes its two partial
+summary bits for the group in C5 from the write that follows and the old
+shadow row, returns them from a register in C6, with the write, and
+updates the shadow at the end of C6. A load does the same from its result
+in C2: its summaries return in C3 and the shadow is updated at the end of
+C3, three cycles ahead of its macro write, so that a consumer masked by a
+loaded group is not held behind the load's delay stages. No older op reads
+that shadow row afterwards, because a load is granted a group only after
+every older op masked by its destination has been granted it (section
+5.5), and such an op looks up its mask in its C1.
 
 6.4 Bypass
 ----------
@@ -580,7 +586,7 @@ Port                            Bits   Dir     Meaning
 
 A lane writes every mask register group in C6, lanes 1 to 3 with an empty
 write mask for ``vrsum``, and returns its partial summaries in the same
-cycle (section 6.3).
+cycle, or in C3 for a load (section 6.3).
 
 11.3 Sequencer ports
 --------------------
@@ -609,11 +615,24 @@ Port                            Bits   Dir     Meaning
 12. RTL freeze
 ==============
 
-The RTL is frozen at commit ``eee27c4``, the last change to ``rtl/``, after
-the first full pass of every level through routing and sign-off. From then
-on an RTL change needs a reason from a report, a review or a failing test,
-entered with the change. The outline that the utilizations give at the
-freeze is listed below.
+The RTL was frozen at commit ``eee27c4``, after the first full pass of
+every level through routing and sign-off. From then on an RTL change needs
+a reason from a report, a review or a failing test, entered with the
+change. The changes since the freeze are listed below with their reasons.
+
+=====================================  ==============================================
+Change                                 Reason
+=====================================  ==============================================
+A load's mask summaries and shadow     A consumer masked by a group that a load wrote
+update come from its result in C2      read it 9 cycles after the load's result,
+(lane, section 6.3)                    against the chaining bound of 8 (section 5.5),
+                                       because the summaries waited for the C6 write.
+                                       Failing test: ``chain``, figure
+                                       ``chain_read_cycles``.
+=====================================  ==============================================
+
+The outline that the utilizations give at the freeze is listed below. The
+change above keeps it.
 
 ==============================  ========================
 Item                            Value

@@ -206,18 +206,22 @@ module vlane
   assign bypass_data  = {load_stage_data, alu_stage_data, mac_hold, mac_result};
   assign bypass_slots = {8'hff, load_stage_slots, 8'hff, alu_stage_slots, 8'hff, 8'hff};
 
-  logic [WRITERS-1:0]        next_valid;
-  logic [WRITERS-1:0][4:0]   next_register;
-  logic [WRITERS-1:0][3:0]   next_group;
-  logic [WRITERS-1:0][7:0]   next_slots;
-  logic [WRITERS-1:0][127:0] next_data;
-  logic [WRITERS-1:0][7:0]   next_bits;
+  // Mask writes for the shadow: MAC and ALU ops give the bank write of the
+  // next cycle (C5), loads their result (C2). A load's summaries then return
+  // three cycles ahead of its write, so that a consumer masked by a loaded
+  // group is not held behind the load's delay stages.
+  logic [WRITERS-1:0]        summary_valid;
+  logic [WRITERS-1:0][4:0]   summary_register;
+  logic [WRITERS-1:0][3:0]   summary_group;
+  logic [WRITERS-1:0][7:0]   summary_slots;
+  logic [WRITERS-1:0][127:0] summary_data;
+  logic [WRITERS-1:0][7:0]   summary_bits;
 
   // The mask bit of a slot is its lowest bit
   always_comb begin
     for (int w = 0; w < WRITERS; w++) begin
       for (int slot = 0; slot < 8; slot++) begin
-        next_bits[w][slot] = next_data[w][16*slot];
+        summary_bits[w][slot] = summary_data[w][16*slot];
       end
     end
   end
@@ -293,11 +297,11 @@ module vlane
   ) u_shadow (
     .clk             (clk),
     .reset_n         (reset_n),
-    .next_valid      (next_valid),
-    .next_register   (next_register),
-    .next_group      (next_group),
-    .next_slots      (next_slots),
-    .next_bits       (next_bits),
+    .next_valid      (summary_valid),
+    .next_register   (summary_register),
+    .next_group      (summary_group),
+    .next_slots      (summary_slots),
+    .next_bits       (summary_bits),
     .lookup_masked   (lookup_masked),
     .lookup_register (lookup_register),
     .lookup_group    (lookup_group),
@@ -336,11 +340,11 @@ module vlane
     .operand_c       (operand[2]),
     .result          (mac_result),
     .result_hold     (mac_hold),
-    .next_valid      (next_valid[0]),
-    .next_register   (next_register[0]),
-    .next_group      (next_group[0]),
-    .next_slots      (next_slots[0]),
-    .next_data       (next_data[0]),
+    .next_valid      (summary_valid[0]),
+    .next_register   (summary_register[0]),
+    .next_group      (summary_group[0]),
+    .next_slots      (summary_slots[0]),
+    .next_data       (summary_data[0]),
     .write_valid     (write_valid[0]),
     .write_register  (write_register[0]),
     .write_group     (write_group[0]),
@@ -379,11 +383,11 @@ module vlane
     .red_sum         (red_sum),
     .stage_data      (alu_stage_data),
     .stage_slots     (alu_stage_slots),
-    .next_valid      (next_valid[1]),
-    .next_register   (next_register[1]),
-    .next_group      (next_group[1]),
-    .next_slots      (next_slots[1]),
-    .next_data       (next_data[1]),
+    .next_valid      (summary_valid[1]),
+    .next_register   (summary_register[1]),
+    .next_group      (summary_group[1]),
+    .next_slots      (summary_slots[1]),
+    .next_data       (summary_data[1]),
     .write_valid     (write_valid[1]),
     .write_register  (write_register[1]),
     .write_group     (write_group[1]),
@@ -425,17 +429,18 @@ module vlane
     .head_data       (head_data),
     .stage_data      (load_stage_data),
     .stage_slots     (load_stage_slots),
-    .next_valid      (next_valid[2]),
-    .next_register   (next_register[2]),
-    .next_group      (next_group[2]),
-    .next_slots      (next_slots[2]),
-    .next_data       (next_data[2]),
+    .result_valid    (summary_valid[2]),
+    .result_register (summary_register[2]),
+    .result_group    (summary_group[2]),
+    .result_slots    (summary_slots[2]),
     .write_valid     (write_valid[2]),
     .write_register  (write_register[2]),
     .write_group     (write_group[2]),
     .write_slots     (write_slots[2]),
     .write_data      (write_data[2])
   );
+
+  assign summary_data[2] = load_stage_data[0];
 
   // =========================================================================
   // Store

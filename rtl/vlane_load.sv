@@ -27,12 +27,11 @@ module vlane_load (
   output logic [5:0][127:0]     stage_data,
   output logic [4:0][7:0]       stage_slots,
 
-  // Bank write of the next cycle, in C5
-  output logic                  next_valid,
-  output logic [4:0]            next_register,
-  output logic [3:0]            next_group,
-  output logic [7:0]            next_slots,
-  output logic [127:0]          next_data,
+  // Result in C2, for the mask shadow
+  output logic                  result_valid,
+  output logic [4:0]            result_register,
+  output logic [3:0]            result_group,
+  output logic [7:0]            result_slots,
 
   // Bank write in C6
   output logic                  write_valid,
@@ -107,14 +106,13 @@ module vlane_load (
   end
 
   // -------------------------------------------------------------------------
-  // Bank write, C6
+  // Result, C2, and bank write, C6
   // -------------------------------------------------------------------------
 
-  assign next_valid     = stage_valid[3];
-  assign next_register  = stage_destination[3];
-  assign next_group     = stage_group[3];
-  assign next_slots     = stage_slots[3];
-  assign next_data      = stage_data[3];
+  assign result_valid    = stage_valid[0];
+  assign result_register = stage_destination[0];
+  assign result_group    = stage_group[0];
+  assign result_slots    = stage_slots[0];
 
   assign write_valid    = stage_valid[4];
   assign write_register = stage_destination[4];

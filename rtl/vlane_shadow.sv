@@ -11,7 +11,7 @@ module vlane_shadow
   input  logic                     clk,
   input  logic                     reset_n,
 
-  // Writes of the next cycle, seen in C5
+  // Mask writes: the next cycle's bank write in C5, a load's result in C2
   input  logic [WRITERS-1:0]       next_valid,
   input  logic [WRITERS-1:0][4:0]  next_register,
   input  logic [WRITERS-1:0][3:0]  next_group,
@@ -25,7 +25,7 @@ module vlane_shadow
   input  logic [PORTS-1:0][1:0]    lookup_etype,
   output logic [PORTS-1:0][7:0]    lookup_slots,
 
-  // Summary partials in C6
+  // Summary partials, a cycle after the write is seen
   output logic [3:0]               msum_valid,
   output logic [15:0]              msum_group,
   output logic [3:0]               msum_any16,
@@ -36,12 +36,12 @@ module vlane_shadow
   logic [3:0][15:0][7:0] shadow;
 
   // -------------------------------------------------------------------------
-  // Summary partials, computed in C5
+  // Summary partials
   // -------------------------------------------------------------------------
 
-  // The row is merged a cycle ahead of the bank write and kept, so the shadow
-  // takes it in C6 and a write to the same row in the next cycle is forwarded
-  // from it rather than from the bank write port.
+  // The row is merged a cycle ahead of the shadow update and kept, so a write
+  // to the same row in the next cycle is forwarded from it rather than read
+  // from the shadow.
   logic [3:0]      next_hit;
   logic [3:0][3:0] next_row_group;
   logic [3:0][7:0] next_row_slots;
@@ -93,7 +93,7 @@ module vlane_shadow
   end
 
   // -------------------------------------------------------------------------
-  // Update in C6, with the bank write
+  // Shadow update, with the summary register
   // -------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin

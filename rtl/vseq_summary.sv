@@ -6,7 +6,7 @@ module vseq_summary (
   input  logic             clk,
   input  logic             rst_n,
 
-  // Partial summaries from the lanes, one cycle after their mask write
+  // Partial summaries from the lanes
   input  logic [3:0]       msum_valid,
   input  logic [15:0]      msum_group,
   input  logic [15:0]      msum_any16,

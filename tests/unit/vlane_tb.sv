@@ -385,9 +385,12 @@ module vlane_tb;
     end
   endfunction
 
+  // A load returns its summaries from its result in C2, MAC and ALU ops with
+  // their write
   function automatic void record_write(int write_cycle, int c0, producer_t kind, int register, int group,
                                        logic [127:0] value, logic [7:0] slots);
     logic [7:0] bits;
+    int         summary_cycle;
     claim_write(write_cycle, register, group);
     model[register][group]            = merge_slots(model[register][group], value, slots);
     written_at[register][group]       = write_cycle;
@@ -398,10 +401,11 @@ module vlane_tb;
       for (int s = 0; s < 8; s++) begin
         bits[s] = model[register][group][16*s];
       end
-      msum_expect[write_cycle][register]            = 1'b1;
-      msum_expect_group[write_cycle][4*register +: 4] = 4'(group);
-      msum_expect_any16[write_cycle][register]      = |bits;
-      msum_expect_any32[write_cycle][register]      = |(bits & 8'h55);
+      summary_cycle = kind == PRODUCER_LOAD ? c0 + 3 : write_cycle;
+      msum_expect[summary_cycle][register]              = 1'b1;
+      msum_expect_group[summary_cycle][4*register +: 4] = 4'(group);
+      msum_expect_any16[summary_cycle][register]        = |bits;
+      msum_expect_any32[summary_cycle][register]        = |(bits & 8'h55);
     end
   endfunction
 
