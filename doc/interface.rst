@@ -256,9 +256,9 @@ access waits while the core is in reset (section 8.3).
 ============
 
 The registers are 32 bits wide and are listed below. The reset column gives
-the value that the first read after ``rst_n`` returns. Addresses that are not
-listed read as zero and ignore writes, and bits that are not listed read as
-zero.
+the value that a read returns once the unit has left reset (section 8.3), and
+for ``CYCLES`` the value from which it counts. Addresses that are not listed
+read as zero and ignore writes, and bits that are not listed read as zero.
 
 +---------+----------------+-------+--------+----------+--------------------------------------------+
 | Address | Name           | Bits  | Access | Reset    | Contents                                   |
@@ -289,11 +289,11 @@ zero.
 +---------+----------------+-------+--------+----------+--------------------------------------------+
 | 0x008   | ``ST_GROUPS``  | 31:0  | RO     | 0        | store beats sent                           |
 +---------+----------------+-------+--------+----------+--------------------------------------------+
-| 0x009   | ``CYCLES``     | 31:0  | RO     | 0        | ``clk`` cycles since reset or clear        |
+| 0x009   | ``CYCLES``     | 31:0  | RO     | 0        | ``clk`` cycles since cycle 2 after         |
+|         |                |       |        |          | ``rst_n`` rose, or since a clear           |
 +---------+----------------+-------+--------+----------+--------------------------------------------+
 
 ``ID[7:0]`` holds the ``LANE_MULTS`` value with which the block was built.
-``rst_n`` sets ``STATUS``, ``CONTROL`` and the counters to the values above.
 ``STATUS.idle`` is 0 while any accepted op has not completed, so also while a
 load waits for its beats or a store waits for credit.
 ``reg_rst_n`` resets none of the registers.
@@ -405,6 +405,8 @@ The ports behave as follows after ``rst_n`` rises.
 | 2 on             | A register access that waited is performed, no earlier than   |
 |                  | cycle 2.                                                      |
 +------------------+---------------------------------------------------------------+
+| 0 to 15          | ``STATUS.idle`` reads 0, also when no op has been accepted.   |
++------------------+---------------------------------------------------------------+
 
 The credit count is zero after the reset, so the master returns a credit for
 each free entry of its store buffer from the first cycle with ``op_ready``
@@ -508,8 +510,9 @@ group, bank, register of the register port or port is given below.
 | cycle of a new error               |                                                  |
 +------------------------------------+--------------------------------------------------+
 | Register access during ``rst_n``   | It waits and completes after the core leaves     |
-|                                    | reset. A read returns the state after the reset, |
-|                                    | and a write lands after it. An access that was   |
+|                                    | reset (section 8.3). A read returns the state of |
+|                                    | the cycle in which it is performed, and a write  |
+|                                    | lands after the reset. An access that was        |
 |                                    | performed but not acknowledged when the reset    |
 |                                    | came is performed again, with the same effect.   |
 +------------------------------------+--------------------------------------------------+
