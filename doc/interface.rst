@@ -213,11 +213,12 @@ yet used by a beat).
 -------------------------
 
 A group that arrives on the west pins in cycle ``t`` and is copied by a
-chained store leaves the east pins by cycle ``t+12``. The bound holds for
-every group of the store when the store op was accepted before cycle ``t``,
-no older store has beats still to send, the load is the newest writer of
-the group, the unit holds a credit, and no other op takes the bank read port
-that the store needs.
+chained store leaves the east pins by cycle ``t+12``, or in the cycle after
+the store's previous group if that is later. The bound holds for every group
+of the store when the store op was accepted before cycle ``t``, no older
+store has beats still to send, the load is the newest writer of the group,
+the unit holds a credit, and no other op takes the bank read port that the
+store needs.
 
 6. Register port
 ================

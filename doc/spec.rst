@@ -199,8 +199,9 @@ high for one cycle. A beat is sent only against a credit. Each cycle in
 which ``st_credit`` is high returns one credit. The credit count is zero
 after reset and saturates at 63. Each group of a store that is chained to
 a load leaves the east pins at most 12 cycles after that group's load beat
-arrived on the west pins, when credit is available and no bank conflict
-delays it.
+arrived on the west pins, or in the cycle after the store's previous group if
+that is later, under the conditions of the Vector Unit Interface, section 5.3
+(among them a credit in hand and no bank conflict).
 
 4.5 Register port
 -----------------
@@ -284,10 +285,12 @@ of one cycle when their pipelines differ in length.
 The scoreboard holds a pending bit for every register and group, set when a
 write to it is granted and cleared when the write reaches the macro. Each
 pending bit keeps the tag of the newest write, and only that write's
-completion clears it. The
-sequencer knows from each grant when the result will be in the bypass
-window, so a chained consumer is granted as soon as it can meet the result
-there (section 6.4).
+completion clears it. The sequencer knows from each grant when the result
+will be in the bypass window, so a chained consumer is granted as soon as it
+can meet the result there (section 6.4). A chained consumer reads a group
+within 8 cycles of the first cycle in which its producer's result can be read
+(load C2, ALU C4, MAC C6 + E), also through its mask, unless a bank conflict
+or an earlier group of its own walker holds it.
 
 - Read after write: a consumer group waits until the producer's result is in
   the bypass window at the consumer's C1, or in the macro.
@@ -323,11 +326,11 @@ lane's command register. A command granted at edge G of the sequencer is in
 the broadcast register from G+1 and in the lane's command register from
 G+2.
 
-=====  ====================================  =========================  ====================  ===============
+=====  ====================================  =========================  ====================  ====================
 Cycle  MAC                                   ALU                        Load                  Store
-=====  ====================================  =========================  ====================  ===============
-C0     bank read addresses                   bank read addresses        buffer head read      read address
-C1     macro read, bank mux, operand         same                       write merge           macro or bypass
+=====  ====================================  =========================  ====================  ====================
+C0     macro read request                    macro read request         buffer head read      macro read request
+C1     read data, bank mux, operand          same                       write merge           macro or bypass
        crossbar into the operand queue
 C2     Booth partial products, first         execute                    result (bypassable)   east store register
        compression
@@ -336,7 +339,11 @@ C4     carry-propagate sum, merge with vd    delay (bypassable)         delay
 C5     result register                       delay                      delay
 C6     macro write (bypassable)              macro write                macro write
 C7     bypass hold                           bypass hold                bypass hold
-=====  ====================================  =========================  ====================  ===============
+=====  ====================================  =========================  ====================  ====================
+
+A macro read is requested in C0 and its data arrives in C1. A write is
+requested in C6 and lands at the end of that cycle, so a read requested from
+the writer's C7 on returns the new row.
 
 6.2 Banks
 ---------
@@ -368,8 +375,9 @@ load results are whole. A result can be read from the bypass from the cycle
 after its result register is loaded until C7. A consumer reads a whole
 result from the bypass alone. It reads a partial result from the bypass for
 the written elements and from the macro for the others, which the bank
-check counts, and it may not do that in the producer's C6. A ``vrsum``
-result is not bypassed.
+check counts, and only while its C1 is no later than the producer's C6,
+because a macro read is requested in C0. Sources 5 and 11 (section 11.1)
+carry whole results only. A ``vrsum`` result is not bypassed.
 
 6.5 Load buffer and store register
 ----------------------------------
@@ -551,8 +559,8 @@ Signal                              Bits     Meaning
 
 The sequencer guarantees at most one macro read of each bank in a cycle's
 commands, at most one macro write of each bank in each cycle, no macro
-read of an address in the cycle in which it is written, and that every
-bypass source named holds the producer's result at the consumer's C1.
+read requested (C0) in a cycle in which its address is written, and that
+every bypass source named holds the producer's result at the consumer's C1.
 
 11.2 Lane ports
 ---------------
@@ -573,7 +581,9 @@ Port                            Bits   Dir     Meaning
 ``msum_group``                  16     out     group, 4 bits per mask register
 ``msum_any16``, ``msum_any32``  4+4    out     partial summary bits, per mask register
 ``red_valid``                   1      out     partial sum present (loaded at the end of C2)
-``red_wide``                    1      out     r32 sum; otherwise two 16-bit halves
+``red_wide``                    1      out     r32 sum; otherwise two 16-bit sums, the real
+                                               and imaginary parts for c16, and for r16 the
+                                               sum in bits 15:0 with bits 31:16 zero
 ``red_data``                    32     out     partial sum of the lane's active elements
 ``red_sum``                     32     in      total from the top, registered in C5 by lane 0
 ==============================  =====  ======  ==============================================
