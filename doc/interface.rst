@@ -213,11 +213,12 @@ yet used by a beat).
 -------------------------
 
 A group that arrives on the west pins in cycle ``t`` and is copied by a
-chained store leaves the east pins by cycle ``t+12``. The bound holds for
-every group of the store when the store op was accepted before cycle ``t``,
-no older store has beats still to send, the load is the newest writer of
-the group, the unit holds a credit, and no other op takes the bank read port
-that the store needs.
+chained store leaves the east pins by cycle ``t+12``, or in the cycle after
+the store's previous group if that is later. The bound holds for every group
+of the store when the store op was accepted before cycle ``t``, no older
+store has beats still to send, the load is the newest writer of the group,
+the unit holds a credit, and no other op takes the bank read port that the
+store needs.
 
 6. Register port
 ================
@@ -256,9 +257,9 @@ access waits while the core is in reset (section 8.3).
 ============
 
 The registers are 32 bits wide and are listed below. The reset column gives
-the value that the first read after ``rst_n`` returns. Addresses that are not
-listed read as zero and ignore writes, and bits that are not listed read as
-zero.
+the value that a read returns once the unit has left reset (section 8.3), and
+for ``CYCLES`` the value from which it counts. Addresses that are not listed
+read as zero and ignore writes, and bits that are not listed read as zero.
 
 +---------+----------------+-------+--------+----------+--------------------------------------------+
 | Address | Name           | Bits  | Access | Reset    | Contents                                   |
@@ -289,11 +290,11 @@ zero.
 +---------+----------------+-------+--------+----------+--------------------------------------------+
 | 0x008   | ``ST_GROUPS``  | 31:0  | RO     | 0        | store beats sent                           |
 +---------+----------------+-------+--------+----------+--------------------------------------------+
-| 0x009   | ``CYCLES``     | 31:0  | RO     | 0        | ``clk`` cycles since reset or clear        |
+| 0x009   | ``CYCLES``     | 31:0  | RO     | 0        | ``clk`` cycles since cycle 2 after         |
+|         |                |       |        |          | ``rst_n`` rose, or since a clear           |
 +---------+----------------+-------+--------+----------+--------------------------------------------+
 
 ``ID[7:0]`` holds the ``LANE_MULTS`` value with which the block was built.
-``rst_n`` sets ``STATUS``, ``CONTROL`` and the counters to the values above.
 ``STATUS.idle`` is 0 while any accepted op has not completed, so also while a
 load waits for its beats or a store waits for credit.
 ``reg_rst_n`` resets none of the registers.
@@ -405,6 +406,8 @@ The ports behave as follows after ``rst_n`` rises.
 | 2 on             | A register access that waited is performed, no earlier than   |
 |                  | cycle 2.                                                      |
 +------------------+---------------------------------------------------------------+
+| 0 to 15          | ``STATUS.idle`` reads 0, also when no op has been accepted.   |
++------------------+---------------------------------------------------------------+
 
 The credit count is zero after the reset, so the master returns a credit for
 each free entry of its store buffer from the first cycle with ``op_ready``
@@ -508,8 +511,9 @@ group, bank, register of the register port or port is given below.
 | cycle of a new error               |                                                  |
 +------------------------------------+--------------------------------------------------+
 | Register access during ``rst_n``   | It waits and completes after the core leaves     |
-|                                    | reset. A read returns the state after the reset, |
-|                                    | and a write lands after it. An access that was   |
+|                                    | reset (section 8.3). A read returns the state of |
+|                                    | the cycle in which it is performed, and a write  |
+|                                    | lands after the reset. An access that was        |
 |                                    | performed but not acknowledged when the reset    |
 |                                    | came is performed again, with the same effect.   |
 +------------------------------------+--------------------------------------------------+
