@@ -319,8 +319,9 @@ module vseq_tb #(
     end
   endtask
 
-  // Lane registers, and the reference registers
+  // Lane registers, the mask shadow of the lanes, and the reference registers
   logic [511:0] lane_reg [32][16];
+  logic [511:0] mask_shadow [4][16];
   logic [511:0] ref_beats [$];
   logic [511:0] ref_stores [$];
   logic [511:0] ref_reg [32][16];
@@ -403,6 +404,7 @@ module vseq_tb #(
   int           cmd_reg     [4][RING][3];
   int           cmd_byp     [4][RING][3];
   logic [511:0] cmd_macro   [4][RING][3];
+  logic [511:0] cmd_mask    [4][RING];
   logic [511:0] cmd_beat    [RING];
   logic [511:0] result      [4][RING];
   logic [511:0] result_bits [4][RING];
@@ -414,11 +416,31 @@ module vseq_tb #(
   logic [511:0] exec_operand [4][RING][3];
   int           last_mac_exec;
 
-  // Returned summaries, driven in the cycle after the mask write
+  // Summaries returned at the next edge
   logic [3:0]   next_msum_valid;
   logic [15:0]  next_msum_group;
   logic [15:0]  next_msum_any16;
   logic [15:0]  next_msum_any32;
+
+  task automatic return_summary(int vd, int group, logic [511:0] row);
+    if (next_msum_valid[vd]) begin
+      fail($sformatf("two summaries of v%0d returned in one cycle", vd));
+    end
+    next_msum_valid[vd]        = 1'b1;
+    next_msum_group[4*vd +: 4] = 4'(group);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int e = 0; e < 8; e++) begin
+        if (row[128*lane + 16*e]) begin
+          next_msum_any16[4*lane + vd] = 1'b1;
+        end
+      end
+      for (int e = 0; e < 4; e++) begin
+        if (row[128*lane + 32*e]) begin
+          next_msum_any32[4*lane + vd] = 1'b1;
+        end
+      end
+    end
+  endtask
 
   function automatic int write_delay(int cls);
     return (cls == CLASS_MAC) ? 8 + EXTRA : 8;
@@ -528,6 +550,7 @@ module vseq_tb #(
     logic [511:0] value;
     logic [511:0] bits;
     logic [511:0] mask;
+    logic [511:0] row;
     int           need;
 
     // Writes landing in this cycle
@@ -575,6 +598,18 @@ module vseq_tb #(
     for (int bank = 0; bank < 4; bank++) begin
       if (bank_reads[bank] > 1) begin
         fail($sformatf("bank %0d read %0d times in one cycle", bank, bank_reads[bank]));
+      end
+    end
+
+    // C1: mask lookup
+    // The mask is taken from the shadow in C1, as the lanes take it, because a
+    // younger load can update the shadow row before an older masked op
+    // reaches its merge stage.
+    for (int cls = 0; cls < 3; cls++) begin
+      grant = now - 3;
+      if (live_at(cls, grant)) begin
+        slot = grant % RING;
+        cmd_mask[cls][slot] = mask_shadow[cmd_vm[cls][slot]][cmd_group[cls][slot]];
       end
     end
 
@@ -643,7 +678,7 @@ module vseq_tb #(
         continue;
       end
       slot = grant % RING;
-      mask = lane_reg[cmd_vm[cls][slot]][cmd_group[cls][slot]];
+      mask = cmd_mask[cls][slot];
       bits = active_bits(cmd_etype[cls][slot], cmd_masked[cls][slot], mask);
       if (cls == CLASS_LD) begin
         result[cls][slot]      = cmd_beat[slot];
@@ -672,7 +707,7 @@ module vseq_tb #(
       result_done[cls][slot] = 1'b1;
     end
 
-    // C6: writes, and the mask summaries they return
+    // C6: writes, and the mask summaries of MAC and ALU ops
     for (int bank = 0; bank < 4; bank++) begin
       bank_writes[bank] = 0;
     end
@@ -693,27 +728,40 @@ module vseq_tb #(
       end
       bank_writes[vd % 4]++;
       lane_reg[vd][group] = (lane_reg[vd][group] & ~result_bits[cls][slot]) | (result[cls][slot] & result_bits[cls][slot]);
-      if (vd < 4) begin
-        next_msum_valid[vd]         = 1'b1;
-        next_msum_group[4*vd +: 4]  = 4'(group);
-        for (int lane = 0; lane < 4; lane++) begin
-          for (int e = 0; e < 8; e++) begin
-            if (lane_reg[vd][group][128*lane + 16*e]) begin
-              next_msum_any16[4*lane + vd] = 1'b1;
-            end
-          end
-          for (int e = 0; e < 4; e++) begin
-            if (lane_reg[vd][group][128*lane + 32*e]) begin
-              next_msum_any32[4*lane + vd] = 1'b1;
-            end
-          end
-        end
+      if ((vd < 4) && (cls != CLASS_LD)) begin
+        mask_shadow[vd][group] = (mask_shadow[vd][group] & ~result_bits[cls][slot]) | (result[cls][slot] & result_bits[cls][slot]);
+        return_summary(vd, group, mask_shadow[vd][group]);
       end
     end
     for (int bank = 0; bank < 4; bank++) begin
       if (bank_writes[bank] > 1) begin
         fail($sformatf("bank %0d written %0d times in one cycle", bank, bank_writes[bank]));
       end
+    end
+
+    // C3: a load's mask write reaches the shadow
+    grant = now - 5;
+    slot  = grant % RING;
+    if (live_at(CLASS_LD, grant) && (cmd_vd[CLASS_LD][slot] < 4)) begin
+      int vd;
+      int group;
+      vd    = cmd_vd[CLASS_LD][slot];
+      group = cmd_group[CLASS_LD][slot];
+      mask_shadow[vd][group] = (mask_shadow[vd][group] & ~result_bits[CLASS_LD][slot]) | (result[CLASS_LD][slot] & result_bits[CLASS_LD][slot]);
+    end
+
+    // C2: a load's summaries, from its result merged into the shadow row
+    // This follows the shadow updates of the cycle, because the lane forwards
+    // a row that it updates at the end of the cycle.
+    grant = now - 4;
+    slot  = grant % RING;
+    if (live_at(CLASS_LD, grant) && (cmd_vd[CLASS_LD][slot] < 4)) begin
+      int vd;
+      int group;
+      vd    = cmd_vd[CLASS_LD][slot];
+      group = cmd_group[CLASS_LD][slot];
+      row   = (mask_shadow[vd][group] & ~result_bits[CLASS_LD][slot]) | (result[CLASS_LD][slot] & result_bits[CLASS_LD][slot]);
+      return_summary(vd, group, row);
     end
   endtask
 
@@ -1101,6 +1149,11 @@ module vseq_tb #(
         ref_reg[r][g] = lane_reg[r][g];
       end
     end
+    for (int m = 0; m < 4; m++) begin
+      for (int g = 0; g < 16; g++) begin
+        mask_shadow[m][g] = lane_reg[m][g];
+      end
+    end
 
     // Reset, longer than the pipelines
     rst_n <= 1'b0;
@@ -1141,6 +1194,13 @@ module vseq_tb #(
       for (int g = 0; g < 16; g++) begin
         if (lane_reg[r][g] !== ref_reg[r][g]) begin
           fail($sformatf("v%0d group %0d differs from the reference", r, g));
+        end
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      for (int g = 0; g < 16; g++) begin
+        if (mask_shadow[m][g] !== lane_reg[m][g]) begin
+          fail($sformatf("mask shadow of v%0d group %0d differs from the register", m, g));
         end
       end
     end
