@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/scripts/cts_clock_slew.tcl
 
 # ---------------------------------------------------------------------------
 # Insertion delay padded up to the partitions' common target

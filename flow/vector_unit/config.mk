@@ -62,6 +62,10 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scripts/release_keepouts.tcl
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/scripts/release_crossings.tcl
 export TNS_END_PERCENT               = 100
 
+# Nets that the router leaves with a marker against a partition's edge band
+# are routed again under keep-outs after the routed repair
+export ROUTE_MARKERS_TCL             = $(FLOW_DIR)/scripts/route_markers.tcl
+
 # ---------------------------------------------------------------------------
 # Clock tree: balanced against the partitions' routed views
 # ---------------------------------------------------------------------------

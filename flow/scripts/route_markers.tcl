@@ -1,0 +1,72 @@
+# ===========================================================================
+# route_markers.tcl : nets with router markers routed again
+# ===========================================================================
+
+# The router's last check can find a top wire that ends in a partition's
+# open edge band next to the obstruction closing the partition's inside, a
+# spacing marker that its search rounds do not mend. The nets of each marker
+# against a partition are routed again with a keep-out on the marker's layer,
+# 0.3 um either side of the marker across the track and along the whole of
+# that edge of the partition, so that the new route does not end next to the
+# obstruction elsewhere. The keep-outs are removed after.
+set marker_block [ord::get_db_block]
+set marker_dbu [$marker_block getDbUnitsPerMicron]
+set marker_file $::env(REPORTS_DIR)/5_route_markers.rpt
+detailed_route -check_only -output_drc $marker_file
+
+set marker_nets {}
+set keepouts {}
+set sources ""
+set handle [open $marker_file]
+while {[gets $handle line] >= 0} {
+  if {[regexp {srcs:\s*(.*)$} $line -> sources]} {
+    continue
+  }
+  if {![regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)} \
+        $line -> x1 y1 x2 y2 layer]} {
+    continue
+  }
+  if {![regexp {inst:(\S+)} $sources -> partition]} {
+    continue
+  }
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      lappend marker_nets $name
+    }
+  }
+  set box [[$marker_block findInst $partition] getBBox]
+  if {[[[[ord::get_db] getTech] findLayer $layer] getDirection] eq "HORIZONTAL"} {
+    lappend keepouts [list $layer [expr {$x1 - 0.3}] [expr {[$box yMin] / double($marker_dbu)}] \
+      [expr {$x2 + 0.3}] [expr {[$box yMax] / double($marker_dbu)}]]
+  } else {
+    lappend keepouts [list $layer [expr {[$box xMin] / double($marker_dbu)}] [expr {$y1 - 0.3}] \
+      [expr {[$box xMax] / double($marker_dbu)}] [expr {$y2 + 0.3}]]
+  }
+}
+close $handle
+set marker_nets [lsort -unique $marker_nets]
+utl::info FLW 989 "router markers against partitions: [llength $keepouts], nets [join $marker_nets {, }]"
+
+if {[llength $marker_nets] > 0} {
+  set tech [[ord::get_db] getTech]
+  set obstructions {}
+  foreach keepout $keepouts {
+    lassign $keepout layer x1 y1 x2 y2
+    lappend obstructions [odb::dbObstruction_create $marker_block [$tech findLayer $layer] \
+      [expr {round($x1 * $marker_dbu)}] [expr {round($y1 * $marker_dbu)}] \
+      [expr {round($x2 * $marker_dbu)}] [expr {round($y2 * $marker_dbu)}]]
+  }
+  global_route -start_incremental
+  foreach name $marker_nets {
+    set net [$marker_block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 1
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  detailed_route -check_only -output_drc $marker_file
+}
