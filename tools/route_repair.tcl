@@ -13,3 +13,8 @@ if {[info exists ::env(LAYOUT_HOLD_ARGS)] && $::env(LAYOUT_HOLD_ARGS) ne ""} {
 repair_routed_timing {*}$repair_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 utl::info FLW 986 "routed: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# A level's own step for router markers left after the repair
+if {[info exists ::env(ROUTE_MARKERS_TCL)]} {
+  source $::env(ROUTE_MARKERS_TCL)
+}
