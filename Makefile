@@ -45,9 +45,6 @@ early: $(addprefix early-,$(LEVELS))
 early-%: build/%/synth.v
 	signoff run signoff/$*.toml --early build/$*/synth.v
 
-signoff-%:
-	signoff run signoff/$*.toml --out build/signoff/$* -j 4
-
 # ---------------------------------------------------------------------------
 # Sign-off of every level and revision from a clean checkout, and hand-off
 # ---------------------------------------------------------------------------
@@ -55,8 +52,8 @@ signoff-%:
 # Every level is built to GDS at A0, and the B0 ECO then runs on copies of
 # the routed databases. The sign-off command judges each level of each
 # revision: the partitions first, since the top's runs read their reports,
-# then both tops side by side; the lane's two runs follow each other, the
-# sequencer's two run beside them. The project's own checks follow, for A0
+# then both tops; the lane's two runs follow each other, the sequencer's two
+# run beside them. The project's own checks follow, for A0
 # and for B0. A failing step does not stop the others, and the target fails
 # at the end if any did. Every run is recorded (runs/signoff.csv).
 # The two tops' sign-off runs go one after the other. Side by side they

@@ -67,10 +67,11 @@ The findings on the architecture plan are listed below.
 |      |          | register contents.                             | elements from a macro read (section    | bypass distance)           |
 |      |          |                                                | 6.4).                                  |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
-| R8   | serious  | A compare writes v0 and a masked op waits for  | Each group's summary has its own valid | ``chain`` (compare to      |
-|      |          | all 16 summaries, so it reads group 0 about 20 | bit. A walker waits on a group that is | masked consumer            |
-|      |          | cycles after the compare's result, against the | not valid and drops one that is valid  | distance), sequencer       |
-|      |          | bound of 8.                                    | and inactive (section 5.3).            | unit bench                 |
+| R8   | serious  | A compare writes v0 and a masked op waits for  | Each group's summary has its own valid | ``chain`` (chained reads   |
+|      |          | all 16 summaries, so it reads group 0 about 20 | bit. A walker waits on a group that is | through a mask written by  |
+|      |          | cycles after the compare's result, against the | not valid and drops one that is valid  | a load, an ALU op and a    |
+|      |          | bound of 8.                                    | and inactive (section 5.3).            | MAC op), sequencer unit    |
+|      |          |                                                |                                        | bench                      |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
 | R9   | serious  | About 1,150 horizontal wires cross one macro   | Bank pairs stand west and east of a    | lane global route, with    |
 |      |          | column of a lane, where about 990 tracks are   | central datapath with one write mux    | its congestion map and     |

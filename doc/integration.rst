@@ -348,7 +348,13 @@ The limits that the chip team must allow for are listed below.
   field names, as r16.
 - The store sink keeps at most 63 credits outstanding, and it must never
   make credits or load beats wait for ``op_ready``.
-- The load to store bound of 12 cycles holds only without bank conflicts.
+- The load to store bound of 12 cycles holds only without bank conflicts,
+  and a store group that the load does not write, named between groups
+  that it does, leaves in the cycle after the store's previous group, which
+  can be later (Vector Unit Interface, section 5.3).
+- A chained consumer reads its producer's group within 8 cycles of the
+  first cycle in which the result can be read, also through a mask, unless
+  a bank conflict or an earlier group of its own walker holds it.
 - Timing and power figures that involve the register file macros are
   estimates, and their layout is empty in the GDS.
 - The SS and FF corners are signed off; the typical views are delivered
