@@ -88,6 +88,26 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# The repairs after the tree may remove a buffer that they see as useless,
+# and one removed the buffer of op_valid in run T23, leaving the port on a
+# gate. The buffer alone on each signal port's net is therefore kept from
+# every later repair.
+set kept_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_port_buffers
+  } else {
+    utl::warn FLW 996 "[$bterm getName]: the port's net meets [$inst getName], not a buffer"
+  }
+}
+utl::info FLW 997 "$kept_port_buffers port buffers kept from the later repairs"
+
 # ---------------------------------------------------------------------------
 # Partition clock pins
 # ---------------------------------------------------------------------------
