@@ -73,13 +73,24 @@ S7     sequencer    B0 ECO     +15.1     0           +7.3       --         0    
 T19    top          B0 ECO     +38.4     0           +6.3       --         0      1,990       ``b0_eco.rst``
 T20    top          routed     +31.1     0           +7.9       --         0      1,558       ``top_hold.rst``
 T21    top          B0 ECO     +31.1     0           +2.9       --         0      1,563       ``top_hold.rst``
+L29    lane         routed     +10.0     0           +10.0      --         0      12,182      ``load_summaries.rst``
+L30    lane         routed     +19.0     0           +10.1      --         0      12,226      ``load_summaries.rst``
+S8     sequencer    routed     +15.1     0           +12.3      0          0      2,780       ``load_summaries.rst``
+T22    top          routed     +49.1     0           +8.0       --         3      1,580       ``load_summaries.rst``
+T23    top          routed     +49.1     0           +8.0       --         0      1,580       ``load_summaries.rst``
+L31    lane         B0 ECO     +2.5      0           +5.1       --         0      12,237      ``load_summaries.rst``
+S9     sequencer    B0 ECO     +15.1     0           +7.3       --         0      2,780       ``load_summaries.rst``
+T24    top          B0 ECO     +49.1     0           +3.0       --         0      1,583       ``load_summaries.rst``
+T25    top          routed     +39.7     0           +8.3       --         0      1,586       ``load_summaries.rst``
+T26    top          B0 ECO     +39.7     0           +3.3       --         0      1,588       ``load_summaries.rst``
+T27    top          B0 ECO     +39.7     0           +3.3       --         0      1,592       ``load_summaries.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
 parasitics (setup at the slow corner, hold the worse of both corners),
 overflow that of its global route with the level's own capacities, and
-DRC the router's count. L27 and S6 are the present state of the lane and
-the sequencer, and T18 that of the top, all on the outline of commit
+DRC the router's count. L27 and S6 were the lane and the sequencer of
+releases 1.0 and 1.1, and T18 the top of release 1.0, all on the outline of commit
 ``465f5c0`` (die 408.240 x 272.160 um) and the netlists of commit
 ``eee27c4``. L27 and S6 were rebuilt from a clean build folder at commit
 ``046321e`` and came out as before, to the figure. T17 is T16 with the M8
@@ -98,6 +109,18 @@ against them and routed with no violations. Two top runs between T11 and
 T14 stopped at global routing, because the partitions' abstracts first
 covered their own edge pins (1,082, then 18 and 78 pins unreachable); the
 abstracts now keep their shapes as drawn along the edge.
+
+L29 to T24 are the levels built from the netlist of the lane's change
+after the freeze (a load's mask summaries from its result, commit
+``fc89d3d``): L30 is L29 with a repeater on the clock net that broke the
+clock transition limit, S8 the sequencer built again with S6's figures, T23
+the top over L30 and S8 with the nets of T22's three router markers routed
+again, T25 the top built again from T23's placement with its port buffers
+kept from the repairs after the tree, and L31, S9 and T27 the B0 ECO on
+L30, S8 and T25, T27 with those port buffers open to sizing (T24 and T26
+were the B0 ECO on T23 and T25 before that) (``load_summaries.rst``).
+L30, S8 and T25 (A0) and L31, S9 and T27 (B0) are the present state of
+every level, on the outline of the freeze.
 
 T20 is T18's placement with the top's clock plan (floorplan document,
 section 8) and its hold repair with the kit's delay cells, and T21 the B0

@@ -76,7 +76,7 @@ vlane,bench_bank_mac_alu_write_cycles_per_group,1.62
 vlane,bench_bank_mac_three_operands_cycles_per_group,3
 vlane,bench_bank_mac_two_operands_cycles_per_group,2
 vlane,bench_bank_store_read_cycles_per_group,1.75
-vlane,bench_compare_to_masked_consumer_cycles,8
+vlane,bench_chain_read_cycles,7
 vlane,bench_cycles,1516
 vlane,bench_cycles_per_active_group,1.0229
 vlane,bench_lane_mults,16
@@ -85,18 +85,18 @@ vlane,bench_load_to_store_cycles,10
 vlane,bench_mac_groups,1482
 vlane,bench_workload_end_ns,1770.7
 vlane,bench_workload_start_ns,480.6
-vlane,cell_area_um2,11555.1
+vlane,cell_area_um2,12226.2
 vlane,core_area_um2,18414.2
 vlane,die_area_um2,18414.2
 vlane,excepted_endpoints,0
 vlane,exceptions,1
-vlane,hold_slack_ns,0.010079
+vlane,hold_slack_ns,0.009402
 vlane,period_ns,0.851
-vlane,power_mw,97.6857
-vlane,setup_slack_ns,0.007257
-vlane,synth_cells,50574
-vlane,timed_endpoints,53894
-vlane,wire_length_um,644644
+vlane,power_mw,99.2853
+vlane,setup_slack_ns,0.028097
+vlane,synth_cells,50478
+vlane,timed_endpoints,53906
+vlane,wire_length_um,671847
 vlane_b0,bench_bank_alu_other_bank_cycles_per_group,1
 vlane_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vlane_b0,bench_bank_alu_two_operands_cycles_per_group,2
@@ -107,7 +107,7 @@ vlane_b0,bench_bank_mac_alu_write_cycles_per_group,1.62
 vlane_b0,bench_bank_mac_three_operands_cycles_per_group,3
 vlane_b0,bench_bank_mac_two_operands_cycles_per_group,2
 vlane_b0,bench_bank_store_read_cycles_per_group,1.75
-vlane_b0,bench_compare_to_masked_consumer_cycles,8
+vlane_b0,bench_chain_read_cycles,7
 vlane_b0,bench_cycles,1516
 vlane_b0,bench_cycles_per_active_group,1.0229
 vlane_b0,bench_lane_mults,16
@@ -116,19 +116,19 @@ vlane_b0,bench_load_to_store_cycles,10
 vlane_b0,bench_mac_groups,1482
 vlane_b0,bench_workload_end_ns,1770.7
 vlane_b0,bench_workload_start_ns,480.6
-vlane_b0,cell_area_um2,11574.1
+vlane_b0,cell_area_um2,12237.3
 vlane_b0,core_area_um2,18414.2
 vlane_b0,die_area_um2,18414.2
-vlane_b0,eco_changed_pct,0.617953
+vlane_b0,eco_changed_pct,0.39293
 vlane_b0,excepted_endpoints,0
 vlane_b0,exceptions,1
-vlane_b0,hold_slack_ns,0.00508
+vlane_b0,hold_slack_ns,0.004402
 vlane_b0,period_ns,0.851
-vlane_b0,power_mw,97.7367
-vlane_b0,setup_slack_ns,0.005882
-vlane_b0,synth_cells,50574
-vlane_b0,timed_endpoints,53894
-vlane_b0,wire_length_um,644801
+vlane_b0,power_mw,99.3128
+vlane_b0,setup_slack_ns,0.020523
+vlane_b0,synth_cells,50478
+vlane_b0,timed_endpoints,53906
+vlane_b0,wire_length_um,672052
 vseq,bench_bank_alu_other_bank_cycles_per_group,1
 vseq,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vseq,bench_bank_alu_two_operands_cycles_per_group,2
@@ -139,7 +139,7 @@ vseq,bench_bank_mac_alu_write_cycles_per_group,1.62
 vseq,bench_bank_mac_three_operands_cycles_per_group,3
 vseq,bench_bank_mac_two_operands_cycles_per_group,2
 vseq,bench_bank_store_read_cycles_per_group,1.75
-vseq,bench_compare_to_masked_consumer_cycles,8
+vseq,bench_chain_read_cycles,7
 vseq,bench_cycles,1516
 vseq,bench_cycles_per_active_group,1.0229
 vseq,bench_lane_mults,16
@@ -155,7 +155,7 @@ vseq,excepted_endpoints,0
 vseq,exceptions,1
 vseq,hold_slack_ns,0.012187
 vseq,period_ns,0.851
-vseq,power_mw,6.46218
+vseq,power_mw,6.4623
 vseq,setup_slack_ns,0.021491
 vseq,synth_cells,17226
 vseq,timed_endpoints,10324
@@ -170,7 +170,7 @@ vseq_b0,bench_bank_mac_alu_write_cycles_per_group,1.62
 vseq_b0,bench_bank_mac_three_operands_cycles_per_group,3
 vseq_b0,bench_bank_mac_two_operands_cycles_per_group,2
 vseq_b0,bench_bank_store_read_cycles_per_group,1.75
-vseq_b0,bench_compare_to_masked_consumer_cycles,8
+vseq_b0,bench_chain_read_cycles,7
 vseq_b0,bench_cycles,1516
 vseq_b0,bench_cycles_per_active_group,1.0229
 vseq_b0,bench_lane_mults,16
@@ -187,7 +187,7 @@ vseq_b0,excepted_endpoints,0
 vseq_b0,exceptions,1
 vseq_b0,hold_slack_ns,0.007187
 vseq_b0,period_ns,0.851
-vseq_b0,power_mw,6.46234
+vseq_b0,power_mw,6.46247
 vseq_b0,setup_slack_ns,0.021084
 vseq_b0,synth_cells,17226
 vseq_b0,timed_endpoints,10324
