@@ -9,7 +9,7 @@ vector_unit,bench_bank_mac_alu_write_cycles_per_group,1.62
 vector_unit,bench_bank_mac_three_operands_cycles_per_group,3
 vector_unit,bench_bank_mac_two_operands_cycles_per_group,2
 vector_unit,bench_bank_store_read_cycles_per_group,1.75
-vector_unit,bench_compare_to_masked_consumer_cycles,8
+vector_unit,bench_chain_read_cycles,7
 vector_unit,bench_cycles,1516
 vector_unit,bench_cycles_per_active_group,1.0229
 vector_unit,bench_lane_mults,16
@@ -18,20 +18,20 @@ vector_unit,bench_load_to_store_cycles,10
 vector_unit,bench_mac_groups,1482
 vector_unit,bench_workload_end_ns,1770.7
 vector_unit,bench_workload_start_ns,480.6
-vector_unit,cell_area_um2,1557.65
+vector_unit,cell_area_um2,1585.62
 vector_unit,core_area_um2,110373
 vector_unit,die_area_um2,111107
 vector_unit,excepted_endpoints,432
 vector_unit,exceptions,11
-vector_unit,hold_slack_ns,0.006024
+vector_unit,hold_slack_ns,0.007082
 vector_unit,mac_issue_rate,1.0229
 vector_unit,max_delays_ns,14.851
 vector_unit,period_ns,0.851
-vector_unit,power_mw,402.594
-vector_unit,setup_slack_ns,0.028909
+vector_unit,power_mw,5.50034
+vector_unit,setup_slack_ns,0.04221
 vector_unit,synth_cells,4743
-vector_unit,timed_endpoints,11464
-vector_unit,wire_length_um,156880
+vector_unit,timed_endpoints,11462
+vector_unit,wire_length_um,149660
 vector_unit_b0,bench_bank_alu_other_bank_cycles_per_group,1
 vector_unit_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vector_unit_b0,bench_bank_alu_two_operands_cycles_per_group,2
@@ -42,7 +42,7 @@ vector_unit_b0,bench_bank_mac_alu_write_cycles_per_group,1.62
 vector_unit_b0,bench_bank_mac_three_operands_cycles_per_group,3
 vector_unit_b0,bench_bank_mac_two_operands_cycles_per_group,2
 vector_unit_b0,bench_bank_store_read_cycles_per_group,1.75
-vector_unit_b0,bench_compare_to_masked_consumer_cycles,8
+vector_unit_b0,bench_chain_read_cycles,7
 vector_unit_b0,bench_cycles,1516
 vector_unit_b0,bench_cycles_per_active_group,1.0229
 vector_unit_b0,bench_lane_mults,16
@@ -51,21 +51,21 @@ vector_unit_b0,bench_load_to_store_cycles,10
 vector_unit_b0,bench_mac_groups,1482
 vector_unit_b0,bench_workload_end_ns,1770.7
 vector_unit_b0,bench_workload_start_ns,480.6
-vector_unit_b0,cell_area_um2,1563.05
+vector_unit_b0,cell_area_um2,1591.73
 vector_unit_b0,core_area_um2,110373
 vector_unit_b0,die_area_um2,111107
-vector_unit_b0,eco_changed_pct,1.07302
+vector_unit_b0,eco_changed_pct,1.45972
 vector_unit_b0,excepted_endpoints,432
 vector_unit_b0,exceptions,11
-vector_unit_b0,hold_slack_ns,0.000894
+vector_unit_b0,hold_slack_ns,0.002082
 vector_unit_b0,mac_issue_rate,1.0229
 vector_unit_b0,max_delays_ns,14.851
 vector_unit_b0,period_ns,0.851
-vector_unit_b0,power_mw,402.796
-vector_unit_b0,setup_slack_ns,0.028909
+vector_unit_b0,power_mw,409.218
+vector_unit_b0,setup_slack_ns,0.042204
 vector_unit_b0,synth_cells,4743
-vector_unit_b0,timed_endpoints,11464
-vector_unit_b0,wire_length_um,156904
+vector_unit_b0,timed_endpoints,11462
+vector_unit_b0,wire_length_um,149752
 vlane,bench_bank_alu_other_bank_cycles_per_group,1
 vlane,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vlane,bench_bank_alu_two_operands_cycles_per_group,2

@@ -1,0 +1,241 @@
+.. ===========================================================================
+.. load_summaries.rst : mask summaries of loads, new layout and sign-off
+.. ===========================================================================
+
+=====================================================
+Mask Summaries of Loads: RTL Change, Layout, Sign-Off
+=====================================================
+
+1. Cause
+========
+
+The chaining bound of the specification (section 5.5) lets a chained
+consumer read a group at most 8 cycles after the first cycle in which its
+producer's result can be read, also when the consumer is masked by that
+result. The ``chain`` run of the top-level testbench now times every
+chained read at the pins (``FIGURE chain_read_cycles``), and on the frozen
+RTL it failed for a mask written by a load:
+
+.. code-block:: text
+
+   chain vld to vadd masked   reads after 9 cycles (22, 22 and 22 pin to pin, pipelines 3)
+   chain vld to vmul masked   reads after 9 cycles (24, 24 and 24 pin to pin, pipelines 5)
+   chain vslt to vadd masked  reads after 7 cycles (23, 23 and 23 pin to pin, pipelines 6)
+   chain vmul to vadd masked  reads after 5 cycles (23, 23 and 23 pin to pin, pipelines 8)
+   FIGURE chain_read_cycles 9
+   CHECK FAIL: chain vld to vadd masked reads 9 cycles after its producer's result, above 8
+
+A masked consumer waits for its group's summary. Each lane computed a mask
+register group's partial summaries in C5 from the write of the next cycle,
+whatever the writer, and the sequencer grants the consumer so that its C1
+falls 6 cycles after that. A load's result exists in C2 but passes the
+delay stages C3 to C5 before it is written, so its summaries came 4 cycles
+after its result, against 2 for an ALU op and none for a MAC op.
+
+2. Fix
+======
+
+A load now feeds the lane's mask shadow from its result register in C2
+(``rtl/vlane_load.sv``, ``rtl/vlane.sv``): its summaries return in C3 and
+the shadow is updated at the end of C3, three cycles ahead of the macro
+write. MAC and ALU writers are unchanged, and so is the sequencer. No older
+op reads the shadow row after the early update, because a load is granted a
+group only after every older op masked by its destination has been granted
+it, and that op looks up its mask in its C1 (specification, section 6.3).
+The change is listed with its reason in the specification's section 12.
+
+The chained reads at the pins, in cycles from the producer's first
+readable cycle to the consumer's C1, are given below for the frozen RTL and
+the changed one, at LANE_MULTS 16. At LANE_MULTS 4 the changed RTL gives
+the same figures.
+
+==========================  ===========  =======
+Chain                       Frozen RTL   Changed
+==========================  ===========  =======
+load, consumer masked       9            6
+ALU, consumer masked        7            7
+MAC, consumer masked        5            5
+every data chain            0            0
+``chain_read_cycles``       9            7
+==========================  ===========  =======
+
+Every writer of ``v0`` to ``v3`` was checked: MAC ops (C5 + E), ALU ops and
+``vrsum`` (C5) keep their summaries with the write, loads move to C2. A
+``vrsum`` result is not bypassed and can be read over the macro only from
+the consumer's C1 in its C8, so a consumer masked by it reads 3 cycles
+after that, by the same count; the ``chain`` run does not time it.
+
+The eleven runs of the top-level testbench pass at LANE_MULTS 16. At
+LANE_MULTS 4 all pass but ``banks``, whose four throughput checks assume
+one MAC group a cycle and fail on the frozen RTL too. Twelve more random
+seeds of 900 ops pass at both values. The lane's unit bench expects a
+load's summaries in C3, and the sequencer's unit bench now returns them
+there from its lane model (six seeds at LANE_MULTS 16 and 4 pass).
+
+3. Layout
+=========
+
+The lane's netlist has 96 cells fewer than at the freeze. Its placement
+moved, as the lane's placement does with any change of its inputs, and the
+sequencer's netlist is the same as before.
+
+L29 placed and routed the new lane with the flow of L27. It met setup and
+hold, but four leaf buffers of the clock tree read 60.5 to 64.6 ps at their
+inputs against the 60 ps clock limit (66.8 ps at the tree): one trunk
+buffer (BUFx16f) drove ten leaf buffers over 45 um of rows, and the tree
+builder aims its slew at the register clock pins only. A larger driver
+(BUFx24) took the far inputs only to 64.3 ps, and buffering every clock
+wire over 25 um took 296 buffers and left 10 misses elsewhere. After the
+tree the flow now puts a repeater of the driver's cell halfway to the
+centre of the loads of any clock net that read over 54 ps
+(``flow/scripts/cts_clock_slew.tcl``): one repeater in the lane, none in
+the sequencer. That is L30.
+
+The top over L30's views (T22) routed with three M4 spacing markers, each
+a top wire ending in a lane's open east band 0.08 um from the obstruction
+that closes the lane's inside. The router's rounds reached no violation and
+its last check found the three, which it could not mend. The top's flow
+now reads the router's markers after the routed repair and routes the
+nets of each marker against a partition again, under a keep-out along that
+edge on the marker's layer, 0.3 um either side of the marker
+(``flow/scripts/route_markers.tcl``). A keep-out over the marker alone moved
+one net's marker to two other places on the same edge. That is T23, with
+no marker.
+
+The whole sign-off run of T23 failed its electrical check on the port
+``op_valid``, which met a gate with no buffer between: the placed database
+had the port on a buffer (``rebuffer1808``), and a repair after the tree
+removed it as useless, as it had in one trial of release 1.1. The top's
+tree stage now marks the buffer alone on each signal port's net as not to
+be touched by the later repairs (1,284 buffers; ``top_cts_repair.tcl``).
+T25 is the top built again with it from T23's placement. It again routed
+with three markers, which the marker step routed away, and every one of
+its 1,285 signal ports meets buffers or delay cells alone. The partitions
+were not built again: their final DEFs kept their checksums.
+
+The flow's final reports of the new runs are compared with those of
+release 1.1 below: setup at the slow corner, hold at the worse corner (B0
+at 10 ps of uncertainty), router violations, cells and the top's hold
+cells.
+
+==============================  ========  ========  ========  ========  ========  ========
+Figure                          L27       L30       S6        S8        T20       T25
+==============================  ========  ========  ========  ========  ========  ========
+setup (ps)                      +1.6      +19.0     +15.1     +15.1     +31.1     +39.7
+hold (ps)                       +10.1     +10.1     +12.3     +12.3     +7.9      +8.3
+router violations               0         0         0         0         0         0
+cells                           81,236    88,820    22,063    22,063    11,463    11,235
+worst clock pin slew (ps)       56.4      54.1      --        --        --        --
+top hold cells, share of area   --        --        --        --        3.85%     6.58%
+==============================  ========  ========  ========  ========  ========  ========
+
+S8 is the sequencer built again, with the same figures as S6. The lane
+has 7,584 cells more than L27 for 96 fewer in its netlist. In T23 the top's
+hold cells on the lanes' store outputs into the east registers grew from
+T20's 17.7 to 54.5 um2 (584 cells), and those of the west inputs stayed at
+about 33 um2. The cause of the growth on the store outputs was not read
+from the paths.
+
+The B0 ECO ran on copies of L30, S8 and T25, as L31, S9 and T26 (and on
+T23 as T24, not kept). The whole sign-off run of T26 failed its electrical
+check with 90 pins over the 80 ps transition limit (worst the port
+``st_data[97]``, 85.9 ps, against 76 ps in the flow's report): the port
+buffers that A0 now keeps from removal were kept from sizing as well. The
+ECO removes no buffer, so it now opens those buffers to sizing
+(``flow/eco/b0_repair.tcl``, 1,267 at the top and none in the partitions).
+T27 is the B0 ECO on T25 with it. The partitions' B0 databases were not
+built again.
+
+==============================  ========  ========  ========
+Figure                          L31       S9        T27
+==============================  ========  ========  ========
+setup (ps)                      +2.5      +15.1     +39.7
+hold at 10 ps (ps)              +5.1      +7.3      +3.3
+cells added                     174       2         82
+cells resized                   152       0         82
+cells moved                     19        0         0
+hold cells added                0         0         0
+router violations               0         0         0
+==============================  ========  ========  ========
+
+The lane's transition repair to 80 ps took 16.5 ps of its setup in the
+flow, against 1.1 ps at L28.
+
+4. Sign-off round R3
+====================
+
+Each level and revision was judged by the whole sign-off run with
+``--record`` on the databases above, in the working checkout in which
+``make signoff-build`` made them, with the project's own checks after. The
+steps and their verdicts are listed below. The partitions' A0 runs and the
+lane's B0 run found no locked copy beside the checkout, so their lock check
+reads not applicable; ``signoff lock`` passes on the same tree.
+
+======================================  ============  ==========================================
+Step                                    Time (UTC)    Result
+======================================  ============  ==========================================
+lane A0 sign-off (L30, -j 4)            14:58-15:44   PASS
+sequencer A0 sign-off (S8, -j 4)        14:58-15:25   PASS
+lane B0 sign-off (L31, -j 4)            15:45-16:35   PASS
+sequencer B0 sign-off (S9, -j 4)        16:10-16:40   PASS
+top A0 sign-off (T23, -j 7)             15:44-16:09   electrical failed (``op_valid``), stopped
+top A0 sign-off (T25, -j 5)             16:27-19:24   FAIL (drc, levels), see below
+top B0 sign-off (T26, -j 5)             16:27-17:08   electrical failed (90 pins over 80 ps),
+                                                      stopped
+top B0 sign-off (T27, -j 7)             17:11-19:49   OPEN (ir, listed as ``tool:``)
+own checks of A0 and B0                 16:42-17:29   every check passes or is listed
+======================================  ============  ==========================================
+
+::
+
+    SIGNOFF PASS vlane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vlane_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL vector_unit (not signed off): 27 passed; failed: drc, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN vector_unit_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+    ERROR drc          2 of 3 items passed, 1096 s                                  (A0)
+            error run: files.gds: there is no file build/vector_unit/final.gds
+    FAIL  levels       0 of 2 items passed, 0 s                                     (A0)
+            fail vseq: no run of its own has judged this GDS; see 'signoff help levels'
+            fail vlane: no run of its own has judged this GDS; see 'signoff help levels'
+    OPEN  ir           0 of 2 items passed, 2715 s                                  (B0)
+            fail drop/VDD: 6.2981 % (at most 2), 44.1 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.516 % (at most 2), 45.6 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+
+The A0 top's run is not a verdict on T25. Its drc check found no GDS at
+16:45, because ``make check-slack``, started at 16:42 beside it, depends on
+the final databases and wrote the top's final files again while the run
+read them. Its levels check found that the partitions' A0 GDS had been
+written again (at 16:20 and 16:25, by the make that built T25, whose GDS
+merge reads them) after their own runs had judged them, and the GDS writer
+stamps the date, so no partition run had judged the files that the top
+read; for the same reason it took no partition's power (5.5 mW in all) and
+its drop check read 0.31% and 0.64%, which is no reading of the top's
+drop. The partitions' final DEFs kept their checksums, so their verdicts
+stand for their layouts. Every other check of the run passed: setup +42.2
+ps, hold +7.1 ps, data transition 85.9 ps, routing with no marker, bench
+15 of 15, mutants 29 of 30 and 18 of 20. A clean ``make signoff`` runs the
+own checks only after every sign-off run, and builds every file once.
+
+The project's own checks gave flat timing across the levels of +15.1 ps
+setup and +8.3 ps hold at A0 and +2.5 ps and +3.3 ps at B0 (10 ps of hold
+uncertainty), data transition 98.2 ps (A0) and 76.7 ps (B0), clock 57.2
+and 57.9 ps, SLVT 7.8% of all cells, the B0 hold cells at 5.72% (lane),
+0.67% (sequencer) and 6.55% (top) of each level's cell area, scan shift
+through all 40 chains and four-state reset on the A0 and B0 netlists,
+equivalence of every level's routed netlist with the RTL at both
+revisions, and the top's drop on its grid fed at the bumps of 1.606%
+(VDD) and 1.322% (VSS), 2.370% and 2.021% with a lane's own. Their one
+miss is the port skew of the top's reduction registers, listed in
+``signoff/pending``:
+
+.. code-block:: text
+
+   OPEN port skew slow clk vector_unit: 942 registers, insertion 521.4 ps against 500.9 ps,
+        farthest +54.3 ps at u_reduce.red_sum[25]$_DFF_P_, target within 42.6 ps of the mean
+
+The sign-off drop check of the B0 top read 6.30% (VDD) and 6.52% (VSS), with each
+partition's whole current at one node in its middle as in release 1.1, so
+the ``tool:`` rows stay in ``signoff/pending`` with R3's figures at B0.

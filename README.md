@@ -14,118 +14,132 @@ top (`vector_unit`).
 
 ![Routed top level](doc/layout_top.png)
 
-The picture shows the routed top without its wires (run T20 of
-`runs/README.rst`; run T18 of release 1.0 draws the same picture at this
-size): the four lanes in rows, the sequencer in the centre of the middle
-row and the register block region east of it. `doc/layout_lane.png` shows
-the routed lane (run L27) with its eight macros in their two columns.
+The picture shows the routed top without its wires (run T25 of
+`runs/README.rst`): the four lanes in rows, the sequencer in the centre of
+the middle row and the register block region east of it.
+`doc/layout_lane.png` shows the routed lane (run L30, which draws the same
+picture as L27 at this size) with its eight macros in their two columns.
 
 ## Status
 
-Release 1.1 is commit `a01220b`. Its figures come from release run R2
-(`runs/release.rst`): one `make signoff` in a fresh clone of commit
-`a01220b`, with an empty build folder, which rebuilt every level of A0 from
-the RTL and of B0 by the ECO on copies of the routed A0 databases, ran the
-whole sign-off of each level of both revisions with `--record`, and then
-the project's own checks of both revisions. The databases it built are the
-same to the byte as those of the runs L27, S6 and T20 (A0) and L28, S7 and
-T21 (B0) of `runs/README.rst`. The commits after `a01220b` change documents,
-records and the open items' text, and make `make signoff` run the two tops'
-sign-off one after the other by default; no design, constraint or layout
-file.
+The last release is 1.1 (commit `a01220b`, section below). Commit
+`ecf1087` enters one RTL change after the freeze, with its reason (specification, section 12): a load's mask
+summaries now come from its result in C2, so that a consumer masked by a
+group that a load wrote reads it 6 cycles after the load's result, where it
+read it after 9 against the chaining bound of 8. Every level was laid out
+again from the new netlists and judged at A0 and at B0, in sign-off round
+R3 (`runs/load_summaries.rst`): the layouts that `make signoff-build` made
+in a working checkout, the whole sign-off of each level of both revisions
+with `--record`, and the project's own checks of both revisions. R3 was not
+one `make signoff` in a fresh clone: the top was built again twice after
+its first sign-off runs (its port buffers kept at A0, then open to sizing
+in the B0 ECO), with the partitions' databases left as they were, and the
+partitions' A0 runs and the first B0 partition run found no locked copy to
+compare (their lock check reads not applicable; `signoff lock` passes on
+the same tree). The continuous integration run of `.ci/run` on a clean
+clone of commit `d99103c` rebuilt the lane and the sequencer to the byte
+of R3's L30 and S8.
 
-Signed off (SIGNOFF PASS in R2): the lane and the sequencer, at A0 and at
-B0.
+Signed off (SIGNOFF PASS in R3): the lane and the sequencer, at A0 and at B0.
 
-Not signed off: the top, at A0 and at B0. The B0 top's whole run gives SIGNOFF OPEN (29 checks passed): every check passes but the static drop check, which is open on items listed with a reason that starts with `tool:`. The A0 top's run beside it was killed by the kernel for want of memory; it was run again by its own target in the same clone and gives SIGNOFF OPEN (28 checks passed) on the same `tool:` rows alone. The drop check draws
-each partition's whole current at one node in the partition's middle
-(6.20% on VDD and 6.41% on VSS there, against 2%). The project's drop
-check (`make check-ir`) stands in for it: it solves the top's grid fed at
-the bumps with each partition's current drawn along its M6 supply pins, and
-reads 1.585% (VDD) and 1.301% (VSS) on the top, and 2.280% and 1.996% with a lane's own drop, within 2% and 3%.
+Not signed off: the top, at A0 and at B0. The B0 top's whole run (T27)
+gives SIGNOFF OPEN with 29 checks passed: every check passes but the static
+drop check, which is open on items listed with a reason that starts with
+`tool:`, as in release 1.1. The drop check draws each partition's whole
+current at one node in the partition's middle (6.30% on VDD and 6.52% on
+VSS there, against 2%). The project's drop check (`make check-ir`) stands
+in for it: it solves the top's grid fed at the bumps with each partition's
+current drawn along its M6 supply pins, and reads 1.606% (VDD) and 1.322%
+(VSS) on the top, and 2.370% and 2.021% with a lane's own drop, within 2%
+and 3%. The A0 top's run (T25) ended SIGNOFF FAIL with 27 checks passed,
+on faults of the round's order and not of the layout: its drc check found
+no GDS, because an own-check target run beside it wrote the top's final
+files again, and its levels check found the partitions' A0 GDS written
+again (with a new date stamp) after their own runs had judged them, so it
+also took no partition's power. Its other checks passed (setup +42.2 ps,
+hold +7.1 ps, routing, bench, mutants). The A0 top has to be judged again
+whole, after new runs of the partitions' A0 sign-off on the same files
+(`runs/load_summaries.rst`, section 4).
 
-Release 1.1 closes the top's hold-cell target of the B0 stepping: the
-top's hold cells of A0 and B0 together take 3.84% of its cell area
-against 7%, where release 1.0 had 25.3%. The top's clock plan (floorplan
-document, section 8) clocks the west pin registers about 57 ps (slow) and
-36 ps (fast) ahead of the mean arrival, so that the west inputs' hold
-budget, which gets no clock reconvergence credit, is met by the clock
-rather than by delay cells on 615 bits; these registers are listed in the
-top's sign-off settings as clocked apart for pin timing, with the reason.
-The record is `runs/top_hold.rst`.
+The RTL was frozen at commit `eee27c4`; the change above is the one since,
+and the outline is kept (specification, section 12).
 
-The RTL is frozen at commit `eee27c4`, with the outline below
-(specification, section 12).
-
-The table below gives the targets of the specification against what R2
+The table below gives the targets of the specification against what R3
 measured at A0 and at B0, and whether each is closed or open. Figures of
-the sign-off command come from the R2 run of the level named; the project's
+the sign-off command come from R3's run of the level named; the project's
 own checks (`make check-levels`, `flat-timing`, `sims`, `equiv`,
-`check-ir`, `check-eco` and their B0 twins) ran in R2 too. Placed figures
-come from the placement that R2 rebuilt, the same as L24's (lane), S6's and
-T18's (the top keeps T18's placement). The continuous integration run of
-`.ci/run` passed on a clean clone of `a01220b` in 39.1 minutes, with an
-empty `HOME`.
+`check-ir`, `check-slack`, `check-eco` and their B0 twins) ran on R3's
+databases. Placed figures come from the placements of L30, S8 and T25.
 
-| Target | Required | A0 (R2, `a01220b`) | B0 (R2, `a01220b`) | State |
+| Target | Required | A0 (R3) | B0 (R3) | State |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +7.3 ps, sequencer +21.5 ps, top +28.9 ps; flat over the levels +1.6 ps | setup: lane +5.9 ps, sequencer +21.1 ps, top +28.9 ps; flat +0.5 ps | closed |
-| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +10.1 ps, sequencer +12.2 ps, top +6.0 ps; flat +7.6 ps | lane +5.1 ps, sequencer +7.2 ps, top +0.9 ps; flat +2.5 ps | closed |
-| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 97.4, sequencer 76.6, top 92.9 ps; flat data 98.1 ps, clock 56.9 ps | sign-off: lane 75.7, sequencer 73.3, top 74.3 ps; flat data 78.3 ps, clock 58.1 ps | closed |
-| Placed setup within 5% | WNS -43 ps or better | lane -2.7 ps, sequencer +23.6 ps, top +41.3 ps | (placement of A0) | closed |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +21.5 ps, top +42.2 ps; flat over the levels +15.1 ps | setup: lane +20.5 ps, sequencer +21.1 ps, top +42.2 ps; flat +2.5 ps | closed |
+| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.2 ps, top +7.1 ps; flat +8.3 ps | lane +4.4 ps, sequencer +7.2 ps, top +2.1 ps; flat +3.3 ps | closed |
+| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 94.4, sequencer 76.6, top 85.9 ps; flat data 98.2 ps, clock 57.2 ps | sign-off: lane 76.9, sequencer 73.3, top 71.7 ps; flat data 76.7 ps, clock 57.9 ps | closed |
+| Placed setup within 5% | WNS -43 ps or better | lane +11.1 ps, sequencer +23.6 ps, top +59.0 ps | (placement of A0) | closed |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | lane 0, sequencer 0, top 0 | closed |
-| Cells | about 320,000 placed | 4 x 81,236 lane, 22,063 sequencer, 11,463 top, 358,470 in all | 4 x 81,480, 22,065, 11,526 top, 359,511 in all | measured |
-| Cells changed by B0 | at most 4% a level | -- | lane 0.618%, sequencer 0.009%, top 1.07% | closed |
-| Hold-cell area (B0) | under 7% of a level's cell area | top 3.85% | lane 1.75%, sequencer 0.67%, top 3.84% (A0's and B0's together) | closed |
-| SLVT share | at most 35% of cells | lane 8.0%, sequencer 10.1%, top 4.0%, all 8.0% | lane 8.0%, sequencer 10.1%, top 4.1%, all 8.0% | closed |
+| Cells | about 320,000 placed | 4 x 88,820 lane, 22,063 sequencer, 11,235 top, 388,578 in all | 4 x 88,994, 22,065, 11,317 top, 389,358 in all | measured |
+| Cells changed by B0 | at most 4% a level | -- | lane 0.388%, sequencer 0.009%, top 1.46% | closed |
+| Hold-cell area (B0) | under 7% of a level's cell area | top 6.58% | lane 5.72%, sequencer 0.67%, top 6.55% (A0's and B0's together) | closed |
+| SLVT share | at most 35% of cells | lane 7.8%, sequencer 10.1%, top 3.1%, all 7.8% | lane 7.8%, sequencer 10.1%, top 3.2% | closed |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um, in the locked limits | unchanged (frozen) | closed |
-| Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 65.7% | (placement of A0) | closed |
+| Utilization at start | lane 62%, sequencer 66% | lane 61.7%, sequencer 65.7% | (placement of A0) | closed |
 | Channels | at most 12 um | 10.8 um | 10.8 um | closed |
-| Port registers near the mean | within 5% of the period (42.55 ps) | east, broadcast, reduction, control and partitions within it; the 615 west input registers 54 to 65 ps (slow) before it, listed as clocked apart for pin timing | the same tree | closed (west listed) |
-| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.695%, sequencer 0.417%; top, project's check: 1.585% (VDD), 1.301% (VSS), 2.280% and 1.996% with a lane's own; sign-off's check 6.20% and 6.41% at the lanes' one node | lane 0.695%, sequencer 0.417%; top, sign-off's check 6.20% and 6.41% at the lanes' one node; the project's drop check was run on A0 only (B0 keeps A0's grid, bumps and outlines) | **open** (top: sign-off's items listed as `tool:`) |
-| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | RTL unchanged | closed |
-| Load to store | at most 12 cycles | 10 cycles at the pins | RTL unchanged | closed |
-| Chaining bound | at most 8 cycles | 8 cycles, compare to masked consumer | RTL unchanged | closed |
+| Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check passes; the 615 west input registers -72 to -57 ps (slow), listed as clocked apart for pin timing; the project's check of the top's registers on partition pins reads the reduction registers up to +54.3 ps (slow) | the same tree (+54.2 ps) | **open** (the project's check; listed) |
+| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.417%; top, sign-off: not read (the run took no partition's power, see above); project's check: 1.606% (VDD), 1.322% (VSS), 2.370% and 2.021% with a lane's own | lane 0.765%, sequencer 0.417%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
+| MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | the same RTL | closed |
+| Load to store | at most 12 cycles | 10 cycles at the pins (`load_to_store_cycles`) | the same RTL | closed |
+| Chaining bound | at most 8 cycles | 7 cycles (`chain_read_cycles`): the worst of every chained read at the pins, from the producer's first readable cycle to the consumer's C1, for a load, an ALU op and a MAC op each writing a mask register, with consumers in other walkers and consumers masked by the result (ALU result to a masked consumer 7, load 6, MAC 5, every data read 0) | the same RTL | closed |
 | Bench | every run passes | top 15 of 15, lane and sequencer every item | the same bench, at every B0 level | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | 100% and 100% | closed |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | the same | closed |
 | Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 on the windows that sign-off samples (230 of 1,148 of the top's windows) | the same | closed on the sampled windows |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0 on the windows that sign-off samples; top: the run found no GDS (see above) | lane 0, sequencer 0; top 0 | **open** (top A0) |
 | Routing rules | no marker of the routing check | lane, sequencer and top pass | lane, sequencer and top pass | closed |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (drop check only) | lane PASS, sequencer PASS, top OPEN (drop check only) | **open** (top) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc without a GDS and levels, from the round's order) | lane PASS, sequencer PASS, top OPEN (drop check only) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
+the top's drop check at A0 and at B0, which draws each partition's whole
+current at one node in its middle (6.30% and 6.52% at B0 in R3, 6.20% and
+6.41% at A0 in release 1.1), for which the project's drop check stands in;
+and the project's own check of the top's registers on partition pins, which
+reads the reduction registers up to 54.3 ps (slow) after the mean of those
+registers against a window of 42.6 ps, at A0 and at B0. Sign-off's clocks
+check, which holds only registers on port paths to the mean, passes, and
+flat timing across the levels meets (+15.1 ps setup and +8.3 ps hold at
+A0, +2.5 ps and +3.3 ps at B0).
 
-- the top's drop check at A0 and at B0, which draws each partition's whole
-  current at one node in its middle; the rows quote the lines of its
-  voltage files that show the one node each, and the project's drop check
-  stands in for it;
-- the lane's placed setup of -2.7 ps, within the target, which `make
-  check-slack` lists.
+No ECO script or metal patch of the earlier layouts was made unneeded by
+the new one: the B0 ECO of `flow/eco/` is a scripted repair and ran on the
+new databases.
 
 Weaknesses that are known and not mended:
 
 - the tree builder reaches the latencies of the top's clock plan only in
-  part and not smoothly (asked -50 to -100 ps, the west registers came at
-  -23 to -67 ps against the mean in trials), so the plan's settings hold for
-  this placement and would need to be checked again after any change to it;
+  part and not smoothly: over the new lane's views it put the reduction
+  registers up to 59 ps (slow) after the top flops' mean, where the same
+  settings gave +33 to +37 ps over L27's, so the plan's settings have to be
+  checked again after every change of the top or its partitions;
 - the top's west registers lie beyond sign-off's window for registers on
-  port paths, by design and listed; the east registers are 16 ps (slow)
-  after the mean, where the plan would have them nearer it;
+  port paths, by design and listed; the east registers lie 7 to 17 ps
+  (slow) after the top flops' mean, where the plan would have them nearer
+  it;
 - flat timing takes the port budgets from the mean of every register, the
-  lanes' included, which sits about 30 ps after the top flops; the top's
-  repairs keep 25 ps of setup in hand for it, and sign-off read the top's
-  hold about 2 ps below the flow, for which hold is repaired to 8 ps;
-- in one trial the top's setup repair took away the buffer on the port
-  `op_valid`, which sign-off's electrical check refused; the flow does not
-  guard the port buffers, and T20 has one at every port;
-- the lane's placement changes widely with small changes of its inputs (a
-  16 nm move of four macros took the placed slack from -2.7 to -85.3 ps), so
-  the fixes of L27 act after placement, and its result is reproducible but
-  fragile;
-- flat setup across the levels, at the slow corner, is +1.6 ps at A0 and
-  +0.5 ps at B0, on a path inside the lane: it is met with almost no room;
+  lanes' included, rather than from the top flops' mean; the top's repairs
+  keep 25 ps of setup in hand for it, and hold is repaired to 8 ps because
+  sign-off read the top's hold about 2 ps below the flow;
+- the top's hold cells grew from 3.85% (release 1.1) to 6.58% of its cell
+  area, most of it on the lanes' store outputs into the east registers
+  (17.7 to 54.5 um2), whose cause was not read from the paths; the B0 limit
+  of 7% is met by a small margin;
+- the lane's placement changes widely with small changes of its inputs: the
+  change of 96 cells in its netlist moved its placed slack from -2.7 to
+  +11.1 ps, and its final database from 81,236 to 88,820 cells;
+- the router's last check can leave spacing markers where a top wire ends
+  next to a partition's closed inside; the top's flow routes those nets
+  again under keep-outs (three in T25), which mends the symptom rather than
+  keeping such wires out of the edge band;
 - sign-off's drc runs the deck on a sample of the top's windows, so the
   rest of the merged GDS is unchecked by it;
 - the project's drop check spreads each partition's current evenly along
@@ -133,11 +147,36 @@ Weaknesses that are known and not mended:
   M9 at M7's resistance, which the platform leaves unset;
 - three mutants survive the top-level bench and are argued unobservable at
   the ports (`doc/design_review.rst`), not proved so;
-- `make signoff` runs the two tops' sign-off side by side, which takes up
-  to 42 GB (`SIGNOFF_TOP_SLOTS = 1` runs them one after the other);
+- the sequencer's unit bench returns the summaries of MAC and ALU writers
+  a cycle later than the lanes do (loads at the lanes' cycle), so its own
+  mask-to-consumer figure is a cycle pessimistic;
 - the sequencer's compute and memory walkers, and the lane's ALU and load
   pipelines, repeat some of each other's code; the copy of the final
   database's files stands three times in the layout makefiles.
+
+## Changes since release 1.1
+
+Commit `ecf1087`, with the figures of sign-off round R3
+(`runs/load_summaries.rst`), changes against release 1.1:
+
+- the lane's RTL: a load's mask summaries and shadow update come from its
+  result in C2 (specification, sections 6.3 and 12), found by the `chain`
+  run of the top-level testbench, which now times every chained read at the
+  pins (`chain_read_cycles`, 9 before and 7 after) and fails above 8;
+- the specification and the interface: the cycle of a lane's macro read
+  and of partial reads over it, the chaining and load-to-store bounds, the
+  lane's r16 partial sum, and the register values after reset;
+- the layout flow: a repeater on any clock net whose loads read over 54 ps
+  after the tree (the new lane's tree broke the 60 ps clock limit on four
+  leaf buffers), the top's nets with router markers at a partition's edge
+  band routed again under keep-outs, the buffer on each top port kept from
+  the repairs after the tree (one repair had removed that of `op_valid`)
+  and open to sizing in the B0 ECO;
+- every level's databases at A0 and B0 (runs L30, S8, T25, L31, S9, T27).
+
+No hand-off views were written from these databases, and no release is
+made from them until the top's sign-off runs of both revisions have run
+whole on one build (`make signoff` in a fresh clone).
 
 ## Release 1.1
 
