@@ -37,8 +37,10 @@ in the B0 ECO), with the partitions' databases left as they were, and the
 partitions' A0 runs and the first B0 partition run found no locked copy to
 compare (their lock check reads not applicable; `signoff lock` passes on
 the same tree). The continuous integration run of `.ci/run` on a clean
-clone of commit `d99103c` rebuilt the lane and the sequencer to the byte
-of R3's L30 and S8.
+clone of commit `d99103c` (43 minutes, empty `HOME`) rebuilt the lane and
+the sequencer to the byte of R3's L30 and S8, and failed at the
+cross-level check on the port skew of the top's reduction registers, which
+`signoff/pending` lists since; it was not run again on the later commits.
 
 Signed off (SIGNOFF PASS in R3): the lane and the sequencer, at A0 and at B0.
 
