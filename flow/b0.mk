@@ -55,7 +55,7 @@ $$($(1)_B0_BUILD)/$(1)/reports/b0_sizing.txt: $$($(1)_B0_RESULTS)/a0_final.odb $
 # Database and DEF, netlist and parasitics from the ECO, then the GDS and the
 # final report of A0's own script. The DEF is copied last and marks the
 # stage as done.
-$$($(1)_B0_BUILD)/$(1)/final.def: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_repair.tcl $(ECO_DIR)/b0_timing.tcl \
+$$($(1)_B0_BUILD)/$(1)/final.def: $$($(1)_B0_RESULTS)/a0_final.odb $$($(1)_B0_SDC) $(ECO_DIR)/b0_repair.tcl $(ECO_DIR)/b0_timing.tcl $(FLOW_DIR)/scripts/top_cts_port_buffers.tcl \
     $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/scripts/final_report.tcl $(B0_ROUTED_REPAIR)
 	rm -f $$($(1)_B0_RESULTS)/6_* $$($(1)_B0_BUILD)/$(1)/final.*
 	+$$($(1)_B0_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_repair.tcl RUN_LOG_NAME_STEM=b0_repair
@@ -115,7 +115,7 @@ $(B0_TOP_RESULTS)/a0_final.odb: $(BUILD)/$(B0_TOP)/final.def $(B0_TOP_VIEW_LEF) 
 $(B0_TOP_BUILD)/$(B0_TOP)/reports/b0_sizing.txt: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_sizing.tcl $(ECO_DIR)/b0_timing.tcl
 	+$(B0_TOP_FLOW) run RUN_SCRIPT=$(ECO_DIR)/b0_sizing.tcl RUN_LOG_NAME_STEM=b0_sizing
 
-$(B0_TOP_BUILD)/$(B0_TOP)/final.def: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_repair.tcl $(ECO_DIR)/b0_timing.tcl \
+$(B0_TOP_BUILD)/$(B0_TOP)/final.def: $(B0_TOP_RESULTS)/a0_final.odb $(B0_TOP_SDC) $(ECO_DIR)/b0_repair.tcl $(ECO_DIR)/b0_timing.tcl $(FLOW_DIR)/scripts/top_cts_port_buffers.tcl \
     $(FLOW_DIR)/$(B0_TOP)/config.mk $(FLOW_DIR)/common.mk $(FLOW_DIR)/scripts/final_report.tcl \
     $(FLOW_DIR)/scripts/top_final_report.tcl $(B0_ROUTED_REPAIR) \
     $(foreach level,$(B0_LEVELS),$($(level)_B0_BUILD)/$(level)/final.def)

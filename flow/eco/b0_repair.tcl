@@ -62,13 +62,9 @@ utl::info FLW 965 "$frozen clock tree cells and macros kept out of the repairs"
 # A0 keeps the buffer alone on each of the top's signal ports from the
 # repairs after its tree, so that none is removed. The ECO removes no buffer,
 # and these may be sized here for B0's transition limit.
+source $::env(FLOW_DIR)/scripts/top_cts_port_buffers.tcl
 set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
+dict for {port inst} [port_net_cells $block] {
   if {![[$inst getMaster] isBlock] && [$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
     incr port_buffers

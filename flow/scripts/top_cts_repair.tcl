@@ -92,18 +92,14 @@ detailed_placement
 # and one removed the buffer of op_valid in run T23, leaving the port on a
 # gate. The buffer alone on each signal port's net is therefore kept from
 # every later repair.
+source $::env(FLOW_DIR)/scripts/top_cts_port_buffers.tcl
 set kept_port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
-    continue
-  }
-  set inst [[lindex [$net getITerms] 0] getInst]
+dict for {port inst} [port_net_cells $block] {
   if {[string match BUF* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
     incr kept_port_buffers
   } else {
-    utl::warn FLW 996 "[$bterm getName]: the port's net meets [$inst getName], not a buffer"
+    utl::warn FLW 996 "$port: the port's net meets [$inst getName], not a buffer"
   }
 }
 utl::info FLW 997 "$kept_port_buffers port buffers kept from the later repairs"
