@@ -40,7 +40,10 @@ the same tree). The continuous integration run of `.ci/run` on a clean
 clone of commit `d99103c` (43 minutes, empty `HOME`) rebuilt the lane and
 the sequencer to the byte of R3's L30 and S8, and failed at the
 cross-level check on the port skew of the top's reduction registers, which
-`signoff/pending` lists since; it was not run again on the later commits.
+`signoff/pending` lists since; it was not run again on the later commits. The commits after `ecf1087`
+change records and documents, and one shares a loop of the top's tree
+stage and B0 ECO in a procedure (`3d9361b`); the top built again with it
+came out byte-identical to T25 and T27.
 
 Signed off (SIGNOFF PASS in R3): the lane and the sequencer, at A0 and at B0.
 
@@ -73,7 +76,7 @@ own checks (`make check-levels`, `flat-timing`, `sims`, `equiv`,
 `check-ir`, `check-slack`, `check-eco` and their B0 twins) ran on R3's
 databases. Placed figures come from the placements of L30, S8 and T25.
 
-| Target | Required | A0 (R3) | B0 (R3) | State |
+| Target | Required | A0 (R3, `ecf1087`) | B0 (R3, `ecf1087`) | State |
 |---|---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +21.5 ps, top +42.2 ps; flat over the levels +15.1 ps | setup: lane +20.5 ps, sequencer +21.1 ps, top +42.2 ps; flat +2.5 ps | closed |
 | Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.2 ps, top +7.1 ps; flat +8.3 ps | lane +4.4 ps, sequencer +7.2 ps, top +2.1 ps; flat +3.3 ps | closed |
