@@ -707,14 +707,10 @@ module vseq_tb #(
       result_done[cls][slot] = 1'b1;
     end
 
-    // C6: writes, and the mask summaries of MAC and ALU ops
+    // C6: writes, and the shadow update of MAC and ALU ops
     for (int bank = 0; bank < 4; bank++) begin
       bank_writes[bank] = 0;
     end
-    next_msum_valid = 4'b0000;
-    next_msum_group = 16'h0000;
-    next_msum_any16 = 16'h0000;
-    next_msum_any32 = 16'h0000;
     for (int w = 0; w < write_class.size(); w++) begin
       int cls;
       int vd;
@@ -730,7 +726,6 @@ module vseq_tb #(
       lane_reg[vd][group] = (lane_reg[vd][group] & ~result_bits[cls][slot]) | (result[cls][slot] & result_bits[cls][slot]);
       if ((vd < 4) && (cls != CLASS_LD)) begin
         mask_shadow[vd][group] = (mask_shadow[vd][group] & ~result_bits[cls][slot]) | (result[cls][slot] & result_bits[cls][slot]);
-        return_summary(vd, group, mask_shadow[vd][group]);
       end
     end
     for (int bank = 0; bank < 4; bank++) begin
@@ -750,17 +745,30 @@ module vseq_tb #(
       mask_shadow[vd][group] = (mask_shadow[vd][group] & ~result_bits[CLASS_LD][slot]) | (result[CLASS_LD][slot] & result_bits[CLASS_LD][slot]);
     end
 
-    // C2: a load's summaries, from its result merged into the shadow row
-    // This follows the shadow updates of the cycle, because the lane forwards
-    // a row that it updates at the end of the cycle.
-    grant = now - 4;
-    slot  = grant % RING;
-    if (live_at(CLASS_LD, grant) && (cmd_vd[CLASS_LD][slot] < 4)) begin
+    // Mask summaries, driven from the next edge
+    // The lanes return a MAC or ALU op's summaries with its write in C6 (C6 +
+    // EXTRA for the MAC), so they are computed here in C5 from the write of
+    // the next cycle. A load's come from its result in C2 and return in C3.
+    // Each row follows the shadow updates of the cycle, because the lane
+    // forwards a row that it updates at the end of the cycle.
+    next_msum_valid = 4'b0000;
+    next_msum_group = 16'h0000;
+    next_msum_any16 = 16'h0000;
+    next_msum_any32 = 16'h0000;
+    for (int cls = 0; cls < 3; cls++) begin
       int vd;
       int group;
-      vd    = cmd_vd[CLASS_LD][slot];
-      group = cmd_group[CLASS_LD][slot];
-      row   = (mask_shadow[vd][group] & ~result_bits[CLASS_LD][slot]) | (result[CLASS_LD][slot] & result_bits[CLASS_LD][slot]);
+      grant = (cls == CLASS_LD) ? now - 4 : now + 1 - write_delay(cls);
+      slot  = grant % RING;
+      if (!live_at(cls, grant) || !cmd_exec[cls][slot] || (cmd_vd[cls][slot] >= 4)) begin
+        continue;
+      end
+      if (!result_done[cls][slot]) begin
+        fail("mask summary of a result never computed");
+      end
+      vd    = cmd_vd[cls][slot];
+      group = cmd_group[cls][slot];
+      row   = (mask_shadow[vd][group] & ~result_bits[cls][slot]) | (result[cls][slot] & result_bits[cls][slot]);
       return_summary(vd, group, row);
     end
   endtask
