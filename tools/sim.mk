@@ -1,5 +1,5 @@
 # ===========================================================================
-# sim.mk : scan shift and four-state reset simulations
+# sim.mk : scan shift, reset and unit bench simulations
 # ===========================================================================
 
 SIM_PROJECT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -148,3 +148,62 @@ reset-sim-case:
 .PHONY: sims sims-case
 sims: scan-sim reset-sim
 sims-case: scan-sim-case reset-sim-case
+
+# ---------------------------------------------------------------------------
+# Unit benches
+# ---------------------------------------------------------------------------
+
+# RTL benches of the lane and the sequencer at both ends of the LANE_MULTS
+# range, and of the register port. The simulator can exit 0 after a failing
+# bench, so a run passes only on exactly one BENCH PASS line.
+UNIT_DIR        := $(BUILD)/unit_sims
+UNIT_RUNS       := vlane-16 vlane-4 vseq-16 vseq-4 vu_regport
+UNIT_EXTRA_vseq  = $(SIM_PROJECT)/tests/unit/vseq_tb.sv
+unit_bench       = $(firstword $(subst -, ,$(1)))
+unit_mults       = $(word 2,$(subst -, ,$(1)))
+
+# $(call unit_files,BENCH,FOLDER): the bench's file list, with project paths
+define unit_files
+	sed -e '/^[-+/]/!s|^|$(SIM_PROJECT)/|' $(SIM_PROJECT)/tests/unit/$(1).f > $(2)/files.f
+	$(if $(UNIT_EXTRA_$(1)),printf '%s\n' $(UNIT_EXTRA_$(1)) >> $(2)/files.f)
+endef
+
+# $(call unit_verdict,FOLDER,RUN): the bench's own verdict line
+define unit_verdict
+	@if [ "$$(grep -c '^BENCH PASS' $(1)/sim.log)" = 1 ] && ! grep -q '^BENCH FAIL' $(1)/sim.log; then \
+	  echo "PASS unit $(2)"; \
+	else \
+	  grep -E '^(ERROR|TEST .* FAIL|BENCH)' $(1)/sim.log | head -20; echo "FAIL unit $(2): no pass line"; exit 1; \
+	fi
+endef
+
+.PHONY: unit-sims $(addprefix unit-sim-,$(UNIT_RUNS)) unit-sims-case
+
+unit-sims: $(addprefix unit-sim-,$(UNIT_RUNS))
+
+$(addprefix unit-sim-,$(UNIT_RUNS)): unit-sim-%:
+	@rm -rf $(UNIT_DIR)/$* && mkdir -p $(UNIT_DIR)/$*
+	$(call unit_files,$(call unit_bench,$*),$(UNIT_DIR)/$*)
+	$(call sim_in,$(UNIT_DIR)/$*,$(call unit_bench,$*)_tb,$(SIM_RUN_RTL) \
+	  $(if $(call unit_mults,$*),-G LANE_MULTS=$(call unit_mults,$*)))
+	$(call unit_verdict,$(UNIT_DIR)/$*,$*)
+
+# The sequencer bench must refuse a summary unit that takes the lane partials
+# a cycle after their valid
+UNIT_CASE_MODULE = $(SIM_PROJECT)/tests/cases/unit_bad_vseq_summary.sv
+
+unit-sims-case:
+	@rm -rf $(UNIT_DIR)/case && mkdir -p $(UNIT_DIR)/case
+	$(call unit_files,vseq,$(UNIT_DIR)/case)
+	sed -i 's|^$(SIM_PROJECT)/rtl/vseq_summary.sv$$|$(UNIT_CASE_MODULE)|' $(UNIT_DIR)/case/files.f
+	grep -qx '$(UNIT_CASE_MODULE)' $(UNIT_DIR)/case/files.f
+	$(call sim_in,$(UNIT_DIR)/case,vseq_tb,$(SIM_RUN_RTL) -G LANE_MULTS=16)
+	@if grep -q '^BENCH PASS' $(UNIT_DIR)/case/sim.log; then \
+	  echo "sequencer bench passed a faulty summary unit"; exit 1; \
+	fi
+	@grep -E '^(TEST .* FAIL|BENCH)' $(UNIT_DIR)/case/sim.log
+	grep -q '^BENCH FAIL' $(UNIT_DIR)/case/sim.log
+	grep -q '^TEST mask_chain FAIL' $(UNIT_DIR)/case/sim.log
+	@echo "sequencer bench refused the faulty summary unit"
+
+ci: unit-sims unit-sims-case
