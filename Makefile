@@ -136,6 +136,7 @@ handoff-case:
 -include tools/equiv.mk
 -include tools/sim.mk
 -include tools/flat.mk
+-include tests/formal/formal.mk
 
 # ---------------------------------------------------------------------------
 # B0 stepping
