@@ -489,3 +489,162 @@ held.
 |      |          | port flops had no named group.                 | ``u_csr``, ``u_reg_front`` and         |                            |
 |      |          |                                                | ``u_reset``.                           |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
+
+9. Surviving mutants
+====================
+
+The sign-off mutant check on the top leaves three mutants that no run of
+the top-level testbench detects. Each was worked through the legal uses of
+the ports (Vector Unit Interface), and none was found in which it changes
+an output. Each is instead shown to change nothing at the ports in
+functional operation, by formal proofs on the smallest unit that carries
+its argument and by a reading of the RTL that joins those units. The
+design and the mutant draw are unchanged. The three mutants are listed
+below.
+
++--------+---------+----------------------------------------------------+--------------+--------------------+
+| Mutant | Draw    | Change                                             | Verdict      | Proofs             |
++========+=========+====================================================+==============+====================+
+| 8      | all     | In lane 2, bank 3, the read enable that both       | unobservable | macro model, lane  |
+|        |         | macros share is stuck at 1 (read port of           |              | read               |
+|        |         | ``vlane_bank``). Both macros read in every cycle,  |              |                    |
+|        |         | at address 0 when no operand selects the bank.     |              |                    |
++--------+---------+----------------------------------------------------+--------------+--------------------+
+| 104    | control | The MAC walker loads the vd field of its command   | unobservable | MAC command,       |
+|        |         | (``cmd_c_reg`` of ``vseq_compute_walker``) in      |              | broadcast, lane    |
+|        |         | every cycle out of reset, and not only when it     |              | read               |
+|        |         | requests.                                          |              |                    |
++--------+---------+----------------------------------------------------+--------------+--------------------+
+| 110    | control | In lane 3, bank 3, the write enable that both      | unobservable | macro model, bank  |
+|        |         | macros share is stuck at 1 (write port of          |              | write              |
+|        |         | ``vlane_bank``). Both macros write in every cycle, |              |                    |
+|        |         | at address 0 with data 0 and an empty mask when no |              |                    |
+|        |         | writer selects the bank.                           |              |                    |
++--------+---------+----------------------------------------------------+--------------+--------------------+
+
+9.1 Proofs
+----------
+
+``make formal`` runs the proofs below with SymbiYosys and passes only on a
+full proof. Every proof is unbounded, by PDR or, for the macro model, by
+k-induction. An undecided induction, a time-out (600 s a proof) or a tool
+error fails the target. ``make formal-case`` runs each proof on a copy of
+its unit in ``tests/cases/`` with an observable fault, named
+``formal_*`` after the proof, and passes only when the proof fails there
+with a counterexample.
+
+A unit that is cut at the pins of a submodule leaves that submodule's
+outputs free in every cycle. Every behaviour of the real submodule is among
+those checked, so a property proved with the cut also holds without it.
+The proofs and their run times, with one thread each, are given below. The
+five failing cases take 15 s together, and both targets about a minute.
+
++-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
+| Proof       | Unit and cuts            | Property                                 | Engine       | Time      | Failing case      |
++=============+==========================+==========================================+==============+===========+===================+
+| macro model | the model                | A word changes only under a write to it  | k-induction, | under 1 s | a write ignores   |
+|             | ``fakeregfile_128x64``,  | with a mask bit set. Read data change    | depth 2      |           | its mask          |
+|             | with one word at a fixed | only with a read, and then hold the word |              |           |                   |
+|             | but arbitrary address    | read.                                    |              |           |                   |
+|             | standing for all 128     |                                          |              |           |                   |
++-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
+| bank write  | ``vlane_bank`` with the  | In a cycle without write enable both     | PDR          | under 1 s | the mask gathers  |
+|             | lane's parameters, all   | macros see an empty write mask.          |              |           | the slots of      |
+|             | four banks, macros cut   |                                          |              |           | writers to any    |
+|             |                          |                                          |              |           | bank              |
++-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
+| lane read   | ``vlane``, with the      | (a) A valid MAC command in C0 carries    | PDR          | 38 to 50  | the operand       |
+|             | macros, MAC, ALU, load   | the vd field given at the edge before.   |              | s         | register loads    |
+|             | buffer, load path, mask  | (b) Each bank's read enable and read     |              |           | without a valid   |
+|             | shadow and gated         | address are formed from the operands     |              |           | command           |
+|             | registers cut            | that request the bank, and from nothing  |              |           |                   |
+|             |                          | else. (c) An operand register loads only |              |           |                   |
+|             |                          | for an operand that was valid in C0.     |              |           |                   |
+|             |                          | Each slot then takes the bypass source   |              |           |                   |
+|             |                          | named in C0, or the read data of the     |              |           |                   |
+|             |                          | bank named in C0, and the latter only if |              |           |                   |
+|             |                          | that macro was read in C0.               |              |           |                   |
++-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
+| MAC command | ``vseq``, with the op    | Whenever ``cmd_mac_valid`` is high,      | PDR          | 3 s       | the bank check    |
+|             | queue, dispatch,         | ``cmd_mac_c_reg`` equals the vd field as |              |           | grants the MAC    |
+|             | summaries, scoreboard,   | it would stand if it were loaded in      |              |           | without a request |
+|             | memory walkers,          | every cycle out of reset.                |              |           |                   |
+|             | interlock, load tracking |                                          |              |           |                   |
+|             | and credits cut          |                                          |              |           |                   |
++-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
+| broadcast   | ``vu_broadcast``         | A valid MAC command on the lane side     | PDR          | under 1 s | the vd field is   |
+|             |                          | follows a valid sequencer command at the |              |           | taken only        |
+|             |                          | edge before, and carries its vd field.   |              |           | between commands  |
++-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
+
+9.2 Mutant 8
+------------
+
+The mutant adds macro reads, and changes no read address and no write. By
+the macro model proof, a read changes only the macro's read data, which
+then hold the word read, and only a write changes a word. The memories of
+the original and the mutant therefore stay equal, and so do their read
+data in every cycle that follows a read of the original. The lane read
+proof (c) shows that an operand register takes a bank's read data only in
+the cycle after the original has read that macro. The read data have no
+other consumer, so every operand register and everything after it is the
+same in both designs.
+
+9.3 Mutant 104
+--------------
+
+The mutant's field differs from the original's only after a cycle in which
+the walker does not request. The MAC command proof shows that the two agree
+in every cycle in which ``cmd_mac_valid`` is high, because the bank check
+grants the MAC only on its request. The field has no other consumer in the
+sequencer and goes only to the two command broadcasts of the top, where the
+broadcast proof shows that a valid lane command carries the field of a
+valid sequencer command.
+
+In each lane the field enters the command register of the MAC's third
+operand. The lane read proof shows that this register holds the broadcast
+field whenever the operand is valid in C0 (a). The banks' read pins take it
+only from an operand that requests a read (b), and the operand register
+takes it only after a valid command (c). It has no other consumer, so the
+macro pins and every operand register are the same in both designs.
+
+9.4 Mutant 110
+--------------
+
+The mutant adds macro writes in cycles in which no writer selects the bank.
+The bank write proof shows that the write mask is empty in those cycles,
+and by the macro model proof a write with an empty mask changes no word.
+The extra writes therefore leave the memory as it was, and they do not
+touch the read data.
+
+9.5 Reading and limits
+----------------------
+
+The following rest on reading of the RTL and of the last sign-off report,
+and not on the proofs.
+
+- The mutants themselves. In the mutated netlist of the sign-off run, the
+  enable of mutants 8 and 110 is one net that drives both macros of the
+  bank, and the address, data and mask logic is unchanged. The field of
+  mutant 104 has its own register, and no other command field changes.
+- The joins between proofs. In the sequencer, ``cmd_mac_c_reg`` is only an
+  output, and in the top it goes only to the two broadcasts. In the lane,
+  ``bank_data`` goes only to the operand crossbars, the command register of
+  the MAC's third operand goes only to the banks' read ports and that
+  operand's crossbar, and an operand register changes only when its gated
+  register's enable (``load_c1``) is high and ``scan_en`` is 0.
+- The macro model as a stand-in for the kit's macro. Both bank mutants
+  issue accesses that the design never issues. Mutant 8 reads address 0 in
+  cycles that may write it, and mutant 110 writes address 0 with an empty
+  mask in cycles that may read it. The model returns the old word in both
+  cases, and it has no check on such pairs. The specification (section
+  6.2) excludes such pairs, and the macro's own behaviour for them is not
+  known. The verdicts hold for the RTL with the model, as the mutant check
+  runs it.
+- Functional operation only. The proofs take ``scan_en`` at 0 (Vector Unit
+  Interface, section 10.2). In a netlist with its chains, mutant 104 leaves
+  another value in a scan flop, which a shift would show, but the interface
+  defines neither the order nor the content of the chains.
+
+The extra macro accesses of mutants 8 and 110 change the activity, and so
+the power, but no port.
