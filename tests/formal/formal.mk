@@ -5,7 +5,9 @@
 FORMAL_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 BUILD          ?= $(FORMAL_PROJECT)/build
 FORMAL_DIR     ?= $(BUILD)/formal
-FORMAL_PROOFS  := macro_model bank_write lane_read mac_command broadcast
+FORMAL_PROOFS  := macro_model bank_write lane_read mac_command broadcast \
+                  command_fields broadcast_fields operand_select mask_shadow \
+                  reduction_width reduction_entry
 
 # $(call formal_run,PROOF,TASK): one task of a proof, its log in FORMAL_DIR
 define formal_run
