@@ -493,34 +493,102 @@ held.
 9. Surviving mutants
 ====================
 
-The sign-off mutant check on the top leaves three mutants that no run of
-the top-level testbench detects. Each was worked through the legal uses of
-the ports (Vector Unit Interface), and none was found in which it changes
-an output. Each is instead shown to change nothing at the ports in
-functional operation, by formal proofs on the smallest unit that carries
-its argument and by a reading of the RTL that joins those units. The
-design and the mutant draw are unchanged. The three mutants are listed
-below.
+The sign-off mutant check mutates one level at a time and runs the
+top-level testbench on the mutated design, so the lane and the sequencer
+are tested through the top. Each draw holds 30 mutants of any kind and 20
+of control logic, numbered within the level's own draw. The figures below
+come from ``signoff run signoff/LEVEL.toml --only bench,mutants`` on commit
+6c70763.
 
-+--------+---------+----------------------------------------------------+--------------+--------------------+
-| Mutant | Draw    | Change                                             | Verdict      | Proofs             |
-+========+=========+====================================================+==============+====================+
-| 8      | all     | In lane 2, bank 3, the read enable that both       | unobservable | macro model, lane  |
-|        |         | macros share is stuck at 1 (read port of           |              | read               |
-|        |         | ``vlane_bank``). Both macros read in every cycle,  |              |                    |
-|        |         | at address 0 when no operand selects the bank.     |              |                    |
-+--------+---------+----------------------------------------------------+--------------+--------------------+
-| 104    | control | The MAC walker loads the vd field of its command   | unobservable | MAC command,       |
-|        |         | (``cmd_c_reg`` of ``vseq_compute_walker``) in      |              | broadcast, lane    |
-|        |         | every cycle out of reset, and not only when it     |              | read               |
-|        |         | requests.                                          |              |                    |
-+--------+---------+----------------------------------------------------+--------------+--------------------+
-| 110    | control | In lane 3, bank 3, the write enable that both      | unobservable | macro model, bank  |
-|        |         | macros share is stuck at 1 (write port of          |              | write              |
-|        |         | ``vlane_bank``). Both macros write in every cycle, |              |                    |
-|        |         | at address 0 with data 0 and an empty mask when no |              |                    |
-|        |         | writer selects the bank.                           |              |                    |
-+--------+---------+----------------------------------------------------+--------------+--------------------+
++------------+------------------+--------------+-----------------+------------------+
+| Level      | Module           | Caught, all  | Caught, control | Survivors        |
++============+==================+==============+=================+==================+
+| top        | ``vector_unit``  | 30 of 30     | 19 of 20        | 104              |
++------------+------------------+--------------+-----------------+------------------+
+| lane       | ``vlane``        | 29 of 30     | 17 of 20        | 3, 90, 96, 99    |
++------------+------------------+--------------+-----------------+------------------+
+| sequencer  | ``vseq``         | 29 of 30     | 17 of 20        | 24, 90, 94, 102  |
++------------+------------------+--------------+-----------------+------------------+
+
+Mutants 8 and 110 of the top survived an earlier run. In the first, both
+macros of lane 2, bank 3 read in every cycle. In the second, both macros of
+lane 3, bank 3 write in every cycle, with an empty mask when no writer
+selects the bank. Each issues a read and a write of address 0 in one cycle
+whenever the other port uses that address, which the specification
+excludes (Vector Unit Specification, section 6.2, finding R11). The
+register file model now stops the simulation on such a pair. In this run's
+draw, numbers 8 and 110 again name the read enable of lane 2, bank 3 and
+the write enable of lane 3, bank 3 stuck at 1, and the model stopped the
+workload run and a random run on them ("read and write of address 0 in one
+cycle"). Both are still shown unobservable at the ports with that check
+left out (section 9.2).
+
+Every survivor was worked through the legal uses of the ports (Vector
+Unit Interface). Lane mutant 3 changes store data, and sequencer mutant 102
+changes when store beats leave. Each needs a new run of the testbench, and
+sections 9.4 and 9.9 give the stimulus that shows it. Six are shown to
+change nothing at the ports in functional operation, by formal proofs on
+the smallest unit that carries the argument and by a reading of the RTL
+that joins those units. Lane mutant 99 is not decided. The design and the
+mutant draws are unchanged. Every survivor is listed below, with the two
+bank mutants of the earlier run.
+
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| Level      | Mutant | Draw    | Change                                         | Verdict        | Shown by           |
++============+========+=========+================================================+================+====================+
+| top        | 104    | control | The MAC walker loads the vd operand field of   | unobservable   | MAC command,       |
+|            |        |         | its command (``cmd_c_reg`` of                  |                | broadcast, lane    |
+|            |        |         | ``vseq_compute_walker``) in every cycle out of |                | read (9.3)         |
+|            |        |         | reset, and not only when it requests.          |                |                    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| sequencer  | 24     | all     | The same change as top mutant 104.             | unobservable   | as top mutant 104  |
+|            |        |         |                                                |                | (9.3)              |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| sequencer  | 94     | control | The MAC walker loads the vs2 kind of its       | unobservable   | command fields,    |
+|            |        |         | command (``cmd_b_kind``) in every cycle out of |                | broadcast fields,  |
+|            |        |         | reset.                                         |                | operand select,    |
+|            |        |         |                                                |                | lane read (9.8)    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| sequencer  | 90     | control | The store side (``u_store``) loads the bypass  | unobservable   | command fields,    |
+|            |        |         | source of its command (``cmd_byp`` of          |                | broadcast fields,  |
+|            |        |         | ``vseq_memory_walker``) in every cycle out of  |                | operand select,    |
+|            |        |         | reset.                                         |                | lane read (9.8)    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| sequencer  | 102    | control | Dispatch never lets a load leave the queue     | observable,    | stimulus (9.9)     |
+|            |        |         | ahead of the head (``full[SIDE_LOAD]`` stuck   | timing only    |                    |
+|            |        |         | at 1 in ``take_early`` of ``vseq_dispatch``).  |                |                    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| lane       | 3      | all     | The store operand counts slot 7 of bypass      | observable     | stimulus (9.4)     |
+|            |        |         | source 7 (load C3) as written in every merge   |                |                    |
+|            |        |         | (bit 63 of ``bypass_slots`` stuck at 1 in      |                |                    |
+|            |        |         | ``producer_slots`` of operand 5,               |                |                    |
+|            |        |         | ``vlane_operand``).                            |                |                    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| lane       | 90     | control | The mask shadow writes the row of v0 named by  | unobservable   | mask shadow (9.5)  |
+|            |        |         | its last summary in every cycle, and not only  |                |                    |
+|            |        |         | with a summary (``msum_valid[0]`` stuck at 1   |                |                    |
+|            |        |         | as the condition of the update in              |                |                    |
+|            |        |         | ``vlane_shadow``).                             |                |                    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| lane       | 96     | control | The reduction width (``red_wide`` of           | unobservable   | reduction width,   |
+|            |        |         | ``vlane_alu``) is loaded in every cycle, and   |                | reduction entry    |
+|            |        |         | not only with a reduction.                     |                | (9.6)              |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| lane       | 99     | control | The load buffer accepts a beat when it is full | not decided    | reading only (9.7) |
+|            |        |         | (the fill count test stuck at 1 in ``accept``  |                |                    |
+|            |        |         | of ``vlane_load_buffer``), and the beat        |                |                    |
+|            |        |         | overwrites the oldest unread one.              |                |                    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| top        | 8      | all     | In lane 2, bank 3, the read enable that both   | caught by the  | macro model, lane  |
+|            |        |         | macros share is stuck at 1. Both read in every | model's check; | read (9.2)         |
+|            |        |         | cycle, at address 0 when no operand selects    | unobservable   |                    |
+|            |        |         | the bank.                                      | without it     |                    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
+| top        | 110    | control | In lane 3, bank 3, the write enable that both  | caught by the  | macro model, bank  |
+|            |        |         | macros share is stuck at 1. Both write in      | model's check; | write (9.2)        |
+|            |        |         | every cycle, at address 0 with data 0 and an   | unobservable   |                    |
+|            |        |         | empty mask when no writer selects the bank.    | without it     |                    |
++------------+--------+---------+------------------------------------------------+----------------+--------------------+
 
 9.1 Proofs
 ----------
@@ -536,51 +604,89 @@ with a counterexample.
 A unit that is cut at the pins of a submodule leaves that submodule's
 outputs free in every cycle. Every behaviour of the real submodule is among
 those checked, so a property proved with the cut also holds without it.
-The proofs and their run times, with one thread each, are given below. The
-five failing cases take 15 s together, and both targets about a minute.
+The reduction entry proof checks a register behind a clock gate, so it
+models both clock edges and the gate's latch, with the project's model of
+the kit's gate cell. The proofs and their run times, with one thread each,
+are given below. The eleven failing cases take about 30 s together, and
+both targets just under two minutes.
 
-+-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
-| Proof       | Unit and cuts            | Property                                 | Engine       | Time      | Failing case      |
-+=============+==========================+==========================================+==============+===========+===================+
-| macro model | the model                | A word changes only under a write to it  | k-induction, | under 1 s | a write ignores   |
-|             | ``fakeregfile_128x64``,  | with a mask bit set. Read data change    | depth 2      |           | its mask          |
-|             | with one word at a fixed | only with a read, and then hold the word |              |           |                   |
-|             | but arbitrary address    | read.                                    |              |           |                   |
-|             | standing for all 128     |                                          |              |           |                   |
-+-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
-| bank write  | ``vlane_bank`` with the  | In a cycle without write enable both     | PDR          | under 1 s | the mask gathers  |
-|             | lane's parameters, all   | macros see an empty write mask.          |              |           | the slots of      |
-|             | four banks, macros cut   |                                          |              |           | writers to any    |
-|             |                          |                                          |              |           | bank              |
-+-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
-| lane read   | ``vlane``, with the      | (a) A valid MAC command in C0 carries    | PDR          | 38 to 50  | the operand       |
-|             | macros, MAC, ALU, load   | the vd field given at the edge before.   |              | s         | register loads    |
-|             | buffer, load path, mask  | (b) Each bank's read enable and read     |              |           | without a valid   |
-|             | shadow and gated         | address are formed from the operands     |              |           | command           |
-|             | registers cut            | that request the bank, and from nothing  |              |           |                   |
-|             |                          | else. (c) An operand register loads only |              |           |                   |
-|             |                          | for an operand that was valid in C0.     |              |           |                   |
-|             |                          | Each slot then takes the bypass source   |              |           |                   |
-|             |                          | named in C0, or the read data of the     |              |           |                   |
-|             |                          | bank named in C0, and the latter only if |              |           |                   |
-|             |                          | that macro was read in C0.               |              |           |                   |
-+-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
-| MAC command | ``vseq``, with the op    | Whenever ``cmd_mac_valid`` is high,      | PDR          | 3 s       | the bank check    |
-|             | queue, dispatch,         | ``cmd_mac_c_reg`` equals the vd field as |              |           | grants the MAC    |
-|             | summaries, scoreboard,   | it would stand if it were loaded in      |              |           | without a request |
-|             | memory walkers,          | every cycle out of reset.                |              |           |                   |
-|             | interlock, load tracking |                                          |              |           |                   |
-|             | and credits cut          |                                          |              |           |                   |
-+-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
-| broadcast   | ``vu_broadcast``         | A valid MAC command on the lane side     | PDR          | under 1 s | the vd field is   |
-|             |                          | follows a valid sequencer command at the |              |           | taken only        |
-|             |                          | edge before, and carries its vd field.   |              |           | between commands  |
-+-------------+--------------------------+------------------------------------------+--------------+-----------+-------------------+
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| Proof            | Unit and cuts              | Property                                       | Engine       | Time       | Failing case         |
++==================+============================+================================================+==============+============+======================+
+| macro model      | the model                  | A word changes only under a write to it with a | k-induction, | under 1 s  | a write ignores its  |
+|                  | ``fakeregfile_128x64``,    | mask bit set. Read data change only with a     | depth 2      |            | mask                 |
+|                  | with one word at a fixed   | read, and then hold the word read.             |              |            |                      |
+|                  | but arbitrary address      |                                                |              |            |                      |
+|                  | standing for all 128       |                                                |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| bank write       | ``vlane_bank`` with the    | In a cycle without write enable both macros    | PDR          | under 1 s  | the mask gathers the |
+|                  | lane's parameters, all     | see an empty write mask.                       |              |            | slots of writers to  |
+|                  | four banks, macros cut     |                                                |              |            | any bank             |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| lane read        | ``vlane``, with the        | (a) A valid MAC command in C0 carries the vd   | PDR          | 38 to 52 s | the operand register |
+|                  | macros, MAC, ALU, load     | field given at the edge before. (b) Each       |              |            | loads without a      |
+|                  | buffer, load path, mask    | bank's read enable and read address are formed |              |            | valid command        |
+|                  | shadow and gated registers | from the operands that request the bank, and   |              |            |                      |
+|                  | cut                        | from nothing else. (c) An operand register     |              |            |                      |
+|                  |                            | loads only for an operand that was valid in    |              |            |                      |
+|                  |                            | C0. Each slot then takes the bypass source     |              |            |                      |
+|                  |                            | named in C0, or the read data of the bank      |              |            |                      |
+|                  |                            | named in C0, and the latter only if that macro |              |            |                      |
+|                  |                            | was read in C0.                                |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| MAC command      | ``vseq``, with the op      | Whenever ``cmd_mac_valid`` is high,            | PDR          | 3 s        | the bank check       |
+|                  | queue, dispatch,           | ``cmd_mac_c_reg`` equals the vd field as it    |              |            | grants the MAC       |
+|                  | summaries, scoreboard,     | would stand if it were loaded in every cycle   |              |            | without a request    |
+|                  | memory walkers, interlock, | out of reset.                                  |              |            |                      |
+|                  | load tracking and credits  |                                                |              |            |                      |
+|                  | cut                        |                                                |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| broadcast        | ``vu_broadcast``           | A valid MAC command on the lane side follows a | PDR          | under 1 s  | the vd field is      |
+|                  |                            | valid sequencer command at the edge before,    |              |            | taken only between   |
+|                  |                            | and carries its vd field.                      |              |            | commands             |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| command fields   | ``vseq``, with the op      | Whenever ``cmd_mac_valid`` is high,            | PDR          | 6 s        | the bank check       |
+|                  | queue, dispatch,           | ``cmd_mac_b_kind`` equals the vs2 kind as it   |              |            | grants the MAC and   |
+|                  | summaries, scoreboard,     | would stand if it were loaded in every cycle   |              |            | the store side       |
+|                  | interlock, load tracking   | out of reset. Whenever ``cmd_st_valid`` is     |              |            | without their        |
+|                  | and credits cut            | high, ``cmd_st_byp`` equals the bypass source  |              |            | requests             |
+|                  |                            | loaded in the same way.                        |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| broadcast fields | ``vu_broadcast``           | A valid MAC or store command on the lane side  | PDR          | under 1 s  | both fields are      |
+|                  |                            | follows a valid sequencer command of its       |              |            | taken only between   |
+|                  |                            | walker at the edge before, and carries its vs2 |              |            | commands             |
+|                  |                            | kind or bypass source.                         |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| operand select   | ``vlane_operand``, gated   | The operand register loads only after a C0     | PDR          | 3 s        | a merge from source  |
+|                  | register cut               | with the operand valid and of a kind other     |              |            | 7 takes slot 7 from  |
+|                  |                            | than hold. It then takes exactly what that C0  |              |            | the bypass whether   |
+|                  |                            | names: the bypass source for a bypass kind,    |              |            | written or not (lane |
+|                  |                            | the bank for a macro kind, and for a merge the |              |            | mutant 3)            |
+|                  |                            | source's written slots from the bypass and the |              |            |                      |
+|                  |                            | others from the bank.                          |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| mask shadow      | ``vlane_shadow``           | Between summaries of a mask register, the      | PDR          | 3 s        | the shadow is        |
+|                  |                            | shadow row named by its last summary holds     |              |            | written a cycle      |
+|                  |                            | that summary's row. This holds from the first  |              |            | after its summary    |
+|                  |                            | summary written to the shadow, and again from  |              |            |                      |
+|                  |                            | the next one after a reset has dropped a       |              |            |                      |
+|                  |                            | summary on its way.                            |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| reduction width  | ``vlane_alu``, gated       | Whenever ``red_valid`` is high, ``red_wide``   | PDR          | under 1 s  | the reduction valid  |
+|                  | registers cut              | equals the width of the op in C2 at the edge   |              |            | follows every op     |
+|                  |                            | before, which a width loaded in every cycle    |              |            |                      |
+|                  |                            | would hold.                                    |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
+| reduction entry  | ``vu_reduce`` with its     | Once a partial has been taken, the width entry | PDR          | under 1 s  | the width entry is   |
+|                  | clock gates, both clock    | register holds the ``red_wide`` of the last    |              |            | clocked in every     |
+|                  | edges modelled,            | rising edge at which ``red_valid`` was high.   |              |            | cycle                |
+|                  | ``scan_en`` held at 0      |                                                |              |            |                      |
++------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
 
-9.2 Mutant 8
-------------
+9.2 Bank mutants (top mutants 8 and 110)
+----------------------------------------
 
-The mutant adds macro reads, and changes no read address and no write. By
+Mutant 8 adds macro reads, and changes no read address and no write. By
 the macro model proof, a read changes only the macro's read data, which
 then hold the word read, and only a write changes a word. The memories of
 the original and the mutant therefore stay equal, and so do their read
@@ -590,8 +696,14 @@ the cycle after the original has read that macro. The read data have no
 other consumer, so every operand register and everything after it is the
 same in both designs.
 
-9.3 Mutant 104
---------------
+Mutant 110 adds macro writes in cycles in which no writer selects the bank.
+The bank write proof shows that the write mask is empty in those cycles,
+and by the macro model proof a write with an empty mask changes no word.
+The extra writes therefore leave the memory as it was, and they do not
+touch the read data.
+
+9.3 MAC vd field (top mutant 104, sequencer mutant 24)
+------------------------------------------------------
 
 The mutant's field differs from the original's only after a cycle in which
 the walker does not request. The MAC command proof shows that the two agree
@@ -608,43 +720,231 @@ only from an operand that requests a read (b), and the operand register
 takes it only after a valid command (c). It has no other consumer, so the
 macro pins and every operand register are the same in both designs.
 
-9.4 Mutant 110
---------------
+Sequencer mutant 24 is the same change of the same register, made in the
+sequencer's own draw, and the top-level testbench runs it inside the same
+top. The three proofs and the reading above therefore cover it in full.
 
-The mutant adds macro writes in cycles in which no writer selects the bank.
-The bank write proof shows that the write mask is empty in those cycles,
-and by the macro model proof a write with an empty mask changes no word.
-The extra writes therefore leave the memory as it was, and they do not
-touch the read data.
+9.4 Store merge of slot 7 (lane mutant 3)
+-----------------------------------------
 
-9.5 Reading and limits
-----------------------
+A store whose operand merges a partial load result from source 7 takes
+slot 7 of the lane's 128 bits from the bypass even where the load left it
+unwritten. The store then sends the loaded value of an element that a
+masked load did not write. Source 7 is the load's C3 seen in the store's
+C1, which happens when the store is granted a cycle after its earliest
+grant, for instance when its only credit comes a cycle after the load's
+beat. The change is in the store's operand alone.
 
-The following rest on reading of the RTL and of the last sign-off report,
-and not on the proofs.
+The stimulus below shows it. Cycles count from the edge that accepts the
+first op, every op is of element type r16, and the unit holds no credit
+before cycle 33. Element ``i`` of a group is bits ``16*i+15`` to ``16*i``.
+``op_valid`` is high only in the cycles that give ``op_data``, with
+``op_ready`` high, and ``ld_valid`` only in those that give ``ld_data``.
 
-- The mutants themselves. In the mutated netlist of the sign-off run, the
++--------+----------------+--------------------------------------------------------------+
+| Cycle  | Port           | Value                                                        |
++========+================+==============================================================+
+| 0      | ``op_data``    | 0x0100001B, ``vld v0`` of group 0                            |
++--------+----------------+--------------------------------------------------------------+
+| 2      | ``ld_data``    | every element 0x0001, but element 7 (bits 127 to 112) 0x0000 |
++--------+----------------+--------------------------------------------------------------+
+| 4      | ``op_data``    | 0x0100011B, ``vld v4`` of group 0                            |
++--------+----------------+--------------------------------------------------------------+
+| 6      | ``ld_data``    | element ``i`` 0xA000 + ``i``                                 |
++--------+----------------+--------------------------------------------------------------+
+| 28     | ``op_data``    | 0x0120011B, ``vld v4`` of group 0 masked by v0               |
++--------+----------------+--------------------------------------------------------------+
+| 30     | ``op_data``    | 0x0100201C, ``vst v4`` of group 0                            |
++--------+----------------+--------------------------------------------------------------+
+| 32     | ``ld_data``    | element ``i`` 0xB000 + ``i``                                 |
++--------+----------------+--------------------------------------------------------------+
+| 33     | ``st_credit``  | 1, the only credit                                           |
++--------+----------------+--------------------------------------------------------------+
+| 43     | ``st_data``    | bits 127 to 112 are 0xA007 in the original and 0xB007 in the |
+|        |                | mutant; every other element is 0xB000 + ``i`` in both        |
++--------+----------------+--------------------------------------------------------------+
+
+With the credit in the cycle of the beat, or two or more cycles after it,
+both designs send 0xA007. The stimulus was run in the simulator on the RTL
+and on a copy of it that carries the mutation, and the testbench was left
+unchanged. Its hazards run comes closest (phase masked load behind ALU
+write), which stores a group straight after a masked load of it but with
+credit at hand, where the stimulus above shows no difference either. A run
+that stores masked loads with the credit returned at every distance from
+0 to 8 cycles after the beat would catch the mutant.
+
+9.5 Mask shadow rewrite (lane mutant 90)
+----------------------------------------
+
+The mutant writes the row of v0 named by ``msum_group`` with
+``written_row`` in every cycle without a summary. The mask shadow proof
+shows that this row already holds ``written_row`` then, so the write changes
+nothing, with two exceptions: before the first summary of v0 reaches the
+shadow after power-up, and after a reset that dropped a summary of v0 on
+its way, until the next one. In both cases no write of v0 has reached the
+shadow since the last reset, and the row belongs to v0, which the interface
+leaves undefined after a reset until it is written, and forbids as a mask
+before then (Vector Unit Interface, section 8.3). A later write of that
+group replaces the written slots in both designs alike. A slot that a
+partial write leaves alone keeps a value that no write has given it, in
+either design. The mutant therefore changes only mask bits that the
+interface leaves undefined.
+
+9.6 Reduction width (lane mutant 96)
+------------------------------------
+
+The mutant's ``red_wide`` differs from the original's only after a cycle
+without a reduction in C2. The reduction width proof shows that whenever
+``red_valid`` is high, ``red_wide`` holds the width of the edge before,
+which is what the mutant's register holds, so the two agree in every cycle
+with ``red_valid`` high. In the top only lane 0's ``red_wide`` is
+connected, and it goes only to the reduction tree. There the reduction
+entry proof shows that the width entry register takes ``red_wide`` only at
+an edge with ``red_valid`` high, and the entry register feeds only the
+adders of ``red_sum``. The sum written back to the lane is therefore the
+same in both designs.
+
+9.7 Load buffer full (lane mutant 99)
+-------------------------------------
+
+The mutant changes the lane only when a beat meets a full load buffer of
+48 groups, and then overwrites the oldest unread beat, which changes loaded
+data. Beats come only for accepted loads (Vector Unit Interface, section
+4.1), and the sequencer accepts a load only while all of its groups fit. It
+reserves each accepted load's groups, frees one with each load write that
+it grants, and counts every op that may still arrive as a load of 16
+groups. A lane frees the group when the grant reaches its command register,
+a few cycles after the grant, and by reading that comes before the first
+beat of a load admitted on the freed room can reach the buffer. By that
+reading no legal use fills a buffer, and the mutant would change nothing.
+
+A proof was attempted with PDR on the op queue, a model of a legal master,
+the load side's grant rule (a group is granted only while a beat waits in
+the lanes) and a model of a lane's buffer, with the helper assertion that
+every group of an accepted load is counted in exactly one place. It gave
+neither a proof nor a counterexample in 600 s, and neither did a run on a
+faulty queue that admits a load with the room of any other op, where an
+overflow needs a trace of more than 50 cycles. The verdict is therefore
+open, and no proof of it is in ``make formal``.
+
+9.8 Command fields loaded in every cycle (sequencer mutants 94 and 90)
+----------------------------------------------------------------------
+
+Both mutants load a field of a walker's command in every cycle out of
+reset, and not only when the walker requests: the MAC's vs2 kind (94) and
+the store side's bypass source (90). The command fields proof shows that
+each agrees with the original's field whenever its command is valid,
+because the bank check grants a walker only on its request. In the
+sequencer both fields are only outputs, and in the top they go only to the
+two command broadcasts, where the broadcast fields proof shows that a valid
+lane command carries the fields of a valid sequencer command.
+
+In each lane the fields enter the command register of their operand, the
+MAC's vs2 (operand 1) and the store (operand 5). A bank read request is
+that operand's valid ANDed with bit 0 of its kind, and by the lane read
+proof (b) the banks' read pins are formed only from requesting operands.
+The operand select proof shows that the operand register loads only after
+a valid C0, and then takes exactly what the kind, bank and source of that
+C0 name. Neither field has another consumer, so the macro pins and every
+operand register are the same in both designs.
+
+9.9 Loads held behind the head (sequencer mutant 102)
+-----------------------------------------------------
+
+The mutant dispatches every op in order, so a load never leaves the queue
+ahead of an op held at the head. The sequencer lets a load go early only
+where the result is that of program order, so results are unchanged, but
+such a load and the stores chained to it start later. In the stimulus
+below a fourth ``vmac`` waits at the head while the MAC walker is full,
+followed by a load and a store of v20. Cycles count from the edge that
+accepts the first op, and every op is of element type r16 and unmasked.
+``op_valid`` and ``ld_valid`` are driven as in section 9.4.
+
++----------------+----------------+------------------------------------------------------+
+| Cycle          | Port           | Value                                                |
++================+================+======================================================+
+| -17 to -2      | ``st_credit``  | 1 in every cycle, 16 credits                         |
++----------------+----------------+------------------------------------------------------+
+| 0, 2, 4, 6     | ``op_data``    | 0x00073251, 0x00073351, 0x00073451, 0x00073551:      |
+|                |                | ``vmac`` of v9, v13, v17 and v21 from v6 and v7      |
++----------------+----------------+------------------------------------------------------+
+| 8              | ``op_data``    | 0xFFFF00051B, ``vld v20`` of every group             |
++----------------+----------------+------------------------------------------------------+
+| 10             | ``op_data``    | 0xFFFF00A01C, ``vst v20`` of every group             |
++----------------+----------------+------------------------------------------------------+
+| 10 to 40, even | ``ld_data``    | group ``g`` in ascending order, every element 0x1000 |
+|                |                | + ``g``                                              |
++----------------+----------------+------------------------------------------------------+
+| 29 to 38, then | ``st_valid``   | store beats of the original                          |
+| 40 to 50 even  |                |                                                      |
++----------------+----------------+------------------------------------------------------+
+| 30 to 39, then | ``st_valid``   | store beats of the mutant, with the same data        |
+| 40 to 50 even  |                |                                                      |
++----------------+----------------+------------------------------------------------------+
+
+The first ten store beats leave a cycle later in the mutant. The figure
+that shows it is the departure cycle of each store beat in such a
+sequence, or the cycles that a load waits in the queue behind a held head.
+The stimulus was run as in section 9.4. The testbench's hazards run builds
+this situation (phase loads behind held head) but checks only results,
+which the mutant leaves unchanged.
+
+The same ops with the beats from cycle 14 on show a case against the
+load-to-store bound (Vector Unit Interface, section 5.3) in the original
+design. Groups 0, 1 and 2 leave 15, 14 and 13 cycles after their beats,
+where the bound is 12, although the store is accepted before the beats, no
+older store has beats to send, the load is the newest writer of v20, 16
+credits are held and no other op reads bank 0. The store waits at dispatch
+behind the held ``vmac``, a case that the conditions of the bound do not
+name. This is an open point against the interface or the design, and no
+mutant is involved in it.
+
+9.10 Reading and limits
+-----------------------
+
+The following rest on reading of the RTL and of the sign-off reports, and
+not on the proofs.
+
+- The mutants themselves. In the mutated netlist of the earlier run, the
   enable of mutants 8 and 110 is one net that drives both macros of the
   bank, and the address, data and mask logic is unchanged. The field of
-  mutant 104 has its own register, and no other command field changes.
-- The joins between proofs. In the sequencer, ``cmd_mac_c_reg`` is only an
-  output, and in the top it goes only to the two broadcasts. In the lane,
-  ``bank_data`` goes only to the operand crossbars, the command register of
-  the MAC's third operand goes only to the banks' read ports and that
-  operand's crossbar, and an operand register changes only when its gated
-  register's enable (``load_c1``) is high and ``scan_en`` is 0.
+  mutant 104 has its own register, and no other command field changes. The
+  changes of the survivors of this run are taken from the mutant check's
+  descriptions (source line, condition or pin, and the register fed), and
+  their mutated netlists were not read.
+- The joins between proofs. In the sequencer, ``cmd_mac_c_reg``,
+  ``cmd_mac_b_kind`` and ``cmd_st_byp`` are only outputs, and in the top
+  they go only to the two broadcasts. In the lane, ``bank_data`` goes only
+  to the operand crossbars, an operand's command register goes only to the
+  banks' read ports and that operand's crossbar, a read request is the
+  operand's valid ANDed with bit 0 of its kind, and an operand register
+  changes only when its gated register's enable (``load_c1``) is high and
+  ``scan_en`` is 0. Lane 0's ``red_wide`` goes only to the reduction tree,
+  the other lanes' are unconnected, and the width entry feeds only the
+  adders of ``red_sum``.
 - The macro model as a stand-in for the kit's macro. Both bank mutants
-  issue accesses that the design never issues. Mutant 8 reads address 0 in
-  cycles that may write it, and mutant 110 writes address 0 with an empty
-  mask in cycles that may read it. The model returns the old word in both
-  cases, and it has no check on such pairs. The specification (section
-  6.2) excludes such pairs, and the macro's own behaviour for them is not
-  known. The verdicts hold for the RTL with the model, as the mutant check
-  runs it.
+  issue a read and a write of one address in one cycle, which the design
+  never issues and the specification excludes (section 6.2). The testbench
+  now catches them through the model's check. The proofs read the model
+  without that check, where it returns the old word, and the macro's own
+  behaviour for such a pair is not known. The verdicts hold for the RTL with
+  the model.
+- Undefined mask bits. The verdict on lane mutant 90 reads the interface's
+  rule on registers after a reset as applying to each element: an element of
+  v0 that no write has reached since the reset is not used as a mask bit.
+  The reduction entry proof relies on the project's model of the kit's
+  clock gate cell.
+- Lane mutant 99 rests on reading alone (section 9.7), and no run of the
+  testbench is known to fill a lane's load buffer.
 - Functional operation only. The proofs take ``scan_en`` at 0 (Vector Unit
-  Interface, section 10.2). In a netlist with its chains, mutant 104 leaves
-  another value in a scan flop, which a shift would show, but the interface
-  defines neither the order nor the content of the chains.
+  Interface, section 10.2). In a netlist with its chains, several of the
+  unobservable mutants leave other values in scan flops (the command
+  registers of 104, 24, 94 and sequencer 90, ``red_wide`` for 96, and
+  shadow rows of undefined groups for lane 90), which a shift would show,
+  but the interface defines neither the order nor the content of the
+  chains.
+- The stimuli of sections 9.4 and 9.9 were run on the RTL only, in one
+  simulator, and are not yet runs of the testbench.
 
 The extra macro accesses of mutants 8 and 110 change the activity, and so
 the power, but no port.
