@@ -498,14 +498,15 @@ top-level testbench on the mutated design, so the lane and the sequencer
 are tested through the top. Each draw holds 30 mutants of any kind and 20
 of control logic, numbered within the level's own draw. The figures below
 come from ``signoff run signoff/LEVEL.toml --only bench,mutants`` on commit
-6c70763.
+716f71b, which adds the chain run's phase of section 9.4. The draws were
+the same as on commit 6c70763, where lane mutant 3 also survived.
 
 +------------+------------------+--------------+-----------------+------------------+
 | Level      | Module           | Caught, all  | Caught, control | Survivors        |
 +============+==================+==============+=================+==================+
 | top        | ``vector_unit``  | 30 of 30     | 19 of 20        | 104              |
 +------------+------------------+--------------+-----------------+------------------+
-| lane       | ``vlane``        | 29 of 30     | 17 of 20        | 3, 90, 96, 99    |
+| lane       | ``vlane``        | 30 of 30     | 17 of 20        | 90, 96, 99       |
 +------------+------------------+--------------+-----------------+------------------+
 | sequencer  | ``vseq``         | 29 of 30     | 17 of 20        | 24, 90, 94, 102  |
 +------------+------------------+--------------+-----------------+------------------+
@@ -524,9 +525,10 @@ cycle"). Both are still shown unobservable at the ports with that check
 left out (section 9.2).
 
 Every survivor was worked through the legal uses of the ports (Vector
-Unit Interface). Lane mutant 3 changes store data, and sequencer mutant 102
-changes when store beats leave. Each needs a new run of the testbench, and
-sections 9.4 and 9.9 give the stimulus that shows it. Six are shown to
+Unit Interface). Lane mutant 3 changes store data (section 9.4), and the
+chain run now catches it. Sequencer mutant 102 changes only when store
+beats leave, and section 9.9 gives the stimulus that shows it, which no
+run of the testbench times yet. Six are shown to
 change nothing at the ports in functional operation, by formal proofs on
 the smallest unit that carries the argument and by a reading of the RTL
 that joins those units. Lane mutant 99 is not decided. The design and the
@@ -558,9 +560,9 @@ bank mutants of the earlier run.
 |            |        |         | ahead of the head (``full[SIDE_LOAD]`` stuck   | timing only    |                    |
 |            |        |         | at 1 in ``take_early`` of ``vseq_dispatch``).  |                |                    |
 +------------+--------+---------+------------------------------------------------+----------------+--------------------+
-| lane       | 3      | all     | The store operand counts slot 7 of bypass      | observable     | stimulus (9.4)     |
-|            |        |         | source 7 (load C3) as written in every merge   |                |                    |
-|            |        |         | (bit 63 of ``bypass_slots`` stuck at 1 in      |                |                    |
+| lane       | 3      | all     | The store operand counts slot 7 of bypass      | caught by the  | stimulus (9.4)     |
+|            |        |         | source 7 (load C3) as written in every merge   | chain run      |                    |
+|            |        |         | (bit 63 of ``bypass_slots`` stuck at 1 in      | since 716f71b  |                    |
 |            |        |         | ``producer_slots`` of operand 5,               |                |                    |
 |            |        |         | ``vlane_operand``).                            |                |                    |
 +------------+--------+---------+------------------------------------------------+----------------+--------------------+
@@ -766,12 +768,19 @@ before cycle 33. Element ``i`` of a group is bits ``16*i+15`` to ``16*i``.
 
 With the credit in the cycle of the beat, or two or more cycles after it,
 both designs send 0xA007. The stimulus was run in the simulator on the RTL
-and on a copy of it that carries the mutation, and the testbench was left
-unchanged. Its hazards run comes closest (phase masked load behind ALU
-write), which stores a group straight after a masked load of it but with
-credit at hand, where the stimulus above shows no difference either. A run
-that stores masked loads with the credit returned at every distance from
-0 to 8 cycles after the beat would catch the mutant.
+and on a copy of it that carries the mutation. The hazards run stores a
+group straight after a masked load of it, but with credit at hand, and
+the bypass distances phase of the chain run catches the mutant only at
+``LANE_MULTS`` 4, so it survived the runs at 16.
+
+The chain run now ends with a phase that stores masked loads with the
+store credit returned 0 to 8 cycles after the masked beat (90 rounds,
+about 3,070 cycles). Its masks leave every 16-bit slot of every lane
+unwritten at r16 at every distance, and slot 7 in one lane a round at r32
+and c16, and the reference model checks every store beat. On a copy of the
+RTL with the mutation in every lane, the run fails with 9 errors at
+``LANE_MULTS`` 16, all at a distance of 1 and all in slot 7, and with 12 at
+4. The unchanged RTL passes, and the run's figures are unchanged.
 
 9.5 Mask shadow rewrite (lane mutant 90)
 ----------------------------------------
@@ -896,8 +905,13 @@ where the bound is 12, although the store is accepted before the beats, no
 older store has beats to send, the load is the newest writer of v20, 16
 credits are held and no other op reads bank 0. The store waits at dispatch
 behind the held ``vmac``, a case that the conditions of the bound do not
-name. This is an open point against the interface or the design, and no
-mutant is involved in it.
+name. With the beats sent from the cycle after the store is accepted,
+groups 0 to 5 leave 17, 16, 15, 14, 13 and 12 cycles after their beats.
+Loads may leave the queue ahead of an older compute op, but stores may
+not, so a store accepted behind a compute op that its walker cannot take
+waits in the queue while its load's beats arrive. This is an open point
+against the requirements' bound of 12 cycles, and no mutant is involved
+in it.
 
 9.10 Reading and limits
 -----------------------
@@ -943,8 +957,8 @@ not on the proofs.
   shadow rows of undefined groups for lane 90), which a shift would show,
   but the interface defines neither the order nor the content of the
   chains.
-- The stimuli of sections 9.4 and 9.9 were run on the RTL only, in one
-  simulator, and are not yet runs of the testbench.
+- The stimulus of section 9.9 was run on the RTL only, in one simulator,
+  and is not a run of the testbench.
 
 The extra macro accesses of mutants 8 and 110 change the activity, and so
 the power, but no port.
