@@ -248,10 +248,12 @@ with pytest runs the model's tests.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off of the sources, bench and mutants, synthesis and early sign-off of every level, the flow of every level to its final database with the floorplan, slack and router checks, equivalence, scan and reset simulations, flat timing and the cross-level figures |
+| `make ci` | the test command: model tests, sign-off of the sources, bench and mutants, the unit benches, the formal proofs, synthesis and early sign-off of every level, the flow of every level to its final database with the floorplan, slack and router checks, equivalence, scan and reset simulations, flat timing and the cross-level figures |
 | `make test` | `signoff run signoff/vector_unit.toml --only lock,design,bench,mutants` |
 | `make signoff` | from a clean checkout: every level built to GDS at A0, the B0 ECO on copies of the routed databases, the whole sign-off of each level of both revisions (recorded in `runs/signoff.csv`), and the project's own checks of both revisions |
 | `make handoff HANDOFF_RUN=NAME` | GDS, LEF, Liberty and SPEF of every corner, netlist and constraints by mode of every level of A0 and B0 in `build/handoff`, with `manifest.tsv` naming the run and commit |
+| `make unit-sims` | the unit benches of the lane and the sequencer at `LANE_MULTS` 16 and 4, and of the register port; `make unit-sims-case` and `make macro-model-case` show the sequencer bench and the register file model's check failing on bad inputs |
+| `make formal` | the formal proofs that the surviving mutants change nothing at the ports (design review, section 9); `make formal-case` runs each on a faulty copy of its unit, where it must fail |
 | `make synth-vlane`, `synth-vseq`, `synth-top` | synthesis of one level into `build/LEVEL/synth.v` |
 | `make -f flow/flow.mk final-LEVEL` | one level from its netlist to its final database |
 | `make b0-top` | the B0 ECO of the partitions and then of the top, on copies of their A0 databases |
