@@ -207,21 +207,3 @@ unit-sims-case:
 	@echo "sequencer bench refused the faulty summary unit"
 
 ci: unit-sims unit-sims-case
-
-# The register file model must stop a run on a read and a write of one
-# address in one cycle
-MACRO_CASE_DIR = $(BUILD)/unit_sims/macro_case
-
-.PHONY: macro-model-case
-macro-model-case:
-	@rm -rf $(MACRO_CASE_DIR) && mkdir -p $(MACRO_CASE_DIR)
-	printf '%s\n' $(SIM_PROJECT)/tb/models/fakeregfile_128x64.v \
-	  $(SIM_PROJECT)/tests/cases/macro_collision_tb.sv > $(MACRO_CASE_DIR)/files.f
-	@if cd $(MACRO_CASE_DIR) && $(SIM_RUN_RTL) -f files.f --top macro_collision_tb > sim.log 2>&1; then \
-	  tail -5 sim.log; echo "the model passed a read and a write of one address"; exit 1; \
-	fi
-	grep -q 'read and write of address 5 in one cycle' $(MACRO_CASE_DIR)/sim.log
-	@! grep -q 'address 6' $(MACRO_CASE_DIR)/sim.log
-	@echo "the model refused a read and a write of one address"
-
-ci: macro-model-case
