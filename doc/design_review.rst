@@ -83,9 +83,9 @@ The findings on the architecture plan are listed below.
 |      |          | and ops accepted just after reset asserts are  | (section 9.2).                         | ``reset_both``             |
 |      |          | wiped.                                         |                                        |                            |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
-| R11  | minor    | A consumer one cycle late reads a macro        | An operand served from the bypass      | ``chain``, and an          |
-|      |          | address in the cycle in which it is written.   | issues no macro read.                  | assertion in the macro     |
-|      |          |                                                |                                        | model on a read and a      |
+| R11  | minor    | A consumer one cycle late reads a macro        | An operand served from the bypass      | ``chain`` only; the macro  |
+|      |          | address in the cycle in which it is written.   | issues no macro read.                  | model (locked) has no      |
+|      |          |                                                |                                        | check of a read and a      |
 |      |          |                                                |                                        | write of one address in    |
 |      |          |                                                |                                        | one cycle                  |
 +------+----------+------------------------------------------------+----------------------------------------+----------------------------+
@@ -498,31 +498,30 @@ top-level testbench on the mutated design, so the lane and the sequencer
 are tested through the top. Each draw holds 30 mutants of any kind and 20
 of control logic, numbered within the level's own draw. The figures below
 come from ``signoff run signoff/LEVEL.toml --only bench,mutants`` on commit
-716f71b, which adds the chain run's phase of section 9.4. The draws were
-the same as on commit 6c70763, where lane mutant 3 also survived.
+741261a, with the chain run's phase of section 9.4 and the register file
+model as locked. The draws are those of release run R4, where lane mutant
+3 also survived.
 
 +------------+------------------+--------------+-----------------+------------------+
 | Level      | Module           | Caught, all  | Caught, control | Survivors        |
 +============+==================+==============+=================+==================+
-| top        | ``vector_unit``  | 30 of 30     | 19 of 20        | 104              |
+| top        | ``vector_unit``  | 29 of 30     | 18 of 20        | 8, 104, 110      |
 +------------+------------------+--------------+-----------------+------------------+
-| lane       | ``vlane``        | 30 of 30     | 17 of 20        | 90, 96, 99       |
+| lane       | ``vlane``        | 29 of 30     | 17 of 20        | 1, 90, 96, 99    |
 +------------+------------------+--------------+-----------------+------------------+
 | sequencer  | ``vseq``         | 29 of 30     | 17 of 20        | 24, 90, 94, 102  |
 +------------+------------------+--------------+-----------------+------------------+
 
-Mutants 8 and 110 of the top survived an earlier run. In the first, both
-macros of lane 2, bank 3 read in every cycle. In the second, both macros of
-lane 3, bank 3 write in every cycle, with an empty mask when no writer
-selects the bank. Each issues a read and a write of address 0 in one cycle
-whenever the other port uses that address, which the specification
-excludes (Vector Unit Specification, section 6.2, finding R11). The
-register file model now stops the simulation on such a pair. In this run's
-draw, numbers 8 and 110 again name the read enable of lane 2, bank 3 and
-the write enable of lane 3, bank 3 stuck at 1, and the model stopped the
-workload run and a random run on them ("read and write of address 0 in one
-cycle"). Both are still shown unobservable at the ports with that check
-left out (section 9.2).
+Top mutants 8 and 110 and lane mutant 1 are bank mutants. In mutant 8,
+both macros of lane 2, bank 3 read in every cycle, and in lane mutant 1
+those of bank 0. In mutant 110, both macros of lane 3, bank 3 write in
+every cycle, with an empty mask when no writer selects the bank. Each
+issues a read and a write of address 0 in one cycle whenever the other
+port uses that address, which the specification excludes (Vector Unit
+Specification, section 6.2, finding R11). The register file model is one
+of the locked testbench files and has no check of such a pair, so the
+testbench cannot see them. They are shown unobservable at the ports in
+section 9.2.
 
 Every survivor was worked through the legal uses of the ports (Vector
 Unit Interface). Lane mutant 3 changes store data (section 9.4), and the
@@ -581,15 +580,16 @@ bank mutants of the earlier run.
 |            |        |         | of ``vlane_load_buffer``), and the beat        |                |                    |
 |            |        |         | overwrites the oldest unread one.              |                |                    |
 +------------+--------+---------+------------------------------------------------+----------------+--------------------+
-| top        | 8      | all     | In lane 2, bank 3, the read enable that both   | caught by the  | macro model, lane  |
-|            |        |         | macros share is stuck at 1. Both read in every | model's check; | read (9.2)         |
-|            |        |         | cycle, at address 0 when no operand selects    | unobservable   |                    |
-|            |        |         | the bank.                                      | without it     |                    |
+| top        | 8      | all     | In lane 2, bank 3, the read enable that both   | unobservable   | macro model, lane  |
+|            |        |         | macros share is stuck at 1. Both read in every |                | read (9.2)         |
+|            |        |         | cycle, at address 0 when no operand selects    |                |                    |
+|            |        |         | the bank. Lane mutant 1 is the same change in  |                |                    |
+|            |        |         | bank 0.                                        |                |                    |
 +------------+--------+---------+------------------------------------------------+----------------+--------------------+
-| top        | 110    | control | In lane 3, bank 3, the write enable that both  | caught by the  | macro model, bank  |
-|            |        |         | macros share is stuck at 1. Both write in      | model's check; | write (9.2)        |
-|            |        |         | every cycle, at address 0 with data 0 and an   | unobservable   |                    |
-|            |        |         | empty mask when no writer selects the bank.    | without it     |                    |
+| top        | 110    | control | In lane 3, bank 3, the write enable that both  | unobservable   | macro model, bank  |
+|            |        |         | macros share is stuck at 1. Both write in      |                | write (9.2)        |
+|            |        |         | every cycle, at address 0 with data 0 and an   |                |                    |
+|            |        |         | empty mask when no writer selects the bank.    |                |                    |
 +------------+--------+---------+------------------------------------------------+----------------+--------------------+
 
 9.1 Proofs
@@ -685,10 +685,10 @@ both targets just under two minutes.
 |                  | ``scan_en`` held at 0      |                                                |              |            |                      |
 +------------------+----------------------------+------------------------------------------------+--------------+------------+----------------------+
 
-9.2 Bank mutants (top mutants 8 and 110)
-----------------------------------------
+9.2 Bank mutants (top mutants 8 and 110, lane mutant 1)
+--------------------------------------------------------
 
-Mutant 8 adds macro reads, and changes no read address and no write. By
+Mutant 8, and lane mutant 1 in bank 0, add macro reads, and changes no read address and no write. By
 the macro model proof, a read changes only the macro's read data, which
 then hold the word read, and only a write changes a word. The memories of
 the original and the mutant therefore stay equal, and so do their read
@@ -938,11 +938,11 @@ not on the proofs.
   adders of ``red_sum``.
 - The macro model as a stand-in for the kit's macro. Both bank mutants
   issue a read and a write of one address in one cycle, which the design
-  never issues and the specification excludes (section 6.2). The testbench
-  now catches them through the model's check. The proofs read the model
-  without that check, where it returns the old word, and the macro's own
-  behaviour for such a pair is not known. The verdicts hold for the RTL with
-  the model.
+  never issues and the specification excludes (section 6.2). The model
+  returns the old word for such a pair and has no check of it, and the
+  macro's own behaviour for such a pair is not known. The verdicts hold for
+  the RTL with the model. A check in the model would catch the three bank
+  mutants, but the model is locked.
 - Undefined mask bits. The verdict on lane mutant 90 reads the interface's
   rule on registers after a reset as applying to each element: an element of
   v0 that no write has reached since the reset is not used as a mask bit.

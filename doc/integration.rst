@@ -237,18 +237,18 @@ mesh, 1.6 um wide on a 6.4 um pitch of a pair, running north to south.
   analysis uses are listed in the top's sign-off settings and described in
   the Vector Unit Floorplan, section 7.3.
 - Current: at the workload of the testbench, with each register file macro
-  at 2 mW, the block draws 404 mW at the typical corner, about 577 mA a
-  rail, of which each lane draws 97.7 mW and the sequencer 6.5 mW. Leakage
+  at 2 mW, the block draws 409 mW at the typical corner, about 584 mA a
+  rail, of which each lane draws 99.3 mW and the sequencer 6.5 mW. Leakage
   at the slow corner is several times that at the typical one.
 - Drop budget: the static drop stays within 3% of the supply on each rail
   inside the block, shared as 2% in the top level and 1% in each partition,
   taking the supply as ideal at the bumps. The drop in the chip's bumps,
   package and board comes on top of it and is the chip's own budget.
-- Measured: the lanes' own drop is 0.695% and the sequencer's 0.417%. The
+- Measured: the lanes' own drop is 0.765% and the sequencer's 0.417%. The
   sign-off drop check of the top draws each partition's whole current at
-  one node and reads 6.2 to 6.4% there; the project's own drop check, with
-  each partition's current spread along its supply pins, reads 1.60% (VDD)
-  and 1.30% (VSS) in the top, and 2.29% and 2.00% with a lane's own drop.
+  one node and reads 6.3 to 6.5% there; the project's own drop check, with
+  each partition's current spread along its supply pins, reads 1.61% (VDD)
+  and 1.32% (VSS) in the top, and 2.37% and 2.02% with a lane's own drop.
   The top's drop is therefore not signed off by the sign-off command; see
   section 12.
 
@@ -352,6 +352,13 @@ The limits that the chip team must allow for are listed below.
   and a store group that the load does not write, named between groups
   that it does, leaves in the cycle after the store's previous group, which
   can be later (Vector Unit Interface, section 5.3).
+- Open: a store accepted behind a compute op that its walker cannot yet
+  take (a fourth ``vmac`` while the MAC walker holds three) waits in the
+  op queue, while loads may leave it early, so its groups can leave up to
+  17 cycles after their load beats, against the bound of 12. Until this is
+  mended, the core's schedule should not issue a chained load and store
+  behind more compute ops than the walker holds (design review, section
+  9.9).
 - A chained consumer reads its producer's group within 8 cycles of the
   first cycle in which the result can be read, also through a mask, unless
   a bank conflict or an earlier group of its own walker holds it.
@@ -363,9 +370,9 @@ The limits that the chip team must allow for are listed below.
   only, since the sign-off drop check draws each partition's current at
   one node. The chip's drop analysis should spread each lane's current
   along its M6 supply pins.
-- Setup margins are thin: about +0.5 ps flat at B0's slow corner and +1.6
-  ps at A0's, so the chip should keep its clock uncertainty at the block's
-  pins to the figures of section 3.
+- Setup margins are thin at B0: about +2.5 ps flat at B0's slow corner
+  and +15.1 ps at A0's, so the chip should keep its clock uncertainty at
+  the block's pins to the figures of section 3.
 
 The sign-off status of each revision is given in the README and the run
 records in ``runs/``.

@@ -211,6 +211,28 @@ top          R2      a01220b    +28.9        +6.0         OPEN: 28 checks passed
                                                           first start was killed for memory)
 top B0       R2      a01220b    +28.9        +0.9 at      OPEN: 29 checks passed; ir open on its
                                              10 ps        ``tool:`` items
+sequencer    R3      ecf1087    +21.5        +12.2        PASS (``load_summaries.rst``, section 4)
+lane         R3      ecf1087    +28.1        +9.4         PASS
+seq. B0      R3      ecf1087    +21.1        +7.2 at      PASS
+                                             10 ps
+lane B0      R3      ecf1087    +20.5        +4.4 at      PASS
+                                             10 ps
+top          R3      ecf1087    +42.2        +7.1         FAIL: drc (no GDS, written again by an
+                                                          own check beside it), levels (partitions'
+                                                          GDS written again after their runs)
+top B0       R3      ecf1087    +42.2        +2.1 at      OPEN: 29 checks passed; ir open on its
+                                             10 ps        ``tool:`` items
+sequencer    R4      75be6ae    +21.5        +12.2        PASS (release run, ``load_summaries.rst``,
+                                                          section 5)
+lane         R4      75be6ae    +28.1        +9.4         PASS
+seq. B0      R4      75be6ae    +21.1        +7.2 at      PASS
+                                             10 ps
+lane B0      R4      75be6ae    +20.5        +4.4 at      PASS
+                                             10 ps
+top          R4      75be6ae    +42.2        +7.1         OPEN: 28 checks passed; ir open on its
+                                                          ``tool:`` items
+top B0       R4      75be6ae    +42.2        +2.1 at      OPEN: 29 checks passed; ir open on its
+                                             10 ps        ``tool:`` items
 ===========  ======  =========  ===========  ===========  ===========================================
 
 The passing runs were made on commit ``bae0295`` with the open items that

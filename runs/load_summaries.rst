@@ -239,3 +239,86 @@ miss is the port skew of the top's reduction registers, listed in
 The sign-off drop check of the B0 top read 6.30% (VDD) and 6.52% (VSS), with each
 partition's whole current at one node in its middle as in release 1.1, so
 the ``tool:`` rows stay in ``signoff/pending`` with R3's figures at B0.
+
+5. Release run R4
+=================
+
+Release run R4 is one ``make signoff SIGNOFF_TOP_SLOTS=2
+SIGNOFF_TOP_JOBS=5`` in a fresh clone of commit ``75be6ae`` with an empty
+build folder, followed by ``make handoff HANDOFF_RUN=R4`` in the same
+clone. The B0 top's sign-off process was marked as the kernel's first
+choice under memory pressure, and nothing else wrote to the clone while it
+ran. Every final DEF of A0 and B0 came out byte-identical to those of R3
+(L30, S8, T25, L31, S9 and T27). The steps are listed below.
+
+======================================  ============  ==========================================
+Step                                    Time (UTC)    Result
+======================================  ============  ==========================================
+synthesis, layout, B0 ECO               20:31-20:47   every level to GDS at A0 and B0
+lane A0 sign-off (-j 4)                 20:47-21:27   PASS
+sequencer A0 sign-off (-j 4)            20:47-21:09   PASS
+sequencer B0 sign-off (-j 4)            21:09-21:32   PASS
+lane B0 sign-off (-j 4)                 21:27-22:08   PASS
+top A0 sign-off (-j 5)                  22:08-01:05   OPEN (ir, listed as ``tool:``)
+top B0 sign-off (-j 5)                  22:08-01:01   OPEN (ir, listed as ``tool:``)
+own checks of A0 and B0                 01:05-01:21   every check passes or is listed
+======================================  ============  ==========================================
+
+::
+
+    SIGNOFF PASS vseq: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vlane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vlane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN vector_unit_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF OPEN vector_unit (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+    OPEN  ir           0 of 2 items passed, 2667 s                                  (A0)
+            fail drop/VDD: 6.2964 % (at most 2), 44.1 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.5141 % (at most 2), 45.6 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+    PASS  drc          3 of 3 items passed, 10632 s                                 (A0)
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+            note: 204748 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       2 of 2 items passed, 0 s                                     (A0)
+
+The sign-off figures of the partitions equal R3's. The tops' figures are
+given below, with R3's for the A0 top, whose run in R3 took no partition
+power and found no GDS.
+
+==============================  ==============  ==============  ==============
+Figure                          Top A0, R3      Top A0, R4      Top B0, R4
+==============================  ==============  ==============  ==============
+Setup slack (slow)              +42.2 ps        +42.2 ps        +42.2 ps
+Hold slack (fast)               +7.1 ps         +7.1 ps         +2.1 ps
+Data transition                 85.9 ps         85.9 ps         71.7 ps
+Power (typical)                 5.5 mW          409.1 mW        409.2 mW
+Drop, VDD and VSS               no reading      6.30%, 6.51%    6.30%, 6.52%
+drc                             no GDS          0 markers       0 markers
+levels                          FAIL            PASS            PASS
+==============================  ==============  ==============  ==============
+
+The drop check draws each partition's current at one node in its middle,
+as before, so its rows stay listed as ``tool:`` in ``signoff/pending``
+with R4's figures. The project's own checks read the same figures as in
+R3: flat timing +15.1 ps setup and +8.3 ps hold at A0, +2.5 ps and +3.3 ps
+at B0; data transition 98.2 ps (A0) and 76.7 ps (B0), clock 57.2 and 57.9
+ps; the top's drop on its grid fed at the bumps 1.606% (VDD) and 1.322%
+(VSS), 2.370% and 2.021% with a lane's own; B0 hold cells 5.72% (lane),
+0.67% (sequencer) and 6.55% (top); equivalence of every level at both
+revisions; scan shift and four-state reset on the A0 and B0 netlists. The
+one miss is the listed port skew of the top's reduction registers, +54.3
+ps (A0) and +54.2 ps (B0) against 42.6 ps. ``runs/signoff.csv`` changed
+only in the A0 top's power, from R3's 5.5 mW to 409.1 mW.
+
+The sign-off runs simulated the testbench of ``75be6ae``. The ``chain``
+run's stores of masked loads with late credit came after it, and
+``signoff run signoff/LEVEL.toml --only bench,mutants`` was run on commit
+``741261a`` for every level in a clone of their own: every bench run
+passed, and the mutant check caught 29 of 30 and 18 of 20 (top), 29 of 30
+and 17 of 20 (lane), and 29 of 30 and 17 of 20 (sequencer), against R4's
+29, 28 and 29 of 30 and 18, 17 and 17 of 20; the lane's mutant 3 is now
+caught. A check of a read and a write of one
+address in one cycle, added to the register file model on the way, was
+taken out again, because the model is one of the locked testbench files
+and sign-off's lock check failed on it. Coverage and gate-level simulation
+were not run again with the new phase.

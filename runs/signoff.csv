@@ -27,7 +27,7 @@ vector_unit,hold_slack_ns,0.007082
 vector_unit,mac_issue_rate,1.0229
 vector_unit,max_delays_ns,14.851
 vector_unit,period_ns,0.851
-vector_unit,power_mw,5.50034
+vector_unit,power_mw,409.104
 vector_unit,setup_slack_ns,0.04221
 vector_unit,synth_cells,4743
 vector_unit,timed_endpoints,11462

@@ -22,61 +22,56 @@ picture as L27 at this size) with its eight macros in their two columns.
 
 ## Status
 
-The last release is 1.1 (commit `a01220b`, section below). Commit
-`ecf1087` enters one RTL change after the freeze, with its reason (specification, section 12): a load's mask
-summaries now come from its result in C2, so that a consumer masked by a
-group that a load wrote reads it 6 cycles after the load's result, where it
-read it after 9 against the chaining bound of 8. Every level was laid out
-again from the new netlists and judged at A0 and at B0, in sign-off round
-R3 (`runs/load_summaries.rst`): the layouts that `make signoff-build` made
-in a working checkout, the whole sign-off of each level of both revisions
-with `--record`, and the project's own checks of both revisions. R3 was not
-one `make signoff` in a fresh clone: the top was built again twice after
-its first sign-off runs (its port buffers kept at A0, then open to sizing
-in the B0 ECO), with the partitions' databases left as they were, and the
-partitions' A0 runs and the first B0 partition run found no locked copy to
-compare (their lock check reads not applicable; `signoff lock` passes on
-the same tree). The continuous integration run of `.ci/run` on a clean
-clone of commit `d99103c` (43 minutes, empty `HOME`) rebuilt the lane and
-the sequencer to the byte of R3's L30 and S8, and failed at the
-cross-level check on the port skew of the top's reduction registers, which
-`signoff/pending` lists since; it was not run again on the later commits. The commits after `ecf1087`
-change records and documents, and one shares a loop of the top's tree
-stage and B0 ECO in a procedure (`3d9361b`); the top built again with it
-came out byte-identical to T25 and T27.
+The last release is 1.2, whose databases and sign-off come from release
+run R4 (`runs/load_summaries.rst`, section 5): one `make signoff` in a
+fresh clone of commit `75be6ae` with an empty build folder. It built every
+level to GDS at A0, ran the B0 ECO, judged each level of both revisions by
+the whole sign-off run with `--record`, the two tops side by side, and ran
+the project's own checks of both revisions. Every database came out
+byte-identical to those of sign-off round R3 (L30, S8 and T25 at A0; L31,
+S9 and T27 at B0). `make handoff HANDOFF_RUN=R4` wrote the views of both
+revisions in the same clone. Release 1.2 differs from release 1.1 (commit
+`a01220b`) by one RTL change after the freeze, entered with its reason in
+the specification (section 12): a load's mask summaries come from its
+result in C2, so that a consumer masked by a group that a load wrote reads
+it 6 cycles after the load's result, where it read it after 9 against the
+chaining bound of 8.
 
-Signed off (SIGNOFF PASS in R3): the lane and the sequencer, at A0 and at B0.
+The commits after `75be6ae` change no file that synthesis or layout reads.
+They add a phase to the `chain` run (stores of masked loads with the store
+credit returned 0 to 8 cycles after the beat), formal proofs of the
+surviving mutants, the unit benches as make targets, and records. R4's
+sign-off runs simulated the bench of `75be6ae`. The bench and the mutant
+check of every level were run again on commit `741261a`
+(`signoff run --only bench,mutants`): every bench run passes, and the
+mutant figures are those of the table below. Coverage and gate-level
+simulation were not run again with the new phase.
 
-Not signed off: the top, at A0 and at B0. The B0 top's whole run (T27)
-gives SIGNOFF OPEN with 29 checks passed: every check passes but the static
-drop check, which is open on items listed with a reason that starts with
-`tool:`, as in release 1.1. The drop check draws each partition's whole
-current at one node in the partition's middle (6.30% on VDD and 6.52% on
-VSS there, against 2%). The project's drop check (`make check-ir`) stands
-in for it: it solves the top's grid fed at the bumps with each partition's
-current drawn along its M6 supply pins, and reads 1.606% (VDD) and 1.322%
-(VSS) on the top, and 2.370% and 2.021% with a lane's own drop, within 2%
-and 3%. The A0 top's run (T25) ended SIGNOFF FAIL with 27 checks passed,
-on faults of the round's order and not of the layout: its drc check found
-no GDS, because an own-check target run beside it wrote the top's final
-files again, and its levels check found the partitions' A0 GDS written
-again (with a new date stamp) after their own runs had judged them, so it
-also took no partition's power. Its other checks passed (setup +42.2 ps,
-hold +7.1 ps, routing, bench, mutants). The A0 top has to be judged again
-whole, after new runs of the partitions' A0 sign-off on the same files
-(`runs/load_summaries.rst`, section 4).
+Signed off (SIGNOFF PASS in R4): the lane and the sequencer, at A0 and at B0.
+
+Not signed off: the top, at A0 and at B0. Its runs give SIGNOFF OPEN with
+28 checks passed (A0) and 29 (B0): every check passes but the static drop
+check, which is open on items listed with a reason that starts with
+`tool:`, as in releases 1.0 and 1.1. The drop check draws each partition's
+whole current at one node in the partition's middle, and reads 6.30%
+(VDD) and 6.51% (VSS) there at A0, and 6.30% and 6.52% at B0, against 2%.
+The project's drop check (`make check-ir`) stands in for it: it solves the
+top's grid fed at the bumps with each partition's current drawn along its
+M6 supply pins, and reads 1.606% (VDD) and 1.322% (VSS) on the top, and 2.370% and 2.021% with a lane's own drop, within 2% and 3%.
 
 The RTL was frozen at commit `eee27c4`; the change above is the one since,
 and the outline is kept (specification, section 12).
 
-The table below gives the targets of the specification against what R3
+The table below gives the targets of the specification against what R4
 measured at A0 and at B0, and whether each is closed or open. Figures of
-the sign-off command come from R3's run of the level named; the project's
-own checks (`make check-levels`, `flat-timing`, `sims`, `equiv`,
-`check-ir`, `check-slack`, `check-eco` and their B0 twins) ran on R3's
-databases. Placed figures come from the placements of L30, S8 and T25.
+the sign-off command come from R4's run of the level named, but the
+mutant figures, which come from the runs on `741261a`; the project's own
+checks (`make check-levels`, `flat-timing`, `sims`, `equiv`, `check-ir`,
+`check-slack`, `check-eco` and their B0 twins) ran on R4's databases as
+part of its `make signoff`. Placed figures come from the placements of
+L30, S8 and T25.
 
-| Target | Required | A0 (R3, `ecf1087`) | B0 (R3, `ecf1087`) | State |
+| Target | Required | A0 (R4, `75be6ae`) | B0 (R4, `75be6ae`) | State |
 |---|---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +21.5 ps, top +42.2 ps; flat over the levels +15.1 ps | setup: lane +20.5 ps, sequencer +21.1 ps, top +42.2 ps; flat +2.5 ps | closed |
 | Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.2 ps, top +7.1 ps; flat +8.3 ps | lane +4.4 ps, sequencer +7.2 ps, top +2.1 ps; flat +3.3 ps | closed |
@@ -84,36 +79,45 @@ databases. Placed figures come from the placements of L30, S8 and T25.
 | Placed setup within 5% | WNS -43 ps or better | lane +11.1 ps, sequencer +23.6 ps, top +59.0 ps | (placement of A0) | closed |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | lane 0, sequencer 0, top 0 | closed |
 | Cells | about 320,000 placed | 4 x 88,820 lane, 22,063 sequencer, 11,235 top, 388,578 in all | 4 x 88,994, 22,065, 11,317 top, 389,358 in all | measured |
-| Cells changed by B0 | at most 4% a level | -- | lane 0.388%, sequencer 0.009%, top 1.46% | closed |
+| Cells changed by B0 | at most 4% a level | -- | lane 0.393%, sequencer 0.009%, top 1.46% | closed |
 | Hold-cell area (B0) | under 7% of a level's cell area | top 6.58% | lane 5.72%, sequencer 0.67%, top 6.55% (A0's and B0's together) | closed |
 | SLVT share | at most 35% of cells | lane 7.8%, sequencer 10.1%, top 3.1%, all 7.8% | lane 7.8%, sequencer 10.1%, top 3.2% | closed |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um, in the locked limits | unchanged (frozen) | closed |
 | Utilization at start | lane 62%, sequencer 66% | lane 61.7%, sequencer 65.7% | (placement of A0) | closed |
 | Channels | at most 12 um | 10.8 um | 10.8 um | closed |
 | Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check passes; the 615 west input registers -72 to -57 ps (slow), listed as clocked apart for pin timing; the project's check of the top's registers on partition pins reads the reduction registers up to +54.3 ps (slow) | the same tree (+54.2 ps) | **open** (the project's check; listed) |
-| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.417%; top, sign-off: not read (the run took no partition's power, see above); project's check: 1.606% (VDD), 1.322% (VSS), 2.370% and 2.021% with a lane's own | lane 0.765%, sequencer 0.417%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
+| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.417%; top, sign-off: 6.30% (VDD) and 6.51% (VSS) at the lanes' one node; project's check: 1.606% (VDD), 1.322% (VSS), 2.370% and 2.021% with a lane's own | lane 0.765%, sequencer 0.417%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | the same RTL | closed |
-| Load to store | at most 12 cycles | 10 cycles at the pins (`load_to_store_cycles`) | the same RTL | closed |
+| Load to store | at most 12 cycles | 10 cycles at the pins (`load_to_store_cycles`); up to 17 cycles when the store waits in the op queue behind a compute op that its walker cannot yet take (design review, section 9.9) | the same RTL | **open** |
 | Chaining bound | at most 8 cycles | 7 cycles (`chain_read_cycles`): the worst of every chained read at the pins, from the producer's first readable cycle to the consumer's C1, for a load, an ALU op and a MAC op each writing a mask register, with consumers in other walkers and consumers masked by the result (ALU result to a masked consumer 7, load 6, MAC 5, every data read 0) | the same RTL | closed |
-| Bench | every run passes | top 15 of 15, lane and sequencer every item | the same bench, at every B0 level | closed |
+| Bench | every run passes | top 15 of 15, lane and sequencer every item, in R4 and again on `741261a` | the same bench, at every B0 level (R4) | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | 100% and 100% | closed |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; lane 28 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 | the same | closed |
+| Mutants | 85% of 30, 70% of 20 in control | on `741261a`: top 29 of 30, 18 of 20; lane 29 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 (R4: 29, 28 and 29 of 30; 18, 17 and 17 of 20) | R4: 29, 28 and 29 of 30; 18, 17 and 17 of 20 (bench of `75be6ae`) | closed |
 | Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0 on the windows that sign-off samples; top: the run found no GDS (see above) | lane 0, sequencer 0; top 0 | **open** (top A0) |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0, on the windows that sign-off samples (the top 230 of 1,148) | lane 0, sequencer 0, top 0 | closed |
 | Routing rules | no marker of the routing check | lane, sequencer and top pass | lane, sequencer and top pass | closed |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc without a GDS and levels, from the round's order) | lane PASS, sequencer PASS, top OPEN (drop check only) | **open** (top) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (drop check only) | lane PASS, sequencer PASS, top OPEN (drop check only) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 the top's drop check at A0 and at B0, which draws each partition's whole
-current at one node in its middle (6.30% and 6.52% at B0 in R3, 6.20% and
-6.41% at A0 in release 1.1), for which the project's drop check stands in;
-and the project's own check of the top's registers on partition pins, which
-reads the reduction registers up to 54.3 ps (slow) after the mean of those
-registers against a window of 42.6 ps, at A0 and at B0. Sign-off's clocks
-check, which holds only registers on port paths to the mean, passes, and
-flat timing across the levels meets (+15.1 ps setup and +8.3 ps hold at
-A0, +2.5 ps and +3.3 ps at B0).
+current at one node in its middle, for which the project's drop check
+stands in; and the project's own check of the top's registers on partition
+pins, which reads the reduction registers up to +54.3 ps (slow) after
+the mean of those registers against a window of 42.6 ps, at A0 and at B0.
+Sign-off's clocks check, which holds only registers on port paths to the
+mean, passes, and flat timing across the levels meets.
+
+One miss against the requirements is open in the design and was found
+after R4 had started: a store accepted behind a compute op that its walker
+cannot yet take (a fourth `vmac` while the MAC walker holds three) waits
+in the op queue, where loads may leave it early, so its groups leave up to
+17 cycles after their load beats, against the load-to-store bound of 12.
+The interface's conditions for the bound (section 5.3) do not exclude the
+case. It was seen in one simulation of the RTL, with the stimulus in the
+design review (section 9.9), and no run of the testbench holds it yet;
+the integration notes (section 12) say what the core's schedule must avoid
+until it is mended.
 
 No ECO script or metal patch of the earlier layouts was made unneeded by
 the new one: the B0 ECO of `flow/eco/` is a scripted repair and ran on the
@@ -136,8 +140,13 @@ Weaknesses that are known and not mended:
   sign-off read the top's hold about 2 ps below the flow;
 - the top's hold cells grew from 3.85% (release 1.1) to 6.58% of its cell
   area, most of it on the lanes' store outputs into the east registers
-  (17.7 to 54.5 um2), whose cause was not read from the paths; the B0 limit
-  of 7% is met by a small margin;
+  (17.7 to 54.5 um2); the worst such path at T25's tree stage (fast corner)
+  has the lane's clock pin at 110.0 ps, its `st_data` output at 334.2 ps
+  and the east register's clock at 365.1 ps behind its slice's clock gate
+  (-29.2 ps before repair), where T18's had 88.9, 318.0 and 337.6 ps, so
+  the lane's output now comes 5 ps sooner after its clock pin and the east
+  capture 6 ps later against it; T20's paths, on which release 1.1 was
+  built, were not kept, and the B0 limit of 7% is met by a small margin;
 - the lane's placement changes widely with small changes of its inputs: the
   change of 96 cells in its netlist moved its placed slack from -2.7 to
   +11.1 ps, and its final database from 81,236 to 88,820 cells;
@@ -150,19 +159,31 @@ Weaknesses that are known and not mended:
 - the project's drop check spreads each partition's current evenly along
   its supply pins rather than where the partition draws it, and takes M8 and
   M9 at M7's resistance, which the platform leaves unset;
-- three mutants survive the top-level bench and are argued unobservable at
-  the ports (`doc/design_review.rst`), not proved so;
-- the sequencer's unit bench returns the summaries of MAC and ALU writers
-  a cycle later than the lanes do (loads at the lanes' cycle), so its own
-  mask-to-consumer figure is a cycle pessimistic;
+- surviving mutants (design review, section 9): nine are proved to change
+  nothing at the ports in functional operation, with joins between the
+  proofs that rest on reading; three of them (a macro reading or writing in
+  every cycle) make a read and a write of one address in one cycle, which
+  a check in the register file model would catch, but the model is locked;
+  sequencer mutant 102 changes only when store beats leave, and no run
+  times them; lane mutant 99 (the load buffer accepting a beat when full)
+  is not decided, since no run fills a lane's load buffer and its proof did
+  not end within 600 s;
+- the sequencer's unit bench checks the specification's bound on a masked
+  consumer (8) and not the design's own figure (7), so a sequencer that
+  took the summaries one cycle later would still pass it;
+- a comment in the sequencer's MAC walker gives the MAC's merge under its
+  mask in C5 as the reason why mask writers wait behind a paced masked MAC
+  at `LANE_MULTS` 4, while the lane looks the mask up in C1; the hold is
+  kept and its need was not worked out again;
 - the sequencer's compute and memory walkers, and the lane's ALU and load
   pipelines, repeat some of each other's code; the copy of the final
   database's files stands three times in the layout makefiles.
 
-## Changes since release 1.1
+## Release 1.2
 
-Commit `ecf1087`, with the figures of sign-off round R3
-(`runs/load_summaries.rst`), changes against release 1.1:
+Release 1.2 is the commit that carries this README, with the databases and
+sign-off of release run R4 (commit `75be6ae`). It changes against release
+1.1:
 
 - the lane's RTL: a load's mask summaries and shadow update come from its
   result in C2 (specification, sections 6.3 and 12), found by the `chain`
@@ -177,11 +198,23 @@ Commit `ecf1087`, with the figures of sign-off round R3
   band routed again under keep-outs, the buffer on each top port kept from
   the repairs after the tree (one repair had removed that of `op_valid`)
   and open to sizing in the B0 ECO;
-- every level's databases at A0 and B0 (runs L30, S8, T25, L31, S9, T27).
+- every level's databases at A0 and B0 (runs L30, S8, T25, L31, S9, T27);
+- verification: the `chain` run's stores of masked loads with the store
+  credit returned 0 to 8 cycles after the beat, formal proofs of
+  the surviving mutants (`make formal`), and the unit benches as make
+  targets (`make unit-sims`), with the sequencer bench's lane model
+  returning every summary in the lanes' own cycle.
 
-No hand-off views were written from these databases, and no release is
-made from them until the top's sign-off runs of both revisions have run
-whole on one build (`make signoff` in a fresh clone).
+`make handoff HANDOFF_RUN=R4` wrote both revisions of every level, as for
+release 1.1: 66 files, 1.7 GB, with a manifest that names run R4 at commit
+`75be6ae-modified`, since the runs had rewritten the clone's
+`runs/signoff.csv`. The integration notes (`doc/integration.rst`) give the
+block's pins and budgets, supply and drop, views, what B0 changes and what
+stays open.
+
+The release keeps one open miss against the requirements, the load to
+store latency behind a held queue head (above), and the top's drop check
+on its `tool:` items.
 
 ## Release 1.1
 
@@ -252,7 +285,7 @@ with pytest runs the model's tests.
 | `make test` | `signoff run signoff/vector_unit.toml --only lock,design,bench,mutants` |
 | `make signoff` | from a clean checkout: every level built to GDS at A0, the B0 ECO on copies of the routed databases, the whole sign-off of each level of both revisions (recorded in `runs/signoff.csv`), and the project's own checks of both revisions |
 | `make handoff HANDOFF_RUN=NAME` | GDS, LEF, Liberty and SPEF of every corner, netlist and constraints by mode of every level of A0 and B0 in `build/handoff`, with `manifest.tsv` naming the run and commit |
-| `make unit-sims` | the unit benches of the lane and the sequencer at `LANE_MULTS` 16 and 4, and of the register port; `make unit-sims-case` and `make macro-model-case` show the sequencer bench and the register file model's check failing on bad inputs |
+| `make unit-sims` | the unit benches of the lane and the sequencer at `LANE_MULTS` 16 and 4, and of the register port; `make unit-sims-case` shows the sequencer bench failing on a bad input |
 | `make formal` | the formal proofs that the surviving mutants change nothing at the ports (design review, section 9); `make formal-case` runs each on a faulty copy of its unit, where it must fail |
 | `make synth-vlane`, `synth-vseq`, `synth-top` | synthesis of one level into `build/LEVEL/synth.v` |
 | `make -f flow/flow.mk final-LEVEL` | one level from its netlist to its final database |
