@@ -260,7 +260,7 @@ what B0 changes and what stays open.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench; `tb/models/` simulation models of the macro and clock-gate cells |
 | `model/` | Python reference model and its tests |
-| `tests/` | unit benches (`tests/unit/`), scan and reset harnesses, test inputs (`tests/cases/`) |
+| `tests/` | unit benches (`tests/unit/`), formal proofs (`tests/formal/`), scan and reset harnesses, test inputs (`tests/cases/`) |
 | `constraints/` | SDC of each level, functional and shift modes |
 | `flow/` | floorplan generation, layout settings and hooks of each level |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, open items, design files |
