@@ -527,12 +527,12 @@ Every survivor was worked through the legal uses of the ports (Vector
 Unit Interface). Lane mutant 3 changes store data (section 9.4), and the
 chain run now catches it. Sequencer mutant 102 changes only when store
 beats leave, and section 9.9 gives the stimulus that shows it, which no
-run of the testbench times yet. Six are shown to
-change nothing at the ports in functional operation, by formal proofs on
-the smallest unit that carries the argument and by a reading of the RTL
-that joins those units. Lane mutant 99 is not decided. The design and the
-mutant draws are unchanged. Every survivor is listed below, with the two
-bank mutants of the earlier run.
+run of the testbench times yet. The other nine, the three bank mutants
+among them, are shown to change nothing at the ports in functional
+operation, by formal proofs on the smallest unit that carries the argument
+and by a reading of the RTL that joins those units. Lane mutant 99 is not
+decided. The design and the mutant draws are unchanged. Every survivor is
+listed below, with lane mutant 3 of R4.
 
 +------------+--------+---------+------------------------------------------------+----------------+--------------------+
 | Level      | Mutant | Draw    | Change                                         | Verdict        | Shown by           |
@@ -688,15 +688,15 @@ both targets just under two minutes.
 9.2 Bank mutants (top mutants 8 and 110, lane mutant 1)
 --------------------------------------------------------
 
-Mutant 8, and lane mutant 1 in bank 0, add macro reads, and changes no read address and no write. By
-the macro model proof, a read changes only the macro's read data, which
-then hold the word read, and only a write changes a word. The memories of
-the original and the mutant therefore stay equal, and so do their read
-data in every cycle that follows a read of the original. The lane read
-proof (c) shows that an operand register takes a bank's read data only in
-the cycle after the original has read that macro. The read data have no
-other consumer, so every operand register and everything after it is the
-same in both designs.
+Mutant 8, and lane mutant 1 in bank 0, add macro reads, and change no read
+address and no write. By the macro model proof, a read changes only the
+macro's read data, which then hold the word read, and only a write changes
+a word. The memories of the original and the mutant therefore stay equal,
+and so do their read data in every cycle that follows a read of the
+original. The lane read proof (c) shows that an operand register takes a
+bank's read data only in the cycle after the original has read that macro.
+The read data have no other consumer, so every operand register and
+everything after it is the same in both designs.
 
 Mutant 110 adds macro writes in cycles in which no writer selects the bank.
 The bank write proof shows that the write mask is empty in those cycles,

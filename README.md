@@ -30,12 +30,8 @@ the whole sign-off run with `--record`, the two tops side by side, and ran
 the project's own checks of both revisions. Every database came out
 byte-identical to those of sign-off round R3 (L30, S8 and T25 at A0; L31,
 S9 and T27 at B0). `make handoff HANDOFF_RUN=R4` wrote the views of both
-revisions in the same clone. Release 1.2 differs from release 1.1 (commit
-`a01220b`) by one RTL change after the freeze, entered with its reason in
-the specification (section 12): a load's mask summaries come from its
-result in C2, so that a consumer masked by a group that a load wrote reads
-it 6 cycles after the load's result, where it read it after 9 against the
-chaining bound of 8.
+revisions in the same clone. Release 1.2's changes against release 1.1 are
+listed in its section below.
 
 The commits after `75be6ae` change no file that synthesis or layout reads.
 They add a phase to the `chain` run (stores of masked loads with the store
@@ -59,8 +55,9 @@ The project's drop check (`make check-ir`) stands in for it: it solves the
 top's grid fed at the bumps with each partition's current drawn along its
 M6 supply pins, and reads 1.606% (VDD) and 1.322% (VSS) on the top, and 2.370% and 2.021% with a lane's own drop, within 2% and 3%.
 
-The RTL was frozen at commit `eee27c4`; the change above is the one since,
-and the outline is kept (specification, section 12).
+The RTL was frozen at commit `eee27c4`. The change of a load's mask
+summaries, entered with its reason in the specification (section 12), is
+the one since, and the outline is kept.
 
 The table below gives the targets of the specification against what R4
 measured at A0 and at B0, and whether each is closed or open. Figures of
@@ -186,9 +183,12 @@ sign-off of release run R4 (commit `75be6ae`). It changes against release
 1.1:
 
 - the lane's RTL: a load's mask summaries and shadow update come from its
-  result in C2 (specification, sections 6.3 and 12), found by the `chain`
-  run of the top-level testbench, which now times every chained read at the
-  pins (`chain_read_cycles`, 9 before and 7 after) and fails above 8;
+  result in C2 (specification, sections 6.3 and 12), so that a consumer
+  masked by a group that a load wrote reads it 6 cycles after the load's
+  result, where it read it after 9 against the chaining bound of 8; it was
+  found by the `chain` run of the top-level testbench, which now times every
+  chained read at the pins (`chain_read_cycles`, 9 before and 7 after) and
+  fails above 8;
 - the specification and the interface: the cycle of a lane's macro read
   and of partial reads over it, the chaining and load-to-store bounds, the
   lane's r16 partial sum, and the register values after reset;
@@ -212,9 +212,6 @@ release 1.1: 66 files, 1.7 GB, with a manifest that names run R4 at commit
 block's pins and budgets, supply and drop, views, what B0 changes and what
 stays open.
 
-The release keeps one open miss against the requirements, the load to
-store latency behind a held queue head (above), and the top's drop check
-on its `tool:` items.
 
 ## Release 1.1
 
