@@ -67,9 +67,11 @@ module vu_reg_front (
   );
 
   // A new request waits until the clk side has dropped its acknowledge, so
-  // that it has seen the previous request fall.
+  // that it has seen the previous request fall. An access starts only while
+  // reg_req is still high, because the master may change the fields once it
+  // has lowered reg_req under reg_rst_n.
   assign idle   = !port_request & !reg_ack & !acknowledge_synced;
-  assign start  = request_pin & idle;
+  assign start  = request_pin & reg_req & idle;
   assign finish = port_request & acknowledge_synced;
 
   always_ff @(posedge reg_clk) begin
@@ -97,11 +99,12 @@ module vu_reg_front (
   logic access_clk;
   logic read_clk;
 
-  // The access registers sample the pins only while the port is idle, so
-  // they stay stable until the clk side has let go of the request.
+  // The access registers sample the pins only when an access starts, so
+  // they hold the fields of a requested access until the next one starts,
+  // also while the clk side finishes an access that reg_rst_n has ended.
   clock_gate u_access_gate (
     .clk         (reg_clk),
-    .enable      (idle),
+    .enable      (start),
     .test_enable (scan_en),
     .gated_clk   (access_clk)
   );
