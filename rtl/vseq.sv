@@ -111,8 +111,11 @@ module vseq
   op_t         head_op;
   logic        early_valid;
   op_t         early_op;
+  logic        early_store_valid;
+  op_t         early_store_op;
   logic        take_head;
   logic        take_early;
+  logic        take_early_store;
   logic [4:0]  load_groups;
   logic        queue_empty;
 
@@ -140,20 +143,23 @@ module vseq
   logic alu_grant;
 
   vseq_op_queue u_queue (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .op_valid     (op_valid),
-    .op_data      (op_data),
-    .op_ready     (op_ready),
-    .head_valid   (head_valid),
-    .head_op      (head_op),
-    .early_valid  (early_valid),
-    .early_op     (early_op),
-    .take_head    (take_head),
-    .take_early   (take_early),
-    .load_groups  (load_groups),
-    .load_release (load_grant),
-    .empty        (queue_empty)
+    .clk               (clk),
+    .rst_n             (reset_n),
+    .op_valid          (op_valid),
+    .op_data           (op_data),
+    .op_ready          (op_ready),
+    .head_valid        (head_valid),
+    .head_op           (head_op),
+    .early_valid       (early_valid),
+    .early_op          (early_op),
+    .early_store_valid (early_store_valid),
+    .early_store_op    (early_store_op),
+    .take_head         (take_head),
+    .take_early        (take_early),
+    .take_early_store  (take_early_store),
+    .load_groups       (load_groups),
+    .load_release      (load_grant),
+    .empty             (queue_empty)
   );
 
   vseq_dispatch u_dispatch (
@@ -161,8 +167,11 @@ module vseq
     .head_op            (head_op),
     .early_valid        (early_valid),
     .early_op           (early_op),
+    .early_store_valid  (early_store_valid),
+    .early_store_op     (early_store_op),
     .take_head          (take_head),
     .take_early         (take_early),
+    .take_early_store   (take_early_store),
     .full               (full),
     .dispatch           (dispatch),
     .dispatch_op        (dispatch_op),

@@ -11,8 +11,11 @@ module vseq_dispatch
   input  op_t                    head_op,
   input  logic                   early_valid,
   input  op_t                    early_op,
+  input  logic                   early_store_valid,
+  input  op_t                    early_store_op,
   output logic                   take_head,
   output logic                   take_early,
+  output logic                   take_early_store,
 
   // Walkers
   input  logic [SIDES-1:0]       full,
@@ -75,13 +78,15 @@ module vseq_dispatch
   // Selection
   // =========================================================================
 
-  // The head goes when its walker has a slot. Otherwise the oldest load may
-  // leave ahead of it, when the queue has cleared it. A compute op with no
-  // active group still takes a slot, and leaves it at once without an issue
-  // cycle, so that the compaction stays off the path to the queue.
-  assign take_head  = head_valid && (head_op.retire || (!full[head_op.side] && !mask_hold(head_op)));
-  assign take_early = !take_head && early_valid && !full[SIDE_LOAD] && !mask_hold(early_op);
-  assign retire_now = take_head && head_op.retire;
+  // The head goes when its walker has a slot. Otherwise the oldest load or,
+  // failing that, the oldest store may leave ahead of it, when the queue has
+  // cleared it. A compute op with no active group still takes a slot, and
+  // leaves it at once without an issue cycle, so that the compaction stays
+  // off the path to the queue.
+  assign take_head        = head_valid && (head_op.retire || (!full[head_op.side] && !mask_hold(head_op)));
+  assign take_early       = !take_head && early_valid && !full[SIDE_LOAD] && !mask_hold(early_op);
+  assign take_early_store = !take_head && !take_early && early_store_valid && !full[SIDE_STORE];
+  assign retire_now       = take_head && head_op.retire;
 
   always_comb begin
     dispatch = '0;
@@ -91,10 +96,13 @@ module vseq_dispatch
     if (take_early) begin
       dispatch[SIDE_LOAD] = 1'b1;
     end
+    if (take_early_store) begin
+      dispatch[SIDE_STORE] = 1'b1;
+    end
   end
 
-  assign dispatch_op        = take_head ? head_op : early_op;
-  assign dispatch_remaining = take_head ? remaining : early_op.groups;
+  assign dispatch_op        = take_head ? head_op : (take_early ? early_op : early_store_op);
+  assign dispatch_remaining = take_head ? remaining : (take_early ? early_op.groups : early_store_op.groups);
   assign dispatch_undecided = take_head ? undecided : 16'h0000;
 
   // A new mask writer invalidates the summaries of the groups it will write

@@ -19,8 +19,11 @@ module vseq_op_queue
   output op_t         head_op,
   output logic        early_valid,
   output op_t         early_op,
+  output logic        early_store_valid,
+  output op_t         early_store_op,
   input  logic        take_head,
   input  logic        take_early,
+  input  logic        take_early_store,
 
   // Load buffer groups
   output logic [4:0]  load_groups,
@@ -87,7 +90,18 @@ module vseq_op_queue
   logic [4:0]         write_at;
   logic [ENTRIES-1:0] live_kept;
 
-  assign take = take_head ? 16'h0001 : (take_early ? (early_flag & ~16'h0001) : 16'h0000);
+  logic [ENTRIES-1:0] early_store_flag;
+
+  always_comb begin
+    take = 16'h0000;
+    if (take_head) begin
+      take = 16'h0001;
+    end else if (take_early) begin
+      take = early_flag & ~16'h0001;
+    end else if (take_early_store) begin
+      take = early_store_flag & ~16'h0001;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -192,6 +206,77 @@ module vseq_op_queue
   end
 
   assign early_valid = ((early_flag & ~16'h0001) != 16'h0000);
+
+  // =========================================================================
+  // Stores that leave early
+  // =========================================================================
+
+  // The oldest store is found and cleared like the oldest load, against the
+  // ops ahead of it that write the register it reads. A store writes no
+  // register and is never masked, so no other op ahead can hold it, and a
+  // chained store need not wait for a compute op that its walker cannot yet
+  // take. Only the oldest store leaves, so stores stay in order.
+  logic [ENTRIES-1:0] stores;
+  logic [ENTRIES-1:0] oldest_store;
+  logic [ENTRIES-1:0] store_oldest;
+  logic [ENTRIES-1:0] below_store;
+  logic [ENTRIES-1:0] store_ahead;
+  logic [ENTRIES-1:0] store_names;
+  logic [ENTRIES-1:0] store_cleared;
+  op_t                store_candidate;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      stores[i] = live[i] && !entry[i].retire && (entry[i].side == 2'(SIDE_STORE));
+    end
+    oldest_store = first_one(stores);
+    for (int i = 0; i < ENTRIES; i++) begin
+      below_store[i] = |(oldest_store & ~((16'h0002 << i) - 16'h0001));
+    end
+    store_candidate = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (oldest_store[i]) begin
+        store_candidate = store_candidate | entry[i];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      store_names[i] = entry[i].writes && (entry[i].vd == early_store_op.vs1);
+    end
+    if (((store_ahead & live & store_names) != 16'h0000) || store_oldest[0]) begin
+      store_cleared = 16'h0000;
+    end else begin
+      store_cleared = store_oldest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_store_op <= store_candidate;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_oldest     <= '0;
+      store_ahead      <= '0;
+      early_store_flag <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (shift[i]) begin
+          store_oldest[i]     <= (i < ENTRIES - 1) && oldest_store[(i < ENTRIES - 1) ? i + 1 : i];
+          store_ahead[i]      <= (i < ENTRIES - 1) && below_store[(i < ENTRIES - 1) ? i + 1 : i];
+          early_store_flag[i] <= (i < ENTRIES - 1) && store_cleared[(i < ENTRIES - 1) ? i + 1 : i];
+        end else begin
+          store_oldest[i]     <= oldest_store[i];
+          store_ahead[i]      <= below_store[i];
+          early_store_flag[i] <= store_cleared[i];
+        end
+      end
+    end
+  end
+
+  assign early_store_valid = ((early_store_flag & ~16'h0001) != 16'h0000);
 
   // =========================================================================
   // Load buffer reservation
