@@ -229,7 +229,10 @@ element types retire at dispatch.
 
 A load may leave the queue ahead of older ops, in order among loads, when
 no older op still in the queue names its ``vd`` (as ``vd``, ``vs1``,
-``vs2`` or mask) and none writes its mask register.
+``vs2`` or mask) and none writes its mask register. A store may leave the
+queue ahead of older ops in the same way, in order among stores, when no
+older op still in the queue writes its ``vs1``. When a load and a store
+may both leave in one cycle, the load goes first.
 
 An op that writes ``v0`` to ``v3`` is held at dispatch while another op
 that writes the same register is in flight, and while an older op masked by
@@ -404,7 +407,11 @@ sequencer. The east registers gather the four store slices and drive
 each lane pair. The reduction registers the four lanes' partial sums on
 entry at the end of C3, adds them in both levels in C4, and returns the sum
 to lane 0 in its C5, for the C6 write.
-The register port front end runs on ``reg_clk``.
+The register port front end runs on ``reg_clk``. It starts an access at
+the second edge that samples ``reg_req`` high, and only while ``reg_req``
+is still high there. ``reg_addr``, ``reg_we`` and ``reg_wdata`` are
+captured at that edge and held until the next access starts, so a request
+that ``reg_rst_n`` ends before it has started performs no access.
 
 8. Registers
 ============
@@ -639,10 +646,24 @@ update come from its result in C2      read it 9 cycles after the load's result,
                                        because the summaries waited for the C6 write.
                                        Failing test: ``chain``, figure
                                        ``chain_read_cycles``.
+A store may leave the op queue ahead   A store chained to a load waited behind an op
+of older ops when no older op in the   held at the head of the queue (a fourth op for
+queue writes its ``vs1`` (section      a walker, or a mask writer held by section
+5.1)                                   5.1), so its groups left up to 21 cycles after
+                                       their beats at ``LANE_MULTS`` 16 (33 behind a
+                                       held ``vslt``), against the load-to-store
+                                       bound of 12. Failing test: ``chain``, figure
+                                       ``load_to_store_cycles``.
+The register port starts an access     A read ended by ``reg_rst_n`` in its first
+only while ``reg_req`` is high, and    ``reg_clk`` cycle was started one edge later
+captures its fields at the start       with the fields that the master drove after
+edge (section 7)                       lowering ``reg_req``, so a write that was never
+                                       requested was performed. Failing test:
+                                       ``reset_reg``.
 =====================================  ==============================================
 
 The outline that the utilizations give at the freeze is listed below. The
-change above keeps it.
+changes above keep it.
 
 ==============================  ========================
 Item                            Value
