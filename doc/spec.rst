@@ -344,6 +344,9 @@ C6     macro write (bypassable)              macro write                macro wr
 C7     bypass hold                           bypass hold                bypass hold
 =====  ====================================  =========================  ====================  ====================
 
+With E above 0 the MAC's result register, write and hold come E cycles
+later (section 5.4).
+
 A macro read is requested in C0 and its data arrives in C1. A write is
 requested in C6 and lands at the end of that cycle, so a read requested from
 the writer's C7 on returns the new row.
@@ -381,12 +384,13 @@ MAC merges the ``vd`` that it read. A masked ALU op whose ``vd`` equals
 ``vs1`` or ``vs2`` also merges the operand that it read into its inactive
 elements (``cmd_alu_keep``), so its result is whole too. Unmasked ALU and
 load results are whole. A result can be read from the bypass from the cycle
-after its result register is loaded until C7. A consumer reads a whole
-result from the bypass alone. It reads a partial result from the bypass for
-the written elements and from the macro for the others, which the bank
-check counts, and only while its C1 is no later than the producer's C6,
-because a macro read is requested in C0. Sources 5 and 11 (section 11.1)
-carry whole results only. A ``vrsum`` result is not bypassed.
+after its result register is loaded until the cycle after its macro write.
+A consumer reads a whole result from the bypass alone. It reads a partial
+result from the bypass for the written elements and from the macro for the
+others, which the bank check counts, and only while its C1 is no later than
+the producer's C6, because a macro read is requested in C0. Sources 5 and
+11 (section 11.1) carry whole results only. A ``vrsum`` result is not
+bypassed.
 
 6.5 Load buffer and store register
 ----------------------------------
@@ -519,18 +523,18 @@ Field               Bits   Meaning
 ==================  =====  ====================================================================
 
 The bypass source names a producer's pipeline stage as seen in the
-consumer's C1.
+consumer's C1, with E as in section 5.4.
 
-======  ===================================  ======  ===================================
-Source  Stage                                Source  Stage
-======  ===================================  ======  ===================================
-0       MAC result register (producer C6)    6       load result (producer C2)
-1       MAC hold (producer C7)               7       load producer C3
-2       ALU result register (producer C4)    8       load producer C4
-3       ALU producer C5                      9       load producer C5
-4       ALU producer C6                      10      load producer C6
-5       ALU hold (producer C7)               11      load hold (producer C7)
-======  ===================================  ======  ===================================
+======  =====================================  ======  ===================================
+Source  Stage                                  Source  Stage
+======  =====================================  ======  ===================================
+0       MAC result register (producer C6 + E)  6       load result (producer C2)
+1       MAC hold (producer C7 + E)             7       load producer C3
+2       ALU result register (producer C4)      8       load producer C4
+3       ALU producer C5                        9       load producer C5
+4       ALU producer C6                        10      load producer C6
+5       ALU hold (producer C7)                 11      load hold (producer C7)
+======  =====================================  ======  ===================================
 
 The bundles are listed below. A group whose operands share a bank is sent
 as several read steps in consecutive cycles with ``exec`` low, then one with
@@ -574,6 +578,11 @@ The sequencer guarantees at most one macro read of each bank in a cycle's
 commands, at most one macro write of each bank in each cycle, no macro
 read requested (C0) in a cycle in which its address is written, and that
 every bypass source named holds the producer's result at the consumer's C1.
+It also keeps the hazard rules of section 5.5 and lets one op at a time
+write each of ``v0`` to ``v3`` (section 5.1). The lane's results depend on
+both. Its mask shadow merges every write of one mask register that it sees
+in a cycle into one row, and a load returns its summaries in C3, three
+cycles ahead of the other writers (section 6.3).
 
 11.2 Lane ports
 ---------------
@@ -601,9 +610,9 @@ Port                            Bits   Dir     Meaning
 ``red_sum``                     32     in      total from the top, registered in C5 by lane 0
 ==============================  =====  ======  ==============================================
 
-A lane writes every mask register group in C6, lanes 1 to 3 with an empty
-write mask for ``vrsum``, and returns its partial summaries in the same
-cycle, or in C3 for a load (section 6.3).
+A lane writes every mask register group in C6 (the MAC in C6 + E), lanes 1
+to 3 with an empty write mask for ``vrsum``, and returns its partial
+summaries in the same cycle, or in C3 for a load (section 6.3).
 
 11.3 Sequencer ports
 --------------------
