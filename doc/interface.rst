@@ -107,9 +107,11 @@ output with at most 10 fF. The budgets are listed below.
 +--------------------------------+--------------+-------+-------------+--------------+
 | ``reg_ack``, ``reg_rdata``     | reg_clk      | func  |             | 1.6 ns       |
 +--------------------------------+--------------+-------+-------------+--------------+
-| ``scan_en``, ``scan_in``,      | clk, reg_clk | shift | 3.0 ns      | 3.0 ns       |
-| ``scan_out``                   |              |       |             |              |
+| ``scan_in``, ``scan_out``      | clk, reg_clk | shift | 3.0 ns      | 3.0 ns       |
 +--------------------------------+--------------+-------+-------------+--------------+
+
+``scan_en`` is static in each mode and is not timed. It changes only while
+both clocks are stopped.
 
 3. Op port
 ==========
@@ -333,6 +335,9 @@ The two clocks are given below. They are asynchronous to each other.
 +-------------+--------------------+---------+----------------------------------------------+
 | ``reg_clk`` | 4 ns (250 MHz)     | 10 ns   | register port front end                      |
 +-------------+--------------------+---------+----------------------------------------------+
+
+Either clock may run slower than its functional period, down to the shift
+period of 10 ns, and may stop while neither reset is held.
 
 8.2 Reset rules
 ---------------
