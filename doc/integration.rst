@@ -133,11 +133,12 @@ clocks, and none ends on a synchronizer's first stage.
 
 The block has two modes. In the functional mode ``scan_en`` is held at 0.
 In the shift mode ``scan_en`` is 1, both clocks run at 100 MHz, and every
-clock gate is held open through its test enable. The scan ports are timed
-only in the shift mode, with 3.0 ns of external delay on each side. The
-chain lengths are those of the scan report of the routed database. After
-shifting, both resets are applied at their minimum lengths before functional
-operation, because the shifted state is not a legal one.
+clock gate is held open through its test enable. ``scan_in`` and
+``scan_out`` are timed only in the shift mode, with 3.0 ns of external
+delay on each side. The chain lengths are those of the scan report of the
+routed database. After shifting, both resets are applied at their minimum
+lengths before functional operation, because the shifted state is not a
+legal one.
 
 7. Port budgets
 ===============
@@ -182,11 +183,11 @@ met with the ``-min`` of 0.
 |                                          |           | 39       |                     |
 +------------------------------------------+-----------+----------+---------------------+
 
-``rst_n``, ``reg_rst_n`` and ``scan_en`` are static or synchronized inside
-the block and carry no budget. In the shift mode every functional port has
-3.0 ns on each side. The hand-off constraints of each mode (section 10) hold
-these budgets with each clock's reference register resolved on the routed
-tree.
+``rst_n`` and ``reg_rst_n`` are synchronized inside the block and carry no
+budget, and ``scan_en`` is not timed (Vector Unit Interface, section 2.2).
+In the shift mode every functional port has 3.0 ns on each side. The
+hand-off constraints of each mode (section 10) hold these budgets with each
+clock's reference register resolved on the routed tree.
 
 8. Physical
 ===========
