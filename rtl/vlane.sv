@@ -207,7 +207,8 @@ module vlane
   assign bypass_slots = {8'hff, load_stage_slots, 8'hff, alu_stage_slots, 8'hff, 8'hff};
 
   // Mask writes for the shadow: MAC and ALU ops give the bank write of the
-  // next cycle (C5), loads their result (C2). A load's summaries then return
+  // next cycle (C5, the MAC's later below 16 multipliers), loads their
+  // result (C2). A load's summaries then return
   // three cycles ahead of its write, so that a consumer masked by a loaded
   // group is not held behind the load's delay stages.
   logic [WRITERS-1:0]        summary_valid;

@@ -36,7 +36,7 @@ module vlane_mac
   output logic [127:0]          result,
   output logic [127:0]          result_hold,
 
-  // Bank write of the next cycle, in C5
+  // Bank write of the next cycle, in C5, later by PHASES - 1 cycles
   output logic                  next_valid,
   output logic [4:0]            next_register,
   output logic [3:0]            next_group,
@@ -627,7 +627,7 @@ module vlane_mac
   assign next_data     = merged;
 
   // -------------------------------------------------------------------------
-  // Result register C6 and hold C7
+  // Result register C6 and hold C7, later by PHASES - 1 cycles
   // -------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin

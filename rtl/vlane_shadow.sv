@@ -11,7 +11,8 @@ module vlane_shadow
   input  logic                     clk,
   input  logic                     reset_n,
 
-  // Mask writes: the next cycle's bank write in C5, a load's result in C2
+  // Mask writes: the next cycle's bank write in C5 (the MAC's later below
+  // 16 multipliers), a load's result in C2
   input  logic [WRITERS-1:0]       next_valid,
   input  logic [WRITERS-1:0][4:0]  next_register,
   input  logic [WRITERS-1:0][3:0]  next_group,

@@ -40,7 +40,9 @@ package vu_pkg;
   localparam logic [1:0] SRC_BYP   = 2'd2;
   localparam logic [1:0] SRC_MERGE = 2'd3;
 
-  // Bypass sources, by producer stage seen in the consumer's C1
+  // Bypass sources, by producer stage seen in the consumer's C1. The MAC's
+  // stages are named as at 16 multipliers, and come 16 / LANE_MULTS - 1
+  // cycles later at fewer.
   localparam logic [3:0] BYP_MAC_C6 = 4'd0;
   localparam logic [3:0] BYP_MAC_C7 = 4'd1;
   localparam logic [3:0] BYP_ALU_C4 = 4'd2;
