@@ -335,7 +335,8 @@ given below.
 +----------------+----------------------------------------------------------+----------------------+
 | ``chain``      | back-to-back chains at k = 16, whole and partial         | R2, R7, R8, R11, R13 |
 |                | producers with consumers at distances 0 to 8, load to    |                      |
-|                | store and compare to masked consumer at the pins         |                      |
+|                | store, also behind an op held at the head of the queue,  |                      |
+|                | and compare to masked consumer at the pins               |                      |
 +----------------+----------------------------------------------------------+----------------------+
 | ``banks``      | operands sharing banks, conflicting allocations with     | R1, R3, R6, S3       |
 |                | their rates, writers of different lengths into one bank  |                      |
@@ -355,7 +356,9 @@ given below.
 | ``reset_core`` | rst_n alone in mid-traffic at its minimum length, then   | R10, V2              |
 |                | an access in the first cycle allowed                     |                      |
 +----------------+----------------------------------------------------------+----------------------+
-| ``reset_reg``  | reg_rst_n alone in each cycle of a register transfer     | R10                  |
+| ``reset_reg``  | reg_rst_n alone in each cycle of a register transfer,    | R10                  |
+|                | and in cycles 0 to 2 of a read of ID while the pins      |                      |
+|                | carry a write of SCRATCH or a counter clear              |                      |
 +----------------+----------------------------------------------------------+----------------------+
 | ``reset_both`` | both resets together at random offsets                   | R10                  |
 +----------------+----------------------------------------------------------+----------------------+
@@ -898,20 +901,26 @@ The stimulus was run as in section 9.4. The testbench's hazards run builds
 this situation (phase loads behind held head) but checks only results,
 which the mutant leaves unchanged.
 
-The same ops with the beats from cycle 14 on show a case against the
-load-to-store bound (Vector Unit Interface, section 5.3) in the original
-design. Groups 0, 1 and 2 leave 15, 14 and 13 cycles after their beats,
-where the bound is 12, although the store is accepted before the beats, no
-older store has beats to send, the load is the newest writer of v20, 16
-credits are held and no other op reads bank 0. The store waits at dispatch
-behind the held ``vmac``, a case that the conditions of the bound do not
-name. With the beats sent from the cycle after the store is accepted,
-groups 0 to 5 leave 17, 16, 15, 14, 13 and 12 cycles after their beats.
-Loads may leave the queue ahead of an older compute op, but stores may
-not, so a store accepted behind a compute op that its walker cannot take
-waits in the queue while its load's beats arrive. This is an open point
-against the requirements' bound of 12 cycles, and no mutant is involved
-in it.
+A store may leave the queue ahead of a held head in the same way as a
+load (specification, section 5.1), so in this stimulus every group of the
+store leaves 10 or 11 cycles after its beat. The ``chain`` run times the
+case behind four ``vmac``, four ``vadd`` and two ``vslt`` into v1, with
+the beats one a cycle, and reads 11 cycles for every group at
+``LANE_MULTS`` 16 and 4 (figure ``load_to_store_cycles``).
+
+A case against the load-to-store bound (Vector Unit Interface, section
+5.3) remains. Loads leave the queue in order among themselves, because the
+lanes write their beats in arrival order. When an older load waits in the
+queue because an op still ahead of it names its ``vd``, the load that a
+store is chained to waits behind it, and its beats wait in the lanes' load
+buffers. With ``vld v21`` between the four ``vmac`` above and the load and
+store of v20, the older load waits for the held ``vmac`` of v21, and the
+groups of v20 leave 31 to 46 cycles after their beats at ``LANE_MULTS``
+16, in one simulation of the RTL with the beats two cycles apart. The
+conditions of the bound do not exclude the case, and no run of the
+testbench holds it. Meeting it would need loads that write their groups
+out of arrival order, or a write of the older load ahead of the older op,
+which the hazard rules of section 5.5 of the specification forbid.
 
 9.10 Reading and limits
 -----------------------

@@ -353,13 +353,14 @@ The limits that the chip team must allow for are listed below.
   and a store group that the load does not write, named between groups
   that it does, leaves in the cycle after the store's previous group, which
   can be later (Vector Unit Interface, section 5.3).
-- Open: a store accepted behind a compute op that its walker cannot yet
-  take (a fourth ``vmac`` while the MAC walker holds three) waits in the
-  op queue, while loads may leave it early, so its groups can leave up to
-  17 cycles after their load beats, against the bound of 12. Until this is
-  mended, the core's schedule should not issue a chained load and store
-  behind more compute ops than the walker holds (design review, section
-  9.9).
+- Open: loads leave the op queue in order among themselves. A load held
+  in the queue because an older op still there names its ``vd`` holds the
+  loads behind it, and a store chained to one of those waits with it while
+  its beats wait in the lanes, so its groups can leave well over 12 cycles
+  after their beats (46 in one simulation behind a held ``vmac``). Until
+  this is mended, the core's schedule should not issue a load whose ``vd``
+  an older op still waiting for its walker names ahead of a chained load
+  and store (design review, section 9.9).
 - A chained consumer reads its producer's group within 8 cycles of the
   first cycle in which the result can be read, also through a mask, unless
   a bank conflict or an earlier group of its own walker holds it.
