@@ -141,13 +141,13 @@ module vseq_op_queue
   // =========================================================================
 
   // The oldest load is found in one cycle and cleared in the next, against
-  // the ops still ahead of it. Both results move with the queue, and stay
-  // correct while they wait, because ops only leave from ahead of the load
-  // and join behind it.
+  // the ops still ahead of it. Its place moves with the queue and stays
+  // correct while it waits, because ops join behind it and a removal ahead
+  // of it or behind it shifts it with the rest. The ops ahead of it are
+  // those above its place.
   logic [ENTRIES-1:0] loads;
   logic [ENTRIES-1:0] oldest_load;
   logic [ENTRIES-1:0] oldest;
-  logic [ENTRIES-1:0] below_oldest;
   logic [ENTRIES-1:0] ahead;
   logic [ENTRIES-1:0] names;
   logic [ENTRIES-1:0] cleared;
@@ -158,9 +158,6 @@ module vseq_op_queue
       loads[i] = live[i] && !entry[i].retire && (entry[i].side == 2'(SIDE_LOAD));
     end
     oldest_load = first_one(loads);
-    for (int i = 0; i < ENTRIES; i++) begin
-      below_oldest[i] = |(oldest_load & ~((16'h0002 << i) - 16'h0001));
-    end
     candidate   = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (oldest_load[i]) begin
@@ -171,6 +168,7 @@ module vseq_op_queue
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
+      ahead[i] = |(oldest & ~((16'h0002 << i) - 16'h0001));
       names[i] = names_register(entry[i], early_op.vd);
       names[i] = names[i] || (early_op.masked && entry[i].writes && (entry[i].vd == {3'b000, early_op.vm}));
     end
@@ -188,17 +186,14 @@ module vseq_op_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest     <= '0;
-      ahead      <= '0;
       early_flag <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (shift[i]) begin
           oldest[i]     <= (i < ENTRIES - 1) && oldest_load[(i < ENTRIES - 1) ? i + 1 : i];
-          ahead[i]      <= (i < ENTRIES - 1) && below_oldest[(i < ENTRIES - 1) ? i + 1 : i];
           early_flag[i] <= (i < ENTRIES - 1) && cleared[(i < ENTRIES - 1) ? i + 1 : i];
         end else begin
           oldest[i]     <= oldest_load[i];
-          ahead[i]      <= below_oldest[i];
           early_flag[i] <= cleared[i];
         end
       end
@@ -219,10 +214,10 @@ module vseq_op_queue
   logic [ENTRIES-1:0] stores;
   logic [ENTRIES-1:0] oldest_store;
   logic [ENTRIES-1:0] store_oldest;
-  logic [ENTRIES-1:0] below_store;
   logic [ENTRIES-1:0] store_ahead;
   logic [ENTRIES-1:0] store_names;
   logic [ENTRIES-1:0] store_cleared;
+  logic [29:0]        store_fields;
   op_t                store_candidate;
 
   always_comb begin
@@ -230,19 +225,27 @@ module vseq_op_queue
       stores[i] = live[i] && !entry[i].retire && (entry[i].side == 2'(SIDE_STORE));
     end
     oldest_store = first_one(stores);
-    for (int i = 0; i < ENTRIES; i++) begin
-      below_store[i] = |(oldest_store & ~((16'h0002 << i) - 16'h0001));
-    end
-    store_candidate = '0;
+    store_fields = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (oldest_store[i]) begin
-        store_candidate = store_candidate | entry[i];
+        store_fields = store_fields | {entry[i].etype, entry[i].vd, entry[i].vs1, entry[i].vm, entry[i].groups};
       end
     end
   end
 
+  // Only the fields that differ between stores are selected. The rest are
+  // those of every store that does not retire at dispatch.
+  always_comb begin
+    store_candidate           = '0;
+    store_candidate.side      = 2'(SIDE_STORE);
+    store_candidate.opcode    = OP_ST;
+    store_candidate.reads_vs1 = 1'b1;
+    {store_candidate.etype, store_candidate.vd, store_candidate.vs1, store_candidate.vm, store_candidate.groups} = store_fields;
+  end
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
+      store_ahead[i] = |(store_oldest & ~((16'h0002 << i) - 16'h0001));
       store_names[i] = entry[i].writes && (entry[i].vd == early_store_op.vs1);
     end
     if (((store_ahead & live & store_names) != 16'h0000) || store_oldest[0]) begin
@@ -259,17 +262,14 @@ module vseq_op_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_oldest     <= '0;
-      store_ahead      <= '0;
       early_store_flag <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (shift[i]) begin
           store_oldest[i]     <= (i < ENTRIES - 1) && oldest_store[(i < ENTRIES - 1) ? i + 1 : i];
-          store_ahead[i]      <= (i < ENTRIES - 1) && below_store[(i < ENTRIES - 1) ? i + 1 : i];
           early_store_flag[i] <= (i < ENTRIES - 1) && store_cleared[(i < ENTRIES - 1) ? i + 1 : i];
         end else begin
           store_oldest[i]     <= oldest_store[i];
-          store_ahead[i]      <= below_store[i];
           early_store_flag[i] <= store_cleared[i];
         end
       end
