@@ -897,9 +897,11 @@ accepts the first op, and every op is of element type r16 and unmasked.
 The first ten store beats leave a cycle later in the mutant. The figure
 that shows it is the departure cycle of each store beat in such a
 sequence, or the cycles that a load waits in the queue behind a held head.
-The stimulus was run as in section 9.4. The testbench's hazards run builds
-this situation (phase loads behind held head) but checks only results,
-which the mutant leaves unchanged.
+The stimulus was run as in section 9.4 on the sequencer of that run, in
+which a store could not yet leave the queue early. The testbench's hazards
+run builds this situation (phase loads behind held head) but checks only
+results, which the mutant leaves unchanged. The chain run now times a load
+and a store behind a held head and fails when they wait for it.
 
 A store may leave the queue ahead of a held head in the same way as a
 load (specification, section 5.1), so in this stimulus every group of the
@@ -921,6 +923,18 @@ conditions of the bound do not exclude the case, and no run of the
 testbench holds it. Meeting it would need loads that write their groups
 out of arrival order, or a write of the older load ahead of the older op,
 which the hazard rules of section 5.5 of the specification forbid.
+
+A second case remains in dispatch. Dispatch sends one op a cycle, and the
+head of the queue goes ahead of an early load or store. With four ``vadd``
+(or four ``vmac`` at ``LANE_MULTS`` 16) held at the head and 9 to 12
+``vnop`` between them and a load and a store of v20, the ``vnop`` retire
+one a cycle once the held op leaves, and the load and the store wait for
+them: the groups of v20 leave 21 or 22 cycles after their beats at
+``LANE_MULTS`` 16 and 4, in runs of the testbench's chain stimulus that
+are not part of the committed run. Every condition of the bound holds.
+Letting an early load or store go ahead of a head that only retires would
+mend this case, and a stream of ops that each can dispatch at once would
+still delay the store by a cycle each.
 
 9.10 Reading and limits
 -----------------------

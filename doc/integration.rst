@@ -360,7 +360,11 @@ The limits that the chip team must allow for are listed below.
   after their beats (46 in one simulation behind a held ``vmac``). Until
   this is mended, the core's schedule should not issue a load whose ``vd``
   an older op still waiting for its walker names ahead of a chained load
-  and store (design review, section 9.9).
+  and store (design review, section 9.9). Likewise, ``vnop`` and other
+  ops that retire at dispatch take the dispatch cycle ahead of an early
+  load or store, so a run of them between a held op and a chained load
+  and store delays the store by a cycle each (21 cycles behind 9 to 12 of
+  them).
 - A chained consumer reads its producer's group within 8 cycles of the
   first cycle in which the result can be read, also through a mask, unless
   a bank conflict or an earlier group of its own walker holds it.

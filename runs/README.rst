@@ -84,6 +84,14 @@ T24    top          B0 ECO     +49.1     0           +3.0       --         0    
 T25    top          routed     +39.7     0           +8.3       --         0      1,586       ``load_summaries.rst``
 T26    top          B0 ECO     +39.7     0           +3.3       --         0      1,588       ``load_summaries.rst``
 T27    top          B0 ECO     +39.7     0           +3.3       --         0      1,592       ``load_summaries.rst``
+S10    sequencer    routed     +18.7     0           +12.4      --         0      2,873       ``load_summaries.rst``
+T28    top          routed     +21.4     0           +8.5       --         0      1,617       ``load_summaries.rst``
+S11    sequencer    B0 ECO     +18.7     0           +7.4       --         0      2,873       ``load_summaries.rst``
+T29    top          B0 ECO     --        --          --         --         --     --          ``load_summaries.rst``
+S12    sequencer    routed     +18.4     0           +12.3      --         0      2,845       ``load_summaries.rst``
+T30    top          routed     +11.1     0           +7.5       --         0      1,599       ``load_summaries.rst``
+S13    sequencer    B0 ECO     +18.4     0           +7.3       --         0      2,846       ``load_summaries.rst``
+T31    top          B0 ECO     +11.1     0           +2.5       --         0      1,607       ``load_summaries.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
@@ -119,7 +127,16 @@ again, T25 the top built again from T23's placement with its port buffers
 kept from the repairs after the tree, and L31, S9 and T27 the B0 ECO on
 L30, S8 and T25, T27 with those port buffers open to sizing (T24 and T26
 were the B0 ECO on T23 and T25 before that) (``load_summaries.rst``).
-L30, S8 and T25 (A0) and L31, S9 and T27 (B0) are the present state of
+S10 and T28 (A0) and S11 and T29 (B0) are the sequencer and the top
+built from the netlists of commit ``434b896`` (a store may leave the op
+queue early, and the register port starts an access only while
+``reg_req`` is high); the lane, built again from the same netlist there,
+came out byte-identical to L30 and L31. S10's synthesized cells filled
+68.7% of its core at the start, against 66% +-2, and T29's figures were
+not kept before the next build overwrote them. S12 and T30 (A0) and S13
+and T31 (B0) are the same levels from commit ``4321549``, whose op queue
+selects fewer fields for the early store (67.8% at the start).
+L30, S12 and T30 (A0) and L31, S13 and T31 (B0) are the present state of
 every level, on the outline of the freeze.
 
 T20 is T18's placement with the top's clock plan (floorplan document,
