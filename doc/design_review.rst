@@ -515,6 +515,45 @@ model as locked. The draws are those of release run R4, where lane mutant
 | sequencer  | ``vseq``         | 29 of 30     | 17 of 20        | 24, 90, 94, 102  |
 +------------+------------------+--------------+-----------------+------------------+
 
+The draws of the netlists with the early store are given below: those of
+sign-off rounds R5 and R6, and the runs of ``--only bench,mutants`` on
+the commits whose chain run times the early store from every place in the
+queue (c017e64 and c5adb75). Every survivor in them is one of the changes
+of the tables of this section, under another number: the MAC walker's
+``cmd_c_reg`` and ``cmd_b_kind`` and the store side's ``cmd_byp`` loaded
+in every cycle (as sequencer 24, 94 and 90), a bank's macros reading in
+every cycle (as top 8 and lane 1), the lane's mask shadow, reduction width
+and load buffer (as lane 90, 96 and 99). Sequencer mutants 12 and 22 of
+R6 (an early load held by the wrong summary bit, and a store waiting for
+an op that does not write its register) are caught by the chain run since
+c017e64.
+
++------------+------------------------+--------------+-----------------+------------------+
+| Level      | Run, commit            | Caught, all  | Caught, control | Survivors        |
++============+========================+==============+=================+==================+
+| top        | R6, 4321549            | 29 of 30     | 19 of 20        | 8, 105           |
++------------+------------------------+--------------+-----------------+------------------+
+| top        | c017e64                | 29 of 30     | 19 of 20        | 8, 105           |
++------------+------------------------+--------------+-----------------+------------------+
+| lane       | R5, 897fda4            | 29 of 30     | 17 of 20        | 1, 90, 96, 99    |
++------------+------------------------+--------------+-----------------+------------------+
+| lane       | c5adb75                | 29 of 30     | 17 of 20        | 1, 90, 96, 99    |
++------------+------------------------+--------------+-----------------+------------------+
+| sequencer  | R5, 897fda4            | 25 of 30     | 18 of 20        | 0, 12, 15, 23,   |
+|            |                        |              |                 | 26, 90, 94       |
++------------+------------------------+--------------+-----------------+------------------+
+| sequencer  | R6, 4321549            | 27 of 30     | 18 of 20        | 12, 22, 25, 90,  |
+|            |                        |              |                 | 94               |
++------------+------------------------+--------------+-----------------+------------------+
+| sequencer  | c017e64                | 29 of 30     | 18 of 20        | 25, 90, 94       |
++------------+------------------------+--------------+-----------------+------------------+
+
+Sequencer mutant 0 (the scoreboard's empty term stuck at 1) survived in R5
+and was found equivalent in R6; it feeds only the idle status, which also
+waits 11 cycles without a grant, longer than any scoreboard entry lives.
+Mutants 15 and 23 of R5 were on the early store's logic before commit
+4321549 changed it, and are of the kinds that the chain run now catches.
+
 Top mutants 8 and 110 and lane mutant 1 are bank mutants. In mutant 8,
 both macros of lane 2, bank 3 read in every cycle, and in lane mutant 1
 those of bank 0. In mutant 110, both macros of lane 3, bank 3 write in
