@@ -14,24 +14,24 @@ vector_unit,bench_cycles,1516
 vector_unit,bench_cycles_per_active_group,1.0229
 vector_unit,bench_lane_mults,16
 vector_unit,bench_load_cycles_per_group,1
-vector_unit,bench_load_to_store_cycles,10
+vector_unit,bench_load_to_store_cycles,11
 vector_unit,bench_mac_groups,1482
 vector_unit,bench_workload_end_ns,1770.7
 vector_unit,bench_workload_start_ns,480.6
-vector_unit,cell_area_um2,1585.62
+vector_unit,cell_area_um2,1599.37
 vector_unit,core_area_um2,110373
 vector_unit,die_area_um2,111107
 vector_unit,excepted_endpoints,432
 vector_unit,exceptions,11
-vector_unit,hold_slack_ns,0.007082
+vector_unit,hold_slack_ns,0.006008
 vector_unit,mac_issue_rate,1.0229
 vector_unit,max_delays_ns,14.851
 vector_unit,period_ns,0.851
-vector_unit,power_mw,409.104
-vector_unit,setup_slack_ns,0.04221
-vector_unit,synth_cells,4743
-vector_unit,timed_endpoints,11462
-vector_unit,wire_length_um,149660
+vector_unit,power_mw,409.207
+vector_unit,setup_slack_ns,0.011435
+vector_unit,synth_cells,4717
+vector_unit,timed_endpoints,11464
+vector_unit,wire_length_um,150201
 vector_unit_b0,bench_bank_alu_other_bank_cycles_per_group,1
 vector_unit_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vector_unit_b0,bench_bank_alu_two_operands_cycles_per_group,2
@@ -81,7 +81,7 @@ vlane,bench_cycles,1516
 vlane,bench_cycles_per_active_group,1.0229
 vlane,bench_lane_mults,16
 vlane,bench_load_cycles_per_group,1
-vlane,bench_load_to_store_cycles,10
+vlane,bench_load_to_store_cycles,11
 vlane,bench_mac_groups,1482
 vlane,bench_workload_end_ns,1770.7
 vlane,bench_workload_start_ns,480.6
@@ -112,7 +112,7 @@ vlane_b0,bench_cycles,1516
 vlane_b0,bench_cycles_per_active_group,1.0229
 vlane_b0,bench_lane_mults,16
 vlane_b0,bench_load_cycles_per_group,1
-vlane_b0,bench_load_to_store_cycles,10
+vlane_b0,bench_load_to_store_cycles,11
 vlane_b0,bench_mac_groups,1482
 vlane_b0,bench_workload_end_ns,1770.7
 vlane_b0,bench_workload_start_ns,480.6
@@ -144,22 +144,22 @@ vseq,bench_cycles,1516
 vseq,bench_cycles_per_active_group,1.0229
 vseq,bench_lane_mults,16
 vseq,bench_load_cycles_per_group,1
-vseq,bench_load_to_store_cycles,10
+vseq,bench_load_to_store_cycles,11
 vseq,bench_mac_groups,1482
 vseq,bench_workload_end_ns,1770.7
 vseq,bench_workload_start_ns,480.6
-vseq,cell_area_um2,2780.23
+vseq,cell_area_um2,2845.39
 vseq,core_area_um2,3644.77
 vseq,die_area_um2,3644.77
 vseq,excepted_endpoints,0
 vseq,exceptions,1
-vseq,hold_slack_ns,0.012187
+vseq,hold_slack_ns,0.012124
 vseq,period_ns,0.851
-vseq,power_mw,6.4623
-vseq,setup_slack_ns,0.021491
-vseq,synth_cells,17226
-vseq,timed_endpoints,10324
-vseq,wire_length_um,111252
+vseq,power_mw,6.6656
+vseq,setup_slack_ns,0.022543
+vseq,synth_cells,17664
+vseq,timed_endpoints,10538
+vseq,wire_length_um,115021
 vseq_b0,bench_bank_alu_other_bank_cycles_per_group,1
 vseq_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vseq_b0,bench_bank_alu_two_operands_cycles_per_group,2
@@ -175,20 +175,20 @@ vseq_b0,bench_cycles,1516
 vseq_b0,bench_cycles_per_active_group,1.0229
 vseq_b0,bench_lane_mults,16
 vseq_b0,bench_load_cycles_per_group,1
-vseq_b0,bench_load_to_store_cycles,10
+vseq_b0,bench_load_to_store_cycles,11
 vseq_b0,bench_mac_groups,1482
 vseq_b0,bench_workload_end_ns,1770.7
 vseq_b0,bench_workload_start_ns,480.6
-vseq_b0,cell_area_um2,2780.38
+vseq_b0,cell_area_um2,2845.53
 vseq_b0,core_area_um2,3644.77
 vseq_b0,die_area_um2,3644.77
-vseq_b0,eco_changed_pct,0.00906495
+vseq_b0,eco_changed_pct,0.0178699
 vseq_b0,excepted_endpoints,0
 vseq_b0,exceptions,1
-vseq_b0,hold_slack_ns,0.007187
+vseq_b0,hold_slack_ns,0.007124
 vseq_b0,period_ns,0.851
-vseq_b0,power_mw,6.46247
-vseq_b0,setup_slack_ns,0.021084
-vseq_b0,synth_cells,17226
-vseq_b0,timed_endpoints,10324
-vseq_b0,wire_length_um,111252
+vseq_b0,power_mw,6.66569
+vseq_b0,setup_slack_ns,0.022544
+vseq_b0,synth_cells,17664
+vseq_b0,timed_endpoints,10538
+vseq_b0,wire_length_um,115023

@@ -14,7 +14,7 @@ top (`vector_unit`).
 
 ![Routed top level](doc/layout_top.png)
 
-The picture shows the routed top without its wires (run T25 of
+The picture shows the routed top without its wires (run T30 of
 `runs/README.rst`): the four lanes in rows, the sequencer in the centre of
 the middle row and the register block region east of it.
 `doc/layout_lane.png` shows the routed lane (run L30, which draws the same
@@ -22,99 +22,109 @@ picture as L27 at this size) with its eight macros in their two columns.
 
 ## Status
 
-The last release is 1.2, whose databases and sign-off come from release
-run R4 (`runs/load_summaries.rst`, section 5): one `make signoff` in a
-fresh clone of commit `75be6ae` with an empty build folder. It built every
-level to GDS at A0, ran the B0 ECO, judged each level of both revisions by
-the whole sign-off run with `--record`, the two tops side by side, and ran
-the project's own checks of both revisions. Every database came out
-byte-identical to those of sign-off round R3 (L30, S8 and T25 at A0; L31,
-S9 and T27 at B0). `make handoff HANDOFF_RUN=R4` wrote the views of both
-revisions in the same clone. Release 1.2's changes against release 1.1 are
-listed in its section below.
+The RTL changed after release 1.2, each change entered with its reason in
+the specification (section 12). A store may now leave the op queue ahead of
+older ops, as a load may, so that a store chained to a load no longer waits
+behind an op held at the head of the queue (it missed the load-to-store
+bound with 21 cycles, 33 behind a held `vslt`). The register port starts an
+access only while `reg_req` is still high and captures its fields at that
+edge, so that a read ended by `reg_rst_n` can no longer become a write of
+the fields that the master drives next. The top-level testbench gained both
+cases (`chain` and `reset_reg`), which fail on the RTL of release 1.2, and
+the chain run gained stores that leave the queue early from every place in
+it.
 
-The commits after `75be6ae` change no file that synthesis or layout reads.
-They add a phase to the `chain` run (stores of masked loads with the store
-credit returned 0 to 8 cycles after the beat), formal proofs of the
-surviving mutants, the unit benches as make targets, and records. R4's
-sign-off runs simulated the bench of `75be6ae`. The bench and the mutant
-check of every level were run again on commit `741261a`
-(`signoff run --only bench,mutants`): every bench run passes, and the
-mutant figures are those of the table below. Coverage and gate-level
-simulation were not run again with the new phase.
+Every level was synthesized and laid out again at commit `4321549` in the
+clone of release run R4, whose build folder was kept: the lane came out
+byte-identical to L30 and L31, and the sequencer and the top are S12 and
+T30 at A0 and S13 and T31 after the B0 ECO (`runs/README.rst`). Sign-off
+round R6 judged each level of both revisions by the whole sign-off run with
+`--record` in that clone (`runs/load_summaries.rst`, section 6): the
+sequencer, the tops and the lane's B0 at `4321549`, and the lane's A0 in
+round R5 at `897fda4`, whose only difference for the lane is the
+sequencer's op queue that its testbench simulates. The project's own
+checks of both revisions ran on R6's databases.
 
-Signed off (SIGNOFF PASS in R4): the lane and the sequencer, at A0 and at B0.
+Signed off (SIGNOFF PASS in R6): the lane and the sequencer, at A0 and at
+B0.
 
-Not signed off: the top, at A0 and at B0. Its runs give SIGNOFF OPEN with
-28 checks passed (A0) and 29 (B0): every check passes but the static drop
-check, which is open on items listed with a reason that starts with
-`tool:`, as in releases 1.0 and 1.1. The drop check draws each partition's
-whole current at one node in the partition's middle, and reads 6.30%
-(VDD) and 6.51% (VSS) there at A0, and 6.30% and 6.52% at B0, against 2%.
-The project's drop check (`make check-ir`) stands in for it: it solves the
-top's grid fed at the bumps with each partition's current drawn along its
-M6 supply pins, and reads 1.606% (VDD) and 1.322% (VSS) on the top, and 2.370% and 2.021% with a lane's own drop, within 2% and 3%.
+Not signed off: the top. Its A0 run gives SIGNOFF FAIL with 27 checks
+passed: drc found one marker of the kit's deck (V6.S.1-2-3, two V6 cuts
+40 nm apart where the router reaches the pin `cmd_mac_b_byp[1]` of
+`u_lane3` through a short M7 jog, net `net5773`, at (195.79, 51.82)), and
+the static drop check is open on its items listed with a reason that
+starts with `tool:`, as in the releases before. The drop check draws each
+partition's whole current at one node in the partition's middle, and reads
+6.30% (VDD) and 6.52% (VSS) there, against 2%; the project's drop check
+(`make check-ir`) stands in for it. The B0 top's sign-off run and the project's own checks of B0 in R6 had not ended when this README was written, so the B0 figures of the top and of flat timing read -- below. The marker needs an ECO
+of the routed top that routes that net again, and the top's sign-off must
+then run again.
 
-The RTL was frozen at commit `eee27c4`. The change of a load's mask
-summaries, entered with its reason in the specification (section 12), is
-the one since, and the outline is kept.
-
-The table below gives the targets of the specification against what R4
+Two misses against the load-to-store bound remain open in the design; they
+are described below the table.
+The table below gives the targets of the specification against what R6
 measured at A0 and at B0, and whether each is closed or open. Figures of
-the sign-off command come from R4's run of the level named, but the
-mutant figures, which come from the runs on `741261a`; the project's own
-checks (`make check-levels`, `flat-timing`, `sims`, `equiv`, `check-ir`,
-`check-slack`, `check-eco` and their B0 twins) ran on R4's databases as
-part of its `make signoff`. Placed figures come from the placements of
-L30, S8 and T25.
+the sign-off command come from R6's run of the level named (the lane's A0
+from R5); the project's own checks (`make check-levels`, `flat-timing`,
+`sims`, `equiv`, `check-ir`, `check-slack`, `check-eco` and their B0
+twins) ran on R6's databases after its sign-off runs. Placed figures come
+from the placements of L30, S12 and T30. The mutant figures of the
+commits after `4321549`, whose chain run has more cases, are given in
+`runs/load_summaries.rst`, section 6.
 
-| Target | Required | A0 (R4, `75be6ae`) | B0 (R4, `75be6ae`) | State |
+| Target | Required | A0 (R6, `4321549`) | B0 (R6, `4321549`) | State |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +21.5 ps, top +42.2 ps; flat over the levels +15.1 ps | setup: lane +20.5 ps, sequencer +21.1 ps, top +42.2 ps; flat +2.5 ps | closed |
-| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.2 ps, top +7.1 ps; flat +8.3 ps | lane +4.4 ps, sequencer +7.2 ps, top +2.1 ps; flat +3.3 ps | closed |
-| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 94.4, sequencer 76.6, top 85.9 ps; flat data 98.2 ps, clock 57.2 ps | sign-off: lane 76.9, sequencer 73.3, top 71.7 ps; flat data 76.7 ps, clock 57.9 ps | closed |
-| Placed setup within 5% | WNS -43 ps or better | lane +11.1 ps, sequencer +23.6 ps, top +59.0 ps | (placement of A0) | closed |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +22.5 ps, top +11.4 ps; flat over the levels -2.5 ps (listed) | setup: lane +20.5 ps, sequencer +22.5 ps, top --; flat -- | **open** (flat timing, listed) |
+| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.1 ps, top +6.0 ps; flat +8.2 ps | lane +4.4 ps, sequencer +7.1 ps, top --; flat -- | -- |
+| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 94.4, sequencer 80.3, top 86.1 ps; flat data 98.2 ps, clock 57.2 ps | sign-off: lane 76.9, sequencer 72.6, top -- ps; -- | closed |
+| Placed setup within 5% | WNS -43 ps or better | lane +11.1 ps, sequencer +54.0 ps, top +32.7 ps | (placement of A0) | closed |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | lane 0, sequencer 0, top 0 | closed |
-| Cells | about 320,000 placed | 4 x 88,820 lane, 22,063 sequencer, 11,235 top, 388,578 in all | 4 x 88,994, 22,065, 11,317 top, 389,358 in all | measured |
-| Cells changed by B0 | at most 4% a level | -- | lane 0.393%, sequencer 0.009%, top 1.46% | closed |
-| Hold-cell area (B0) | under 7% of a level's cell area | top 6.58% | lane 5.72%, sequencer 0.67%, top 6.55% (A0's and B0's together) | closed |
-| SLVT share | at most 35% of cells | lane 7.8%, sequencer 10.1%, top 3.1%, all 7.8% | lane 7.8%, sequencer 10.1%, top 3.2% | closed |
+| Cells | about 320,000 placed | 4 x 88,820 lane, 22,384 sequencer, 11,505 top, 389,169 in all | 4 x 88,994, 22,386, -- top, -- in all | measured |
+| Cells changed by B0 | at most 4% a level | -- | lane 0.393%, sequencer 0.018%, top -- | closed |
+| Hold-cell area (B0) | under 7% of a level's cell area | -- | -- | -- |
+| SLVT share | at most 35% of cells | lane 7.8%, sequencer 11.2%, top 4.3%, all 7.9% | -- | closed |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um, in the locked limits | unchanged (frozen) | closed |
-| Utilization at start | lane 62%, sequencer 66% | lane 61.7%, sequencer 65.7% | (placement of A0) | closed |
+| Utilization at start | lane 62%, sequencer 66% | lane 61.7%, sequencer 67.8% (the floorplan check allows 2 points) | (placement of A0) | closed |
 | Channels | at most 12 um | 10.8 um | 10.8 um | closed |
-| Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check passes; the 615 west input registers -72 to -57 ps (slow), listed as clocked apart for pin timing; the project's check of the top's registers on partition pins reads the reduction registers up to +54.3 ps (slow) | the same tree (+54.2 ps) | **open** (the project's check; listed) |
-| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.417%; top, sign-off: 6.30% (VDD) and 6.51% (VSS) at the lanes' one node; project's check: 1.606% (VDD), 1.322% (VSS), 2.370% and 2.021% with a lane's own | lane 0.765%, sequencer 0.417%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
+| Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check passes, with the west input registers listed as clocked apart for pin timing; the project's check of the top's registers on partition pins reads +29.5 ps (slow) at the farthest, the reduction registers, within 42.6 ps | -- | -- |
+| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.367%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node; project's check: 1.607% (VDD), 1.322% (VSS), 2.372% and 2.021% with a lane's own | lane 0.765%, sequencer 0.367%; top, sign-off: -- at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | the same RTL | closed |
-| Load to store | at most 12 cycles | 10 cycles at the pins (`load_to_store_cycles`); up to 17 cycles when the store waits in the op queue behind a compute op that its walker cannot yet take (design review, section 9.9) | the same RTL | **open** |
+| Load to store | at most 12 cycles | 11 cycles at the pins (`load_to_store_cycles`), the worst of a direct copy and of a load and store behind four `vmac`, four `vadd` or two `vslt` held at the head of the queue, with the store leaving from every place in the queue; over 12 in the two cases below, which no run holds | the same RTL | **open** |
 | Chaining bound | at most 8 cycles | 7 cycles (`chain_read_cycles`): the worst of every chained read at the pins, from the producer's first readable cycle to the consumer's C1, for a load, an ALU op and a MAC op each writing a mask register, with consumers in other walkers and consumers masked by the result (ALU result to a masked consumer 7, load 6, MAC 5, every data read 0) | the same RTL | closed |
-| Bench | every run passes | top 15 of 15, lane and sequencer every item, in R4 and again on `741261a` | the same bench, at every B0 level (R4) | closed |
+| Bench | every run passes | top 15 of 15, lane and sequencer every item, in R6 and again on the commits after it | the same bench, at every B0 level (R6) | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | 100% and 100% | closed |
-| Mutants | 85% of 30, 70% of 20 in control | on `741261a`: top 29 of 30, 18 of 20; lane 29 of 30, 17 of 20; sequencer 29 of 30, 17 of 20 (R4: 29, 28 and 29 of 30; 18, 17 and 17 of 20) | R4: 29, 28 and 29 of 30; 18, 17 and 17 of 20 (bench of `75be6ae`) | closed |
-| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
-| Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0, on the windows that sign-off samples (the top 230 of 1,148) | lane 0, sequencer 0, top 0 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | R6: top 29 of 30 and 19 of 20, lane 29 of 30 and 17 of 20 (R5), sequencer 27 of 30 and 18 of 20; with the later chain run: top 29 and 19, lane 29 and 17, sequencer 29 and 18 | R6: top --, lane 29 and 17, sequencer 27 and 18 | closed |
+| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); -- | closed |
+| Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | -- | closed |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 1 marker (V6 spacing at a lane pin), on the windows that sign-off samples (230 of 1,148) | lane 0, sequencer 0, top -- | **open** (top) |
 | Routing rules | no marker of the routing check | lane, sequencer and top pass | lane, sequencer and top pass | closed |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (drop check only) | lane PASS, sequencer PASS, top OPEN (drop check only) | **open** (top) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | lane PASS, sequencer PASS, top -- | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 the top's drop check at A0 and at B0, which draws each partition's whole
 current at one node in its middle, for which the project's drop check
-stands in; and the project's own check of the top's registers on partition
-pins, which reads the reduction registers up to +54.3 ps (slow) after
-the mean of those registers against a window of 42.6 ps, at A0 and at B0.
-Sign-off's clocks check, which holds only registers on port paths to the
-mean, passes, and flat timing across the levels meets.
+stands in; the project's own check of the top's registers on partition
+pins, which reads the reduction registers +29.5 ps (slow) after the mean at A0, within the window of 42.6 ps, and is listed at B0 from R4 (+54.2 ps); and flat timing across the levels, which reads -2.5 ps of setup at A0 on `ld_valid` into the west load slices' clock gates (the flow read +11.1 ps there) and meets hold (+8.2 ps).
 
-One miss against the requirements is open in the design and was found
-after R4 had started: a store accepted behind a compute op that its walker
-cannot yet take (a fourth `vmac` while the MAC walker holds three) waits
-in the op queue, where loads may leave it early, so its groups leave up to
-17 cycles after their load beats, against the load-to-store bound of 12.
-The interface's conditions for the bound (section 5.3) do not exclude the
-case. It was seen in one simulation of the RTL, with the stimulus in the
-design review (section 9.9), and no run of the testbench holds it yet;
-the integration notes (section 12) say what the core's schedule must avoid
-until it is mended.
+Two misses against the load-to-store bound remain open in the design, and
+were found after the change (design review, section 9.9; integration
+notes, section 12):
+
+- loads leave the op queue in order among themselves, so a load that waits
+  there because an older op still in the queue names its `vd` holds the
+  load that a store is chained to, and the beats of that load wait in the
+  lanes; behind a held `vmac`, the chained groups left 31 to 46 cycles
+  after their beats in one simulation of the RTL at `LANE_MULTS` 16;
+- ops that retire at dispatch (`vnop`) take the dispatch cycle ahead of an
+  early load or store, so 9 to 12 of them between a held op and a chained
+  load and store delay the store to 21 or 22 cycles, at `LANE_MULTS` 16
+  and 4, in runs of the chain stimulus that are not part of the committed
+  run.
+
+The interface's conditions for the bound (section 5.3) exclude neither
+case. No committed testbench run holds them, because such a run would fail
+sign-off's bench at every level; the load-to-store row of the table stays
+open for them.
 
 No ECO script or metal patch of the earlier layouts was made unneeded by
 the new one: the B0 ECO of `flow/eco/` is a scripted repair and ran on the
@@ -156,15 +166,26 @@ Weaknesses that are known and not mended:
 - the project's drop check spreads each partition's current evenly along
   its supply pins rather than where the partition draws it, and takes M8 and
   M9 at M7's resistance, which the platform leaves unset;
-- surviving mutants (design review, section 9): nine are proved to change
-  nothing at the ports in functional operation, with joins between the
-  proofs that rest on reading; three of them (a macro reading or writing in
-  every cycle) make a read and a write of one address in one cycle, which
-  a check in the register file model would catch, but the model is locked;
-  sequencer mutant 102 changes only when store beats leave, and no run
-  times them; lane mutant 99 (the load buffer accepting a beat when full)
-  is not decided, since no run fills a lane's load buffer and its proof did
-  not end within 600 s;
+- surviving mutants (design review, section 9): the survivors of R6 and of
+  the later runs are changes that the formal proofs of section 9 cover (the
+  MAC and store command registers loaded in every cycle, a macro reading in
+  every cycle, the mask shadow's write without a summary, the reduction
+  width), and the lane's load buffer accepting a beat when full, which is
+  not decided, since no run fills a lane's load buffer; the chain run's
+  checks of the early store do not reach a store in the last place of a
+  full queue;
+- the chain run folds into its load-to-store figure the rounds with writers
+  of the stored register behind the store, reading "the load is the newest
+  writer" among the ops older than the store; read more strictly, those
+  rounds would check data only;
+- the reset test's check that a read ended by `reg_rst_n` in its third
+  `reg_clk` cycle gets no `reg_ack` is stricter than the interface (section
+  8.4), which promises `reg_ack` low only from cycle 2 of the reset; it
+  passes because the front end's reset and the acknowledge meet at one edge
+  and the reset wins;
+- the op queue's change for area (commit `4321549`) was checked by every
+  testbench run giving the same check and cycle counts as before it, and
+  not by a formal equivalence check;
 - the sequencer's unit bench checks the specification's bound on a masked
   consumer (8) and not the design's own figure (7), so a sequencer that
   took the summaries one cycle later would still pass it;
@@ -175,6 +196,34 @@ Weaknesses that are known and not mended:
 - the sequencer's compute and memory walkers, and the lane's ALU and load
   pipelines, repeat some of each other's code; the copy of the final
   database's files stands three times in the layout makefiles.
+
+## Changes since release 1.2
+
+- the sequencer's RTL: the oldest store may leave the op queue ahead of
+  older ops when no older op in the queue writes its `vs1`, in order among
+  stores and after an early load in the same cycle (specification, sections
+  5.1 and 12); the early store selects only the fields that differ between
+  stores, and the marks of the ops ahead of the oldest load or store come
+  from its place, which keeps the sequencer at 67.8% at the start;
+- the top's RTL: the register port front end starts an access only while
+  `reg_req` is high and captures the fields at that edge, and its access
+  registers load only then (specification, sections 7 and 12);
+- the testbench: the `reset_reg` run ends a read of `ID` by `reg_rst_n` in
+  its first three `reg_clk` cycles while the pins carry a write of
+  `SCRATCH` or a counter clear, and checks `SCRATCH` and the counters; the
+  `chain` run times loads and stores behind ops held at the head of the
+  queue, with the store in every place of the queue and writers one bit
+  away from the stored register, and checks a store behind a writer of its
+  own register;
+- the documents: what the lane relies on (specification, section 11.1),
+  the MAC's bypass stages below 16 multipliers (sections 6.1 and 11.1),
+  clock periods and stopped clocks (interface, section 8.1) and `scan_en`,
+  which is not timed (interface, section 2.2);
+- the databases of the sequencer and the top at A0 and B0 (S12, T30, S13,
+  T31); the lane's are unchanged.
+
+No hand-off was written for these databases, and no release run in a
+fresh clone was made of them.
 
 ## Release 1.2
 
