@@ -322,3 +322,115 @@ address in one cycle, added to the register file model on the way, was
 taken out again, because the model is one of the locked testbench files
 and sign-off's lock check failed on it. Coverage and gate-level simulation
 were not run again with the new phase.
+
+6. Sign-off rounds R5 and R6
+============================
+
+Two RTL changes after release 1.2 (specification, section 12) needed new
+databases of the sequencer and the top: a store may leave the op queue
+early, and the register port starts an access only while ``reg_req`` is
+high. Both rounds ran in the clone of release run R4, brought forward to
+the new commits with its build folder kept, so that the make rebuilt only
+what changed; the lane, synthesized and laid out again there because the
+RTL package's comments changed, came out byte-identical to L30 and L31.
+
+Round R5 was one ``make signoff`` at commit ``897fda4`` on S10 and T28
+(A0), S11 and T29 (B0). The lane's A0 run passed. The sequencer's A0 run
+failed its mutant check: 25 of 30 caught in the draw of all mutants,
+against 85%, with two survivors in the new early-store logic (a bit of
+the hazard compare and of the mark of the ops ahead stuck at 1, which only
+make the store wait). The continuous integration run on that commit also
+failed the floorplan check: the sequencer's synthesized cells filled 68.7%
+of its core at the start, against 66% +-2. The round was stopped before the
+tops. Commit ``4321549`` selects only the fields that differ between
+stores for the early store and derives the marks of the ops ahead from the
+place of the oldest load or store (67.8%, with every testbench run giving
+the same cycle counts), and round R6 built S12, T30, S13 and T31 from it.
+A first start of R5 at commit ``ff9f241`` was stopped when the bench
+failed under sign-off's simulator: the new reset test changed the pins on
+the clock edge, which races the front end's registers there; the test now
+drives them 1 ns after the edge (commit ``897fda4``).
+
+The steps of R6 are listed below, with the lane's A0 run of R5.
+
+======================================  ============  ==========================================
+Step                                    Time (UTC)    Result
+======================================  ============  ==========================================
+lane A0 sign-off (R5, -j 4)             05:20-06:11   PASS
+sequencer A0 sign-off (R5, -j 4)        05:20-05:58   FAIL (mutants, 25 of 30)
+synthesis, layout, B0 ECO (R6)          06:01-06:08   sequencer and top rebuilt, lane unchanged
+sequencer A0 sign-off (-j 4)            06:08-06:38   PASS
+sequencer B0 sign-off (-j 4)            06:38-07:05   PASS
+lane B0 sign-off (-j 4)                 07:01-07:47   PASS
+top A0 sign-off (-j 6)                  07:05-09:32   FAIL (drc, one marker); ir open as ``tool:``
+top B0 sign-off (-j 6)                  07:47-10:06   FAIL (drc, the same marker); ir open as ``tool:``
+own checks of A0                        09:44-09:52   pass, or listed (flat setup)
+own checks of B0                        10:07-10:11   B0 top's hold cells over 7%, flat setup; listed
+======================================  ============  ==========================================
+
+The lane's B0 run of R5 never started: its make waited for a job token
+from the make of the round that had been stopped, and the run was made in
+R6 instead. Round R5's first start, at commit ``ff9f241``, is not counted.
+
+::
+
+    SIGNOFF PASS vlane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vlane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL vector_unit (not signed off): 27 passed; failed: drc; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL vector_unit_b0 (not signed off): 28 passed; failed: drc; open: ir; not applicable: antenna, rebuilt, faults, record
+
+    FAIL  drc          3 of 4 items passed, 8824 s                                  (A0)
+            fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm' at (195.79, 51.82) in vector_unit
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+    OPEN  ir           0 of 2 items passed, 2062 s                                  (A0)
+            fail drop/VDD: 6.2963 % (at most 2), 44.1 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.5151 % (at most 2), 45.6 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+
+The drc marker lies between two V6 cuts of one net, 40 nm apart, against
+45 nm: ``net5773`` reaches the pin ``cmd_mac_b_byp[1]`` of ``u_lane3`` on
+M6 at (195.792, 51.784), climbs to M7 and comes down again 72 nm further
+north, where its M6 wire leaves east. The router's own check reported no
+violation there. The net to the same pin of ``u_lane2`` takes the same jog
+with 120 nm between its cuts. The mend is an ECO of the routed top that
+routes the net again without the jog, and a new sign-off run of the top.
+
+The figures of the tops are given below, with R4's.
+
+==============================  ==============  ==============  ==============  ==============
+Figure                          Top A0, R4      Top A0, R6      Top B0, R4      Top B0, R6
+==============================  ==============  ==============  ==============  ==============
+Setup slack (slow)              +42.2 ps        +11.4 ps        +42.2 ps        +11.4 ps
+Hold slack (fast)               +7.1 ps         +6.0 ps         +2.1 ps         +1.0 ps
+Data transition                 85.9 ps         86.1 ps         71.7 ps         75.1 ps
+Power (typical)                 409.1 mW        409.2 mW        409.2 mW        409.3 mW
+Drop, VDD and VSS               6.30%, 6.51%    6.30%, 6.52%    6.30%, 6.52%    6.30%, 6.52%
+drc                             0 markers       1 marker        0 markers       1 marker
+Mutants, all and control        29/30, 18/20    29/30, 19/20    29/30, 18/20    29/30, 19/20
+==============================  ==============  ==============  ==============  ==============
+
+The top's setup fell from +42.2 ps to +11.4 ps on the path from the pin
+``ld_valid`` to the clock gates of the four west load slices, whose port
+buffer the flow keeps from the repairs after the tree (BUFx2), and which
+the flow read at +11.1 ps. The project's flat timing reads it at -2.5 ps,
+because it takes the input budget from the mean of every register; it is
+listed as ``flat_setup``. The project's own checks of A0 read: placed setup
++11.1 ps (lane), +54.0 ps (sequencer), +32.7 ps (top); routed +19.0, +18.4
+and +11.1 ps; flat hold +8.2 ps; data transition 98.2 ps and clock 57.2 ps
+across the levels; SLVT 7.8% (lane), 11.2% (sequencer), 4.3% (top), 7.9% in
+all; start utilization 61.7% and 67.8%; the top's drop on its grid fed at
+the bumps 1.607% (VDD) and 1.322% (VSS), 2.372% and 2.021% with a lane's
+own; the top's registers on partition pins within 42.6 ps of the mean
+(+29.5 ps at the reduction registers, where T25 read +54.3); equivalence of
+every level; scan shift of all 40 chains and the four-state reset at RTL
+and on the routed netlists. At B0: the ECO changed 0.393% (lane), 0.018% (sequencer) and 1.66% (top) of the cells; hold cells 5.72% (lane), 0.82% (sequencer) and 7.48% (top) of the cell area, the top over its limit of 7% and listed as ``b0_hold_area_vector_unit`` (69.4 um2 of its 120.2 um2 on the lanes' store outputs into the east registers, 54.5 um2 in T25); flat setup -5.2 ps, listed as ``b0_flat_setup``, and hold +3.2 ps; data transition 76.7 ps and clock 57.9 ps; equivalence of each B0 netlist with the RTL; scan shift on the B0 netlists.
+
+After R6, the chain run gained the early store's checks in every place of
+the queue (commit ``c017e64``). ``signoff run signoff/LEVEL.toml --only
+bench,mutants`` on it, each in a clean clone: top 29 of 30 and 19 of 20,
+sequencer 29 of 30 and 18 of 20 (its R6 survivors 12 and 22 now caught),
+and, on ``c5adb75``, lane 29 of 30 and 17 of 20, every bench run passing.
+The continuous integration run passed on commit ``3eecea9`` (07:11-07:55).
+Coverage, gate-level simulation and the rest of the sign-off runs were not
+run again with the new chain run.

@@ -47,25 +47,25 @@ vector_unit_b0,bench_cycles,1516
 vector_unit_b0,bench_cycles_per_active_group,1.0229
 vector_unit_b0,bench_lane_mults,16
 vector_unit_b0,bench_load_cycles_per_group,1
-vector_unit_b0,bench_load_to_store_cycles,10
+vector_unit_b0,bench_load_to_store_cycles,11
 vector_unit_b0,bench_mac_groups,1482
 vector_unit_b0,bench_workload_end_ns,1770.7
 vector_unit_b0,bench_workload_start_ns,480.6
-vector_unit_b0,cell_area_um2,1591.73
+vector_unit_b0,cell_area_um2,1606.93
 vector_unit_b0,core_area_um2,110373
 vector_unit_b0,die_area_um2,111107
-vector_unit_b0,eco_changed_pct,1.45972
+vector_unit_b0,eco_changed_pct,1.66015
 vector_unit_b0,excepted_endpoints,432
 vector_unit_b0,exceptions,11
-vector_unit_b0,hold_slack_ns,0.002082
+vector_unit_b0,hold_slack_ns,0.001004
 vector_unit_b0,mac_issue_rate,1.0229
 vector_unit_b0,max_delays_ns,14.851
 vector_unit_b0,period_ns,0.851
-vector_unit_b0,power_mw,409.218
-vector_unit_b0,setup_slack_ns,0.042204
-vector_unit_b0,synth_cells,4743
-vector_unit_b0,timed_endpoints,11462
-vector_unit_b0,wire_length_um,149752
+vector_unit_b0,power_mw,409.321
+vector_unit_b0,setup_slack_ns,0.011431
+vector_unit_b0,synth_cells,4717
+vector_unit_b0,timed_endpoints,11464
+vector_unit_b0,wire_length_um,150307
 vlane,bench_bank_alu_other_bank_cycles_per_group,1
 vlane,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vlane,bench_bank_alu_two_operands_cycles_per_group,2

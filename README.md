@@ -22,7 +22,8 @@ picture as L27 at this size) with its eight macros in their two columns.
 
 ## Status
 
-The RTL changed after release 1.2, each change entered with its reason in
+The last release is 1.2 (commit `874fe4f`, release run R4). The RTL changed
+after it, each change entered with its reason in
 the specification (section 12). A store may now leave the op queue ahead of
 older ops, as a load may, so that a store chained to a load no longer waits
 behind an op held at the head of the queue (it missed the load-to-store
@@ -56,7 +57,7 @@ the static drop check is open on its items listed with a reason that
 starts with `tool:`, as in the releases before. The drop check draws each
 partition's whole current at one node in the partition's middle, and reads
 6.30% (VDD) and 6.52% (VSS) there, against 2%; the project's drop check
-(`make check-ir`) stands in for it. The B0 top's sign-off run and the project's own checks of B0 in R6 had not ended when this README was written, so the B0 figures of the top and of flat timing read -- below. The marker needs an ECO
+(`make check-ir`) stands in for it. The B0 run gives SIGNOFF FAIL with 28 checks passed, on the same drc marker, and the drop check reads 6.30% and 6.52% there as well. The project's own checks of the B0 top find its hold cells at 7.48% of its cell area, against the B0 limit of 7%, and flat timing across the levels at -5.2 ps of setup at B0; both are listed. The marker needs an ECO
 of the routed top that routes that net again, and the top's sign-off must
 then run again.
 
@@ -74,37 +75,37 @@ commits after `4321549`, whose chain run has more cases, are given in
 
 | Target | Required | A0 (R6, `4321549`) | B0 (R6, `4321549`) | State |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +22.5 ps, top +11.4 ps; flat over the levels -2.5 ps (listed) | setup: lane +20.5 ps, sequencer +22.5 ps, top --; flat -- | **open** (flat timing, listed) |
-| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.1 ps, top +6.0 ps; flat +8.2 ps | lane +4.4 ps, sequencer +7.1 ps, top --; flat -- | -- |
-| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 94.4, sequencer 80.3, top 86.1 ps; flat data 98.2 ps, clock 57.2 ps | sign-off: lane 76.9, sequencer 72.6, top -- ps; -- | closed |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +22.5 ps, top +11.4 ps; flat over the levels -2.5 ps (listed) | setup: lane +20.5 ps, sequencer +22.5 ps, top +11.4 ps; flat -5.2 ps (listed) | **open** (flat timing, listed) |
+| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.1 ps, top +6.0 ps; flat +8.2 ps | lane +4.4 ps, sequencer +7.1 ps, top +1.0 ps; flat +3.2 ps | closed |
+| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 94.4, sequencer 80.3, top 86.1 ps; flat data 98.2 ps, clock 57.2 ps | sign-off: lane 76.9, sequencer 72.6, top 75.1 ps; flat data 76.7 ps, clock 57.9 ps | closed |
 | Placed setup within 5% | WNS -43 ps or better | lane +11.1 ps, sequencer +54.0 ps, top +32.7 ps | (placement of A0) | closed |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | lane 0, sequencer 0, top 0 | closed |
-| Cells | about 320,000 placed | 4 x 88,820 lane, 22,384 sequencer, 11,505 top, 389,169 in all | 4 x 88,994, 22,386, -- top, -- in all | measured |
-| Cells changed by B0 | at most 4% a level | -- | lane 0.393%, sequencer 0.018%, top -- | closed |
-| Hold-cell area (B0) | under 7% of a level's cell area | -- | -- | -- |
-| SLVT share | at most 35% of cells | lane 7.8%, sequencer 11.2%, top 4.3%, all 7.9% | -- | closed |
+| Cells | about 320,000 placed | 4 x 88,820 lane, 22,384 sequencer, 11,505 top, 389,169 in all | 4 x 88,994, 22,386, 11,602 top, 389,964 in all | measured |
+| Cells changed by B0 | at most 4% a level | -- | lane 0.393%, sequencer 0.018%, top 1.66% | closed |
+| Hold-cell area (B0) | under 7% of a level's cell area | top 7.52% (no limit at A0) | lane 5.72%, sequencer 0.82%, top 7.48% (A0's and B0's together) | **open** (top, listed) |
+| SLVT share | at most 35% of cells | lane 7.8%, sequencer 11.2%, top 4.3%, all 7.9% | lane 7.8%, sequencer 11.2%, top 4.4%, all 7.9% | closed |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um, in the locked limits | unchanged (frozen) | closed |
 | Utilization at start | lane 62%, sequencer 66% | lane 61.7%, sequencer 67.8% (the floorplan check allows 2 points) | (placement of A0) | closed |
 | Channels | at most 12 um | 10.8 um | 10.8 um | closed |
-| Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check passes, with the west input registers listed as clocked apart for pin timing; the project's check of the top's registers on partition pins reads +29.5 ps (slow) at the farthest, the reduction registers, within 42.6 ps | -- | -- |
-| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.367%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node; project's check: 1.607% (VDD), 1.322% (VSS), 2.372% and 2.021% with a lane's own | lane 0.765%, sequencer 0.367%; top, sign-off: -- at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
+| Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check passes, with the west input registers listed as clocked apart for pin timing; the project's check of the top's registers on partition pins reads +29.5 ps (slow) at the farthest, the reduction registers, within 42.6 ps | the same tree (+29.5 ps) | closed |
+| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.367%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node; project's check: 1.607% (VDD), 1.322% (VSS), 2.372% and 2.021% with a lane's own | lane 0.765%, sequencer 0.367%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | the same RTL | closed |
 | Load to store | at most 12 cycles | 11 cycles at the pins (`load_to_store_cycles`), the worst of a direct copy and of a load and store behind four `vmac`, four `vadd` or two `vslt` held at the head of the queue, with the store leaving from every place in the queue; over 12 in the two cases below, which no run holds | the same RTL | **open** |
 | Chaining bound | at most 8 cycles | 7 cycles (`chain_read_cycles`): the worst of every chained read at the pins, from the producer's first readable cycle to the consumer's C1, for a load, an ALU op and a MAC op each writing a mask register, with consumers in other walkers and consumers masked by the result (ALU result to a masked consumer 7, load 6, MAC 5, every data read 0) | the same RTL | closed |
 | Bench | every run passes | top 15 of 15, lane and sequencer every item, in R6 and again on the commits after it | the same bench, at every B0 level (R6) | closed |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | 100% and 100% | closed |
-| Mutants | 85% of 30, 70% of 20 in control | R6: top 29 of 30 and 19 of 20, lane 29 of 30 and 17 of 20 (R5), sequencer 27 of 30 and 18 of 20; with the later chain run: top 29 and 19, lane 29 and 17, sequencer 29 and 18 | R6: top --, lane 29 and 17, sequencer 27 and 18 | closed |
-| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); -- | closed |
-| Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | -- | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 1 marker (V6 spacing at a lane pin), on the windows that sign-off samples (230 of 1,148) | lane 0, sequencer 0, top -- | **open** (top) |
+| Mutants | 85% of 30, 70% of 20 in control | R6: top 29 of 30 and 19 of 20, lane 29 of 30 and 17 of 20 (R5), sequencer 27 of 30 and 18 of 20; with the later chain run: top 29 and 19, lane 29 and 17, sequencer 29 and 18 | R6: top 29 and 19, lane 29 and 17, sequencer 27 and 18 | closed |
+| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
+| Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 1 marker (V6 spacing at a lane pin), on the windows that sign-off samples (230 of 1,148) | lane 0, sequencer 0, top 1 marker (the same) | **open** (top) |
 | Routing rules | no marker of the routing check | lane, sequencer and top pass | lane, sequencer and top pass | closed |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | lane PASS, sequencer PASS, top -- | **open** (top) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 the top's drop check at A0 and at B0, which draws each partition's whole
 current at one node in its middle, for which the project's drop check
 stands in; the project's own check of the top's registers on partition
-pins, which reads the reduction registers +29.5 ps (slow) after the mean at A0, within the window of 42.6 ps, and is listed at B0 from R4 (+54.2 ps); and flat timing across the levels, which reads -2.5 ps of setup at A0 on `ld_valid` into the west load slices' clock gates (the flow read +11.1 ps there) and meets hold (+8.2 ps).
+pins, no longer (the reduction registers read +29.5 ps after the mean at A0 and at B0, within the window of 42.6 ps, where R4 read +54.3 ps); and flat timing across the levels, which reads -2.5 ps of setup at A0 and -5.2 ps at B0 on `ld_valid` into the west load slices' clock gates (the flow read +11.1 ps there, and sign-off +11.4 ps for the top) and meets hold (+8.2 and +3.2 ps); and the top's hold cells at B0, 7.48% of its cell area against 7%, 69.4 um2 of them on the lanes' store outputs into the east registers.
 
 Two misses against the load-to-store bound remain open in the design, and
 were found after the change (design review, section 9.9; integration
@@ -133,34 +134,32 @@ new databases.
 Weaknesses that are known and not mended:
 
 - the tree builder reaches the latencies of the top's clock plan only in
-  part and not smoothly: over the new lane's views it put the reduction
-  registers up to 59 ps (slow) after the top flops' mean, where the same
-  settings gave +33 to +37 ps over L27's, so the plan's settings have to be
-  checked again after every change of the top or its partitions;
+  part and not smoothly: over L30's views it put the reduction registers
+  up to 59 ps (slow) after the top flops' mean in T25 and +29.5 ps in T30,
+  from the same settings, so the plan's settings have to be checked again
+  after every change of the top or its partitions;
 - the top's west registers lie beyond sign-off's window for registers on
-  port paths, by design and listed; the east registers lie 7 to 17 ps
-  (slow) after the top flops' mean, where the plan would have them nearer
-  it;
+  port paths, by design and listed;
 - flat timing takes the port budgets from the mean of every register, the
   lanes' included, rather than from the top flops' mean; the top's repairs
-  keep 25 ps of setup in hand for it, and hold is repaired to 8 ps because
-  sign-off read the top's hold about 2 ps below the flow;
-- the top's hold cells grew from 3.85% (release 1.1) to 6.58% of its cell
-  area, most of it on the lanes' store outputs into the east registers
-  (17.7 to 54.5 um2); the worst such path at T25's tree stage (fast corner)
-  has the lane's clock pin at 110.0 ps, its `st_data` output at 334.2 ps
-  and the east register's clock at 365.1 ps behind its slice's clock gate
-  (-29.2 ps before repair), where T18's had 88.9, 318.0 and 337.6 ps, so
-  the lane's output now comes 5 ps sooner after its clock pin and the east
-  capture 6 ps later against it; T20's paths, on which release 1.1 was
-  built, were not kept, and the B0 limit of 7% is met by a small margin;
+  keep 25 ps of setup in hand for it, but the flow keeps each signal port's
+  buffer from the repairs after the tree, and in T30 the path from
+  `ld_valid` through its BUFx2 port buffer to the west load slices' clock
+  gates kept only +11.1 ps, which flat timing reads as -2.5 ps (A0) and
+  -5.2 ps (B0);
+- the top's hold cells grew from 3.85% (release 1.1) to 6.58% (T25) and
+  7.52% (T30) of its cell area, over the B0 limit of 7%; 69.4 um2 of the
+  120.2 um2 mend the lanes' store outputs into the east registers (54.5 um2
+  in T25), whose capture the clock plan places after the lanes' launch;
 - the lane's placement changes widely with small changes of its inputs: the
   change of 96 cells in its netlist moved its placed slack from -2.7 to
   +11.1 ps, and its final database from 81,236 to 88,820 cells;
 - the router's last check can leave spacing markers where a top wire ends
   next to a partition's closed inside; the top's flow routes those nets
   again under keep-outs (three in T25), which mends the symptom rather than
-  keeping such wires out of the edge band;
+  keeping such wires out of the edge band; in T30 the router also reached a
+  lane pin through two V6 cuts 40 nm apart, which its own check passed and
+  the kit's deck does not;
 - sign-off's drc runs the deck on a sample of the top's windows, so the
   rest of the merged GDS is unchecked by it;
 - the project's drop check spreads each partition's current evenly along
@@ -227,7 +226,7 @@ fresh clone was made of them.
 
 ## Release 1.2
 
-Release 1.2 is the commit that carries this README, with the databases and
+Release 1.2 is commit `874fe4f`, with the databases and
 sign-off of release run R4 (commit `75be6ae`). It changes against release
 1.1:
 
