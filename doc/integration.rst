@@ -239,7 +239,7 @@ mesh, 1.6 um wide on a 6.4 um pitch of a pair, running north to south.
   the Vector Unit Floorplan, section 7.3.
 - Current: at the workload of the testbench, with each register file macro
   at 2 mW, the block draws 409 mW at the typical corner, about 584 mA a
-  rail, of which each lane draws 99.3 mW and the sequencer 6.5 mW. Leakage
+  rail, of which each lane draws 99.3 mW and the sequencer 6.7 mW. Leakage
   at the slow corner is several times that at the typical one.
 - Drop budget: the static drop stays within 3% of the supply on each rail
   inside the block, shared as 2% in the top level and 1% in each partition,
@@ -376,9 +376,17 @@ The limits that the chip team must allow for are listed below.
   only, since the sign-off drop check draws each partition's current at
   one node. The chip's drop analysis should spread each lane's current
   along its M6 supply pins.
-- Setup margins are thin at B0: about +2.5 ps flat at B0's slow corner
-  and +15.1 ps at A0's, so the chip should keep its clock uncertainty at
-  the block's pins to the figures of section 3.
+- Open: setup across the levels misses by 2.5 ps (A0) and 5.2 ps (B0) on
+  the path from ``ld_valid`` to the west load slices' clock gates, read
+  with the input budget taken from the mean of every register; sign-off
+  reads the top at +11.4 ps. The chip should give ``ld_valid`` at least
+  its budget of section 7 and keep its clock uncertainty at the block's
+  pins to the figures of section 3.
+- Open: the top's hold cells take 7.48% of its cell area at B0, against
+  7%, most of them on the lanes' store outputs into the east registers.
+- Open: the routed top holds one spacing marker of the kit's deck between
+  two V6 cuts at the pin ``cmd_mac_b_byp[1]`` of ``u_lane3``; its GDS is
+  not clean until an ECO routes that net again.
 
 The sign-off status of each revision is given in the README and the run
 records in ``runs/``.
