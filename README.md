@@ -35,10 +35,11 @@ cases (`chain` and `reset_reg`), which fail on the RTL of release 1.2, and
 the chain run gained stores that leave the queue early from every place in
 it.
 
-Every level was synthesized and laid out again at commit `4321549` in the
-clone of release run R4, whose build folder was kept: the lane came out
-byte-identical to L30 and L31, and the sequencer and the top are S12 and
-T30 at A0 and S13 and T31 after the B0 ECO (`runs/README.rst`). Sign-off
+The sequencer and the top were synthesized and laid out again at commit
+`4321549` in the clone of release run R4, whose build folder was kept, as
+S12 and T30 at A0 and S13 and T31 after the B0 ECO (`runs/README.rst`);
+the lane, built again there from the netlist of `434b896`, came out
+byte-identical to L30 and L31. Sign-off
 round R6 judged each level of both revisions by the whole sign-off run with
 `--record` in that clone (`runs/load_summaries.rst`, section 6): the
 sequencer, the tops and the lane's B0 at `4321549`, and the lane's A0 in
@@ -57,12 +58,18 @@ the static drop check is open on its items listed with a reason that
 starts with `tool:`, as in the releases before. The drop check draws each
 partition's whole current at one node in the partition's middle, and reads
 6.30% (VDD) and 6.52% (VSS) there, against 2%; the project's drop check
-(`make check-ir`) stands in for it. The B0 run gives SIGNOFF FAIL with 28 checks passed, on the same drc marker, and the drop check reads 6.30% and 6.52% there as well. The project's own checks of the B0 top find its hold cells at 7.48% of its cell area, against the B0 limit of 7%, and flat timing across the levels at -5.2 ps of setup at B0; both are listed. The marker needs an ECO
-of the routed top that routes that net again, and the top's sign-off must
-then run again.
+(`make check-ir`) stands in for it. The B0 run gives SIGNOFF FAIL with
+28 checks passed, on the same drc marker, and the drop check reads 6.30%
+and 6.52% there as well. The project's own checks of the B0 top find its
+hold cells at 7.48% of its cell area, against the B0 limit of 7%, and flat
+timing across the levels at -5.2 ps of setup at B0; both are listed. The
+marker needs an ECO of the routed top that routes that net again, and the
+top's sign-off must then run again.
 
 Two misses against the load-to-store bound remain open in the design; they
-are described below the table.
+are described below the table. No hand-off was written for these
+databases (section Changes since release 1.2).
+
 The table below gives the targets of the specification against what R6
 measured at A0 and at B0, and whether each is closed or open. Figures of
 the sign-off command come from R6's run of the level named (the lane's A0
@@ -102,10 +109,21 @@ commits after `4321549`, whose chain run has more cases, are given in
 | Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
-the top's drop check at A0 and at B0, which draws each partition's whole
-current at one node in its middle, for which the project's drop check
-stands in; the project's own check of the top's registers on partition
-pins, no longer (the reduction registers read +29.5 ps after the mean at A0 and at B0, within the window of 42.6 ps, where R4 read +54.3 ps); and flat timing across the levels, which reads -2.5 ps of setup at A0 and -5.2 ps at B0 on `ld_valid` into the west load slices' clock gates (the flow read +11.1 ps there, and sign-off +11.4 ps for the top) and meets hold (+8.2 and +3.2 ps); and the top's hold cells at B0, 7.48% of its cell area against 7%, 69.4 um2 of them on the lanes' store outputs into the east registers.
+
+- the top's drop check at A0 and at B0, which draws each partition's whole
+  current at one node in its middle, for which the project's drop check
+  stands in;
+- flat timing across the levels, which reads -2.5 ps of setup at A0 and
+  -5.2 ps at B0 on `ld_valid` into the west load slices' clock gates (the
+  flow read +11.1 ps there, and sign-off +11.4 ps for the whole top), and
+  meets hold (+8.2 and +3.2 ps);
+- the top's hold cells at B0, 7.48% of its cell area against 7%, 69.4 um2
+  of them on the lanes' store outputs into the east registers.
+
+The drc marker of the top is not listed: it fails both top runs. The
+project's check of the top's registers on partition pins now passes at A0
+and B0 (the reduction registers +29.5 ps after the mean, within 42.6 ps,
+where R4 read +54.3 ps), and its open items were removed.
 
 Two misses against the load-to-store bound remain open in the design, and
 were found after the change (design review, section 9.9; integration
