@@ -431,6 +431,7 @@ the queue (commit ``c017e64``). ``signoff run signoff/LEVEL.toml --only
 bench,mutants`` on it, each in a clean clone: top 29 of 30 and 19 of 20,
 sequencer 29 of 30 and 18 of 20 (its R6 survivors 12 and 22 now caught),
 and, on ``c5adb75``, lane 29 of 30 and 17 of 20, every bench run passing.
-The continuous integration run passed on commit ``3eecea9`` (07:11-07:55).
+The continuous integration run passed on commits ``3eecea9`` (07:11-07:55)
+and ``d47d37c`` (10:15-10:48); the commits after it change documents only.
 Coverage, gate-level simulation and the rest of the sign-off runs were not
 run again with the new chain run.
