@@ -22,18 +22,10 @@ picture as L27 at this size) with its eight macros in their two columns.
 
 ## Status
 
-The last release is 1.2 (commit `874fe4f`, release run R4). The RTL changed
-after it, each change entered with its reason in
-the specification (section 12). A store may now leave the op queue ahead of
-older ops, as a load may, so that a store chained to a load no longer waits
-behind an op held at the head of the queue (it missed the load-to-store
-bound with 21 cycles, 33 behind a held `vslt`). The register port starts an
-access only while `reg_req` is still high and captures its fields at that
-edge, so that a read ended by `reg_rst_n` can no longer become a write of
-the fields that the master drives next. The top-level testbench gained both
-cases (`chain` and `reset_reg`), which fail on the RTL of release 1.2, and
-the chain run gained stores that leave the queue early from every place in
-it.
+The last release is 1.2 (commit `874fe4f`, release run R4). Since then a
+store may leave the op queue early, and the register port starts an access
+only while `reg_req` is high; both RTL changes, their tests and the other
+changes are listed in the section Changes since release 1.2.
 
 The sequencer and the top were synthesized and laid out again at commit
 `4321549` in the clone of release run R4, whose build folder was kept, as
@@ -80,7 +72,7 @@ from the placements of L30, S12 and T30. The mutant figures of the
 commits after `4321549`, whose chain run has more cases, are given in
 `runs/load_summaries.rst`, section 6.
 
-| Target | Required | A0 (R6, `4321549`) | B0 (R6, `4321549`) | State |
+| Target | Required | A0 (R6, `4321549`; lane R5, `897fda4`) | B0 (R6, `4321549`) | State |
 |---|---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +22.5 ps, top +11.4 ps; flat over the levels -2.5 ps (listed) | setup: lane +20.5 ps, sequencer +22.5 ps, top +11.4 ps; flat -5.2 ps (listed) | **open** (flat timing, listed) |
 | Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.1 ps, top +6.0 ps; flat +8.2 ps | lane +4.4 ps, sequencer +7.1 ps, top +1.0 ps; flat +3.2 ps | closed |
@@ -118,10 +110,11 @@ What is open is listed, with its figure and cause, in `signoff/pending`:
   flow read +11.1 ps there, and sign-off +11.4 ps for the whole top), and
   meets hold (+8.2 and +3.2 ps);
 - the top's hold cells at B0, 7.48% of its cell area against 7%, 69.4 um2
-  of them on the lanes' store outputs into the east registers.
+  of them on the lanes' store outputs into the east registers;
+- the drc marker of the top at A0 and B0, which fails both top runs and
+  stays listed until an ECO routes its net again.
 
-The drc marker of the top is not listed: it fails both top runs. The
-project's check of the top's registers on partition pins now passes at A0
+The project's check of the top's registers on partition pins now passes at A0
 and B0 (the reduction registers +29.5 ps after the mean, within 42.6 ps,
 where R4 read +54.3 ps), and its open items were removed.
 
