@@ -369,8 +369,8 @@ summary bits for the group in C5 from the write that follows and the old
 shadow row, returns them from a register in C6, with the write, and
 updates the shadow at the end of C6 (a MAC's E cycles later, section 5.4).
 A load does the same from its result in C2: its summaries return in C3
-and the shadow is updated at the end of
-C3, three cycles ahead of its macro write, so that a consumer masked by a
+and the shadow is updated at the end of C3, three cycles ahead of its
+macro write, so that a consumer masked by a
 loaded group is not held behind the load's delay stages. No older op reads
 that shadow row afterwards, because a load is granted a group only after
 every older op masked by its destination has been granted it (section
