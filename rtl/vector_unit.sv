@@ -138,6 +138,7 @@ module vector_unit (
   logic [1:0]   cmd_ld_vm;
   logic [3:0]   cmd_ld_group;
   logic [4:0]   cmd_ld_vd;
+  logic [5:0]   cmd_ld_slot;
   logic         cmd_st_valid;
   logic [3:0]   cmd_st_group;
   logic [1:0]   cmd_st_kind;
@@ -208,6 +209,7 @@ module vector_unit (
     .cmd_ld_vm      (cmd_ld_vm),
     .cmd_ld_group   (cmd_ld_group),
     .cmd_ld_vd      (cmd_ld_vd),
+    .cmd_ld_slot    (cmd_ld_slot),
     .cmd_st_valid   (cmd_st_valid),
     .cmd_st_group   (cmd_st_group),
     .cmd_st_kind    (cmd_st_kind),
@@ -265,6 +267,7 @@ module vector_unit (
   logic [1:0]   north_ld_vm;
   logic [3:0]   north_ld_group;
   logic [4:0]   north_ld_vd;
+  logic [5:0]   north_ld_slot;
   logic         north_st_valid;
   logic [3:0]   north_st_group;
   logic [1:0]   north_st_kind;
@@ -309,6 +312,7 @@ module vector_unit (
   logic [1:0]   south_ld_vm;
   logic [3:0]   south_ld_group;
   logic [4:0]   south_ld_vd;
+  logic [5:0]   south_ld_slot;
   logic         south_st_valid;
   logic [3:0]   south_st_group;
   logic [1:0]   south_st_kind;
@@ -356,6 +360,7 @@ module vector_unit (
     .cmd_ld_vm       (cmd_ld_vm),
     .cmd_ld_group    (cmd_ld_group),
     .cmd_ld_vd       (cmd_ld_vd),
+    .cmd_ld_slot     (cmd_ld_slot),
     .cmd_st_valid    (cmd_st_valid),
     .cmd_st_group    (cmd_st_group),
     .cmd_st_kind     (cmd_st_kind),
@@ -399,6 +404,7 @@ module vector_unit (
     .lane_ld_vm      (north_ld_vm),
     .lane_ld_group   (north_ld_group),
     .lane_ld_vd      (north_ld_vd),
+    .lane_ld_slot    (north_ld_slot),
     .lane_st_valid   (north_st_valid),
     .lane_st_group   (north_st_group),
     .lane_st_kind    (north_st_kind),
@@ -447,6 +453,7 @@ module vector_unit (
     .cmd_ld_vm       (cmd_ld_vm),
     .cmd_ld_group    (cmd_ld_group),
     .cmd_ld_vd       (cmd_ld_vd),
+    .cmd_ld_slot     (cmd_ld_slot),
     .cmd_st_valid    (cmd_st_valid),
     .cmd_st_group    (cmd_st_group),
     .cmd_st_kind     (cmd_st_kind),
@@ -490,6 +497,7 @@ module vector_unit (
     .lane_ld_vm      (south_ld_vm),
     .lane_ld_group   (south_ld_group),
     .lane_ld_vd      (south_ld_vd),
+    .lane_ld_slot    (south_ld_slot),
     .lane_st_valid   (south_st_valid),
     .lane_st_group   (south_st_group),
     .lane_st_kind    (south_st_kind),
@@ -558,6 +566,7 @@ module vector_unit (
     .cmd_ld_vm      (north_ld_vm),
     .cmd_ld_group   (north_ld_group),
     .cmd_ld_vd      (north_ld_vd),
+    .cmd_ld_slot    (north_ld_slot),
     .cmd_st_valid   (north_st_valid),
     .cmd_st_group   (north_st_group),
     .cmd_st_kind    (north_st_kind),
@@ -622,6 +631,7 @@ module vector_unit (
     .cmd_ld_vm      (north_ld_vm),
     .cmd_ld_group   (north_ld_group),
     .cmd_ld_vd      (north_ld_vd),
+    .cmd_ld_slot    (north_ld_slot),
     .cmd_st_valid   (north_st_valid),
     .cmd_st_group   (north_st_group),
     .cmd_st_kind    (north_st_kind),
@@ -686,6 +696,7 @@ module vector_unit (
     .cmd_ld_vm      (south_ld_vm),
     .cmd_ld_group   (south_ld_group),
     .cmd_ld_vd      (south_ld_vd),
+    .cmd_ld_slot    (south_ld_slot),
     .cmd_st_valid   (south_st_valid),
     .cmd_st_group   (south_st_group),
     .cmd_st_kind    (south_st_kind),
@@ -750,6 +761,7 @@ module vector_unit (
     .cmd_ld_vm      (south_ld_vm),
     .cmd_ld_group   (south_ld_group),
     .cmd_ld_vd      (south_ld_vd),
+    .cmd_ld_slot    (south_ld_slot),
     .cmd_st_valid   (south_st_valid),
     .cmd_st_group   (south_st_group),
     .cmd_st_kind    (south_st_kind),

@@ -59,6 +59,7 @@ module vlane
   input  logic [1:0]   cmd_ld_vm,
   input  logic [3:0]   cmd_ld_group,
   input  logic [4:0]   cmd_ld_vd,
+  input  logic [5:0]   cmd_ld_slot,
 
   input  logic         cmd_st_valid,
   input  logic [3:0]   cmd_st_group,
@@ -115,6 +116,7 @@ module vlane
   logic [1:0] load_mask_register;
   logic [3:0] load_group;
   logic [4:0] load_destination;
+  logic [5:0] load_slot;
 
   logic       store_valid;
   logic [3:0] store_group;
@@ -163,6 +165,7 @@ module vlane
     load_mask_register <= cmd_ld_vm;
     load_group         <= cmd_ld_group;
     load_destination   <= cmd_ld_vd;
+    load_slot          <= cmd_ld_slot;
 
     store_group        <= cmd_st_group;
 
@@ -409,6 +412,7 @@ module vlane
     .ld_valid  (ld_valid),
     .ld_data   (ld_data),
     .pop       (load_valid),
+    .slot      (load_slot),
     .head_data (head_data)
   );
 

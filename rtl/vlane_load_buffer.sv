@@ -1,5 +1,5 @@
 // ===========================================================================
-// vlane_load_buffer.sv : in-order buffer of load beats
+// vlane_load_buffer.sv : load beat buffer read by slot
 // ===========================================================================
 
 module vlane_load_buffer
@@ -13,8 +13,9 @@ module vlane_load_buffer
   input  logic         ld_valid,
   input  logic [127:0] ld_data,
 
-  // Load command in C0, oldest beat in C1
+  // Load command and its beat's slot in C0, the beat in C1
   input  logic         pop,
+  input  logic [5:0]   slot,
   output logic [127:0] head_data
 );
 
@@ -47,11 +48,13 @@ module vlane_load_buffer
   );
 
   // -------------------------------------------------------------------------
-  // Pointers and fill count
+  // Write pointer and fill count
   // -------------------------------------------------------------------------
 
+  // Beats are written in arrival order and read in any order, at the slots
+  // that the sequencer counts for each load. The sequencer frees slots in
+  // arrival order, so a beat never lands on a slot still to be read.
   logic [POINTER-1:0] write_pointer;
-  logic [POINTER-1:0] read_pointer;
   logic [POINTER-1:0] head_pointer;
   logic [POINTER:0]   count;
   logic               accept;
@@ -69,14 +72,6 @@ module vlane_load_buffer
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_pointer <= '0;
-    end else if (pop) begin
-      read_pointer <= read_pointer == POINTER'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
       count <= '0;
     end else if (accept != pop) begin
       count <= accept ? count + 1'b1 : count - 1'b1;
@@ -84,7 +79,7 @@ module vlane_load_buffer
   end
 
   always_ff @(posedge clk) begin
-    head_pointer <= read_pointer;
+    head_pointer <= slot;
   end
 
   // -------------------------------------------------------------------------

@@ -71,6 +71,7 @@ module vseq
   output logic [1:0]  cmd_ld_vm,
   output logic [3:0]  cmd_ld_group,
   output logic [4:0]  cmd_ld_vd,
+  output logic [5:0]  cmd_ld_slot,
   output logic        cmd_st_valid,
   output logic [3:0]  cmd_st_group,
   output logic [1:0]  cmd_st_kind,
@@ -111,6 +112,10 @@ module vseq
   op_t         head_op;
   logic        early_valid;
   op_t         early_op;
+  logic        early_waits;
+  logic        head_load_ready;
+  logic        slot_release;
+  logic        compute_idle;
   logic        early_store_valid;
   op_t         early_store_op;
   logic        take_head;
@@ -152,13 +157,16 @@ module vseq
     .head_op           (head_op),
     .early_valid       (early_valid),
     .early_op          (early_op),
+    .early_waits       (early_waits),
+    .compute_idle      (compute_idle),
+    .head_load_ready   (head_load_ready),
     .early_store_valid (early_store_valid),
     .early_store_op    (early_store_op),
     .take_head         (take_head),
     .take_early        (take_early),
     .take_early_store  (take_early_store),
     .load_groups       (load_groups),
-    .load_release      (load_grant),
+    .load_release      (slot_release),
     .empty             (queue_empty)
   );
 
@@ -167,6 +175,7 @@ module vseq
     .head_op            (head_op),
     .early_valid        (early_valid),
     .early_op           (early_op),
+    .head_load_ready    (head_load_ready),
     .early_store_valid  (early_store_valid),
     .early_store_op     (early_store_op),
     .take_head          (take_head),
@@ -275,6 +284,7 @@ module vseq
   logic [3:0] store_reads;
   logic       beat_available;
   logic       credit_available;
+  logic [5:0] beat_slot;
 
   vseq_compute_walker #(
     .IS_MAC    (1'b1),
@@ -403,6 +413,7 @@ module vseq
     .alu_pending    (alu_pending),
     .mac_pending    (mac_pending),
     .available      (beat_available),
+    .beat_slot      (beat_slot),
     .blocked        (blocked[SIDE_LOAD]),
     .slot_op        (slot_op[SIDE_LOAD]),
     .slot_valid     (slot_valid[SIDE_LOAD]),
@@ -426,7 +437,8 @@ module vseq
     .cmd_vd         (cmd_ld_vd),
     .cmd_kind       (),
     .cmd_reg        (),
-    .cmd_byp        ()
+    .cmd_byp        (),
+    .cmd_slot       (cmd_ld_slot)
   );
 
   vseq_memory_walker #(
@@ -442,6 +454,7 @@ module vseq
     .alu_pending    (alu_pending),
     .mac_pending    (mac_pending),
     .available      (credit_available),
+    .beat_slot      (),
     .blocked        (blocked[SIDE_STORE]),
     .slot_op        (slot_op[SIDE_STORE]),
     .slot_valid     (slot_valid[SIDE_STORE]),
@@ -465,7 +478,8 @@ module vseq
     .cmd_vd         (),
     .cmd_kind       (cmd_st_kind),
     .cmd_reg        (cmd_st_reg),
-    .cmd_byp        (cmd_st_byp)
+    .cmd_byp        (cmd_st_byp),
+    .cmd_slot       ()
   );
 
   vseq_interlock u_interlock (
@@ -507,6 +521,27 @@ module vseq
   );
 
   // =========================================================================
+  // Loads that would wait in their walker
+  // =========================================================================
+
+  // A load whose register or mask an older op in a compute walker still
+  // writes would wait in the load walker and hold the beats of every later
+  // load there. It stays in the queue instead, and later loads pass it.
+  assign compute_idle = !(|slot_valid[SIDE_MAC]) && !(|slot_valid[SIDE_ALU]);
+
+  always_comb begin
+    early_waits = 1'b0;
+    for (int side = SIDE_MAC; side <= SIDE_ALU; side++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_valid[side][slot] && ((slot_op[side][slot].vd == early_op.vd)
+            || (early_op.masked && (slot_op[side][slot].vd == {3'b000, early_op.vm})))) begin
+          early_waits = 1'b1;
+        end
+      end
+    end
+  end
+
+  // =========================================================================
   // Load beats and store credits
   // =========================================================================
 
@@ -517,8 +552,10 @@ module vseq
     .rst_n          (reset_n),
     .ld_valid       (ld_valid),
     .load_groups    (load_groups),
+    .beat_slot      (beat_slot),
     .load_grant     (load_grant),
     .beat_available (beat_available),
+    .slot_release   (slot_release),
     .load_error     (load_error)
   );
 

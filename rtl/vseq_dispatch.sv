@@ -11,6 +11,7 @@ module vseq_dispatch
   input  op_t                    head_op,
   input  logic                   early_valid,
   input  op_t                    early_op,
+  input  logic                   head_load_ready,
   input  logic                   early_store_valid,
   input  op_t                    early_store_op,
   output logic                   take_head,
@@ -78,14 +79,20 @@ module vseq_dispatch
   // Selection
   // =========================================================================
 
-  // The head goes when its walker has a slot. Otherwise the oldest load or,
-  // failing that, the oldest store may leave ahead of it, when the queue has
-  // cleared it. A compute op with no active group still takes a slot, and
+  // A load that the queue has cleared or, failing that, the oldest store goes
+  // ahead of the head, so that neither waits while ops at the head retire
+  // or wait for their walkers. The head goes otherwise, when
+  // its walker has a slot. A load at the head goes when the queue has found
+  // it free to go. A compute op with no active group still takes a slot, and
   // leaves it at once without an issue cycle, so that the compaction stays
   // off the path to the queue.
-  assign take_head        = head_valid && (head_op.retire || (!full[head_op.side] && !mask_hold(head_op)));
-  assign take_early       = !take_head && early_valid && !full[SIDE_LOAD] && !mask_hold(early_op);
-  assign take_early_store = !take_head && !take_early && early_store_valid && !full[SIDE_STORE];
+  logic head_is_load;
+
+  assign head_is_load     = !head_op.retire && (head_op.side == 2'(SIDE_LOAD));
+  assign take_early       = early_valid && !full[SIDE_LOAD] && !mask_hold(early_op);
+  assign take_early_store = !take_early && early_store_valid && !full[SIDE_STORE];
+  assign take_head        = head_valid && !take_early && !take_early_store && (!head_is_load || head_load_ready)
+                            && (head_op.retire || (!full[head_op.side] && !mask_hold(head_op)));
   assign retire_now       = take_head && head_op.retire;
 
   always_comb begin
@@ -101,9 +108,9 @@ module vseq_dispatch
     end
   end
 
-  assign dispatch_op        = take_head ? head_op : (take_early ? early_op : early_store_op);
-  assign dispatch_remaining = take_head ? remaining : (take_early ? early_op.groups : early_store_op.groups);
-  assign dispatch_undecided = take_head ? undecided : 16'h0000;
+  assign dispatch_op        = take_early ? early_op : (take_early_store ? early_store_op : head_op);
+  assign dispatch_remaining = take_early ? early_op.groups : (take_early_store ? early_store_op.groups : remaining);
+  assign dispatch_undecided = (take_early || take_early_store) ? 16'h0000 : undecided;
 
   // A new mask writer invalidates the summaries of the groups it will write
   always_comb begin

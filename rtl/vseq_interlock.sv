@@ -27,7 +27,8 @@ module vseq_interlock
   // An op waits on a group that an older op in another walker, which shares
   // a register with it and writes one of the two, has still to issue. The
   // pairs are found at dispatch, when every op in the walkers is older than
-  // the new one, or is a load that left early and so shares none.
+  // the new one, or is a load or store that left the queue ahead of it and
+  // so shares none. Ops of one walker go in order and form no pair.
   logic [SIDES-1:0][SLOTS-1:0][SIDES-1:0][SLOTS-1:0] older;
 
   // =========================================================================
@@ -51,21 +52,33 @@ module vseq_interlock
   // Pair table
   // =========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      older <= '0;
-    end else begin
-      for (int side = 0; side < SIDES; side++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          for (int other = 0; other < SIDES; other++) begin
-            for (int entry = 0; entry < SLOTS; entry++) begin
-              if (dispatch[side] && (tail[side] == 2'(slot))) begin
-                older[side][slot][other][entry] <= conflict[other][entry] && !leaving[other][entry];
-              end else begin
-                older[side][slot][other][entry] <= older[side][slot][other][entry] && !leaving[other][entry];
+  for (genvar side = 0; side < SIDES; side++) begin : g_side
+    for (genvar other = 0; other < SIDES; other++) begin : g_other
+      if (other == side) begin : g_same
+        assign older[side][0][other] = '0;
+        assign older[side][1][other] = '0;
+        assign older[side][2][other] = '0;
+      end else begin : g_pair
+        logic [SLOTS-1:0][SLOTS-1:0] pair;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            pair <= '0;
+          end else begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
+              for (int entry = 0; entry < SLOTS; entry++) begin
+                if (dispatch[side] && (tail[side] == 2'(slot))) begin
+                  pair[slot][entry] <= conflict[other][entry] && !leaving[other][entry];
+                end else begin
+                  pair[slot][entry] <= pair[slot][entry] && !leaving[other][entry];
+                end
               end
             end
           end
+        end
+
+        for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+          assign older[side][slot][other] = pair[slot];
         end
       end
     end

@@ -23,8 +23,10 @@ module vseq_memory_walker
   input  write_entry_t [SHORT_STAGES-1:0]  alu_pending,
   input  write_entry_t [MAC_STAGES-1:0]    mac_pending,
 
-  // A load beat or a store credit is available
+  // A load beat or a store credit is available, and the slot of the next
+  // load beat
   input  logic                             available,
+  output logic [5:0]                       beat_slot,
 
   // Interlock between walkers
   input  logic                             blocked,
@@ -56,7 +58,8 @@ module vseq_memory_walker
   output logic [4:0]                       cmd_vd,
   output logic [1:0]                       cmd_kind,
   output logic [4:0]                       cmd_reg,
-  output logic [3:0]                       cmd_byp
+  output logic [3:0]                       cmd_byp,
+  output logic [5:0]                       cmd_slot
 );
 
   // =========================================================================
@@ -184,6 +187,30 @@ module vseq_memory_walker
   assign has_candidate = (count != 2'd0) && (candidate_group != 16'h0000);
 
   // =========================================================================
+  // Beat slots
+  // =========================================================================
+
+  // A load reads its beats from the slot given to it on entry to the queue,
+  // one slot a group.
+  function automatic logic [5:0] next_slot(logic [5:0] slot);
+    return (slot == 6'(LOAD_BUFFER - 1)) ? 6'd0 : slot + 6'd1;
+  endfunction
+
+  if (IS_STORE) begin : store_slots
+    assign beat_slot = 6'd0;
+  end else begin : load_slots
+    always_ff @(posedge clk) begin
+      if (retire && next_waiting) begin
+        beat_slot <= load_slot(slot_op[next_head]);
+      end else if ((retire && next_arriving) || ((count == 2'd0) && dispatch)) begin
+        beat_slot <= load_slot(dispatch_op);
+      end else if (grant) begin
+        beat_slot <= next_slot(beat_slot);
+      end
+    end
+  end
+
+  // =========================================================================
   // Hazards
   // =========================================================================
 
@@ -266,6 +293,7 @@ module vseq_memory_walker
       cmd_kind   <= SRC_HOLD;
       cmd_reg    <= 5'd0;
       cmd_byp    <= 4'd0;
+      cmd_slot   <= 6'd0;
     end else if (request) begin
       cmd_etype  <= current.etype;
       cmd_masked <= current.masked;
@@ -275,6 +303,7 @@ module vseq_memory_walker
       cmd_kind   <= kind_data;
       cmd_reg    <= current.vs1;
       cmd_byp    <= source_data;
+      cmd_slot   <= beat_slot;
     end
   end
 

@@ -19,6 +19,9 @@ module vseq_op_queue
   output op_t         head_op,
   output logic        early_valid,
   output op_t         early_op,
+  input  logic        early_waits,
+  input  logic        compute_idle,
+  output logic        head_load_ready,
   output logic        early_store_valid,
   output op_t         early_store_op,
   input  logic        take_head,
@@ -77,6 +80,32 @@ module vseq_op_queue
     end
   end
 
+  // Beat slots are handed out in the order of the loads, which is the order
+  // of their beats. The slot of a load's first beat travels in its unused
+  // source fields.
+  logic [5:0] free_slot;
+  logic [6:0] slot_sum;
+  logic [5:0] first_slot;
+  op_t        in_entry;
+
+  assign slot_sum   = 7'(free_slot) + 7'(load_groups);
+  assign first_slot = (slot_sum >= 7'(LOAD_BUFFER)) ? 6'(slot_sum - 7'(LOAD_BUFFER)) : 6'(slot_sum);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_slot <= 6'd0;
+    end else begin
+      free_slot <= first_slot;
+    end
+  end
+
+  always_comb begin
+    in_entry = in_op;
+    if (in_load) begin
+      {in_entry.vs2[0], in_entry.vs1} = first_slot;
+    end
+  end
+
   // =========================================================================
   // Queue
   // =========================================================================
@@ -115,7 +144,7 @@ module vseq_op_queue
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (in_valid && (write_at == 5'(i))) begin
-        entry[i] <= in_op;
+        entry[i] <= in_entry;
       end else if (shift[i] && (i < ENTRIES - 1)) begin
         entry[i] <= entry[(i < ENTRIES - 1) ? i + 1 : i];
       end
@@ -140,30 +169,53 @@ module vseq_op_queue
   // Loads that leave early
   // =========================================================================
 
-  // The oldest load is found in one cycle and cleared in the next, against
-  // the ops still ahead of it. Its place moves with the queue and stays
+  // One load at a time is found in one cycle and cleared in the next,
+  // against the ops still ahead of it and against older writers of its
+  // registers in the walkers. Its place moves with the queue and stays
   // correct while it waits, because ops join behind it and a removal ahead
   // of it or behind it shifts it with the rest. The ops ahead of it are
-  // those above its place.
+  // those above its place. A load that is not cleared is skipped, so that
+  // the next load is tried, until no load is left to try and the search
+  // starts again from the oldest. A load at the head is taken from there.
+  // A load is cleared only while the search still finds it, so that the
+  // load that leaves is the one registered for dispatch.
   logic [ENTRIES-1:0] loads;
+  logic [ENTRIES-1:0] untried;
   logic [ENTRIES-1:0] oldest_load;
   logic [ENTRIES-1:0] oldest;
   logic [ENTRIES-1:0] ahead;
   logic [ENTRIES-1:0] names;
   logic [ENTRIES-1:0] cleared;
+  logic [ENTRIES-1:0] skip;
+  logic [ENTRIES-1:0] skip_next;
+  logic               held;
+  logic [31:0]        load_fields;
   op_t                candidate;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       loads[i] = live[i] && !entry[i].retire && (entry[i].side == 2'(SIDE_LOAD));
     end
-    oldest_load = first_one(loads);
-    candidate   = '0;
+    untried     = loads & ~skip;
+    oldest_load = first_one(untried);
+    load_fields = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (oldest_load[i]) begin
-        candidate = candidate | entry[i];
+        load_fields = load_fields | {entry[i].etype, entry[i].vd, entry[i].vs1, entry[i].vs2[0], entry[i].masked,
+                                     entry[i].vm, entry[i].groups};
       end
     end
+  end
+
+  // Only the fields that differ between loads are selected. The rest are
+  // those of every load that does not retire at dispatch.
+  always_comb begin
+    candidate        = '0;
+    candidate.side   = 2'(SIDE_LOAD);
+    candidate.opcode = OP_LD;
+    candidate.writes = 1'b1;
+    {candidate.etype, candidate.vd, candidate.vs1, candidate.vs2[0], candidate.masked, candidate.vm,
+     candidate.groups} = load_fields;
   end
 
   always_comb begin
@@ -172,10 +224,26 @@ module vseq_op_queue
       names[i] = names_register(entry[i], early_op.vd);
       names[i] = names[i] || (early_op.masked && entry[i].writes && (entry[i].vd == {3'b000, early_op.vm}));
     end
-    if (((ahead & live & names) != 16'h0000) || oldest[0]) begin
+    held = ((ahead & live & names) != 16'h0000) || early_waits;
+    if (held || oldest[0] || (oldest_load != oldest)) begin
       cleared = 16'h0000;
     end else begin
       cleared = oldest;
+    end
+  end
+
+  // A load at the head also goes at once while no compute op is in flight,
+  // before the search has reached it.
+  assign head_load_ready = (oldest[0] && !early_waits) || compute_idle;
+
+  // A load at the head that waits is skipped as well
+  always_comb begin
+    if (untried == 16'h0000) begin
+      skip_next = 16'h0000;
+    end else if (held) begin
+      skip_next = skip | oldest;
+    end else begin
+      skip_next = skip;
     end
   end
 
@@ -187,14 +255,17 @@ module vseq_op_queue
     if (!rst_n) begin
       oldest     <= '0;
       early_flag <= '0;
+      skip       <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (shift[i]) begin
           oldest[i]     <= (i < ENTRIES - 1) && oldest_load[(i < ENTRIES - 1) ? i + 1 : i];
           early_flag[i] <= (i < ENTRIES - 1) && cleared[(i < ENTRIES - 1) ? i + 1 : i];
+          skip[i]       <= (i < ENTRIES - 1) && skip_next[(i < ENTRIES - 1) ? i + 1 : i];
         end else begin
           oldest[i]     <= oldest_load[i];
           early_flag[i] <= cleared[i];
+          skip[i]       <= skip_next[i];
         end
       end
     end

@@ -117,6 +117,12 @@ package vseq_pkg;
     return younger_hits || older_hits;
   endfunction
 
+  // A load carries the buffer slot of its first beat in its unused source
+  // fields
+  function automatic logic [5:0] load_slot(op_t op);
+    return {op.vs2[0], op.vs1};
+  endfunction
+
   function automatic logic writes_mask(op_t op);
     return op.writes && (op.vd[4:2] == 3'b000);
   endfunction

@@ -54,6 +54,7 @@ module vu_broadcast (
   input  logic [1:0] cmd_ld_vm,
   input  logic [3:0] cmd_ld_group,
   input  logic [4:0] cmd_ld_vd,
+  input  logic [5:0] cmd_ld_slot,
   input  logic       cmd_st_valid,
   input  logic [3:0] cmd_st_group,
   input  logic [1:0] cmd_st_kind,
@@ -103,6 +104,7 @@ module vu_broadcast (
   output logic [1:0] lane_ld_vm,
   output logic [3:0] lane_ld_group,
   output logic [4:0] lane_ld_vd,
+  output logic [5:0] lane_ld_slot,
   output logic       lane_st_valid,
   output logic [3:0] lane_st_group,
   output logic [1:0] lane_st_kind,
@@ -170,6 +172,7 @@ module vu_broadcast (
     lane_ld_vm      <= cmd_ld_vm;
     lane_ld_group   <= cmd_ld_group;
     lane_ld_vd      <= cmd_ld_vd;
+    lane_ld_slot    <= cmd_ld_slot;
 
     lane_st_group   <= cmd_st_group;
     lane_st_kind    <= cmd_st_kind;

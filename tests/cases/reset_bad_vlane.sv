@@ -60,6 +60,7 @@ module vlane (
   input  logic [1:0]   cmd_ld_vm,
   input  logic [3:0]   cmd_ld_group,
   input  logic [4:0]   cmd_ld_vd,
+  input  logic [5:0]   cmd_ld_slot,
 
   input  logic         cmd_st_valid,
   input  logic [3:0]   cmd_st_group,

@@ -76,6 +76,7 @@ module vlane_tb;
     logic [1:0] vm;
     logic [3:0] group;
     logic [4:0] vd;
+    logic [5:0] slot;
   } load_t;
 
   typedef struct packed {
@@ -140,6 +141,7 @@ module vlane_tb;
     .cmd_ld_vm      (load_command.vm),
     .cmd_ld_group   (load_command.group),
     .cmd_ld_vd      (load_command.vd),
+    .cmd_ld_slot    (load_command.slot),
     .cmd_st_valid   (store_command.valid),
     .cmd_st_group   (store_command.group),
     .cmd_st_kind    (store_command.x.kind),
@@ -206,6 +208,9 @@ module vlane_tb;
 
   int           beat_cycle [$];
   logic [127:0] beat_value [$];
+  int           beat_slot [$];
+  int           beats_written;
+  int           last_beat_cycle;
   int           last_mac_exec;
   logic [1:0]   lane_number;
   int           errors;
@@ -498,12 +503,20 @@ module vlane_tb;
     return steps;
   endfunction
 
+  // The lane writes the beats that it keeps into its buffer in arrival
+  // order, so the slot of a beat is its count modulo the buffer depth.
   function automatic void beat(int at, logic [127:0] data, bit dropped = 0);
+    if (at <= last_beat_cycle) begin
+      schedule_error($sformatf("beat at %0d scheduled after one at %0d", at, last_beat_cycle));
+    end
+    last_beat_cycle   = at;
     beat_valid_at[at] = 1'b1;
     beat_data_at[at]  = data;
     if (!dropped) begin
       beat_cycle.push_back(at);
       beat_value.push_back(data);
+      beat_slot.push_back(beats_written % LOAD_BUFFER);
+      beats_written++;
     end
   endfunction
 
@@ -511,6 +524,7 @@ module vlane_tb;
                                 logic [1:0] etype = ET_R16);
     logic [7:0]   slots;
     logic [127:0] data;
+    int           slot;
     if (load_at[at].valid) begin
       schedule_error($sformatf("two loads in cycle %0d", at));
     end
@@ -519,9 +533,10 @@ module vlane_tb;
     end
     void'(beat_cycle.pop_front());
     data = beat_value.pop_front();
+    slot = beat_slot.pop_front();
     check_mask(masked, vm, group, at);
     slots       = mask_slots(masked, vm, group, etype);
-    load_at[at] = '{valid: 1'b1, etype: etype, masked: masked, vm: vm, group: 4'(group), vd: 5'(vd)};
+    load_at[at] = '{valid: 1'b1, etype: etype, masked: masked, vm: vm, group: 4'(group), vd: 5'(vd), slot: 6'(slot)};
     record_write(at + 6, at, PRODUCER_LOAD, vd, group, data, slots);
   endfunction
 
@@ -1089,6 +1104,8 @@ module vlane_tb;
       source_merge[s] = 0;
     end
     last_mac_exec   = -100;
+    beats_written   = 0;
+    last_beat_cycle = -1;
     lane_number     = 2'd0;
     errors             = 0;
     schedule_errors    = 0;

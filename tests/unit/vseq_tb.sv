@@ -71,6 +71,7 @@ module vseq_tb #(
   logic [1:0]  cmd_ld_vm;
   logic [3:0]  cmd_ld_group;
   logic [4:0]  cmd_ld_vd;
+  logic [5:0]  cmd_ld_slot;
   logic        cmd_st_valid;
   logic [3:0]  cmd_st_group;
   logic [1:0]  cmd_st_kind;
@@ -140,6 +141,7 @@ module vseq_tb #(
     .cmd_ld_vm      (cmd_ld_vm),
     .cmd_ld_group   (cmd_ld_group),
     .cmd_ld_vd      (cmd_ld_vd),
+    .cmd_ld_slot    (cmd_ld_slot),
     .cmd_st_valid   (cmd_st_valid),
     .cmd_st_group   (cmd_st_group),
     .cmd_st_kind    (cmd_st_kind),
@@ -326,18 +328,27 @@ module vseq_tb #(
   logic [511:0] ref_stores [$];
   logic [511:0] ref_reg [32][16];
 
+  // Loads still to write, in program order, with their first buffer slot
+  typedef struct {
+    int          vd;
+    int          etype;
+    bit          masked;
+    int          vm;
+    int          first_slot;
+    int          issued;
+    logic [15:0] left;
+  } load_record_t;
+
   // Program, accepted ops and their load and store groups
   logic [95:0]  program_ops [$];
   logic [95:0]  accepted_ops [$];
   logic [511:0] beat_data [$];
   int           beat_ready_edge [$];
-  logic [511:0] lane_buffer [$];
-  int           lane_buffer_edge [$];
-  int           expected_load_vd [$];
-  int           expected_load_group [$];
-  int           expected_load_etype [$];
-  bit           expected_load_masked [$];
-  int           expected_load_vm [$];
+  logic [511:0] lane_buffer [LOAD_BUFFER];
+  int           lane_buffer_edge [LOAD_BUFFER];
+  bit           lane_buffer_held [LOAD_BUFFER];
+  load_record_t expected_loads [$];
+  int           next_load_slot;
   int           expected_store_reg [$];
   int           expected_store_group [$];
   int           beat_vd [$];
@@ -406,6 +417,7 @@ module vseq_tb #(
   logic [511:0] cmd_macro   [4][RING][3];
   logic [511:0] cmd_mask    [4][RING];
   logic [511:0] cmd_beat    [RING];
+  int           cmd_slot    [RING];
   logic [511:0] result      [4][RING];
   logic [511:0] result_bits [4][RING];
   bit           result_done [4][RING];
@@ -552,6 +564,7 @@ module vseq_tb #(
     logic [511:0] mask;
     logic [511:0] row;
     int           need;
+    int           buffer_slot;
 
     // Writes landing in this cycle
     for (int cls = 0; cls < 3; cls++) begin
@@ -573,12 +586,13 @@ module vseq_tb #(
       end
       slot = grant % RING;
       if (cls == CLASS_LD) begin
-        if ((lane_buffer.size() == 0) || (lane_buffer_edge[0] > now)) begin
-          fail("load command with an empty load buffer");
+        buffer_slot = cmd_slot[slot];
+        if ((buffer_slot >= LOAD_BUFFER) || !lane_buffer_held[buffer_slot] || (lane_buffer_edge[buffer_slot] > now)) begin
+          fail($sformatf("load command reads slot %0d, which holds no unread beat", buffer_slot));
           cmd_beat[slot] = 'x;
         end else begin
-          cmd_beat[slot] = lane_buffer.pop_front();
-          void'(lane_buffer_edge.pop_front());
+          cmd_beat[slot]                = lane_buffer[buffer_slot];
+          lane_buffer_held[buffer_slot] = 1'b0;
         end
         continue;
       end
@@ -779,9 +793,26 @@ module vseq_tb #(
 
   bit trace;
 
+  function automatic int lowest_group(logic [15:0] groups);
+    for (int g = 0; g < 16; g++) begin
+      if (groups[g]) begin
+        return g;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit loads_share(load_record_t older, load_record_t younger);
+    return (older.vd == younger.vd) || (older.masked && (older.vm == younger.vd))
+           || (younger.masked && (younger.vm == older.vd));
+  endfunction
+
   task automatic check_grants();
     int reads [4];
     int masked_group;
+    int load_index;
+    int load_group;
+    int load_slot;
     if (trace && (cmd_mac_valid || cmd_alu_valid || cmd_ld_valid || cmd_st_valid)) begin
       $display("%6d mac %0d%0d v%0d.%0d a%0d/%0d b%0d/%0d c%0d/%0d | alu %0d%0d f%0d v%0d.%0d a%0d/%0d b%0d/%0d | ld %0d v%0d.%0d | st %0d v%0d.%0d k%0d/%0d",
                edge_count - 1, cmd_mac_valid, cmd_mac_exec, cmd_mac_vd, cmd_mac_group, cmd_mac_a_kind, cmd_mac_a_byp,
@@ -835,26 +866,51 @@ module vseq_tb #(
       end
     end
 
-    // Load writes and store reads in op order
+    // Loads may pass each other, but each load writes its groups in
+    // ascending order from consecutive slots, and the oldest load of a
+    // register goes first. A load that shares a register with an older load
+    // still to write must wait for all of it.
     if (cmd_ld_valid) begin
-      if (expected_load_vd.size() == 0) begin
-        fail("load command that no op asked for");
+      load_index = -1;
+      for (int i = 0; i < expected_loads.size(); i++) begin
+        if (expected_loads[i].vd == int'(cmd_ld_vd)) begin
+          load_index = i;
+          break;
+        end
+      end
+      if (load_index < 0) begin
+        fail($sformatf("load command v%0d group %0d that no op asked for", cmd_ld_vd, cmd_ld_group));
       end else begin
-        if ((cmd_ld_vd != expected_load_vd[0]) || (cmd_ld_group != expected_load_group[0]) ||
-            (cmd_ld_masked != expected_load_masked[0]) || (cmd_ld_masked && (cmd_ld_vm != expected_load_vm[0]))) begin
+        load_group = lowest_group(expected_loads[load_index].left);
+        load_slot  = (expected_loads[load_index].first_slot + expected_loads[load_index].issued) % LOAD_BUFFER;
+        if ((cmd_ld_group != load_group) || (cmd_ld_masked != expected_loads[load_index].masked) ||
+            (cmd_ld_masked && (cmd_ld_vm != expected_loads[load_index].vm))) begin
           fail($sformatf("load command v%0d group %0d, expected v%0d group %0d", cmd_ld_vd, cmd_ld_group,
-                         expected_load_vd[0], expected_load_group[0]));
+                         expected_loads[load_index].vd, load_group));
         end
-        if (cmd_ld_etype != expected_load_etype[0]) begin
-          fail($sformatf("load command with element type %0d, expected %0d", cmd_ld_etype, expected_load_etype[0]));
+        if (cmd_ld_etype != expected_loads[load_index].etype) begin
+          fail($sformatf("load command with element type %0d, expected %0d", cmd_ld_etype,
+                         expected_loads[load_index].etype));
         end
-        void'(expected_load_vd.pop_front());
-        void'(expected_load_group.pop_front());
-        void'(expected_load_etype.pop_front());
-        void'(expected_load_masked.pop_front());
-        void'(expected_load_vm.pop_front());
+        if (cmd_ld_slot != load_slot) begin
+          fail($sformatf("load command v%0d group %0d reads slot %0d, expected slot %0d", cmd_ld_vd, cmd_ld_group,
+                         cmd_ld_slot, load_slot));
+        end
+        for (int i = 0; i < load_index; i++) begin
+          if (loads_share(expected_loads[i], expected_loads[load_index])) begin
+            fail($sformatf("load command v%0d group %0d ahead of an older load of v%0d", cmd_ld_vd, cmd_ld_group,
+                           expected_loads[i].vd));
+          end
+        end
+        expected_loads[load_index].left[load_group] = 1'b0;
+        expected_loads[load_index].issued++;
+        if (expected_loads[load_index].left == 16'h0000) begin
+          expected_loads.delete(load_index);
+        end
       end
     end
+
+    // Stores read in op order
     if (cmd_st_valid) begin
       if (expected_store_reg.size() == 0) begin
         fail("store command that no op asked for");
@@ -888,10 +944,11 @@ module vseq_tb #(
   int          credit_budget;
 
   task automatic accept_op(logic [95:0] op, int pin_edge);
-    int opcode;
-    int etype;
-    int groups;
-    int delay;
+    int           opcode;
+    int           etype;
+    int           groups;
+    int           delay;
+    load_record_t record;
     opcode = int'(op[F_OPCODE_LO +: 4]);
     etype  = int'(op[F_ETYPE_LO +: 2]);
     groups = int'(op[F_GROUPS_LO +: 16]);
@@ -900,6 +957,20 @@ module vseq_tb #(
       first_accept_edge = pin_edge;
     end
     delay = beat_delay;
+
+    // Slots are counted in the order of the loads, one a group
+    if ((opcode == OP_LD) && (groups != 0)) begin
+      record.vd         = int'(op[F_VD_LO +: 5]);
+      record.etype      = etype;
+      record.masked     = op[F_MASKED];
+      record.vm         = int'(op[F_VM_LO +: 2]);
+      record.first_slot = next_load_slot;
+      record.issued     = 0;
+      record.left       = 16'(groups);
+      expected_loads.push_back(record);
+      next_load_slot = (next_load_slot + $countones(16'(groups))) % LOAD_BUFFER;
+    end
+
     for (int g = 0; g < 16; g++) begin
       if (!groups[g]) begin
         continue;
@@ -929,11 +1000,6 @@ module vseq_tb #(
         beat_ready_edge.push_back(pin_edge + 2 + delay);
         beat_vd.push_back(int'(op[F_VD_LO +: 5]));
         beat_group.push_back(g);
-        expected_load_vd.push_back(int'(op[F_VD_LO +: 5]));
-        expected_load_group.push_back(g);
-        expected_load_etype.push_back(etype);
-        expected_load_masked.push_back(op[F_MASKED]);
-        expected_load_vm.push_back(int'(op[F_VM_LO +: 2]));
       end else if (opcode == OP_ST) begin
         expected_store_reg.push_back(int'(op[F_VS1_LO +: 5]));
         expected_store_group.push_back(g);
@@ -953,6 +1019,7 @@ module vseq_tb #(
             cmd_alu_group, cmd_alu_vd, cmd_alu_a_kind, cmd_alu_a_reg, cmd_alu_a_byp, cmd_alu_b_kind, cmd_alu_b_reg,
             cmd_alu_b_byp, 0, 0, 0);
     cmd_keep[CLASS_ALU][(edge_count - 1) % RING] = cmd_alu_keep;
+    cmd_slot[(edge_count - 1) % RING]            = cmd_ld_slot;
     capture(CLASS_LD, cmd_ld_valid, 1'b1, OP_LD, cmd_ld_etype, cmd_ld_masked, cmd_ld_vm, cmd_ld_group, cmd_ld_vd, 0, 0, 0,
             0, 0, 0, 0, 0, 0);
     capture(CLASS_ST, cmd_st_valid, 1'b1, OP_ST, 0, 1'b0, 0, cmd_st_group, 0, cmd_st_kind, cmd_st_reg,
@@ -989,19 +1056,23 @@ module vseq_tb #(
       pin_valid <= 1'b0;
     end
 
-    // Load beats, in order, after their ops
+    // Load beats, in order, after their ops. The lanes write them into their
+    // buffers in arrival order.
     ld_valid <= 1'b0;
     if (rst_n && (beat_data.size() > 0) && (beat_ready_edge[0] <= edge_count) && (fast_beats || ($urandom_range(0, 99) >= beat_gap_rate))) begin
+      int buffer_slot;
+      buffer_slot = beats_sent % LOAD_BUFFER;
       ld_valid <= 1'b1;
+      if (lane_buffer_held[buffer_slot]) begin
+        fail($sformatf("load buffer overflow: a beat lands on slot %0d before it is read", buffer_slot));
+      end
       ref_beats.push_back(beat_data[0]);
-      lane_buffer.push_back(beat_data.pop_front());
-      lane_buffer_edge.push_back(edge_count + 1);
+      lane_buffer[buffer_slot]      = beat_data.pop_front();
+      lane_buffer_edge[buffer_slot] = edge_count + 1;
+      lane_buffer_held[buffer_slot] = 1'b1;
       load_pin_edge[beat_vd.pop_front()][beat_group.pop_front()] = edge_count - 1;
       void'(beat_ready_edge.pop_front());
       beats_sent++;
-      if (lane_buffer.size() > LOAD_BUFFER) begin
-        fail("load buffer overflow");
-      end
     end
 
     // Store credits
@@ -1096,13 +1167,10 @@ module vseq_tb #(
     accepted_ops.delete();
     beat_data.delete();
     beat_ready_edge.delete();
-    lane_buffer.delete();
-    lane_buffer_edge.delete();
-    expected_load_vd.delete();
-    expected_load_group.delete();
-    expected_load_etype.delete();
-    expected_load_masked.delete();
-    expected_load_vm.delete();
+    expected_loads.delete();
+    for (int i = 0; i < LOAD_BUFFER; i++) begin
+      lane_buffer_held[i] = 1'b0;
+    end
     expected_store_reg.delete();
     expected_store_group.delete();
     store_beats.delete();
@@ -1113,6 +1181,7 @@ module vseq_tb #(
       mask_groups[m] = -1;
     end
     beats_sent        = 0;
+    next_load_slot    = 0;
     credit_hold_until = 0;
     credit_rate       = 100;
     credit_budget     = 1 << 30;
@@ -1178,6 +1247,7 @@ module vseq_tb #(
 
   task automatic finish_test(int limit);
     int waited;
+    int load_groups_left;
     waited = 0;
     while (((program_ops.size() > 0) || (beat_data.size() > 0) || !stat_idle) && (waited < limit)) begin
       @(posedge clk);
@@ -1212,8 +1282,12 @@ module vseq_tb #(
         end
       end
     end
-    if ((expected_load_vd.size() != 0) || (expected_store_reg.size() != 0)) begin
-      fail($sformatf("%0d load and %0d store groups never issued", expected_load_vd.size(), expected_store_reg.size()));
+    load_groups_left = 0;
+    for (int i = 0; i < expected_loads.size(); i++) begin
+      load_groups_left += $countones(expected_loads[i].left);
+    end
+    if ((load_groups_left != 0) || (expected_store_reg.size() != 0)) begin
+      fail($sformatf("%0d load and %0d store groups never issued", load_groups_left, expected_store_reg.size()));
     end
     $display("TEST %s %s  ops %0d  MAC groups %0d  ALU groups %0d  stores %0d  cycles %0d", test_name,
              (errors == errors_at_start) ? "pass" : "FAIL", accepted_ops.size(), mac_groups, alu_groups,
