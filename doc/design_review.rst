@@ -949,31 +949,20 @@ case behind four ``vmac``, four ``vadd`` and two ``vslt`` into v1, with
 the beats one a cycle, and reads 11 cycles for every group at
 ``LANE_MULTS`` 16 and 4 (figure ``load_to_store_cycles``).
 
-A case against the load-to-store bound (Vector Unit Interface, section
-5.3) remains. Loads leave the queue in order among themselves, because the
-lanes write their beats in arrival order. When an older load waits in the
-queue because an op still ahead of it names its ``vd``, the load that a
-store is chained to waits behind it, and its beats wait in the lanes' load
-buffers. With ``vld v21`` between the four ``vmac`` above and the load and
-store of v20, the older load waits for the held ``vmac`` of v21, and the
-groups of v20 leave 31 to 46 cycles after their beats at ``LANE_MULTS``
-16, in one simulation of the RTL with the beats two cycles apart. The
-conditions of the bound do not exclude the case, and no run of the
-testbench holds it. Meeting it would need loads that write their groups
-out of arrival order, or a write of the older load ahead of the older op,
-which the hazard rules of section 5.5 of the specification forbid.
-
-A second case remains in dispatch. Dispatch sends one op a cycle, and the
-head of the queue goes ahead of an early load or store. With four ``vadd``
-(or four ``vmac`` at ``LANE_MULTS`` 16) held at the head and 9 to 12
-``vnop`` between them and a load and a store of v20, the ``vnop`` retire
-one a cycle once the held op leaves, and the load and the store wait for
-them: the groups of v20 leave 21 or 22 cycles after their beats at
-``LANE_MULTS`` 16 and 4, in runs of the testbench's chain stimulus that
-are not part of the committed run. Every condition of the bound holds.
-Letting an early load or store go ahead of a head that only retires would
-mend this case, and a stream of ops that each can dispatch at once would
-still delay the store by a cycle each.
+Two more cases against the load-to-store bound (Vector Unit Interface,
+section 5.3) were found after the early store. The lanes wrote their beats
+in arrival order, so a load that waited for an older writer of its
+register (``vmac v21``, then ``vld v21``, ``vld v20`` and ``vst v20``)
+held the beats of v20 behind it, and the groups of v20 left 22 cycles
+after their beats at ``LANE_MULTS`` 16 and 55 at 4, 67 and 244 with three
+more ``vmac`` ahead. Dispatch sent the head ahead of an early load or
+store, so 9 to 12 ``vnop`` between four held ``vadd`` and a load and a
+store of v20 delayed the store to 21 or 22 cycles. Each load command now
+names its beat's slot in the load buffer, a load that would wait for an
+older writer in a compute walker stays in the queue while later loads pass
+it, and dispatch takes the oldest cleared load or store ahead of the head
+(specification, sections 5.1, 6.5 and 12). The ``chain`` run times both
+cases at ``LANE_MULTS`` 16 and 4, and every group leaves within 11 cycles.
 
 9.10 Reading and limits
 -----------------------

@@ -353,18 +353,6 @@ The limits that the chip team must allow for are listed below.
   and a store group that the load does not write, named between groups
   that it does, leaves in the cycle after the store's previous group, which
   can be later (Vector Unit Interface, section 5.3).
-- Open: loads leave the op queue in order among themselves. A load held
-  in the queue because an older op still there names its ``vd`` holds the
-  loads behind it, and a store chained to one of those waits with it while
-  its beats wait in the lanes, so its groups can leave well over 12 cycles
-  after their beats (46 in one simulation behind a held ``vmac``). Until
-  this is mended, the core's schedule should not issue a load whose ``vd``
-  an older op still waiting for its walker names ahead of a chained load
-  and store (design review, section 9.9). Likewise, ``vnop`` and other
-  ops that retire at dispatch take the dispatch cycle ahead of an early
-  load or store, so a run of them between a held op and a chained load
-  and store delays the store by a cycle each (21 cycles behind 9 to 12 of
-  them).
 - A chained consumer reads its producer's group within 8 cycles of the
   first cycle in which the result can be read, also through a mask, unless
   a bank conflict or an earlier group of its own walker holds it.

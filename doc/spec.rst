@@ -138,9 +138,10 @@ retires at once.
 ------------
 
 Every result equals that of executing the accepted ops one at a time in
-the order of acceptance. Store beats leave in that order, and load beats
-are consumed in that order. Ops may overlap in any way that keeps this
-result, and the hazard rules of section 5.5 ensure it.
+the order of acceptance. Store beats leave in that order, and each load
+takes the beats that follow those of the loads accepted before it. Ops may
+overlap in any way that keeps this result, and the hazard rules of section
+5.5 ensure it.
 
 4. Ports
 ========
@@ -221,18 +222,22 @@ are listed in section 8.
 -------------------------
 
 The op queue holds 16 ops and accepts one op a cycle from the top's west
-register. Dispatch takes ops from the head in order, one a cycle, and sends
-each to its walker: MAC ops to the MAC walker, ALU ops to the ALU walker,
-stores to the store side and loads to the load side. Each walker holds three
-ops, the current one and two more. ``vnop``, reserved opcodes and reserved
-element types retire at dispatch.
+register. Dispatch takes one op a cycle and sends it to its walker: MAC ops
+to the MAC walker, ALU ops to the ALU walker, stores to the store side and
+loads to the load side. Each walker holds three ops, the current one and two
+more. ``vnop``, reserved opcodes and reserved element types retire at
+dispatch.
 
-A load may leave the queue ahead of older ops, in order among loads, when
-no older op still in the queue names its ``vd`` (as ``vd``, ``vs1``,
-``vs2`` or mask) and none writes its mask register. A store may leave the
-queue ahead of older ops in the same way, in order among stores, when no
-older op still in the queue writes its ``vs1``. When a load and a store
-may both leave in one cycle, the load goes first.
+A load is cleared to leave when no older op still in the queue names its
+``vd`` (as ``vd``, ``vs1``, ``vs2`` or mask) or writes its mask register,
+and no op in the MAC or ALU walker writes its ``vd`` or its mask register.
+The queue tries one load a cycle, from the oldest, and passes over a load
+that is not cleared, so that later loads leave ahead of a load that waits.
+Loads of one register stay in order. A store is cleared to leave when no
+older op still in the queue writes its ``vs1``, and stores leave in order.
+In each cycle dispatch takes the oldest cleared load, failing that the
+oldest cleared store, and failing both the op at the head. A load at the
+head leaves only when cleared.
 
 An op that writes ``v0`` to ``v3`` is held at dispatch while another op
 that writes the same register is in flight, and while an older op masked by
@@ -396,8 +401,11 @@ bypassed.
 6.5 Load buffer and store register
 ----------------------------------
 
-The load buffer holds 48 groups in order of arrival. A load command takes
-the oldest beat. A store's operand is taken into the operand register in
+The load buffer holds 48 groups, written in order of arrival. Each load
+command names the slot of its beat. A load is given, when it enters the op
+queue, the slot that follows those of the loads accepted before it, and its
+groups take consecutive slots. The sequencer frees slots in order of
+arrival, so that a beat never lands on a slot still to be read. A store's operand is taken into the operand register in
 C1 and into the store register at the lane's east edge in C2, which drives
 the lane's 128 bits of ``st_data`` in C3, for one cycle.
 
@@ -564,12 +572,13 @@ Signal                              Bits     Meaning
 ``cmd_alu_vd``                      5        destination
 ``cmd_alu_keep``                    2        inactive elements: 0 not written (partial), 1 from ``vs1``, 2 from ``vs2`` (whole)
 ``cmd_alu_{a,b}_{kind,reg,byp}``    11 each  ``vs1``, ``vs2`` operands
-``cmd_ld_valid``                    1        load write of the oldest beat
+``cmd_ld_valid``                    1        load write
 ``cmd_ld_etype``                    2        element type, for the mask
 ``cmd_ld_masked``                   1        masked op
 ``cmd_ld_vm``                       2        mask register
 ``cmd_ld_group``                    4        group
 ``cmd_ld_vd``                       5        destination
+``cmd_ld_slot``                     6        load buffer slot of the beat
 ``cmd_st_valid``                    1        store read
 ``cmd_st_group``                    4        group
 ``cmd_st_{kind,reg,byp}``           11       stored operand
@@ -670,6 +679,15 @@ captures its fields at the start       with the fields that the master drove aft
 edge (section 7)                       lowering ``reg_req``, so a write that was never
                                        requested was performed. Failing test:
                                        ``reset_reg``.
+A load that waits for an older writer  A load that waited for an older writer of its
+in a compute walker stays in the       register held the beats of every later load,
+queue and later loads pass it, and     because the load buffer was read in order of
+each load command names its beat's     arrival, and ops that retire at dispatch took
+slot in the load buffer (sections      the cycle from an early load or store. A group
+5.1 and 6.5). Dispatch takes the       copied by a chained store left up to 67 cycles
+oldest cleared load or store ahead     after its beat at ``LANE_MULTS`` 16 and 244 at
+of the head.                           4, against the bound of 12. Failing test:
+                                       ``chain``, figure ``load_to_store_cycles``.
 =====================================  ==============================================
 
 The outline that the utilizations give at the freeze is listed below. The
