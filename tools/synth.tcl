@@ -9,8 +9,9 @@ set parameters {}
 set threads    4
 set resets     {}
 set files      {}
+set effort     medium
 foreach word $argv {
-    if {[regexp {^(top|out|sdc|blackbox|param|reset|threads)=(.*)$} $word -> key value]} {
+    if {[regexp {^(top|out|sdc|blackbox|param|reset|threads|effort)=(.*)$} $word -> key value]} {
         switch -- $key {
             top      { set top $value }
             out      { set out $value }
@@ -19,6 +20,7 @@ foreach word $argv {
             param    { lappend parameters $value }
             reset    { set resets [split $value ,] }
             threads  { set threads $value }
+            effort   { set effort $value }
         }
     } else {
         lappend files $word
@@ -86,7 +88,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesis and reports
 # ---------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+synthesize -stages $out/stages -effort $effort
 write_netlist $out/synth.v
 
 # Cells by threshold, from the suffix of each instance's cell name

@@ -11,7 +11,10 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS ?= 4
 
 SYNTH_OPTIONS_vlane       := reset=rst_n
-SYNTH_OPTIONS_vseq        := reset=rst_n
+# The sequencer's outline is fixed at the freeze, and its netlist fills it
+# close to the target utilization: the longest search takes about 5% off its
+# area at the same period.
+SYNTH_OPTIONS_vseq        := reset=rst_n effort=max
 SYNTH_OPTIONS_vector_unit := reset=rst_n,reg_rst_n blackbox=vseq,vlane
 
 # $(call synthesize,LEVEL,RTL files)
