@@ -960,7 +960,7 @@ store, so 9 to 12 ``vnop`` between four held ``vadd`` and a load and a
 store of v20 delayed the store to 21 or 22 cycles. Each load command now
 names its beat's slot in the load buffer, a load that would wait for an
 older writer in a compute walker stays in the queue while later loads pass
-it, and dispatch takes the oldest cleared load or store ahead of the head
+it, and dispatch takes a cleared load or store ahead of the head
 (specification, sections 5.1, 6.5 and 12). The ``chain`` run times both
 cases at ``LANE_MULTS`` 16 and 4, and every group leaves within 11 cycles.
 

@@ -235,8 +235,8 @@ The queue tries one load a cycle, from the oldest, and passes over a load
 that is not cleared, so that later loads leave ahead of a load that waits.
 Loads of one register stay in order. A store is cleared to leave when no
 older op still in the queue writes its ``vs1``, and stores leave in order.
-In each cycle dispatch takes the oldest cleared load, failing that the
-oldest cleared store, and failing both the op at the head. A load at the
+In each cycle dispatch takes the load that the queue has cleared, failing
+that the oldest cleared store, and failing both the op at the head. A load at the
 head leaves only when cleared.
 
 An op that writes ``v0`` to ``v3`` is held at dispatch while another op
@@ -337,8 +337,8 @@ G+2.
 =====  ====================================  =========================  ====================  ====================
 Cycle  MAC                                   ALU                        Load                  Store
 =====  ====================================  =========================  ====================  ====================
-C0     macro read request                    macro read request         buffer head read      macro read request
-C1     read data, bank mux, operand          same                       write merge           macro or bypass
+C0     macro read request                    macro read request         buffer slot select    macro read request
+C1     read data, bank mux, operand          same                       beat, write merge     macro or bypass
        crossbar into the operand queue
 C2     Booth partial products, first         execute                    result (bypassable)   east store register
        compression
@@ -684,9 +684,9 @@ in a compute walker stays in the       register held the beats of every later lo
 queue and later loads pass it, and     because the load buffer was read in order of
 each load command names its beat's     arrival, and ops that retire at dispatch took
 slot in the load buffer (sections      the cycle from an early load or store. A group
-5.1 and 6.5). Dispatch takes the       copied by a chained store left up to 67 cycles
-oldest cleared load or store ahead     after its beat at ``LANE_MULTS`` 16 and 244 at
-of the head.                           4, against the bound of 12. Failing test:
+5.1 and 6.5). Dispatch takes a         copied by a chained store left up to 67 cycles
+cleared load or store ahead of the     after its beat at ``LANE_MULTS`` 16 and 244 at
+head.                                  4, against the bound of 12. Failing test:
                                        ``chain``, figure ``load_to_store_cycles``.
 =====================================  ==============================================
 
