@@ -126,6 +126,7 @@ netlist-$(1):
 	fi
 
 LAYOUT_INPUTS_$(1) = $$(NETLIST_$(1)) $$(SDC_$(1)) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/outline.mk \
+  $(wildcard $(FLOW_DIR)/$(1)/*.tcl) \
   $(filter-out $(POST_PLACE_SCRIPTS) $(OTHER_LEVEL_SCRIPTS_$(1)),$(wildcard $(FLOW_DIR)/scripts/*.tcl))
 
 floorplan-$(1): netlist-$(1)

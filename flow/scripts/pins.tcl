@@ -56,6 +56,11 @@ if {$level eq "lane"} {
     -region bottom:[span [expr {$centre - 50}] [expr {$centre + 50}]]
   set_io_pin_constraint -pin_names [ports clk rst_n scan_*] \
     -region bottom:[span [expr {$centre + 50}] [expr {$centre + 56}]]
+
+  # Every pin stays where run L30 put it. When the lane gained cmd_ld_slot,
+  # the IO placer crowded the command pins into the last 25 um of their span
+  # and the router did not converge around them.
+  source $::env(FLOW_DIR)/vlane/pin_map.tcl
 }
 
 # -------------------------------------------------------------------------
