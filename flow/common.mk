@@ -33,6 +33,7 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # which therefore reads the flow's.
 export LAYOUT_HOLD_MARGIN     ?= 10
 export HOLD_SLACK_MARGIN      ?= $(LAYOUT_HOLD_MARGIN)
+export ROUTE_CLOCK_TCL        ?= $(FLOW_DIR)/scripts/route_clock_slew.tcl
 
 # ---------------------------------------------------------------------------
 # Routing
