@@ -66,8 +66,9 @@ SIGNOFF_RECORD   ?= --record
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_TOP_JOBS ?= 7
 SIGNOFF_OWN_A0 = check-slack check-slack-case check-ir check-ir-case sims sims-case flat-timing flat-timing-case \
-                 check-levels check-levels-case equiv equiv-case
-SIGNOFF_OWN_B0 = check-eco check-eco-case equiv-b0 sims-b0 flat-timing-b0 check-levels-b0 check-levels-b0-case
+                 check-levels check-levels-case equiv equiv-case check-cuts check-cuts-case
+SIGNOFF_OWN_B0 = check-eco check-eco-case equiv-b0 sims-b0 flat-timing-b0 check-levels-b0 check-levels-b0-case \
+                 check-cuts-b0
 
 .PHONY: signoff signoff-build sims-b0 flat-timing-b0 check-levels-b0
 signoff: signoff-build
@@ -100,6 +101,21 @@ flat-timing-b0:
 	$(MAKE) FLAT_REVISION=b0 flat-timing
 check-levels-b0:
 	$(MAKE) FLAT_REVISION=b0 check-levels
+
+# V6 cut pairs of the routed top under the kit deck's spacing, which the
+# router's rules allow; the case has one pair 40 nm apart and one 48 nm.
+.PHONY: check-cuts check-cuts-b0 check-cuts-case
+check-cuts:
+	python3 scripts/cut_spacing.py --check build/vector_unit/final.def
+check-cuts-b0:
+	python3 scripts/cut_spacing.py --check build/vector_unit_b0/vector_unit/final.def
+check-cuts-case:
+	@if python3 scripts/cut_spacing.py --check tests/cases/cut_spacing_bad.def > build/cut_spacing_case.log; then \
+	  cat build/cut_spacing_case.log; echo "cut spacing check passed a pair 40 nm apart"; exit 1; \
+	fi
+	grep -q "^pair 40 5.000 5.000 5.000 5.072 jog jog" build/cut_spacing_case.log
+	grep -q "^FAIL cut spacing: 4 V6 cuts, 1 pairs under 45 nm" build/cut_spacing_case.log
+	@echo "cut spacing check refused the pair 40 nm apart"
 
 # Hand-off views of each level and revision: GDS, LEF as a block, Liberty of
 # every corner, netlist, SPEF of every corner (from the kit's one set of
@@ -270,7 +286,7 @@ check-ir-case:
 # own, which reads its files anew: in a clean checkout the routed netlists
 # exist only once layout-final has made them, and this make chose each
 # check's stage when it started.
-ROUTED_CHECKS = flat-timing flat-timing-case check-levels check-levels-case sims sims-case
+ROUTED_CHECKS = flat-timing flat-timing-case check-levels check-levels-case sims sims-case check-cuts check-cuts-case
 
 .PHONY: routed-checks
 routed-checks: layout-final

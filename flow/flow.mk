@@ -66,7 +66,7 @@ outline: $(NETLIST_vlane) $(NETLIST_vseq) $(NETLIST_vector_unit)
 CTS_SCRIPTS        = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,cts_*.tcl top_cts_*.tcl top_clock_*.tcl top_hold_*.tcl))
 GRT_SCRIPTS        = $(wildcard $(FLOW_DIR)/scripts/fastroute_*.tcl)
 ROUTE_SCRIPTS      = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,macro_pin_access.tcl route_markers.tcl \
-                       route_clock_slew.tcl))
+                       route_clock_slew.tcl)) $(PROJECT_DIR)/scripts/cut_spacing.py
 FINAL_SCRIPTS      = $(wildcard $(addprefix $(FLOW_DIR)/scripts/,final_*.tcl top_final_report.tcl area_figures.tcl \
                        cts_figures.tcl top_clock_figures.tcl top_hold_classes.tcl))
 POST_PLACE_SCRIPTS = $(sort $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(FINAL_SCRIPTS) \

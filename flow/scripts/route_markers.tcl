@@ -70,3 +70,48 @@ if {[llength $marker_nets] > 0} {
   }
   detailed_route -check_only -output_drc $marker_file
 }
+
+# Two V6 cuts closer than the kit's DRC deck allows (45 nm) pass the
+# router's check, whose rules allow 34 nm; the router leaves them as a short
+# M7 jog between two vias of one net where it reaches a partition's pin. The
+# nets of each pair are routed again with a keep-out on M7 over the pair,
+# 0.1 um around it, so that the new route does not jog there, and the
+# keep-outs are removed after.
+set cut_def $::env(RESULTS_DIR)/5_route_cuts.def
+set cut_layer [[[ord::get_db] getTech] findLayer M7]
+for {set round 0} {$round < 3} {incr round} {
+  write_def $cut_def
+  set cut_nets {}
+  set cut_keepouts {}
+  foreach line [split [exec python3 $::env(FLOW_DIR)/../scripts/cut_spacing.py $cut_def] "\n"] {
+    if {[lindex $line 0] ne "pair"} {
+      continue
+    }
+    lassign $line - distance x1 y1 x2 y2 first second
+    lappend cut_nets $first $second
+    lappend cut_keepouts [odb::dbObstruction_create $marker_block $cut_layer \
+      [expr {round(([tcl::mathfunc::min $x1 $x2] - 0.1) * $marker_dbu)}] \
+      [expr {round(([tcl::mathfunc::min $y1 $y2] - 0.1) * $marker_dbu)}] \
+      [expr {round(([tcl::mathfunc::max $x1 $x2] + 0.1) * $marker_dbu)}] \
+      [expr {round(([tcl::mathfunc::max $y1 $y2] + 0.1) * $marker_dbu)}]]
+  }
+  set cut_nets [lsort -unique $cut_nets]
+  utl::info FLW 982 "V6 cut pairs under 45 nm, round $round: [llength $cut_keepouts], nets [join $cut_nets {, }]"
+  if {[llength $cut_nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $cut_nets {
+    set net [$marker_block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 1
+  foreach keepout $cut_keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
+file delete $cut_def
+
