@@ -9,7 +9,7 @@
 # clock net that read over 57 ps get a repeater of the driver's cell, one
 # for the loads on each side of the driver, halfway to their centre. The
 # repeaters are placed with every other cell locked and the two nets of
-# each routed again, before the routed repair.
+# each routed again; the routed repair then runs again.
 set clock_slew_limit 57.0
 set clock_block [ord::get_db_block]
 set clock_dbu [$clock_block getDbUnitsPerMicron]
@@ -44,6 +44,7 @@ foreach net [$clock_block getNets] {
   }
 }
 utl::info FLW 984 "routed clock nets with loads over $clock_slew_limit ps: [llength $clock_plans] groups"
+set clock_repeaters [llength $clock_plans]
 
 if {[llength $clock_plans] > 0} {
   set clock_start [dict create]
