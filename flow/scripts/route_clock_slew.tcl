@@ -73,10 +73,10 @@ if {[llength $clock_plans] > 0} {
     set x [expr {($x / [llength $iterms] + $dx) / 2.0 / $clock_dbu}]
     set y [expr {($y / [llength $iterms] + $dy) / 2.0 / $clock_dbu}]
     set cell [[[$driver getInst] getMaster] getName]
-    insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -buffer_name ${name}_${side}_repeater \
-      -net_name ${name}_${side}_repeater -location [list $x $y]
+    set repeater [insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -buffer_name ${name}_${side}_repeater \
+      -net_name ${name}_${side}_repeater -location [list $x $y]]
     utl::info FLW 983 "$name: repeater $cell at [format {%.1f %.1f} $x $y] for [llength $iterms] loads $side of the driver"
-    lappend clock_touched $name ${name}_${side}_repeater
+    lappend clock_touched [sta::sta_to_db_inst $repeater]
   }
 
   foreach inst [$clock_block getInsts] {
@@ -93,8 +93,18 @@ if {[llength $clock_plans] > 0} {
   check_placement -verbose
   global_route -end_incremental
 
-  foreach name [lsort -unique $clock_touched] {
-    set net [$clock_block findNet $name]
+  # The nets of each repeater's pins, found from the repeater, since the
+  # tool numbers the names that it is given
+  set clock_nets [dict create]
+  foreach repeater $clock_touched {
+    foreach iterm [$repeater getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set clock_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $clock_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
