@@ -43,7 +43,7 @@ foreach net [$clock_block getNets] {
     lappend clock_plans [list $net $driver $side $iterms]
   }
 }
-utl::info FLW 984 "routed clock nets with loads over $clock_slew_limit ps: [llength $clock_plans] groups"
+utl::info FLW 956 "routed clock nets with loads over $clock_slew_limit ps: [llength $clock_plans] groups"
 set clock_repeaters [llength $clock_plans]
 
 if {[llength $clock_plans] > 0} {
@@ -75,7 +75,7 @@ if {[llength $clock_plans] > 0} {
     set cell [[[$driver getInst] getMaster] getName]
     set repeater [insert_buffer -load_pins [get_pins $pins] -buffer_cell $cell -buffer_name ${name}_${side}_repeater \
       -net_name ${name}_${side}_repeater -location [list $x $y]]
-    utl::info FLW 983 "$name: repeater $cell at [format {%.1f %.1f} $x $y] for [llength $iterms] loads $side of the driver"
+    utl::info FLW 957 "$name: repeater $cell at [format {%.1f %.1f} $x $y] for [llength $iterms] loads $side of the driver"
     lappend clock_touched [sta::sta_to_db_inst $repeater]
   }
 

@@ -96,7 +96,7 @@ for {set round 0} {$round < 3} {incr round} {
       [expr {round(([tcl::mathfunc::max $y1 $y2] + 0.1) * $marker_dbu)}]]
   }
   set cut_nets [lsort -unique $cut_nets]
-  utl::info FLW 982 "V6 cut pairs under 45 nm, round $round: [llength $cut_keepouts], nets [join $cut_nets {, }]"
+  utl::info FLW 958 "V6 cut pairs under 45 nm, round $round: [llength $cut_keepouts], nets [join $cut_nets {, }]"
   if {[llength $cut_nets] == 0} {
     break
   }
