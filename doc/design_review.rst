@@ -547,6 +547,22 @@ c017e64.
 +------------+------------------------+--------------+-----------------+------------------+
 | sequencer  | c017e64                | 29 of 30     | 18 of 20        | 25, 90, 94       |
 +------------+------------------------+--------------+-----------------+------------------+
+| top        | cd7a969                | 29 of 30     | 19 of 20        | 8, 105           |
++------------+------------------------+--------------+-----------------+------------------+
+| lane       | cd7a969                | 29 of 30     | 19 of 20        | 1, 90            |
++------------+------------------------+--------------+-----------------+------------------+
+| sequencer  | cd7a969                | 28 of 30     | 18 of 20        | 15, 27, 90, 94   |
++------------+------------------------+--------------+-----------------+------------------+
+
+Commit cd7a969 reads the load buffer by slot. Sequencer mutant 27 of its
+draw is the change of mutant 24 (the MAC walker's ``cmd_c_reg`` loaded in
+every cycle). Sequencer mutant 15 inverts bit 31 of the early load's
+selected fields, which is bit 1 of its element type. The load side passes
+that bit only to ``cmd_ld_etype[1]``, which the lane does not read (the
+load merge tells 16-bit from 32-bit elements by bit 0, as the sign-off
+settings of the lane record), and dispatch reads a load's element type
+nowhere else, so the mutant changes nothing at the unit's pins; this rests
+on a reading of the RTL and not on a proof.
 
 Sequencer mutant 0 (the scoreboard's empty term stuck at 1) survived in R5
 and was found equivalent in R6; it feeds only the idle status, which also

@@ -691,9 +691,9 @@ head.                                  4, against the bound of 12. Failing test:
 =====================================  ==============================================
 
 The outline that the utilizations give at the freeze is listed below. The
-changes above keep it. With the early store the sequencer's synthesized
-cells fill 67.8% of its core, against the 66% on which its outline was
-sized.
+changes above keep it. With the load path the sequencer's synthesized
+cells, built with synthesis's longest search, fill 67.9% of its core at the
+start of placement, against the 66% on which its outline was sized.
 
 ==============================  ========================
 Item                            Value
