@@ -16,7 +16,7 @@ repair_routed_timing {*}$repair_args -extract_args [list -ext_model_file $::env(
 # route; the repair runs again when the step changed the tree.
 if {[info exists ::env(ROUTE_CLOCK_TCL)]} {
   source $::env(ROUTE_CLOCK_TCL)
-  if {$clock_repeaters > 0} {
+  if {$clock_changes > 0} {
     repair_routed_timing {*}$repair_args -extract_args [list -ext_model_file $::env(RCX_RULES)]
   }
 }
