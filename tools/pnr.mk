@@ -28,6 +28,13 @@ LAYOUT_CTS_ARGS_TOP  ?= $(LAYOUT_CTS_ARGS) -latency_as_skew
 LAYOUT_HOLD_ARGS_TOP ?= -hold_missed_only
 LAYOUT_FLOW_ARGS_vector_unit = CTS_ARGS="$(LAYOUT_CTS_ARGS_TOP)" LAYOUT_HOLD_ARGS="$(LAYOUT_HOLD_ARGS_TOP)"
 
+# The lane's tree builder also buffers any tree wire longer than 50 um, and
+# balances with those buffers. Without it the lane's trunk ran 70 to 130 um
+# from one buffer to the next level, and four of its loads read 64 to 68 ps
+# once routed, against the clock limit of 60 ps; repeaters added after the
+# tree left the lane's west half 27 ps later than its east half.
+LAYOUT_FLOW_ARGS_vlane = CTS_ARGS="$(LAYOUT_CTS_ARGS) -distance_between_buffers 50"
+
 # Repair on extracted wires after detailed routing, with the tool's own command
 LAYOUT_HOOKS      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/route_repair.tcl
 
