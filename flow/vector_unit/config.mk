@@ -58,7 +58,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/scripts/top_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON        = 0.20
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/scripts/hold_crossings.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scripts/release_keepouts.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/scripts/top_port_buffers.tcl
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/scripts/release_crossings.tcl
 export TNS_END_PERCENT               = 100
 
