@@ -75,7 +75,8 @@ POST_PLACE_SCRIPTS = $(sort $(CTS_SCRIPTS) $(GRT_SCRIPTS) $(ROUTE_SCRIPTS) $(FIN
 # Scripts that only the other kind of level runs, which do not make a level's
 # placement stale
 TOP_ONLY_SCRIPTS       = $(addprefix $(FLOW_DIR)/scripts/,pdn_top.tcl top_place.tcl hold_crossings.tcl \
-                           release_crossings.tcl power_sources.tcl top_port_buffers.tcl)
+                           release_crossings.tcl power_sources.tcl top_port_buffers.tcl \
+                           top_route_cuts.tcl)
 PARTITION_ONLY_SCRIPTS = $(addprefix $(FLOW_DIR)/scripts/,pdn_partition.tcl pre_place.tcl port_registers.tcl \
                            fastroute_lane.tcl)
 OTHER_LEVEL_SCRIPTS_vlane       = $(TOP_ONLY_SCRIPTS)

@@ -64,7 +64,7 @@ export TNS_END_PERCENT               = 100
 
 # Nets that the router leaves with a marker against a partition's edge band
 # are routed again under keep-outs after the routed repair
-export ROUTE_MARKERS_TCL             = $(FLOW_DIR)/scripts/route_markers.tcl
+export ROUTE_MARKERS_TCL             = $(FLOW_DIR)/scripts/top_route_cuts.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree: balanced against the partitions' routed views
