@@ -364,17 +364,12 @@ The limits that the chip team must allow for are listed below.
   only, since the sign-off drop check draws each partition's current at
   one node. The chip's drop analysis should spread each lane's current
   along its M6 supply pins.
-- Open: setup across the levels misses by 2.5 ps (A0) and 5.2 ps (B0) on
-  the path from ``ld_valid`` to the west load slices' clock gates, read
-  with the input budget taken from the mean of every register; sign-off
-  reads the top at +11.4 ps. The chip should give ``ld_valid`` at least
-  its budget of section 7 and keep its clock uncertainty at the block's
-  pins to the figures of section 3.
-- Open: the top's hold cells take 7.48% of its cell area at B0, against
-  7%, most of them on the lanes' store outputs into the east registers.
-- Open: the routed top holds one spacing marker of the kit's deck between
-  two V6 cuts at the pin ``cmd_mac_b_byp[1]`` of ``u_lane3``; its GDS is
-  not clean until an ECO routes that net again.
+- Setup across the levels meets with +11.2 ps (A0) and +1.0 ps (B0), and
+  hold with +8.3 ps and +3.3 ps, with the input budgets taken from the mean
+  of every register. The worst setup path of each revision lies inside the
+  lanes (the MAC's reduction into its merge register at B0), and the
+  block's ports keep more. The chip should keep its clock uncertainty at
+  the block's pins to the figures of section 3.
 
 The sign-off status of each revision is given in the README and the run
 records in ``runs/``.

@@ -92,6 +92,21 @@ S12    sequencer    routed     +18.4     0           +12.3      --         0    
 T30    top          routed     +11.1     0           +7.5       --         0      1,599       ``load_summaries.rst``
 S13    sequencer    B0 ECO     +18.4     0           +7.3       --         0      2,846       ``load_summaries.rst``
 T31    top          B0 ECO     +11.1     0           +2.5       --         0      1,607       ``load_summaries.rst``
+S14    sequencer    placed     +32.9     0           +8.3       0          --     2,912       ``load_summaries.rst``
+L32    lane         stopped    --        --          --         --         9,091  --          ``load_summaries.rst``
+L33    lane         routed     +6.4      0           +10.0      --         0      --          ``load_summaries.rst``
+T32    top          routed     +33.1     0           +8.0       --         0      --          ``load_summaries.rst``
+L34    lane         routed     +4.9      0           +10.0      --         0      --          ``load_summaries.rst``
+T33    top          routed     +32.2     0           +6.8       --         0      --          ``load_summaries.rst``
+L35    lane         routed     +11.2     0           +10.1      --         0      12,009      ``load_summaries.rst``
+S15    sequencer    routed     +13.1     0           +12.4      --         0      2,905       ``load_summaries.rst``
+T34    top          routed     +31.6     0           +7.8       --         0      1,617       ``load_summaries.rst``
+L36    lane         B0 ECO     +1.0      0           +5.1       --         0      12,020      ``load_summaries.rst``
+S16    sequencer    B0 ECO     +13.1     0           +7.4       --         0      2,905       ``load_summaries.rst``
+T35    top          B0 ECO     +31.8     0           +2.8       --         0      1,623       ``load_summaries.rst``
+T36    top          routed     +29.8     0           +8.3       --         0      1,612       ``load_summaries.rst``
+T37    top          routed     +29.8     0           +8.3       --         0      1,612       ``load_summaries.rst``
+T38    top          B0 ECO     +29.8     0           +3.3       --         0      1,618       ``load_summaries.rst``
 =====  ===========  =========  ========  ==========  =========  =========  =====  ==========  ========================
 
 For a routed run, slack is that of the flow's final report on extracted
@@ -136,8 +151,22 @@ came out byte-identical to L30 and L31. S10's synthesized cells filled
 not kept before the next build overwrote them. S12 and T30 (A0) and S13
 and T31 (B0) are the same levels from commit ``4321549``, whose op queue
 selects fewer fields for the early store (67.8% at the start).
-L30, S12 and T30 (A0) and L31, S13 and T31 (B0) are the present state of
-every level, on the outline of the freeze.
+The runs from S14 on are of the load path, which reads the lanes' load
+buffers by slot (commit ``cd7a969`` and the flow commits after it). S14
+placed the sequencer synthesized at the default effort (70.9% at the
+start); every later sequencer is synthesized at the longest search effort
+(67.9%). L32 left the lane's pins to the IO placer and was stopped in
+detailed routing; L33 on the pin map of L30 routed with four clock pins
+over 60 ps, and T32 over it had one pair of V6 cuts 40 nm apart; L34
+mended the clock pins with repeaters after routing, which skewed the lane,
+and T33 over it had the pair mended and failed the project's flat hold.
+L35 builds the lane's tree with buffers on long wires. T34 and T35 (over
+L35) met every project check, but the placer had left the port op_valid
+without a buffer, which both sign-off runs refused; T36 has the buffer and
+kept two V6 cut pairs through the marker step's rounds, which T37 routed
+away with kept keep-outs. L35, S15 and T37 (A0) and L36, S16 and T38 (B0)
+are the present state of every level, on the outline of the freeze, built
+in the release clone of round R7 at commit ``cf6b9f4``.
 
 T20 is T18's placement with the top's clock plan (floorplan document,
 section 8) and its hold repair with the kit's delay cells, and T21 the B0

@@ -435,3 +435,88 @@ The continuous integration run passed on commits ``3eecea9`` (07:11-07:55)
 and ``d47d37c`` (10:15-10:48); the commits after it change documents only.
 Coverage, gate-level simulation and the rest of the sign-off runs were not
 run again with the new chain run.
+
+7. Load path by slot, and round R7
+==================================
+
+Two cases of the chain run failed the load-to-store bound on the RTL of
+round R6. A load waiting for an older writer of its register held the
+beats of every later load, because the lanes read their load buffers in
+order of arrival, and ``vnop`` at the head took the dispatch cycle from an
+early load and store. Commit ``cd7a969`` gives each load a slot in the
+load buffer as it enters the queue, sends the slot with each load command
+(lane pin ``cmd_ld_slot``), frees slots in order of arrival, holds back in
+the queue a load with an older writer in a compute walker while later
+loads pass it, and lets a cleared load or store go ahead of the head
+(specification, section 12). The first version dispatched a load other
+than the one that the queue removed, because the queue's search had moved
+on between the cycle that cleared a load and the cycle that took it; the
+``memory`` run found it, and a load is now cleared only while the search
+still finds it.
+
+===========================================  ================  ================
+Chain run, cycles from beat to east pins     ``4321549``       ``cd7a969``
+===========================================  ================  ================
+Behind ``vld v21`` waiting for ``vmac v21``  22 (16), 55 (4)   10, 10
+The same behind three more ``vmac``          67 (16), 244 (4)  10, 10
+Behind 9 to 12 ``vnop``, beats 3 or 5 later  19 to 22          10 to 11
+``load_to_store_cycles``                     67 (16), 244 (4)  11, 11
+===========================================  ================  ================
+
+The layout of the new RTL needed four changes of the flow, each found on a
+run that it then mended.
+
+- Sequencer area (S14). At synthesis's default effort the sequencer came to
+  2,394 um2 and 70.9% of its fixed core at the start of placement, against
+  66% and the floorplan check's 2 points. At ``-effort max`` it came to
+  2,283 um2 and 67.9%, with placed setup +42.2 ps (tools/README.rst,
+  section 4).
+- Lane pins (L32). With the new pins the IO placer crowded the lane's
+  command pins into the last 25 um of their 100 um span, and the detailed
+  route stood near 9,000 violations after ten iterations, when it was
+  stopped. The lane's pins are now placed from a fixed map, L30's with the
+  six new pins in a gap of it (``flow/vlane/pin_map.tcl``).
+- Clock transition (L33, L34). L33 routed cleanly, but four clock pins on
+  the lane's trunk read 64 to 68 ps against 60 ps, where the tree's own
+  check had read 45 to 52 ps on placement estimates. Repeaters added after
+  routing (L34) brought them to 56.9 ps, but put the lane's west half
+  27 ps after its east half: the project's flat check then read hold
+  -12.6 ps at the top's store outputs (T33) and its port check the lane's
+  load registers +52.6 ps from the mean. The lane's tree builder now
+  buffers tree wires over 50 um and balances with them (L35), and the step
+  after routing sizes a driver first and adds a repeater only to a largest
+  driver; in L35 it added one repeater, for five loads of a gated clock
+  net, and the clock pins read 55.9 ps at most.
+- V6 cut spacing (T32). The top over L33 had a pair of V6 cuts 40 nm apart
+  at a lane pin, as in R6, which the router's rules allow (34 nm) and the
+  kit's deck does not (45 nm). ``scripts/cut_spacing.py`` finds such pairs
+  in a routed DEF, and the top's marker step routes their nets again under
+  an M7 keep-out. T34 needed two rounds for two pairs; in T36 two pairs
+  came back on the next M7 track in each of the three rounds, so the top's
+  own step (``flow/scripts/top_route_cuts.tcl``) adds rounds that keep
+  their keep-outs, on M6 over the outer cut's track and on M7 over the
+  pair, and T37 came clean in its fourth. ``make check-cuts`` reads none in
+  T37 and T38.
+- Port buffer (T34). Both top sign-off runs of T34 and T35 failed the
+  electrical check: the placer's port buffering had passed op_valid by,
+  whose one load is a gate of the west unit. The top's step after global
+  placement buffers any such input (T36 on).
+
+===================================  ==============  ==============  ==============
+Project check (A0)                   R6 (T30)        T34             R7 (T37)
+===================================  ==============  ==============  ==============
+Flat setup, slow                     -2.5 ps         +11.2 ps        +11.2 ps
+Flat hold, fast                      +8.2 ps         +8.3 ps         +8.6 ps
+Port registers, farthest, slow       +29.5 ps        +41.6 ps        +67.9 ps
+Clock transition                     57.2 ps         55.9 ps         55.9 ps
+Top hold cells (A0 and B0, B0 ECO)   7.48%           6.47%           5.79%
+V6 cut pairs under 45 nm             1               0               0
+===================================  ==============  ==============  ==============
+
+The op_valid buffer moved the top's placement, and the tree builder left
+the reduction registers 36.2 ps off the latency that the clock plan asks
+(its own report): the project's check of registers on partition pins reads
++67.9 ps there and +44.1 ps at the sequencer's command registers, against
+42.6 ps, where T34 read +41.6 ps. It is listed (``levels_port_skew`` and
+its B0 twin); sign-off's own window covers the top's port paths, which
+this does not concern.
