@@ -56,7 +56,9 @@ def insert_fault(text, outputs):
 # copy's output net is joined to its gate's, and the copy is removed. The
 # reference is compared with the folded netlist, and the folded netlist with
 # the netlist itself, so that the copies are proved as well. With wrong, the
-# first copy is folded onto another gate, for the failing case.
+# first copy is folded onto the last other gate by name, for the failing
+# case: the first copy is one of the lane's operand gates, and folded onto
+# the next operand's gate it left the checker without an answer.
 GATE_COPY = re.compile(r"^[ \t]*(ICG\w+)[ \t]+(\\?\S+?)_band(\d+)[ \t]+\((.*?)\);[ \t]*\n", re.M | re.S)
 GATE = re.compile(r"^[ \t]*ICG\w+[ \t]+(\\?\S+)[ \t]+\((.*?)\);", re.M | re.S)
 
@@ -76,8 +78,8 @@ def fold_gate_copies(text, wrong=False):
         target = gates[gate]
         if wrong and not joins:
             others = sorted(name for name in gates if name != gate)
-            target = gates[others[0]]
-            print(f"fault: {gate}_band{match.group(3)} folded onto {others[0]}")
+            target = gates[others[-1]]
+            print(f"fault: {gate}_band{match.group(3)} folded onto {others[-1]}")
         joins[pin_nets(match.group(4))["GCLK"]] = target
     text = GATE_COPY.sub("", text)
     for net, target in joins.items():
