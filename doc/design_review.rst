@@ -553,8 +553,15 @@ c017e64.
 +------------+------------------------+--------------+-----------------+------------------+
 | sequencer  | cd7a969                | 28 of 30     | 18 of 20        | 15, 27, 90, 94   |
 +------------+------------------------+--------------+-----------------+------------------+
+| lane       | R7, cf6b9f4            | 29 of 30     | 17 of 20        | 1, 90, 96, 99    |
++------------+------------------------+--------------+-----------------+------------------+
+| sequencer  | R7, cf6b9f4            | 28 of 30     | 18 of 20        | 15, 27, 90, 94   |
++------------+------------------------+--------------+-----------------+------------------+
 
-Commit cd7a969 reads the load buffer by slot. Sequencer mutant 27 of its
+Commit cd7a969 reads the load buffer by slot. The lane's ``--only
+bench,mutants`` run on it left mutants 1 and 90; the whole sign-off run of
+round R7 leaves 96 and 99 as well, as the runs before it did. Sequencer
+mutant 27 of its
 draw is the change of mutant 24 (the MAC walker's ``cmd_c_reg`` loaded in
 every cycle). Sequencer mutant 15 inverts bit 31 of the early load's
 selected fields, which is bit 1 of its element type. The load side passes

@@ -520,3 +520,41 @@ the reduction registers 36.2 ps off the latency that the clock plan asks
 42.6 ps, where T34 read +41.6 ps. It is listed (``levels_port_skew`` and
 its B0 twin); sign-off's own window covers the top's port paths, which
 this does not concern.
+
+Round R7 ran the whole sign-off with ``--record`` in a fresh clone of
+``cf6b9f4`` (``runs/signoff.csv`` holds the partitions' rows of R7 and the
+tops' rows of R6). Run side by side, the tops' runs and the partitions'
+outgrew the 47 GB of the machine: the kernel ended the lane's and the
+sequencer's first runs, and the CI run beside them was stopped. The
+partitions then ran on their own, with the A0 top's run paused for
+13 minutes, and passed:
+
+==========================  ==============  ==============  ==============  ==============
+Sign-off (R7)               lane A0         lane B0         sequencer A0    sequencer B0
+==========================  ==============  ==============  ==============  ==============
+Verdict                     PASS            PASS            PASS            PASS
+Setup, hold                 +15.4, +8.9 ps  +11.4, +3.9 ps  +20.0, +12.2    +20.0, +7.2
+Worst data transition       96.7 ps         76.7 ps         77.3 ps         67.6 ps
+Drop                        0.705%          0.705%          0.397%          0.397%
+Mutants, all and control    29/30, 17/20    29/30, 17/20    28/30, 18/20    28/30, 18/20
+==========================  ==============  ==============  ==============  ==============
+
+The top's runs (T37 and T38) passed every check that they reached, but
+their drc had checked 83 and 79 of its 230 windows when they were stopped
+at the session's end, and the routing check and the mutants had not run.
+The A0 run's drop check took the partitions at Liberty's power, because it
+began before the lanes' run had written theirs, and passed; a run of the
+power and drop checks alone afterwards (404.8 mW) reads 6.22% and 6.43%,
+at the lanes' single nodes, as before:
+
+    OPEN  ir           0 of 2 items passed, 852 s
+        fail drop/VDD: 6.2181 % (at most 2), 43.5 mV at u_lane0 (204.12, 243.99)
+        fail drop/VSS: 6.4339 % (at most 2), 45 mV at u_lane3 (204.12, 28.22)
+
+The project's own checks of R7's databases passed but for the port check
+listed above: placed and routed slack (with the two listed placed misses),
+scan shift and reset simulation at A0 and B0, equivalence of every level
+and of each B0 netlist with the RTL, flat timing, transitions, SLVT,
+utilization, channels, the drop check (1.587% and 1.305% on the top), the
+B0 hold cells and changed cells, and the cut pairs. Continuous integration
+passed on ``bbeac10`` in 2,526 s.

@@ -85,18 +85,18 @@ vlane,bench_load_to_store_cycles,11
 vlane,bench_mac_groups,1482
 vlane,bench_workload_end_ns,1770.7
 vlane,bench_workload_start_ns,480.6
-vlane,cell_area_um2,12226.2
+vlane,cell_area_um2,12008.9
 vlane,core_area_um2,18414.2
 vlane,die_area_um2,18414.2
 vlane,excepted_endpoints,0
 vlane,exceptions,1
-vlane,hold_slack_ns,0.009402
+vlane,hold_slack_ns,0.008876
 vlane,period_ns,0.851
-vlane,power_mw,99.2853
-vlane,setup_slack_ns,0.028097
-vlane,synth_cells,50478
-vlane,timed_endpoints,53906
-vlane,wire_length_um,671847
+vlane,power_mw,98.0495
+vlane,setup_slack_ns,0.015353
+vlane,synth_cells,50484
+vlane,timed_endpoints,53932
+vlane,wire_length_um,650014
 vlane_b0,bench_bank_alu_other_bank_cycles_per_group,1
 vlane_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vlane_b0,bench_bank_alu_two_operands_cycles_per_group,2
@@ -116,19 +116,19 @@ vlane_b0,bench_load_to_store_cycles,11
 vlane_b0,bench_mac_groups,1482
 vlane_b0,bench_workload_end_ns,1770.7
 vlane_b0,bench_workload_start_ns,480.6
-vlane_b0,cell_area_um2,12237.3
+vlane_b0,cell_area_um2,12020.3
 vlane_b0,core_area_um2,18414.2
 vlane_b0,die_area_um2,18414.2
-vlane_b0,eco_changed_pct,0.39293
+vlane_b0,eco_changed_pct,0.393841
 vlane_b0,excepted_endpoints,0
 vlane_b0,exceptions,1
-vlane_b0,hold_slack_ns,0.004402
+vlane_b0,hold_slack_ns,0.003876
 vlane_b0,period_ns,0.851
-vlane_b0,power_mw,99.3128
-vlane_b0,setup_slack_ns,0.020523
-vlane_b0,synth_cells,50478
-vlane_b0,timed_endpoints,53906
-vlane_b0,wire_length_um,672052
+vlane_b0,power_mw,98.0705
+vlane_b0,setup_slack_ns,0.011427
+vlane_b0,synth_cells,50484
+vlane_b0,timed_endpoints,53932
+vlane_b0,wire_length_um,649521
 vseq,bench_bank_alu_other_bank_cycles_per_group,1
 vseq,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vseq,bench_bank_alu_two_operands_cycles_per_group,2
@@ -148,18 +148,18 @@ vseq,bench_load_to_store_cycles,11
 vseq,bench_mac_groups,1482
 vseq,bench_workload_end_ns,1770.7
 vseq,bench_workload_start_ns,480.6
-vseq,cell_area_um2,2845.39
+vseq,cell_area_um2,2904.74
 vseq,core_area_um2,3644.77
 vseq,die_area_um2,3644.77
 vseq,excepted_endpoints,0
 vseq,exceptions,1
-vseq,hold_slack_ns,0.012124
+vseq,hold_slack_ns,0.012153
 vseq,period_ns,0.851
-vseq,power_mw,6.6656
-vseq,setup_slack_ns,0.022543
-vseq,synth_cells,17664
-vseq,timed_endpoints,10538
-vseq,wire_length_um,115021
+vseq,power_mw,6.80574
+vseq,setup_slack_ns,0.020005
+vseq,synth_cells,17115
+vseq,timed_endpoints,10730
+vseq,wire_length_um,109183
 vseq_b0,bench_bank_alu_other_bank_cycles_per_group,1
 vseq_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vseq_b0,bench_bank_alu_two_operands_cycles_per_group,2
@@ -179,16 +179,16 @@ vseq_b0,bench_load_to_store_cycles,11
 vseq_b0,bench_mac_groups,1482
 vseq_b0,bench_workload_end_ns,1770.7
 vseq_b0,bench_workload_start_ns,480.6
-vseq_b0,cell_area_um2,2845.53
+vseq_b0,cell_area_um2,2904.74
 vseq_b0,core_area_um2,3644.77
 vseq_b0,die_area_um2,3644.77
-vseq_b0,eco_changed_pct,0.0178699
+vseq_b0,eco_changed_pct,0.00453947
 vseq_b0,excepted_endpoints,0
 vseq_b0,exceptions,1
-vseq_b0,hold_slack_ns,0.007124
+vseq_b0,hold_slack_ns,0.007153
 vseq_b0,period_ns,0.851
-vseq_b0,power_mw,6.66569
-vseq_b0,setup_slack_ns,0.022544
-vseq_b0,synth_cells,17664
-vseq_b0,timed_endpoints,10538
-vseq_b0,wire_length_um,115023
+vseq_b0,power_mw,6.80574
+vseq_b0,setup_slack_ns,0.020005
+vseq_b0,synth_cells,17115
+vseq_b0,timed_endpoints,10730
+vseq_b0,wire_length_um,109183

@@ -14,176 +14,171 @@ top (`vector_unit`).
 
 ![Routed top level](doc/layout_top.png)
 
-The picture shows the routed top without its wires (run T30 of
+The picture shows the routed top without its wires (run T37 of
 `runs/README.rst`): the four lanes in rows, the sequencer in the centre of
 the middle row and the register block region east of it.
-`doc/layout_lane.png` shows the routed lane (run L30, which draws the same
-picture as L27 at this size) with its eight macros in their two columns.
+`doc/layout_lane.png` shows the routed lane (run L35, which draws the same
+picture as L30 at this size) with its eight macros in their two columns.
 
 ## Status
 
 The last release is 1.2 (commit `874fe4f`, release run R4). Since then a
-store may leave the op queue early, and the register port starts an access
-only while `reg_req` is high; both RTL changes, their tests and the other
-changes are listed in the section Changes since release 1.2.
+store may leave the op queue early, the register port starts an access
+only while `reg_req` is high, and each lane's load buffer is read by slot,
+so that a load that waits for an older writer no longer holds later loads;
+the RTL changes, their tests and the other changes are listed in the
+section Changes since release 1.2.
 
-The sequencer and the top were synthesized and laid out again at commit
-`4321549` in the clone of release run R4, whose build folder was kept, as
-S12 and T30 at A0 and S13 and T31 after the B0 ECO (`runs/README.rst`);
-the lane, built again there from the netlist of `434b896`, came out
-byte-identical to L30 and L31. Sign-off
-round R6 judged each level of both revisions by the whole sign-off run with
-`--record` in that clone (`runs/load_summaries.rst`, section 6): the
-sequencer, the tops and the lane's B0 at `4321549`, and the lane's A0 in
-round R5 at `897fda4`, whose only difference for the lane is the
-sequencer's op queue that its testbench simulates. The project's own
-checks of both revisions ran on R6's databases.
+Every level was synthesized and laid out again from commit `cf6b9f4` in a
+fresh clone of the repository with an empty build folder, as L35, S15 and
+T37 at A0 and L36, S16 and T38 after the B0 ECO (`runs/README.rst`), and
+sign-off round R7 judged each level of both revisions by the whole sign-off
+run with `--record` in that clone (`runs/load_summaries.rst`, section 7).
+The commits after `cf6b9f4` change documents and the list of open items
+only. The project's own checks of both revisions ran on R7's databases.
 
-Signed off (SIGNOFF PASS in R6): the lane and the sequencer, at A0 and at
+Signed off (SIGNOFF PASS in R7): the lane and the sequencer, at A0 and at
 B0.
 
-Not signed off: the top. Its A0 run gives SIGNOFF FAIL with 27 checks
-passed: drc found one marker of the kit's deck (V6.S.1-2-3, two V6 cuts
-40 nm apart where the router reaches the pin `cmd_mac_b_byp[1]` of
-`u_lane3` through a short M7 jog, net `net5773`, at (195.79, 51.82)), and
-the static drop check is open on its items listed with a reason that
-starts with `tool:`, as in the releases before. The drop check draws each
-partition's whole current at one node in the partition's middle, and reads
-6.30% (VDD) and 6.52% (VSS) there, against 2%; the project's drop check
-(`make check-ir`) stands in for it. The B0 run gives SIGNOFF FAIL with
-28 checks passed, on the same drc marker, and the drop check reads 6.30%
-and 6.52% there as well. The project's own checks of the B0 top find its
-hold cells at 7.48% of its cell area, against the B0 limit of 7%, and flat
-timing across the levels at -5.2 ps of setup at B0; both are listed. The
-marker needs an ECO of the routed top that routes that net again, and the
-top's sign-off must then run again.
+Not signed off: the top. Its whole sign-off runs of A0 (T37) and B0 (T38)
+did not finish. To stay within the machine's memory beside the
+partitions' runs, the A0 run was paused for 13 minutes and the B0 run began
+after them; after 2.5 and 2.1 hours their drc had checked 83 and 79 of its
+230 windows, and the runs were stopped when the session had to end. Every other check that
+they reached passed (lock, size, structure, design, equivalence, placement,
+RTL comparison, crossings, parasitics, electrical, slack, corners, grid,
+power, coverage, LVS, bench, clocks, constraints, exceptions, SDC, macros
+and gate-level simulation), but drc, the routing check, the mutants and the
+record were not reached. The drop check is open at both revisions on its
+items listed with a reason that starts with `tool:`: it draws each
+partition's whole current at one node in the partition's middle and reads
+6.22% (VDD) and 6.43% to 6.44% (VSS) there, against 2%; the project's drop
+check (`make check-ir`) stands in for it and reads 1.587% and 1.305%. The
+A0 run's own drop check passed only because it began before the lanes' run
+had written their power and took the partitions at Liberty's power; a run
+of the power and drop checks alone after the partitions' runs gives the
+figures above. The project's check of V6 cut pairs finds none in T37 or
+T38, where R6's drc found one.
 
-Two misses against the load-to-store bound remain open in the design; they
-are described below the table. No hand-off was written for these
-databases (section Changes since release 1.2).
-
-The table below gives the targets of the specification against what R6
+The table below gives the targets of the specification against what R7
 measured at A0 and at B0, and whether each is closed or open. Figures of
-the sign-off command come from R6's run of the level named (the lane's A0
-from R5); the project's own checks (`make check-levels`, `flat-timing`,
-`sims`, `equiv`, `check-ir`, `check-slack`, `check-eco` and their B0
-twins) ran on R6's databases after its sign-off runs. Placed figures come
-from the placements of L30, S12 and T30. The mutant figures of the
-commits after `4321549`, whose chain run has more cases, are given in
-`runs/load_summaries.rst`, section 6.
+the sign-off command come from R7's run of the level named; the project's
+own checks (`make check-levels`, `flat-timing`, `sims`, `equiv`,
+`check-ir`, `check-slack`, `check-eco`, `check-cuts` and their B0 twins)
+ran on R7's databases beside its sign-off runs. Placed figures come from
+the placements of L35, S15 and T37.
 
-| Target | Required | A0 (R6, `4321549`; lane R5, `897fda4`) | B0 (R6, `4321549`) | State |
+| Target | Required | A0 (R7, `cf6b9f4`) | B0 (R7, `cf6b9f4`) | State |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +28.1 ps, sequencer +22.5 ps, top +11.4 ps; flat over the levels -2.5 ps (listed) | setup: lane +20.5 ps, sequencer +22.5 ps, top +11.4 ps; flat -5.2 ps (listed) | **open** (flat timing, listed) |
-| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | lane +9.4 ps, sequencer +12.1 ps, top +6.0 ps; flat +8.2 ps | lane +4.4 ps, sequencer +7.1 ps, top +1.0 ps; flat +3.2 ps | closed |
-| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 94.4, sequencer 80.3, top 86.1 ps; flat data 98.2 ps, clock 57.2 ps | sign-off: lane 76.9, sequencer 72.6, top 75.1 ps; flat data 76.7 ps, clock 57.9 ps | closed |
-| Placed setup within 5% | WNS -43 ps or better | lane +11.1 ps, sequencer +54.0 ps, top +32.7 ps | (placement of A0) | closed |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +15.4 ps, sequencer +20.0 ps (sign-off); top +29.8 ps (the flow's final report; sign-off's slack check passed, its figure unrecorded); flat over the levels +11.2 ps | setup: lane +11.4 ps, sequencer +20.0 ps (sign-off); top +29.8 ps (flow; sign-off's check passed); flat +1.0 ps | closed |
+| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | sign-off: lane +8.9 ps, sequencer +12.2 ps; top +8.3 ps (flow; sign-off's check passed); flat +8.6 ps | sign-off: lane +3.9 ps, sequencer +7.2 ps; top +3.3 ps (flow; sign-off's check passed); flat +3.6 ps | closed |
+| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 96.7, sequencer 77.3 ps; top within its limits (electrical check passed); flat data 97.3 ps, clock 55.9 ps | sign-off: lane 76.7, sequencer 67.6 ps; top within its limits; flat data 75.9 ps, clock 56.2 ps | closed |
+| Placed setup within 5% | WNS -43 ps or better | lane -25.5 ps (a scan output, listed), sequencer +42.2 ps, top -34.8 ps (the synchronous reset's buffer chain, listed) | (placement of A0) | closed (both within the target; the project's check lists them) |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | lane 0, sequencer 0, top 0 | closed |
-| Cells | about 320,000 placed | 4 x 88,820 lane, 22,384 sequencer, 11,505 top, 389,169 in all | 4 x 88,994, 22,386, 11,602 top, 389,964 in all | measured |
-| Cells changed by B0 | at most 4% a level | -- | lane 0.393%, sequencer 0.018%, top 1.66% | closed |
-| Hold-cell area (B0) | under 7% of a level's cell area | top 7.52% (no limit at A0) | lane 5.72%, sequencer 0.82%, top 7.48% (A0's and B0's together) | **open** (top, listed) |
-| SLVT share | at most 35% of cells | lane 7.8%, sequencer 11.2%, top 4.3%, all 7.9% | lane 7.8%, sequencer 11.2%, top 4.4%, all 7.9% | closed |
+| Cells | about 320,000 placed | 4 x 86,837 lane, 22,029 sequencer, 11,634 top, 381,011 in all | 4 x 87,004, 22,029, 11,719 top, 381,764 in all | measured |
+| Cells changed by B0 | at most 4% a level | -- | lane 0.39%, sequencer 0.005%, top 1.52% | closed |
+| Hold-cell area (B0) | under 7% of a level's cell area | (no limit at A0) | lane 6.05%, sequencer 0.78%, top 5.79% (A0's and B0's together) | closed |
+| SLVT share | at most 35% of cells | lane 7.7%, sequencer 5.8%, top 4.8%, all 7.5% | lane 7.7%, sequencer 5.8%, top 4.9%, all 7.5% | closed |
 | Outline | 1.5 : 1 | 408.240 x 272.160 um, in the locked limits | unchanged (frozen) | closed |
-| Utilization at start | lane 62%, sequencer 66% | lane 61.7%, sequencer 67.8% (the floorplan check allows 2 points) | (placement of A0) | closed |
+| Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 67.9% (the floorplan check allows 2 points) | (placement of A0) | closed |
 | Channels | at most 12 um | 10.8 um | 10.8 um | closed |
-| Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check passes, with the west input registers listed as clocked apart for pin timing; the project's check of the top's registers on partition pins reads +29.5 ps (slow) at the farthest, the reduction registers, within 42.6 ps | the same tree (+29.5 ps) | closed |
-| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.765%, sequencer 0.367%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node; project's check: 1.607% (VDD), 1.322% (VSS), 2.372% and 2.021% with a lane's own | lane 0.765%, sequencer 0.367%; top, sign-off: 6.30% (VDD) and 6.52% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
+| Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check of the top's port registers passes, with the west input registers listed as clocked apart for pin timing; the project's check of the registers on partition pins reads +67.9 ps (slow) at the top's reduction registers and +44.1 ps at the sequencer's command registers, against 42.6 ps; the lanes' +22.3 ps and the fast corner (+31.7 ps) meet | the same; the project's check +67.8 ps and +44.1 ps | **open** (the project's check of partition pins, listed) |
+| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.705%, sequencer 0.397%; top, sign-off: 6.22% (VDD) and 6.43% (VSS) at the lanes' one node, in a run of the power and drop checks alone; project's check: 1.587% (VDD), 1.305% (VSS), 2.292% and 2.010% with a lane's own | lane 0.705%, sequencer 0.397%; top, sign-off: 6.22% (VDD) and 6.44% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | the same RTL | closed |
-| Load to store | at most 12 cycles | 11 cycles at the pins (`load_to_store_cycles`), the worst of a direct copy and of a load and store behind four `vmac`, four `vadd` or two `vslt` held at the head of the queue, with the store leaving from every place in the queue; over 12 in the two cases below, which no run holds | the same RTL | **open** |
+| Load to store | at most 12 cycles | 11 cycles at the pins (`load_to_store_cycles`) at `LANE_MULTS` 16 and 4: the worst of a direct copy; of a load and store behind four `vmac`, four `vadd` or two `vslt` held at the head, with the store in every place of the queue; of a load and store of v20 behind `vld v21` waiting for `vmac v21`, alone and behind three more `vmac`; and of 9 to 12 `vnop` between four held `vadd` or `vmac` and the load and store, with the beats 3 or 5 cycles after the store | the same RTL | closed |
 | Chaining bound | at most 8 cycles | 7 cycles (`chain_read_cycles`): the worst of every chained read at the pins, from the producer's first readable cycle to the consumer's C1, for a load, an ALU op and a MAC op each writing a mask register, with consumers in other walkers and consumers masked by the result (ALU result to a masked consumer 7, load 6, MAC 5, every data read 0) | the same RTL | closed |
-| Bench | every run passes | top 15 of 15, lane and sequencer every item, in R6 and again on the commits after it | the same bench, at every B0 level (R6) | closed |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | 100% and 100% | closed |
-| Mutants | 85% of 30, 70% of 20 in control | R6: top 29 of 30 and 19 of 20, lane 29 of 30 and 17 of 20 (R5), sequencer 27 of 30 and 18 of 20; with the later chain run: top 29 and 19, lane 29 and 17, sequencer 29 and 18 | R6: top 29 and 19, lane 29 and 17, sequencer 27 and 18 | closed |
-| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level; the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
+| Bench | every run passes | top 15 of 15, lane and sequencer every item (R7) | the same bench, at every B0 level (R7) | closed |
+| Coverage | 90% of lines and branches | lane and sequencer 100% and 100%; the top's check passed (R7) | the same | closed |
+| Mutants | 85% of 30, 70% of 20 in control | R7: lane 29 of 30 and 17 of 20, sequencer 28 of 30 and 18 of 20; the top's were not reached in R7, and `--only bench,mutants` on the same RTL (`cd7a969`) read 29 of 30 and 19 of 20 | R7: lane 29 and 17, sequencer 28 and 18 | closed |
+| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R7); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 1 marker (V6 spacing at a lane pin), on the windows that sign-off samples (230 of 1,148) | lane 0, sequencer 0, top 1 marker (the same) | **open** (top) |
-| Routing rules | no marker of the routing check | lane, sequencer and top pass | lane, sequencer and top pass | closed |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | lane PASS, sequencer PASS, top FAIL (drc; drop check open) | **open** (top) |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0 (R7); top not finished (83 of 230 windows sampled when stopped); the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0; top not finished (79 of 230); none in the B0 top | **open** (top) |
+| Routing rules | no marker of the routing check | lane and sequencer pass (R7); the top's check was not reached | lane and sequencer pass; the top's not reached | **open** (top) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top not finished (drop check open) | lane PASS, sequencer PASS, top not finished (drop check open) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
 - the top's drop check at A0 and at B0, which draws each partition's whole
   current at one node in its middle, for which the project's drop check
   stands in;
-- flat timing across the levels, which reads -2.5 ps of setup at A0 and
-  -5.2 ps at B0 on `ld_valid` into the west load slices' clock gates (the
-  flow read +11.1 ps there, and sign-off +11.4 ps for the whole top), and
-  meets hold (+8.2 and +3.2 ps);
-- the top's hold cells at B0, 7.48% of its cell area against 7%, 69.4 um2
-  of them on the lanes' store outputs into the east registers;
-- the drc marker of the top at A0 and B0, which fails both top runs and
-  stays listed until an ECO routes its net again.
+- the project's check of registers on partition pins, which reads the
+  top's reduction registers +67.9 ps and the sequencer's command registers
+  +44.1 ps after the top flops' mean at the slow corner, against 42.6 ps;
+- the placed setup of the lane (-25.5 ps at a scan output) and of the top
+  (-34.8 ps on the synchronous reset's buffer chain), both within the
+  placed target of -43 ps and met once routed;
+- the rows of the top's drc marker of R6, whose pair of V6 cuts the
+  project's check no longer finds, and which stay until a whole drc run of
+  the top is read.
 
-The project's check of the top's registers on partition pins now passes at A0
-and B0 (the reduction registers +29.5 ps after the mean, within 42.6 ps,
-where R4 read +54.3 ps), and its open items were removed.
-
-Two misses against the load-to-store bound remain open in the design, and
-were found after the change (design review, section 9.9; integration
-notes, section 12):
-
-- loads leave the op queue in order among themselves, so a load that waits
-  there because an older op still in the queue names its `vd` holds the
-  load that a store is chained to, and the beats of that load wait in the
-  lanes; behind a held `vmac`, the chained groups left 31 to 46 cycles
-  after their beats in one simulation of the RTL at `LANE_MULTS` 16;
-- ops that retire at dispatch (`vnop`) take the dispatch cycle ahead of an
-  early load or store, so 9 to 12 of them between a held op and a chained
-  load and store delay the store to 21 or 22 cycles, at `LANE_MULTS` 16
-  and 4, in runs of the chain stimulus that are not part of the committed
-  run.
-
-The interface's conditions for the bound (section 5.3) exclude neither
-case. No committed testbench run holds them, because such a run would fail
-sign-off's bench at every level; the load-to-store row of the table stays
-open for them.
-
-No ECO script or metal patch of the earlier layouts was made unneeded by
-the new one: the B0 ECO of `flow/eco/` is a scripted repair and ran on the
-new databases.
+The top's sign-off must run again, whole, at A0 and at B0, after the
+partitions' runs and on its own, to give its verdict.
 
 Weaknesses that are known and not mended:
 
+- a load that waits in the load walker for an older reader of its register
+  (a store or compute op still to read it), or for a write already granted,
+  still holds the loads behind it there; the queue holds back only loads
+  with an older writer in the MAC or ALU walker;
+- the queue tries one load a cycle, spends two cycles on a load that it
+  passes over, and tries a passed load again only after every later load,
+  so a load can stay in the queue for some cycles after its writer leaves;
+  a load at the head, while a compute op is in flight, leaves a cycle after
+  the search reaches it;
+- the lane's unit bench pairs loads with beats in arrival order, so it
+  cannot tell a lane that reads by slot from one that reads the oldest
+  beat; reads out of arrival order are exercised by the top-level
+  testbench's chain run only, and the sequencer's unit bench has no
+  directed test of two loads that share a register while one is held;
+- the load path's RTL change was checked by simulation (the top-level
+  testbench, the unit benches and the sign-off mutants) and by sign-off's
+  comparison of the routed netlists with the RTL, and by no formal proof of
+  its own; the same holds for the op queue's change for area of
+  `4321549`;
+- the clock step after routing added one repeater in L35, for five loads of
+  a gated clock net in the lane, a stage that the tree builder did not
+  balance;
+- the sequencer's start utilization, 67.9%, is 0.1 point inside the
+  floorplan check's band, and synthesis moved the sequencer's area by up to
+  60 um2 between near-equal netlists, so a small change of its RTL can put
+  it outside;
+- the lane's B0 setup is +1.0 ps, on the MAC's reduction into its merge
+  register;
 - the tree builder reaches the latencies of the top's clock plan only in
   part and not smoothly: over L30's views it put the reduction registers
   up to 59 ps (slow) after the top flops' mean in T25 and +29.5 ps in T30,
-  from the same settings, so the plan's settings have to be checked again
-  after every change of the top or its partitions;
+  from the same settings, +41.6 ps in T34 and +67.9 ps in T37, whose
+  placement differs from T34's by one port buffer, so the plan's settings
+  have to be checked again after every change of the top or its
+  partitions;
 - the top's west registers lie beyond sign-off's window for registers on
   port paths, by design and listed;
-- flat timing takes the port budgets from the mean of every register, the
-  lanes' included, rather than from the top flops' mean; the top's repairs
-  keep 25 ps of setup in hand for it, but the flow keeps each signal port's
-  buffer from the repairs after the tree, and in T30 the path from
-  `ld_valid` through its BUFx2 port buffer to the west load slices' clock
-  gates kept only +11.1 ps, which flat timing reads as -2.5 ps (A0) and
-  -5.2 ps (B0);
-- the top's hold cells grew from 3.85% (release 1.1) to 6.58% (T25) and
-  7.52% (T30) of its cell area, over the B0 limit of 7%; 69.4 um2 of the
-  120.2 um2 mend the lanes' store outputs into the east registers (54.5 um2
-  in T25), whose capture the clock plan places after the lanes' launch;
+- the top's hold cells take 5.79% of its cell area after the B0 ECO,
+  within the limit of 7%; 46.2 um2 of the 93.7 um2 mend the lanes' store
+  outputs into the east registers and 36.6 um2 the west pins into the west
+  registers, the two ends that the clock plan moves;
 - the lane's placement changes widely with small changes of its inputs: the
   change of 96 cells in its netlist moved its placed slack from -2.7 to
-  +11.1 ps, and its final database from 81,236 to 88,820 cells;
+  +11.1 ps, and six new pins let the IO placer crowd the command pins into
+  one end of their span, which stalled its router; its pins are now fixed
+  by a map;
 - the router's last check can leave spacing markers where a top wire ends
-  next to a partition's closed inside; the top's flow routes those nets
-  again under keep-outs (three in T25), which mends the symptom rather than
-  keeping such wires out of the edge band; in T30 the router also reached a
-  lane pin through two V6 cuts 40 nm apart, which its own check passed and
-  the kit's deck does not;
+  next to a partition's closed inside, and its rules allow V6 cuts 34 nm
+  apart where the kit's deck asks 45 nm; the top's flow routes such nets
+  again under keep-outs after the fact (two cut pairs in T37, which took
+  seven rounds), rather than
+  keeping such wires out of the edge band;
 - sign-off's drc runs the deck on a sample of the top's windows, so the
   rest of the merged GDS is unchecked by it;
 - the project's drop check spreads each partition's current evenly along
   its supply pins rather than where the partition draws it, and takes M8 and
   M9 at M7's resistance, which the platform leaves unset;
-- surviving mutants (design review, section 9): the survivors of R6 and of
-  the later runs are changes that the formal proofs of section 9 cover (the
-  MAC and store command registers loaded in every cycle, a macro reading in
-  every cycle, the mask shadow's write without a summary, the reduction
-  width), and the lane's load buffer accepting a beat when full, which is
-  not decided, since no run fills a lane's load buffer; the chain run's
-  checks of the early store do not reach a store in the last place of a
-  full queue;
+- surviving mutants (design review, section 9): the survivors of R7 are
+  changes that the formal proofs of section 9 cover (the MAC and store
+  command registers loaded in every cycle, a macro reading in every cycle,
+  the mask shadow's write without a summary), and the inverted bit 1 of an
+  early load's element type, which the lane does not read and which is
+  shown unobservable by reading only;
 - the chain run folds into its load-to-store figure the rounds with writers
   of the stored register behind the store, reading "the load is the newest
   writer" among the ops older than the store; read more strictly, those
@@ -207,14 +202,20 @@ Weaknesses that are known and not mended:
   pipelines, repeat some of each other's code; the copy of the final
   database's files stands three times in the layout makefiles.
 
+
 ## Changes since release 1.2
 
 - the sequencer's RTL: the oldest store may leave the op queue ahead of
-  older ops when no older op in the queue writes its `vs1`, in order among
-  stores and after an early load in the same cycle (specification, sections
-  5.1 and 12); the early store selects only the fields that differ between
-  stores, and the marks of the ops ahead of the oldest load or store come
-  from its place, which keeps the sequencer at 67.8% at the start;
+  older ops when no older op in the queue writes its `vs1` (specification,
+  sections 5.1 and 12); the early store and the early load select only the
+  fields that differ between stores or loads;
+- the RTL of every level: each load command names its beat's slot in the
+  lanes' load buffers (new lane pin `cmd_ld_slot`), slots are freed in
+  order of arrival, a load that would wait for an older writer in a compute
+  walker stays in the op queue while later loads pass it, and dispatch
+  takes a cleared load or store ahead of the head (specification, sections
+  3.3, 5.1, 6.5 and 12); the chain run's cases read 11 cycles where they
+  read up to 67 (244 at `LANE_MULTS` 4);
 - the top's RTL: the register port front end starts an access only while
   `reg_req` is high and captures the fields at that edge, and its access
   registers load only then (specification, sections 7 and 12);
@@ -223,17 +224,35 @@ Weaknesses that are known and not mended:
   `SCRATCH` or a counter clear, and checks `SCRATCH` and the counters; the
   `chain` run times loads and stores behind ops held at the head of the
   queue, with the store in every place of the queue and writers one bit
-  away from the stored register, and checks a store behind a writer of its
-  own register;
+  away from the stored register, behind a load that waits for an older
+  writer and behind `vnop` that retire at dispatch, and checks a store
+  behind a writer of its own register; the unit benches of the lane and the
+  sequencer read the load buffer by slot;
+- synthesis: the sequencer is built at the longest search effort, which
+  brings its start utilization to 67.9% with the load path (70.9% at the
+  default effort; tools/README.rst, section 4);
+- the layout flow: the lane's pins are placed from a fixed map, L30's with
+  the new pins added (`flow/vlane/pin_map.tcl`, written by
+  `scripts/pin_map.py`); the lane's tree builder buffers tree wires over
+  50 um; after routing, a clock net whose loads read over 57 ps has its
+  driver sized up, or a repeater added where the driver is the largest
+  already (`flow/scripts/route_clock_slew.tcl`); the top's V6 cut pairs
+  under the kit deck's 45 nm are routed again under keep-outs
+  (`flow/scripts/top_route_cuts.tcl`), and `make check-cuts` (in the
+  routed checks of continuous integration and the project's own checks)
+  fails on any; a signal input of the top whose one load is neither a
+  buffer nor a partition pin gets a buffer after global placement;
 - the documents: what the lane relies on (specification, section 11.1),
   the MAC's bypass stages below 16 multipliers (sections 6.1 and 11.1),
-  clock periods and stopped clocks (interface, section 8.1) and `scan_en`,
-  which is not timed (interface, section 2.2);
-- the databases of the sequencer and the top at A0 and B0 (S12, T30, S13,
-  T31); the lane's are unchanged.
+  clock periods and stopped clocks (interface, section 8.1), `scan_en`,
+  which is not timed (interface, section 2.2), and the order in which loads
+  write and dispatch takes ops (specification, sections 3.3, 5.1 and 6.5);
+- the databases of every level at A0 and B0 (L35, S15, T37, L36, S16,
+  T38), built in the release clone of round R7.
 
-No hand-off was written for these databases, and no release run in a
-fresh clone was made of them.
+No ECO script or metal patch of the earlier layouts was made unneeded by
+the new one: the B0 ECO of `flow/eco/` is a scripted repair and ran on the
+new databases, and the top's cut pairs are mended inside its routing stage.
 
 ## Release 1.2
 
