@@ -110,7 +110,9 @@ check-cuts:
 check-cuts-b0:
 	python3 scripts/cut_spacing.py --check build/vector_unit_b0/vector_unit/final.def
 check-cuts-case:
-	@if python3 scripts/cut_spacing.py --check tests/cases/cut_spacing_bad.def > build/cut_spacing_case.log; then \
+	@mkdir -p build
+	python3 tests/cases/cut_spacing_bad.py build/cut_spacing_bad.def
+	@if python3 scripts/cut_spacing.py --check build/cut_spacing_bad.def > build/cut_spacing_case.log; then \
 	  cat build/cut_spacing_case.log; echo "cut spacing check passed a pair 40 nm apart"; exit 1; \
 	fi
 	grep -q "^pair 40 5.000 5.000 5.000 5.072 jog jog" build/cut_spacing_case.log
