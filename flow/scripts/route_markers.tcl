@@ -9,6 +9,33 @@
 # 0.3 um either side of the marker across the track and along the whole of
 # that edge of the partition, so that the new route does not end next to the
 # obstruction elsewhere. The keep-outs are removed after.
+# The named nets' wires removed and the nets routed again, globally and then
+# in detail, around whatever keep-outs stand
+proc route_nets_again {block names} {
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -verbose 1
+}
+
+# V6 cut pairs of the routed block under the deck's spacing, each as
+# {x1 y1 x2 y2 net1 net2} in um, read from a DEF of it written here
+proc cut_pairs {def} {
+  write_def $def
+  set pairs {}
+  foreach line [split [exec python3 $::env(FLOW_DIR)/../scripts/cut_spacing.py $def] "\n"] {
+    if {[lindex $line 0] eq "pair"} {
+      lappend pairs [lrange $line 2 end]
+    }
+  }
+  return $pairs
+}
+
 set marker_block [ord::get_db_block]
 set marker_dbu [$marker_block getDbUnitsPerMicron]
 set marker_file $::env(REPORTS_DIR)/5_route_markers.rpt
@@ -56,15 +83,7 @@ if {[llength $marker_nets] > 0} {
       [expr {round($x1 * $marker_dbu)}] [expr {round($y1 * $marker_dbu)}] \
       [expr {round($x2 * $marker_dbu)}] [expr {round($y2 * $marker_dbu)}]]
   }
-  global_route -start_incremental
-  foreach name $marker_nets {
-    set net [$marker_block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -verbose 1
+  route_nets_again $marker_block $marker_nets
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
@@ -80,14 +99,10 @@ if {[llength $marker_nets] > 0} {
 set cut_def $::env(RESULTS_DIR)/5_route_cuts.def
 set cut_layer [[[ord::get_db] getTech] findLayer M7]
 for {set round 0} {$round < 3} {incr round} {
-  write_def $cut_def
   set cut_nets {}
   set cut_keepouts {}
-  foreach line [split [exec python3 $::env(FLOW_DIR)/../scripts/cut_spacing.py $cut_def] "\n"] {
-    if {[lindex $line 0] ne "pair"} {
-      continue
-    }
-    lassign $line - distance x1 y1 x2 y2 first second
+  foreach pair [cut_pairs $cut_def] {
+    lassign $pair x1 y1 x2 y2 first second
     lappend cut_nets $first $second
     lappend cut_keepouts [odb::dbObstruction_create $marker_block $cut_layer \
       [expr {round(([tcl::mathfunc::min $x1 $x2] - 0.1) * $marker_dbu)}] \
@@ -100,15 +115,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {[llength $cut_nets] == 0} {
     break
   }
-  global_route -start_incremental
-  foreach name $cut_nets {
-    set net [$marker_block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -verbose 1
+  route_nets_again $marker_block $cut_nets
   foreach keepout $cut_keepouts {
     odb::dbObstruction_destroy $keepout
   }

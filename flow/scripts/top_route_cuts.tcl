@@ -14,14 +14,10 @@ set cut_layers [list [[[ord::get_db] getTech] findLayer M6] [[[ord::get_db] getT
 set cut_kept {}
 set cut_middle [expr {[[$marker_block getDieArea] yMax] / 2.0 / $marker_dbu}]
 for {set round 0} {$round < 4} {incr round} {
-  write_def $cut_def
   set cut_nets {}
   set found 0
-  foreach line [split [exec python3 $::env(FLOW_DIR)/../scripts/cut_spacing.py $cut_def] "\n"] {
-    if {[lindex $line 0] ne "pair"} {
-      continue
-    }
-    lassign $line - distance x1 y1 x2 y2 first second
+  foreach pair [cut_pairs $cut_def] {
+    lassign $pair x1 y1 x2 y2 first second
     lappend cut_nets $first $second
     incr found
     # The outer cut is the one farther from the middle of the die
@@ -38,15 +34,7 @@ for {set round 0} {$round < 4} {incr round} {
   if {$found == 0} {
     break
   }
-  global_route -start_incremental
-  foreach name $cut_nets {
-    set net [$marker_block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -verbose 1
+  route_nets_again $marker_block $cut_nets
 }
 foreach keepout $cut_kept {
   odb::dbObstruction_destroy $keepout
