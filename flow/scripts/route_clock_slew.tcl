@@ -11,6 +11,7 @@
 # its cell, one for the far loads on each side of it, halfway to their
 # centre, since a repeater adds a stage of latency on its branch (two on the
 # lane's west half moved the lane's registers 18 ps after the top's mean).
+# A net driven by a clock gate takes repeaters of the largest buffer.
 # The changed cells are placed with every other cell locked, their nets
 # routed again, and the check repeated; the routed repair then runs again.
 set clock_slew_limit 57.0
@@ -71,6 +72,10 @@ for {set clock_round 0} {$clock_round < 3} {incr clock_round} {
       lappend clock_changed $inst
       dict unset clock_start [$inst getName]
       continue
+    }
+    # A clock gate's net takes a repeater of the largest buffer
+    if {![string match BUF* $cell]} {
+      set cell $clock_largest
     }
     lassign [$inst getLocation] driver_x driver_y
     set sides [dict create]
