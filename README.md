@@ -34,8 +34,12 @@ fresh clone of the repository with an empty build folder, as L35, S15 and
 T37 at A0 and L36, S16 and T38 after the B0 ECO (`runs/README.rst`), and
 sign-off round R7 judged each level of both revisions by the whole sign-off
 run with `--record` in that clone (`runs/load_summaries.rst`, section 7).
-The commits after `cf6b9f4` change documents and the list of open items
-only. The project's own checks of both revisions ran on R7's databases.
+The commits after `cf6b9f4` change documents, the list of open items, the
+equivalence check's failing case, the cut spacing check's failing case
+(now written by a script) and the top's routing steps (the same commands
+gathered into procedures, and a clock gate's net given buffer repeaters);
+the layout of every level built again at `5ef9c7c` in the same clone came
+out byte-identical to R7's DEFs. The project's own checks of both revisions ran on R7's databases.
 
 Signed off (SIGNOFF PASS in R7): the lane and the sequencer, at A0 and at
 B0.
