@@ -166,7 +166,9 @@ without a buffer, which both sign-off runs refused; T36 has the buffer and
 kept two V6 cut pairs through the marker step's rounds, which T37 routed
 away with kept keep-outs. L35, S15 and T37 (A0) and L36, S16 and T38 (B0)
 are the present state of every level, on the outline of the freeze, built
-in the release clone of round R7 at commit ``cf6b9f4``.
+in the release clone of round R7 at commit ``cf6b9f4``; the same clone
+built them again at ``5ef9c7c`` with the same DEFs and new GDS, which
+sign-off round R8 judged (``load_summaries.rst``, section 8).
 
 T20 is T18's placement with the top's clock plan (floorplan document,
 section 8) and its hold repair with the kit's delay cells, and T21 the B0

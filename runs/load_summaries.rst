@@ -558,3 +558,79 @@ and of each B0 netlist with the RTL, flat timing, transitions, SLVT,
 utilization, channels, the drop check (1.587% and 1.305% on the top), the
 B0 hold cells and changed cells, and the cut pairs. Continuous integration
 passed on ``bbeac10`` in 2,526 s.
+
+8. Round R8
+===========
+
+Round R8 ran the whole sign-off of every level at A0 and B0 again, with
+``--record``, in the clone of round R7 brought forward to ``d5048ce``, on
+the databases that the make of ``5ef9c7c`` had built there. That build
+wrote every DEF byte for byte as R7 had, but wrote each GDS anew, and a
+GDS carries the date of its writing: the partitions' GDS no longer had the
+checksums that their R7 runs had read. The tops' runs of R8 were first
+started on the partitions' R7 runs; the B0 top's power check then took the
+partitions at Liberty's power (0 W) and its drop check passed at 0.41%, a
+figure of no worth, and both runs were stopped, the A0 run after the
+kernel had ended it once for memory beside a continuous integration run.
+The partitions' runs were then made again on the present GDS, and the
+tops' runs after them, side by side and alone on the machine.
+
+======================================  ============  ==========================================
+Step                                    Time (UTC)    Result
+======================================  ============  ==========================================
+lane A0 sign-off (-j 4)                 19:48-20:42   PASS
+lane B0 sign-off (-j 4)                 19:48-20:43   PASS
+sequencer A0 sign-off (-j 3)            19:48-20:31   PASS
+sequencer B0 sign-off (-j 3)            19:48-20:32   PASS
+top A0 sign-off (-j 7)                  20:43-23:09   FAIL (drc, the stale open item); ir open
+top B0 sign-off (-j 7)                  20:43-23:15   FAIL (drc, the same); ir open
+======================================  ============  ==========================================
+
+The partitions' figures are R7's to the digit (``runs/signoff.csv`` is
+unchanged by their records). Each top's power check counted every lane
+at its own run's 98.05 mW (B0: 98.07 mW) and the sequencer at 6.81 mW.
+While the two tops' power and drop checks ran at once, the B0 run was
+held for 3 minutes until the A0 run's drop check had freed its memory.
+
+::
+
+    SIGNOFF PASS vlane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vlane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vseq_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL vector_unit (not signed off): 27 passed; failed: drc; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL vector_unit_b0 (not signed off): 28 passed; failed: drc; open: ir; not applicable: antenna, rebuilt, faults, record
+
+    FAIL  drc          3 of 4 items passed, 8730 s                                  (A0)
+            fail pending/rule/V6.S.1-2-3: nothing fails under the pending row vector_unit:drc:rule/V6.S.1-2-3: remove the row
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+    OPEN  ir           0 of 2 items passed, 1743 s                                  (A0)
+            fail drop/VDD: 6.2181 % (at most 2), 43.5 mV at u_lane0 (204.12, 243.99) [open: tool: ...]
+            fail drop/VSS: 6.4339 % (at most 2), 45 mV at u_lane3 (204.12, 28.22) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 8682 s                                  (A0)
+    PASS  levels       2 of 2 items passed, 0 s                                     (A0)
+
+The drc check's deck passed on both tops, with no marker in a judged rule
+in any of its 230 windows; the check failed only on its open item of round
+R6 (a pair of V6 cuts 40 nm apart, which the top's routing step now routes
+again), under which nothing failed. The rows are removed at ``1839447``.
+Every other check passed but the drop check, which is open on its
+``tool:`` items, with each partition's whole current drawn at one node in
+its middle, as in every round. The figures of the tops:
+
+==============================  ==============  ==============
+Figure (R8)                     Top A0          Top B0
+==============================  ==============  ==============
+Setup slack (slow)              +30.3 ps        +30.3 ps
+Hold slack (fast)               +8.1 ps         +3.1 ps
+Worst data transition           64.4 ps         72.6 ps
+Power (typical)                 404.8 mW        404.9 mW
+Drop, VDD and VSS               6.22%, 6.43%    6.22%, 6.44%
+drc markers in judged rules     0               0
+Mutants, all and control        29/30, 19/20    29/30, 19/20
+==============================  ==============  ==============
+
+The tops' surviving mutants are a lane bank's macro read enable held at 1
+and the sequencer MAC command register's load condition held at 1, both
+covered by the formal proofs of the design review, section 9.
+

@@ -18,20 +18,20 @@ vector_unit,bench_load_to_store_cycles,11
 vector_unit,bench_mac_groups,1482
 vector_unit,bench_workload_end_ns,1770.7
 vector_unit,bench_workload_start_ns,480.6
-vector_unit,cell_area_um2,1599.37
+vector_unit,cell_area_um2,1611.6
 vector_unit,core_area_um2,110373
 vector_unit,die_area_um2,111107
 vector_unit,excepted_endpoints,432
 vector_unit,exceptions,11
-vector_unit,hold_slack_ns,0.006008
+vector_unit,hold_slack_ns,0.008051
 vector_unit,mac_issue_rate,1.0229
 vector_unit,max_delays_ns,14.851
 vector_unit,period_ns,0.851
-vector_unit,power_mw,409.207
-vector_unit,setup_slack_ns,0.011435
-vector_unit,synth_cells,4717
-vector_unit,timed_endpoints,11464
-vector_unit,wire_length_um,150201
+vector_unit,power_mw,404.803
+vector_unit,setup_slack_ns,0.030267
+vector_unit,synth_cells,4727
+vector_unit,timed_endpoints,11558
+vector_unit,wire_length_um,155955
 vector_unit_b0,bench_bank_alu_other_bank_cycles_per_group,1
 vector_unit_b0,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vector_unit_b0,bench_bank_alu_two_operands_cycles_per_group,2
@@ -51,21 +51,21 @@ vector_unit_b0,bench_load_to_store_cycles,11
 vector_unit_b0,bench_mac_groups,1482
 vector_unit_b0,bench_workload_end_ns,1770.7
 vector_unit_b0,bench_workload_start_ns,480.6
-vector_unit_b0,cell_area_um2,1606.93
+vector_unit_b0,cell_area_um2,1618.21
 vector_unit_b0,core_area_um2,110373
 vector_unit_b0,die_area_um2,111107
-vector_unit_b0,eco_changed_pct,1.66015
+vector_unit_b0,eco_changed_pct,1.5214
 vector_unit_b0,excepted_endpoints,432
 vector_unit_b0,exceptions,11
-vector_unit_b0,hold_slack_ns,0.001004
+vector_unit_b0,hold_slack_ns,0.003051
 vector_unit_b0,mac_issue_rate,1.0229
 vector_unit_b0,max_delays_ns,14.851
 vector_unit_b0,period_ns,0.851
-vector_unit_b0,power_mw,409.321
-vector_unit_b0,setup_slack_ns,0.011431
-vector_unit_b0,synth_cells,4717
-vector_unit_b0,timed_endpoints,11464
-vector_unit_b0,wire_length_um,150307
+vector_unit_b0,power_mw,404.89
+vector_unit_b0,setup_slack_ns,0.030265
+vector_unit_b0,synth_cells,4727
+vector_unit_b0,timed_endpoints,11558
+vector_unit_b0,wire_length_um,156030
 vlane,bench_bank_alu_other_bank_cycles_per_group,1
 vlane,bench_bank_alu_own_conflict_cycles_per_group,1.65
 vlane,bench_bank_alu_two_operands_cycles_per_group,2
