@@ -245,11 +245,11 @@ mesh, 1.6 um wide on a 6.4 um pitch of a pair, running north to south.
   inside the block, shared as 2% in the top level and 1% in each partition,
   taking the supply as ideal at the bumps. The drop in the chip's bumps,
   package and board comes on top of it and is the chip's own budget.
-- Measured: the lanes' own drop is 0.765% and the sequencer's 0.417%. The
+- Measured: the lanes' own drop is 0.705% and the sequencer's 0.397%. The
   sign-off drop check of the top draws each partition's whole current at
-  one node and reads 6.3 to 6.5% there; the project's own drop check, with
-  each partition's current spread along its supply pins, reads 1.61% (VDD)
-  and 1.32% (VSS) in the top, and 2.37% and 2.02% with a lane's own drop.
+  one node and reads 6.2 to 6.5% there; the project's own drop check, with
+  each partition's current spread along its supply pins, reads 1.59% (VDD)
+  and 1.31% (VSS) in the top, and 2.29% and 2.01% with a lane's own drop.
   The top's drop is therefore not signed off by the sign-off command; see
   section 12.
 
@@ -365,7 +365,7 @@ The limits that the chip team must allow for are listed below.
   one node. The chip's drop analysis should spread each lane's current
   along its M6 supply pins.
 - Setup across the levels meets with +11.2 ps (A0) and +1.0 ps (B0), and
-  hold with +8.3 ps and +3.3 ps, with the input budgets taken from the mean
+  hold with +8.6 ps and +3.6 ps, with the input budgets taken from the mean
   of every register. The worst setup path of each revision lies inside the
   lanes (the MAC's reduction into its merge register at B0), and the
   block's ports keep more. The chip should keep its clock uncertainty at

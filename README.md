@@ -31,52 +31,57 @@ section Changes since release 1.2.
 
 Every level was synthesized and laid out again from commit `cf6b9f4` in a
 fresh clone of the repository with an empty build folder, as L35, S15 and
-T37 at A0 and L36, S16 and T38 after the B0 ECO (`runs/README.rst`), and
-sign-off round R7 judged each level of both revisions by the whole sign-off
-run with `--record` in that clone (`runs/load_summaries.rst`, section 7).
-The commits after `cf6b9f4` change documents, the list of open items, the
-equivalence check's failing case, the cut spacing check's failing case
-(now written by a script) and the top's routing steps (the same commands
-gathered into procedures, and a clock gate's net given buffer repeaters);
-the layout of every level built again at `5ef9c7c` in the same clone came
-out byte-identical to R7's DEFs. The project's own checks of both revisions ran on R7's databases.
+T37 at A0 and L36, S16 and T38 after the B0 ECO (`runs/README.rst`). The
+same clone built every level again at `5ef9c7c`: each DEF came out byte
+for byte as before, and each GDS was written anew. Sign-off round R8 then
+judged each level of both revisions by the whole sign-off run with
+`--record` in that clone at commit `d5048ce`, the partitions first and the
+tops after them (`runs/load_summaries.rst`, section 8). The commits after
+`cf6b9f4` change documents, the list of open items, the equivalence
+check's failing case, the cut spacing check's failing case (now written by
+a script) and the top's routing steps (the same commands gathered into
+procedures, and a clock gate's net given buffer repeaters). The project's
+own checks of both revisions ran in round R7 on R7's databases, before
+that rebuild, whose DEFs are the same.
 
-Signed off (SIGNOFF PASS in R7): the lane and the sequencer, at A0 and at
+Signed off (SIGNOFF PASS in R8): the lane and the sequencer, at A0 and at
 B0.
 
-Not signed off: the top. Its whole sign-off runs of A0 (T37) and B0 (T38)
-did not finish. To stay within the machine's memory beside the
-partitions' runs, the A0 run was paused for 13 minutes and the B0 run began
-after them; after 2.5 and 2.1 hours their drc had checked 83 and 79 of its
-230 windows, and the runs were stopped when the session had to end. Every other check that
-they reached passed (lock, size, structure, design, equivalence, placement,
-RTL comparison, crossings, parasitics, electrical, slack, corners, grid,
-power, coverage, LVS, bench, clocks, constraints, exceptions, SDC, macros
-and gate-level simulation), but drc, the routing check, the mutants and the
-record were not reached. The drop check is open at both revisions on its
-items listed with a reason that starts with `tool:`: it draws each
-partition's whole current at one node in the partition's middle and reads
-6.22% (VDD) and 6.43% to 6.44% (VSS) there, against 2%; the project's drop
-check (`make check-ir`) stands in for it and reads 1.587% and 1.305%. The
-A0 run's own drop check passed only because it began before the lanes' run
-had written their power and took the partitions at Liberty's power; a run
-of the power and drop checks alone after the partitions' runs gives the
-figures above. The project's check of V6 cut pairs finds none in T37 or
-T38, where R6's drc found one.
+Not signed off: the top. Its whole runs of R8 read SIGNOFF FAIL at A0 and
+at B0, on two checks:
 
-The table below gives the targets of the specification against what R7
+- drc: the deck ran on 230 of the die's 1,148 windows and passed, with no
+  marker in a judged rule; the check's one failing item is the open item
+  of round R6 on V6 cut spacing, under which nothing failed any more
+  (sign-off asks for such a row to be removed). The rows are removed at
+  commit `1839447`; the drc check was not run again whole after that, so
+  no run of the top has yet read drc PASS under the present list of open
+  items.
+- ir (open, not failed): the drop check draws each partition's whole
+  current at one node in the partition's middle and reads 6.22% (VDD) and
+  6.43% to 6.44% (VSS) there, against 2%; these items are listed with a
+  reason that starts with `tool:`. The project's drop check (`make
+  check-ir`) stands in for it and reads 1.587% and 1.305%.
+
+Every other check of the tops passed, among them slack, electrical,
+clocks, levels (the partitions' R8 runs on the same GDS), LVS, routing
+(no marker of the router's checker), equivalence, gate-level simulation,
+bench (15 of 15), coverage and mutants (29 of 30, 19 of 20).
+
+The table below gives the targets of the specification against what was
 measured at A0 and at B0, and whether each is closed or open. Figures of
-the sign-off command come from R7's run of the level named; the project's
-own checks (`make check-levels`, `flat-timing`, `sims`, `equiv`,
-`check-ir`, `check-slack`, `check-eco`, `check-cuts` and their B0 twins)
-ran on R7's databases beside its sign-off runs. Placed figures come from
-the placements of L35, S15 and T37.
+the sign-off command come from R8's run of the level named (the
+partitions' figures are R7's to the digit); the project's own checks
+(`make check-levels`, `flat-timing`, `sims`, `equiv`, `check-ir`,
+`check-slack`, `check-eco`, `check-cuts` and their B0 twins) ran on R7's
+databases in round R7. Placed figures come from the placements of L35,
+S15 and T37.
 
-| Target | Required | A0 (R7, `cf6b9f4`) | B0 (R7, `cf6b9f4`) | State |
+| Target | Required | A0 (R8; layout of `cf6b9f4`) | B0 (R8; layout of `cf6b9f4`) | State |
 |---|---|---|---|---|
-| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup: lane +15.4 ps, sequencer +20.0 ps (sign-off); top +29.8 ps (the flow's final report; sign-off's slack check passed, its figure unrecorded); flat over the levels +11.2 ps | setup: lane +11.4 ps, sequencer +20.0 ps (sign-off); top +29.8 ps (flow; sign-off's check passed); flat +1.0 ps | closed |
-| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | sign-off: lane +8.9 ps, sequencer +12.2 ps; top +8.3 ps (flow; sign-off's check passed); flat +8.6 ps | sign-off: lane +3.9 ps, sequencer +7.2 ps; top +3.3 ps (flow; sign-off's check passed); flat +3.6 ps | closed |
-| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 96.7, sequencer 77.3 ps; top within its limits (electrical check passed); flat data 97.3 ps, clock 55.9 ps | sign-off: lane 76.7, sequencer 67.6 ps; top within its limits; flat data 75.9 ps, clock 56.2 ps | closed |
+| Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup (sign-off): lane +15.4 ps, sequencer +20.0 ps, top +30.3 ps; flat over the levels +11.2 ps | setup (sign-off): lane +11.4 ps, sequencer +20.0 ps, top +30.3 ps; flat +1.0 ps | closed |
+| Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | sign-off: lane +8.9 ps, sequencer +12.2 ps, top +8.1 ps; flat +8.6 ps | sign-off: lane +3.9 ps, sequencer +7.2 ps, top +3.1 ps; flat +3.6 ps | closed |
+| Max transition | data 100 ps (A0), 80 ps (B0); clock 60 ps | sign-off: lane 96.7, sequencer 77.3 ps, top 64.4 ps (at a lane pin, whose own limit is 72.6 ps); flat data 97.3 ps, clock 55.9 ps | sign-off: lane 76.7, sequencer 67.6 ps, top 72.6 ps; flat data 75.9 ps, clock 56.2 ps | closed |
 | Placed setup within 5% | WNS -43 ps or better | lane -25.5 ps (a scan output, listed), sequencer +42.2 ps, top -34.8 ps (the synchronous reset's buffer chain, listed) | (placement of A0) | closed (both within the target; the project's check lists them) |
 | Router violations | 0 | lane 0, sequencer 0, top 0 | lane 0, sequencer 0, top 0 | closed |
 | Cells | about 320,000 placed | 4 x 86,837 lane, 22,029 sequencer, 11,634 top, 381,011 in all | 4 x 87,004, 22,029, 11,719 top, 381,764 in all | measured |
@@ -87,18 +92,18 @@ the placements of L35, S15 and T37.
 | Utilization at start | lane 62%, sequencer 66% | lane 61.8%, sequencer 67.9% (the floorplan check allows 2 points) | (placement of A0) | closed |
 | Channels | at most 12 um | 10.8 um | 10.8 um | closed |
 | Port registers near the mean | within 5% of the period (42.55 ps) | sign-off's check of the top's port registers passes, with the west input registers listed as clocked apart for pin timing; the project's check of the registers on partition pins reads +67.9 ps (slow) at the top's reduction registers and +44.1 ps at the sequencer's command registers, against 42.6 ps; the lanes' +22.3 ps and the fast corner (+31.7 ps) meet | the same; the project's check +67.8 ps and +44.1 ps | **open** (the project's check of partition pins, listed) |
-| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.705%, sequencer 0.397%; top, sign-off: 6.22% (VDD) and 6.43% (VSS) at the lanes' one node, in a run of the power and drop checks alone; project's check: 1.587% (VDD), 1.305% (VSS), 2.292% and 2.010% with a lane's own | lane 0.705%, sequencer 0.397%; top, sign-off: 6.22% (VDD) and 6.44% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
+| Static IR drop | 1% a partition, 2% top, 3% a rail | lane 0.705%, sequencer 0.397%; top, sign-off: 6.22% (VDD) and 6.43% (VSS) at the lanes' one node, with each lane at its own run's 98.05 mW (404.8 mW in all); project's check: 1.587% (VDD), 1.305% (VSS), 2.292% and 2.010% with a lane's own | lane 0.705%, sequencer 0.397%; top, sign-off: 6.22% (VDD) and 6.44% (VSS) at the lanes' one node | **open** (top: sign-off's items listed as `tool:`) |
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | the same RTL | closed |
 | Load to store | at most 12 cycles | 11 cycles at the pins (`load_to_store_cycles`) at `LANE_MULTS` 16 and 4: the worst of a direct copy; of a load and store behind four `vmac`, four `vadd` or two `vslt` held at the head, with the store in every place of the queue; of a load and store of v20 behind `vld v21` waiting for `vmac v21`, alone and behind three more `vmac`; and of 9 to 12 `vnop` between four held `vadd` or `vmac` and the load and store, with the beats 3 or 5 cycles after the store | the same RTL | closed |
 | Chaining bound | at most 8 cycles | 7 cycles (`chain_read_cycles`): the worst of every chained read at the pins, from the producer's first readable cycle to the consumer's C1, for a load, an ALU op and a MAC op each writing a mask register, with consumers in other walkers and consumers masked by the result (ALU result to a masked consumer 7, load 6, MAC 5, every data read 0) | the same RTL | closed |
-| Bench | every run passes | top 15 of 15, lane and sequencer every item (R7) | the same bench, at every B0 level (R7) | closed |
-| Coverage | 90% of lines and branches | lane and sequencer 100% and 100%; the top's check passed (R7) | the same | closed |
-| Mutants | 85% of 30, 70% of 20 in control | R7: lane 29 of 30 and 17 of 20, sequencer 28 of 30 and 18 of 20; the top's were not reached in R7, and `--only bench,mutants` on the same RTL (`cd7a969`) read 29 of 30 and 19 of 20 | R7: lane 29 and 17, sequencer 28 and 18 | closed |
-| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R7); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
+| Bench | every run passes | top 15 of 15, lane and sequencer every item (R8) | the same bench, at every B0 level (R8) | closed |
+| Coverage | 90% of lines and branches | lane and sequencer 100% and 100%; the top's check passed (R8) | the same | closed |
+| Mutants | 85% of 30, 70% of 20 in control | R8: lane 29 of 30 and 17 of 20, sequencer 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | R8: lane 29 and 17, sequencer 28 and 18, top 29 and 19 | closed |
+| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R8); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0 (R7); top not finished (83 of 230 windows sampled when stopped); the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0; top not finished (79 of 230); none in the B0 top | **open** (top) |
-| Routing rules | no marker of the routing check | lane and sequencer pass (R7); the top's check was not reached | lane and sequencer pass; the top's not reached | **open** (top) |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top not finished (drop check open) | lane PASS, sequencer PASS, top not finished (drop check open) | **open** (top) |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0; top 0 in its 230 sampled windows, its check failing only on the removed open item (R8); the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0, top 0 in 230 windows, as at A0; none in the B0 top | **open** (top: no drc run yet under the present open items) |
+| Routing rules | no marker of the routing check | lane, sequencer and top pass (R8) | lane, sequencer and top pass (R8) | closed |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc's removed open item; drop check open on `tool:` items) | lane PASS, sequencer PASS, top FAIL (the same) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
@@ -110,13 +115,11 @@ What is open is listed, with its figure and cause, in `signoff/pending`:
   +44.1 ps after the top flops' mean at the slow corner, against 42.6 ps;
 - the placed setup of the lane (-25.5 ps at a scan output) and of the top
   (-34.8 ps on the synchronous reset's buffer chain), both within the
-  placed target of -43 ps and met once routed;
-- the rows of the top's drc marker of R6, whose pair of V6 cuts the
-  project's check no longer finds, and which stay until a whole drc run of
-  the top is read.
+  placed target of -43 ps and met once routed.
 
-The top's sign-off must run again, whole, at A0 and at B0, after the
-partitions' runs and on its own, to give its verdict.
+The top's drc check, or its whole run, must run again at A0 and at B0
+under the present list of open items to give a verdict of OPEN (the drop
+check's `tool:` items) in place of R8's FAIL.
 
 Weaknesses that are known and not mended:
 
@@ -174,10 +177,16 @@ Weaknesses that are known and not mended:
   keeping such wires out of the edge band;
 - sign-off's drc runs the deck on a sample of the top's windows, so the
   rest of the merged GDS is unchecked by it;
+- each GDS carries the date on which it was written, so a rebuild of a
+  level with the same layout gives a GDS that no sign-off run has read:
+  the top's levels and power checks then no longer find the partitions'
+  runs (the B0 top's first start in R8 took the lanes at 0 W), and every
+  run after the rebuild must be made again;
 - the project's drop check spreads each partition's current evenly along
   its supply pins rather than where the partition draws it, and takes M8 and
   M9 at M7's resistance, which the platform leaves unset;
-- surviving mutants (design review, section 9): the survivors of R7 are
+- surviving mutants (design review, section 9): the survivors of R7 and
+  of the tops' runs of R8 are
   changes that the formal proofs of section 9 cover (the MAC and store
   command registers loaded in every cycle, a macro reading in every cycle,
   the mask shadow's write without a summary), and the inverted bit 1 of an
@@ -252,7 +261,7 @@ Weaknesses that are known and not mended:
   which is not timed (interface, section 2.2), and the order in which loads
   write and dispatch takes ops (specification, sections 3.3, 5.1 and 6.5);
 - the databases of every level at A0 and B0 (L35, S15, T37, L36, S16,
-  T38), built in the release clone of round R7.
+  T38), built in the release clone of round R7 and judged by round R8.
 
 No ECO script or metal patch of the earlier layouts was made unneeded by
 the new one: the B0 ECO of `flow/eco/` is a scripted repair and ran on the
