@@ -613,8 +613,14 @@ held for 3 minutes until the A0 run's drop check had freed its memory.
 The drc check's deck passed on both tops, with no marker in a judged rule
 in any of its 230 windows; the check failed only on its open item of round
 R6 (a pair of V6 cuts 40 nm apart, which the top's routing step now routes
-again), under which nothing failed. The rows are removed at ``1839447``.
-Every other check passed but the drop check, which is open on its
+again), under which nothing failed. The rows are removed at ``1839447``, and the
+drc check alone of the A0 top there (``signoff run
+signoff/vector_unit.toml --only drc -j 14``, 23:18-00:03) reads::
+
+    PASS  drc          3 of 3 items passed, 2722 s
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+
+Every other check of the whole runs passed but the drop check, which is open on its
 ``tool:`` items, with each partition's whole current drawn at one node in
 its middle, as in every round. The figures of the tops:
 

@@ -54,9 +54,8 @@ at B0, on two checks:
   marker in a judged rule; the check's one failing item is the open item
   of round R6 on V6 cut spacing, under which nothing failed any more
   (sign-off asks for such a row to be removed). The rows are removed at
-  commit `1839447`; the drc check was not run again whole after that, so
-  no run of the top has yet read drc PASS under the present list of open
-  items.
+  commit `1839447`, and a run of the drc check alone there (`--only drc`,
+  same 230 windows) reads PASS at A0; at B0 it has not been run alone.
 - ir (open, not failed): the drop check draws each partition's whole
   current at one node in the partition's middle and reads 6.22% (VDD) and
   6.43% to 6.44% (VSS) there, against 2%; these items are listed with a
@@ -101,7 +100,7 @@ S15 and T37.
 | Mutants | 85% of 30, 70% of 20 in control | R8: lane 29 of 30 and 17 of 20, sequencer 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | R8: lane 29 and 17, sequencer 28 and 18, top 29 and 19 | closed |
 | Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R8); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0; top 0 in its 230 sampled windows, its check failing only on the removed open item (R8); the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0, top 0 in 230 windows, as at A0; none in the B0 top | **open** (top: no drc run yet under the present open items) |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0; top 0 in its 230 sampled windows, its check failing only on the removed open item (R8), and PASS in a run of drc alone at `1839447`; the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0, top 0 in 230 windows, as at A0; none in the B0 top | **open** (B0 top: no drc run yet under the present open items) |
 | Routing rules | no marker of the routing check | lane, sequencer and top pass (R8) | lane, sequencer and top pass (R8) | closed |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc's removed open item; drop check open on `tool:` items) | lane PASS, sequencer PASS, top FAIL (the same) | **open** (top) |
 
@@ -117,9 +116,10 @@ What is open is listed, with its figure and cause, in `signoff/pending`:
   (-34.8 ps on the synchronous reset's buffer chain), both within the
   placed target of -43 ps and met once routed.
 
-The top's drc check, or its whole run, must run again at A0 and at B0
-under the present list of open items to give a verdict of OPEN (the drop
-check's `tool:` items) in place of R8's FAIL.
+No whole run of the top has yet read drc under the present list of open
+items: with the A0 drc alone passing, the whole runs would read OPEN (the
+drop check's `tool:` items) in place of R8's FAIL; that is not yet shown
+by a whole run, and not at all for B0's drc.
 
 Weaknesses that are known and not mended:
 
