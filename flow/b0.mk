@@ -33,7 +33,7 @@ $(1)_B0_WORK    = $$($(1)_B0_BUILD)/$(1)/layout
 $(1)_B0_RESULTS = $$($(1)_B0_WORK)/results/asap7/$(1)/base
 $(1)_B0_SDC     = $(PROJECT_DIR)/constraints/$(1)_b0.sdc
 $(1)_B0_FLOW    = cd $$($(1)_B0_WORK) && LAYOUT_SDC=$$($(1)_B0_SDC) BUILD=$$($(1)_B0_BUILD) $$(LAYOUT_PIN) \
-  $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  $$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_B0_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" SDC_FILE=$$($(1)_B0_SDC)
 
@@ -93,7 +93,7 @@ B0_TOP_VIEWS    = $(foreach level,$(B0_LEVELS),$($(level)_B0_BUILD)/$(level)/vie
 B0_TOP_VIEW_LEF = $(foreach level,$(B0_LEVELS),$($(level)_B0_BUILD)/$(level)/views/$(level).lef)
 B0_TOP_FLOW     = cd $(B0_TOP_WORK) && LAYOUT_SDC=$(B0_TOP_SDC) BUILD=$(B0_TOP_BUILD) \
   B0_SLEW_MARGIN=$(B0_TOP_SLEW_MARGIN) $(LAYOUT_PIN) \
-  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(B0_TOP)/config.mk \
+  $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(B0_TOP)/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(B0_TOP_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
   DONT_USE_CELLS="$(call routed_dont_use,$(B0_TOP))" FILL_CELLS="$(LAYOUT_FILL_CELLS)" SDC_FILE=$(B0_TOP_SDC) \
   VIEWS="$(B0_TOP_VIEWS)"

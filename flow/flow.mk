@@ -104,12 +104,15 @@ TOP_TYPICAL_LIBS = '$$(TC_NLDM_LIB_FILES) $$(foreach view,$$(VIEWS),$$(wildcard 
 # it had synthesized them. Parameters on instances of the hardened partitions
 # are dropped, because the layout tool's netlist reader refuses them. A new
 # copy removes the first database, so that the stock flow redoes every later
-# stage; make is told (-o) to take the copies as they are.
+# stage; make is told (-o) to take the copies as they are. The stock flow
+# runs its stages one at a time (-j 1) whatever -j this make was given:
+# under a parallel make its placement stage raced its floorplan stage for
+# the floorplan's constraints file and stopped.
 define LAYOUT_LEVEL_RULES
 $(1)_WORK    = $(BUILD)/$(1)/layout
 $(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_FLOW    = cd $$($(1)_WORK) && LAYOUT_SDC=$$(SDC_$(1)) BUILD=$(BUILD) $$(LAYOUT_PIN) \
-  $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  $$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$$($(1)_WORK) NUM_CORES=$(LAYOUT_THREADS) $(LAYOUT_FLOW_ARGS) \
   $(LAYOUT_FLOW_ARGS_$(1)) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" FILL_CELLS="$(LAYOUT_FILL_CELLS)" \
   SDC_FILE=$$(SDC_$(1)) \
