@@ -559,12 +559,19 @@ c017e64.
 +------------+------------------------+--------------+-----------------+------------------+
 | top        | R8, d5048ce            | 29 of 30     | 19 of 20        | 8, 105           |
 +------------+------------------------+--------------+-----------------+------------------+
+| lane       | R9, aa1b0cc            | 29 of 30     | 17 of 20        | 1, 90, 96, 99    |
++------------+------------------------+--------------+-----------------+------------------+
+| sequencer  | R9, aa1b0cc            | 28 of 30     | 18 of 20        | 15, 27, 90, 94   |
++------------+------------------------+--------------+-----------------+------------------+
+| top        | R9, aa1b0cc            | 29 of 30     | 19 of 20        | 8, 105           |
++------------+------------------------+--------------+-----------------+------------------+
 
 Commit cd7a969 reads the load buffer by slot. The lane's ``--only
 bench,mutants`` run on it left mutants 1 and 90; the whole sign-off run of
 round R7 leaves 96 and 99 as well, as the runs before it did. The top's
-whole runs of round R8 (A0 and B0) leave 8 and 105, as its ``--only``
-run on cd7a969 did. Sequencer
+whole runs of rounds R8 and R9 (A0 and B0) leave 8 and 105, as its
+``--only`` run on cd7a969 did; the lane's and the sequencer's runs of R9
+leave the survivors of R7. Sequencer
 mutant 27 of its
 draw is the change of mutant 24 (the MAC walker's ``cmd_c_reg`` loaded in
 every cycle). Sequencer mutant 15 inverts bit 31 of the early load's

@@ -168,7 +168,10 @@ away with kept keep-outs. L35, S15 and T37 (A0) and L36, S16 and T38 (B0)
 are the present state of every level, on the outline of the freeze, built
 in the release clone of round R7 at commit ``cf6b9f4``; the same clone
 built them again at ``5ef9c7c`` with the same DEFs and new GDS, which
-sign-off round R8 judged (``load_summaries.rst``, section 8).
+sign-off round R8 judged (``load_summaries.rst``, section 8). Round R9
+built every level again at ``aa1b0cc`` from an empty build folder, with the
+flow's figures of each run above and the partitions' sign-off figures of
+R8, and judged them (``load_summaries.rst``, section 9).
 
 T20 is T18's placement with the top's clock plan (floorplan document,
 section 8) and its hold repair with the kit's delay cells, and T21 the B0

@@ -640,3 +640,68 @@ The tops' surviving mutants are a lane bank's macro read enable held at 1
 and the sequencer MAC command register's load condition held at 1, both
 covered by the formal proofs of the design review, section 9.
 
+
+9. Round R9
+===========
+
+Round R9 built every level again and ran the whole sign-off of every level
+at A0 and B0 with ``--record``, in a new checkout of commit ``aa1b0cc``
+on a machine whose build folder was empty. The layouts' inputs are those
+of round R8.
+
+The make of all levels stopped at once under ``make -j 3``: the stock
+flow's placement stage of the lane and of the sequencer raced its
+floorplan stage for the floorplan's constraints file. Each level was then
+built by a make of its own, with no ``-j``: the lane and the sequencer
+side by side, then the top beside the partitions' B0 ECOs, then the B0
+top. Commit ``9fe814a`` runs the stock flow's stages one at a time under a
+parallel make; with it, ``make -j 3 -f flow/flow.mk place-vlane
+place-vseq`` placed both partitions, with placed DEFs byte-identical to
+those of the serial makes.
+
+Every figure of the flow's reports came out as in L35, S15, T37, L36, S16
+and T38: routed setup and hold, cells and router markers. The partitions'
+sign-off records wrote every figure as round R8 had, wire lengths and
+power among them, so that ``runs/signoff.csv`` kept its content.
+
+======================================  ============  ==========================================
+Step                                    Time (UTC)    Result
+======================================  ============  ==========================================
+synthesis; lane and sequencer, A0       00:57-01:15   routed, GDS and views
+top A0; lane and sequencer B0 ECO       01:15-01:21   routed, GDS
+top B0 ECO                              01:22-01:24   routed, GDS
+lane A0 sign-off (-j 4)                 01:22-02:32   PASS
+lane B0 sign-off (-j 4)                 01:22-02:33   PASS
+sequencer A0 sign-off (-j 3)            01:22-02:15   PASS
+sequencer B0 sign-off (-j 3)            01:22-02:14   PASS
+continuous integration run, ``aa1b0cc`` 01:27-02:37   passed (4,196 s, beside the partitions)
+the project's own checks                02:35-03:37   every check passes or is listed
+top A0 sign-off (-j 7)                  02:34-03:24   ended by the kernel for memory
+top B0 sign-off (-j 7)                  02:34-        in drc and routing at 06:50
+top A0 sign-off again (-j 8)            03:38-        in drc and routing at 06:50
+======================================  ============  ==========================================
+
+The two tops' drop checks ran at once, at 03:14 and at 03:23. A watch on
+the free memory held the B0 run for about a minute each time, but at 03:23
+the free memory fell below 1 GB within seconds and the kernel ended the A0
+run. That run had passed every check that it had reached and read the drop
+check open on its ``tool:`` items. The A0 run was started again at 03:38,
+while the B0 run was past its drop check, and the watch then held the B0
+run whenever the free memory fell below 6 GB.
+
+The project's own checks on R9's databases read as in round R7: flat setup
++11.2 ps (B0 +1.0 ps) and hold +8.6 ps (B0 +3.6 ps), data transition
+97.3 ps (B0 75.9 ps) and clock 55.9 ps (56.2 ps), placed setup -25.5 ps
+(lane) and -34.8 ps (top), both listed, routed setup +11.2, +13.1 and
++29.8 ps, scan shift through all 40 chains and reset at A0 and B0, every
+level and each B0 netlist equivalent to the RTL, the registers on
+partition pins +67.9 ps (listed), no V6 cut pair under 45 nm, the B0 hold
+cells (lane 6.05%, top 5.79%), and the drop check 1.587% (VDD) and 1.305%
+(VSS) on the top, 2.292% and 2.010% with a lane's own.
+
+At 06:50 both tops' runs had passed every check but drc and routing, which
+were still running, and read the drop check open on its ``tool:`` items
+with the figures of round R8 to the digit (6.2181% and 6.4339% at A0,
+6.2194% and 6.4353% at B0, the same voltage at each partition's node).
+The tops' mutants left 8 and 105, as in R8.
+

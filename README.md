@@ -29,54 +29,50 @@ so that a load that waits for an older writer no longer holds later loads;
 the RTL changes, their tests and the other changes are listed in the
 section Changes since release 1.2.
 
-Every level was synthesized and laid out again from commit `cf6b9f4` in a
-fresh clone of the repository with an empty build folder, as L35, S15 and
-T37 at A0 and L36, S16 and T38 after the B0 ECO (`runs/README.rst`). The
-same clone built every level again at `5ef9c7c`: each DEF came out byte
-for byte as before, and each GDS was written anew. Sign-off round R8 then
-judged each level of both revisions by the whole sign-off run with
-`--record` in that clone at commit `d5048ce`, the partitions first and the
-tops after them (`runs/load_summaries.rst`, section 8). The commits after
-`cf6b9f4` change documents, the list of open items, the equivalence
-check's failing case, the cut spacing check's failing case (now written by
-a script) and the top's routing steps (the same commands gathered into
-procedures, and a clock gate's net given buffer repeaters). The project's
-own checks of both revisions ran in round R7 on R7's databases, before
-that rebuild, whose DEFs are the same.
+Every level was synthesized and laid out again at commit `aa1b0cc`, in a
+new checkout with an empty build folder, as round R9 (`runs/load_summaries.rst`,
+section 9): the flow's figures of each level (routed setup and hold, cells,
+router markers) are those of L35, S15 and T37 at A0 and L36, S16 and T38
+after the B0 ECO (`runs/README.rst`), and every figure that the partitions'
+sign-off records write, wire lengths and power among them, is round R8's.
+Round R9 judged each level of both revisions by the whole sign-off run with
+`--record` on these databases, the partitions first and the tops after
+them, and ran the project's own checks on them. The layouts' inputs have
+not changed since `cf6b9f4` but for the top's routing steps (the same
+commands gathered into procedures, and a clock gate's net given buffer
+repeaters); the commits since change documents, the list of open items,
+the failing cases of two checks, and the call of the stock flow under a
+parallel make (`9fe814a`), with which both partitions placed byte for byte
+as before.
 
-Signed off (SIGNOFF PASS in R8): the lane and the sequencer, at A0 and at
+Signed off (SIGNOFF PASS in R9): the lane and the sequencer, at A0 and at
 B0.
 
-Not signed off: the top. Its whole runs of R8 read SIGNOFF FAIL at A0 and
-at B0, on two checks:
+Not signed off: the top. Round R9's whole runs of the top at A0 and B0
+had not ended at this commit: each had passed every check that had ended,
+with drc and routing still running, and read the drop check open on its
+two items whose reason starts with `tool:`. The drop check draws each
+partition's whole current at one node in the partition's middle and reads
+6.22% (VDD) and 6.43% to 6.44% (VSS) there, against 2%. The project's drop
+check (`make check-ir`), which draws each partition's current along its
+supply pins, stands in for it and reads 1.587% and 1.305%. The first A0
+run was ended by the kernel for memory beside the B0 run and was started
+again.
 
-- drc: the deck ran on 230 of the die's 1,148 windows and passed, with no
-  marker in a judged rule; the check's one failing item is the open item
-  of round R6 on V6 cut spacing, under which nothing failed any more
-  (sign-off asks for such a row to be removed). The rows are removed at
-  commit `1839447`, and a run of the drc check alone there (`--only drc`,
-  same 230 windows) reads PASS at A0; at B0 it has not been run alone.
-- ir (open, not failed): the drop check draws each partition's whole
-  current at one node in the partition's middle and reads 6.22% (VDD) and
-  6.43% to 6.44% (VSS) there, against 2%; these items are listed with a
-  reason that starts with `tool:`. The project's drop check (`make
-  check-ir`) stands in for it and reads 1.587% and 1.305%.
-
-Every other check of the tops passed, among them slack, electrical,
-clocks, levels (the partitions' R8 runs on the same GDS), LVS, routing
-(no marker of the router's checker), equivalence, gate-level simulation,
-bench (15 of 15), coverage and mutants (29 of 30, 19 of 20).
+The checks of the tops that had passed are slack, electrical, clocks,
+levels (the partitions' R9 runs on the same GDS), LVS, equivalence,
+gate-level simulation, bench (15 of 15), coverage and mutants (29 of 30,
+19 of 20), among others (`runs/load_summaries.rst`, section 9).
 
 The table below gives the targets of the specification against what was
 measured at A0 and at B0, and whether each is closed or open. Figures of
-the sign-off command come from R8's run of the level named (the
-partitions' figures are R7's to the digit); the project's own checks
-(`make check-levels`, `flat-timing`, `sims`, `equiv`, `check-ir`,
-`check-slack`, `check-eco`, `check-cuts` and their B0 twins) ran on R7's
-databases in round R7. Placed figures come from the placements of L35,
-S15 and T37.
+the sign-off command come from R9's run of the level named; the project's
+own checks (`make check-levels`, `flat-timing`, `sims`, `equiv`,
+`check-ir`, `check-slack`, `check-eco`, `check-cuts` and their B0 twins)
+ran on R9's databases in round R9. Placed figures come from R9's
+placements, which read as those of L35, S15 and T37.
 
-| Target | Required | A0 (R8; layout of `cf6b9f4`) | B0 (R8; layout of `cf6b9f4`) | State |
+| Target | Required | A0 (R9; layout of `aa1b0cc`) | B0 (R9; layout of `aa1b0cc`) | State |
 |---|---|---|---|---|
 | Clock | 851 ps, SS 0.63 V 100 C, 5% OCV | setup (sign-off): lane +15.4 ps, sequencer +20.0 ps, top +30.3 ps; flat over the levels +11.2 ps | setup (sign-off): lane +11.4 ps, sequencer +20.0 ps, top +30.3 ps; flat +1.0 ps | closed |
 | Hold | hold uncertainty 5 ps (A0), 10 ps (B0) | sign-off: lane +8.9 ps, sequencer +12.2 ps, top +8.1 ps; flat +8.6 ps | sign-off: lane +3.9 ps, sequencer +7.2 ps, top +3.1 ps; flat +3.6 ps | closed |
@@ -95,14 +91,14 @@ S15 and T37.
 | MAC issue rate | at most 1.05 cycles per active group | 1.0229 (`lane_mults` 16), 1,482 MAC groups | the same RTL | closed |
 | Load to store | at most 12 cycles | 11 cycles at the pins (`load_to_store_cycles`) at `LANE_MULTS` 16 and 4: the worst of a direct copy; of a load and store behind four `vmac`, four `vadd` or two `vslt` held at the head, with the store in every place of the queue; of a load and store of v20 behind `vld v21` waiting for `vmac v21`, alone and behind three more `vmac`; and of 9 to 12 `vnop` between four held `vadd` or `vmac` and the load and store, with the beats 3 or 5 cycles after the store | the same RTL | closed |
 | Chaining bound | at most 8 cycles | 7 cycles (`chain_read_cycles`): the worst of every chained read at the pins, from the producer's first readable cycle to the consumer's C1, for a load, an ALU op and a MAC op each writing a mask register, with consumers in other walkers and consumers masked by the result (ALU result to a masked consumer 7, load 6, MAC 5, every data read 0) | the same RTL | closed |
-| Bench | every run passes | top 15 of 15, lane and sequencer every item (R8) | the same bench, at every B0 level (R8) | closed |
-| Coverage | 90% of lines and branches | lane and sequencer 100% and 100%; the top's check passed (R8) | the same | closed |
-| Mutants | 85% of 30, 70% of 20 in control | R8: lane 29 of 30 and 17 of 20, sequencer 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | R8: lane 29 and 17, sequencer 28 and 18, top 29 and 19 | closed |
-| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R8); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
+| Bench | every run passes | top 15 of 15, lane and sequencer every item (R9) | the same bench, at every B0 level (R9) | closed |
+| Coverage | 90% of lines and branches | lane and sequencer 100% and 100%; the top's check passed (R9) | the same | closed |
+| Mutants | 85% of 30, 70% of 20 in control | R9: lane 29 of 30 and 17 of 20, sequencer 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | R9: lane 29 and 17, sequencer 28 and 18, top 29 and 19 | closed |
+| Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R9); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0; top 0 in its 230 sampled windows, its check failing only on the removed open item (R8), and PASS in a run of drc alone at `1839447`; the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0, top 0 in 230 windows, as at A0; none in the B0 top | **open** (B0 top: no drc run yet under the present open items) |
-| Routing rules | no marker of the routing check | lane, sequencer and top pass (R8) | lane, sequencer and top pass (R8) | closed |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top FAIL (drc's removed open item; drop check open on `tool:` items) | lane PASS, sequencer PASS, top FAIL (the same) | **open** (top) |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0 (R9); top: R9's run not ended; 0 in 230 sampled windows in round R8's runs and in R8's drc check alone; the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0 (R9); top: R9's run not ended; 0 in 230 windows in R8; none in the B0 top | **open** (top: R9's verdict not in) |
+| Routing rules | no marker of the routing check | lane and sequencer pass (R9); top: R9's run not ended, passed in R8 | the same | **open** (top: R9's verdict not in) |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top not ended (drop check open on `tool:` items) | lane PASS, sequencer PASS, top not ended (the same) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
@@ -115,11 +111,6 @@ What is open is listed, with its figure and cause, in `signoff/pending`:
 - the placed setup of the lane (-25.5 ps at a scan output) and of the top
   (-34.8 ps on the synchronous reset's buffer chain), both within the
   placed target of -43 ps and met once routed.
-
-No whole run of the top has yet read drc under the present list of open
-items: with the A0 drc alone passing, the whole runs would read OPEN (the
-drop check's `tool:` items) in place of R8's FAIL; that is not yet shown
-by a whole run, and not at all for B0's drc.
 
 Weaknesses that are known and not mended:
 
@@ -180,13 +171,16 @@ Weaknesses that are known and not mended:
 - each GDS carries the date on which it was written, so a rebuild of a
   level with the same layout gives a GDS that no sign-off run has read:
   the top's levels and power checks then no longer find the partitions'
-  runs (the B0 top's first start in R8 took the lanes at 0 W), and every
-  run after the rebuild must be made again;
+  runs, and every run after the rebuild must be made again;
+- the two tops' whole sign-off runs side by side outgrow the machine's
+  47 GB when their drop checks meet (in round R9 the kernel ended the A0
+  run, which was then made again), so `make signoff` runs them one after
+  the other unless told otherwise;
 - the project's drop check spreads each partition's current evenly along
   its supply pins rather than where the partition draws it, and takes M8 and
   M9 at M7's resistance, which the platform leaves unset;
-- surviving mutants (design review, section 9): the survivors of R7 and
-  of the tops' runs of R8 are
+- surviving mutants (design review, section 9): the survivors of the
+  runs of R9 are
   changes that the formal proofs of section 9 cover (the MAC and store
   command registers loaded in every cycle, a macro reading in every cycle,
   the mask shadow's write without a summary), and the inverted bit 1 of an
@@ -260,8 +254,10 @@ Weaknesses that are known and not mended:
   clock periods and stopped clocks (interface, section 8.1), `scan_en`,
   which is not timed (interface, section 2.2), and the order in which loads
   write and dispatch takes ops (specification, sections 3.3, 5.1 and 6.5);
+- the layout flow runs the stock flow's stages one at a time under a
+  parallel make, where they had raced for a stage's files and stopped;
 - the databases of every level at A0 and B0 (L35, S15, T37, L36, S16,
-  T38), built in the release clone of round R7 and judged by round R8.
+  T38), built again from an empty build folder and judged by round R9.
 
 No ECO script or metal patch of the earlier layouts was made unneeded by
 the new one: the B0 ECO of `flow/eco/` is a scripted repair and ran on the
