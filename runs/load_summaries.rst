@@ -677,8 +677,8 @@ sequencer B0 sign-off (-j 3)            01:22-02:14   PASS
 continuous integration run, ``aa1b0cc`` 01:27-02:37   passed (4,196 s, beside the partitions)
 the project's own checks                02:35-03:37   every check passes or is listed
 top A0 sign-off (-j 7)                  02:34-03:24   ended by the kernel for memory
-top B0 sign-off (-j 7)                  02:34-        in drc and routing at 06:40
-top A0 sign-off again (-j 8)            03:38-        in drc and routing at 06:40
+top B0 sign-off (-j 7)                  02:34-        drc PASS; routing still running at 07:14
+top A0 sign-off again (-j 8)            03:38-        drc PASS; routing still running at 07:14
 ======================================  ============  ==========================================
 
 The two tops' drop checks ran at once, at 03:14 and at 03:23. A watch on
@@ -699,9 +699,15 @@ partition pins +67.9 ps (listed), no V6 cut pair under 45 nm, the B0 hold
 cells (lane 6.05%, top 5.79%), and the drop check 1.587% (VDD) and 1.305%
 (VSS) on the top, 2.292% and 2.010% with a lane's own.
 
-At 06:40 both tops' runs had passed every check but drc and routing, which
-were still running, and read the drop check open on its ``tool:`` items
+At 07:14 both tops' runs had passed every check but routing, which was
+still running, drc among them, and read the drop check open on its ``tool:`` items
 with the figures of round R8 to the digit (6.2181% and 6.4339% at A0,
 6.2194% and 6.4353% at B0, the same voltage at each partition's node).
 The tops' mutants left 8 and 105, as in R8.
 
+::
+
+    PASS  drc          3 of 3 items passed, 12380 s                      (A0)
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others
+    PASS  drc          3 of 3 items passed, 15660 s                      (B0)
+            note: the deck ran on 230 of the die's 1148 windows; --seed draws others

@@ -49,9 +49,9 @@ Signed off (SIGNOFF PASS in R9): the lane and the sequencer, at A0 and at
 B0.
 
 Not signed off: the top. Round R9's whole runs of the top at A0 and B0
-had not ended at this commit: each had passed every check that had ended,
-with drc and routing still running, and read the drop check open on its
-two items whose reason starts with `tool:`. The drop check draws each
+had not ended at this commit: each had passed every check but routing,
+which was still running, drc among them, and read the drop check open on
+its two items whose reason starts with `tool:`. The drop check draws each
 partition's whole current at one node in the partition's middle and reads
 6.22% (VDD) and 6.43% to 6.44% (VSS) there, against 2%. The project's drop
 check (`make check-ir`), which draws each partition's current along its
@@ -60,7 +60,8 @@ run was ended by the kernel for memory beside the B0 run and was started
 again.
 
 The checks of the tops that had passed are slack, electrical, clocks,
-levels (the partitions' R9 runs on the same GDS), LVS, equivalence,
+levels (the partitions' R9 runs on the same GDS), drc (the deck on 230 of
+the die's 1,148 windows, with no marker), LVS, equivalence,
 gate-level simulation, bench (15 of 15), coverage and mutants (29 of 30,
 19 of 20), among others (`runs/load_summaries.rst`, section 9).
 
@@ -96,7 +97,7 @@ placements, which read as those of L35, S15 and T37.
 | Mutants | 85% of 30, 70% of 20 in control | R9: lane 29 of 30 and 17 of 20, sequencer 28 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | R9: lane 29 and 17, sequencer 28 and 18, top 29 and 19 | closed |
 | Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R9); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
-| DRC | the kit's deck finds nothing | lane 0, sequencer 0 (R9); top: R9's run not ended; 0 in 230 sampled windows in round R8's runs and in R8's drc check alone; the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0 (R9); top: R9's run not ended; 0 in 230 windows in R8; none in the B0 top | **open** (top: R9's verdict not in) |
+| DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 in its 230 sampled windows (R9); the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0, top 0 in 230 windows (R9); none in the B0 top | closed (the top's deck on a sample of its windows) |
 | Routing rules | no marker of the routing check | lane and sequencer pass (R9); top: R9's run not ended, passed in R8 | the same | **open** (top: R9's verdict not in) |
 | Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top not ended (drop check open on `tool:` items) | lane PASS, sequencer PASS, top not ended (the same) | **open** (top) |
 
