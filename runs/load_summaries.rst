@@ -678,7 +678,7 @@ continuous integration run, ``aa1b0cc`` 01:27-02:37   passed (4,196 s, beside th
 the project's own checks                02:35-03:37   every check passes or is listed
 top A0 sign-off (-j 7)                  02:34-03:24   ended by the kernel for memory
 top B0 sign-off (-j 7)                  02:34-07:15   OPEN (ir, listed as ``tool:``)
-top A0 sign-off again (-j 8)            03:38-        drc PASS; routing still running at 07:14
+top A0 sign-off again (-j 8)            03:38-08:18   OPEN (ir, listed as ``tool:``)
 ======================================  ============  ==========================================
 
 The two tops' drop checks ran at once, at 03:14 and at 03:23. A watch on
@@ -699,18 +699,19 @@ partition pins +67.9 ps (listed), no V6 cut pair under 45 nm, the B0 hold
 cells (lane 6.05%, top 5.79%), and the drop check 1.587% (VDD) and 1.305%
 (VSS) on the top, 2.292% and 2.010% with a lane's own.
 
-The B0 top's run ended at 07:15 and reads::
+The tops' runs ended at 08:18 (A0) and 07:15 (B0) and read::
 
+    SIGNOFF OPEN vector_unit (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF OPEN vector_unit_b0 (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
-    PASS  routing      6 of 6 items passed, 16798 s
+    PASS  routing      6 of 6 items passed, 16825 s                    (A0)
+    PASS  routing      6 of 6 items passed, 16798 s                    (B0)
 
-Its record left ``runs/signoff.csv`` as round R8 had written it: setup
-+30.3 ps, hold +3.1 ps, 404.9 mW, 11,719 cells, no router marker. At 07:14
-the A0 run had passed every check but routing, which was still running,
-drc among them, and read the drop check open on its ``tool:`` items
-with the figures of round R8 to the digit (6.2181% and 6.4339% at A0,
-6.2194% and 6.4353% at B0, the same voltage at each partition's node).
-The tops' mutants left 8 and 105, as in R8.
+Their records left ``runs/signoff.csv`` as round R8 had written it: setup
++30.3 ps at both, hold +8.1 ps (A0) and +3.1 ps (B0), 404.8 and 404.9 mW,
+11,634 and 11,719 cells, no router marker. The drop check is open on its
+``tool:`` items with the figures of round R8 to the digit (6.2181% and
+6.4339% at A0, 6.2194% and 6.4353% at B0, the same voltage at each
+partition's node). The tops' mutants left 8 and 105, as in R8.
 
 ::
 

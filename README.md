@@ -48,24 +48,21 @@ as before.
 Signed off (SIGNOFF PASS in R9): the lane and the sequencer, at A0 and at
 B0.
 
-Not signed off: the top. Its whole run of R9 at B0 reads SIGNOFF OPEN:
-every check passed but the drop check, whose two items are open with a
-reason that starts with `tool:`. The whole run at A0 had not ended at this
-commit: it had passed every check but routing, which was still running,
-and read the drop check open on the same items. The drop check draws each
+Not signed off: the top. Its whole runs of R9 read SIGNOFF OPEN at A0 and
+at B0: every check passed but the drop check, whose two items are open
+with a reason that starts with `tool:`. The drop check draws each
 partition's whole current at one node in the partition's middle and reads
 6.22% (VDD) and 6.43% to 6.44% (VSS) there, against 2%. The project's drop
 check (`make check-ir`), which draws each partition's current along its
 supply pins, stands in for it and reads 1.587% and 1.305%. The first A0
-run was ended by the kernel for memory beside the B0 run and was started
-again.
+run was ended by the kernel for memory beside the B0 run; the run made
+again gives the A0 verdict.
 
-The checks of the tops that had passed are slack, electrical, clocks,
-levels (the partitions' R9 runs on the same GDS), drc (the deck on 230 of
-the die's 1,148 windows, with no marker), routing at B0 (no marker of the
-router's checker), LVS, equivalence,
-gate-level simulation, bench (15 of 15), coverage and mutants (29 of 30,
-19 of 20), among others (`runs/load_summaries.rst`, section 9).
+Every other check of the tops passed, among them slack, electrical,
+clocks, levels (the partitions' R9 runs on the same GDS), drc (the deck on
+230 of the die's 1,148 windows, with no marker), LVS, routing (no marker
+of the router's checker), equivalence, gate-level simulation, bench (15 of
+15), coverage and mutants (29 of 30, 19 of 20).
 
 The table below gives the targets of the specification against what was
 measured at A0 and at B0, and whether each is closed or open. Figures of
@@ -100,8 +97,8 @@ placements, which read as those of L35, S15 and T37.
 | Equivalence | routed netlist equal to RTL (B0: to A0) | sign-off at every level (R9); the project's two-step check at every level | sign-off against the A0 netlist at every level (frozen logic); the project's check of each B0 netlist against the RTL | closed |
 | Scan | every chain shifts | all 40 chains through every level; no control output unknown after reset | the same on the B0 netlists | closed |
 | DRC | the kit's deck finds nothing | lane 0, sequencer 0, top 0 in its 230 sampled windows (R9); the project's check of V6 cut pairs in the whole top finds none | lane 0, sequencer 0, top 0 in 230 windows (R9); none in the B0 top | closed (the top's deck on a sample of its windows) |
-| Routing rules | no marker of the routing check | lane and sequencer pass (R9); top: R9's run not ended, passed in R8 | lane, sequencer and top pass (R9) | **open** (A0 top: R9's verdict not in) |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top not ended (drop check open on `tool:` items) | lane PASS, sequencer PASS, top OPEN (the drop check's `tool:` items) | **open** (top) |
+| Routing rules | no marker of the routing check | lane, sequencer and top pass (R9) | lane, sequencer and top pass (R9) | closed |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, sequencer PASS, top OPEN (the drop check's `tool:` items) | lane PASS, sequencer PASS, top OPEN (the same) | **open** (top) |
 
 What is open is listed, with its figure and cause, in `signoff/pending`:
 
